@@ -1,0 +1,54 @@
+# ============================================================================
+# rrc_top.toml : sign-off configuration of the macro
+# ============================================================================
+
+include = "signoff/rrc_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/rrc_top/synth/netlist.v"
+def   = "build/rrc_top/final/final.def"
+gds   = "build/rrc_top/final/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rrc_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rrc_top.sdc"]
+vars = { MODE = "shift" }
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Tile partition, one abstract for the four instances
+[[macro]]
+name = "rrc_tile"
+lef  = "build/rrc_tile/abstract/rrc_tile.lef"
+gds  = "build/rrc_tile/final/final.gds"
+lib  = { slow = "build/rrc_tile/abstract/rrc_tile_slow.lib", typical = "build/rrc_tile/abstract/rrc_tile_typ.lib", fast = "build/rrc_tile/abstract/rrc_tile_fast.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the two-stage synchronizer"
