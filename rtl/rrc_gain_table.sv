@@ -1,0 +1,247 @@
+// ============================================================================
+// rrc_gain_table.sv : gain and offset table with initial pair
+// ============================================================================
+
+module rrc_gain_table
+  import rrc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // Configuration writes and refresh updates
+  input  logic [CFG_W-1:0]    cfg_bus,
+  input  logic [UPD_W-1:0]    update_bus,
+
+  // Region read, sampled with the window issue
+  input  logic                read_enable,
+  input  logic [7:0]          read_region,
+  input  logic                frame_start,
+
+  // Gain and offset, valid after the next edge
+  output logic [GAIN_W-1:0]   gain,
+  output logic [OFFSET_W-1:0] offset
+);
+
+  localparam int PAIR_W = GAIN_W + OFFSET_W;
+
+  // --------------------------------------------------------------------------
+  // Initial pair shadow
+  // --------------------------------------------------------------------------
+  logic                  cfg_valid;
+  logic [CFG_ADDR_W-1:0] cfg_address;
+  logic [CFG_DATA_W-1:0] cfg_data;
+  logic                  shadow_gain_write;
+  logic                  shadow_offset_write;
+  logic                  shadow_gain_clk;
+  logic                  shadow_offset_clk;
+  logic [GAIN_W-1:0]     shadow_gain;
+  logic [OFFSET_W-1:0]   shadow_offset;
+
+  assign cfg_valid   = cfg_bus[CFG_VALID];
+  assign cfg_address = cfg_bus[CFG_ADDR_LSB +: CFG_ADDR_W];
+  assign cfg_data    = cfg_bus[CFG_DATA_W-1:0];
+
+  assign shadow_gain_write   = cfg_valid & (cfg_address == CFG_ADDR_W'(CFG_INIT_GAIN));
+  assign shadow_offset_write = cfg_valid & (cfg_address == CFG_ADDR_W'(CFG_INIT_OFFSET));
+
+  rrc_clock_gate u_gate_shadow_gain (
+    .clk       (clk),
+    .enable    (shadow_gain_write),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_gain_clk)
+  );
+
+  rrc_clock_gate u_gate_shadow_offset (
+    .clk       (clk),
+    .enable    (shadow_offset_write),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_offset_clk)
+  );
+
+  always_ff @(posedge shadow_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_gain <= '0;
+    end else begin
+      shadow_gain <= cfg_data[GAIN_W-1:0];
+    end
+  end
+
+  always_ff @(posedge shadow_offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_offset <= '0;
+    end else begin
+      shadow_offset <= cfg_data[OFFSET_W-1:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Active pair and window parity
+  // --------------------------------------------------------------------------
+  logic                frame_load;
+  logic                active_load;
+  logic                active_clk;
+  logic [GAIN_W-1:0]   active_gain;
+  logic [OFFSET_W-1:0] active_offset;
+  logic                window_parity;
+
+  assign frame_load = read_enable & frame_start;
+
+  // The active pair loads one cycle after the first window's address, when
+  // the last window of the previous frame has left the output select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_load <= 1'b0;
+    end else begin
+      active_load <= frame_load;
+    end
+  end
+
+  rrc_clock_gate u_gate_active (
+    .clk       (clk),
+    .enable    (active_load),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_gain   <= '0;
+      active_offset <= '0;
+    end else begin
+      active_gain   <= shadow_gain;
+      active_offset <= shadow_offset;
+    end
+  end
+
+  // Resets to 1 so that the first frame after reset runs with parity 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_parity <= 1'b1;
+    end else if (frame_load) begin
+      window_parity <= ~window_parity;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Update input register
+  // --------------------------------------------------------------------------
+  logic              update_valid;
+  logic              update_parity;
+  logic [7:0]        update_region;
+  logic [PAIR_W-1:0] update_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= update_bus[UPD_VALID];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_parity <= update_bus[UPD_PARITY];
+    update_region <= update_bus[UPD_REG_LSB +: 8];
+    update_pair   <= {update_bus[UPD_GAIN_LSB +: GAIN_W], update_bus[UPD_OFFS_LSB +: OFFSET_W]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Table write with one cycle of hold
+  // --------------------------------------------------------------------------
+  // An update that meets a read of its own address waits one cycle in the
+  // hold register. Its parity is checked again when it is written, because
+  // a frame start in between makes it stale.
+  logic              update_taken;
+  logic              hold_valid;
+  logic              hold_parity;
+  logic [7:0]        hold_region;
+  logic [PAIR_W-1:0] hold_pair;
+  logic              write_request;
+  logic              write_parity;
+  logic [7:0]        write_region;
+  logic [PAIR_W-1:0] write_pair;
+  logic              write_collides;
+  logic              write_enable;
+
+  assign update_taken = update_valid & (update_parity == window_parity);
+
+  always_comb begin
+    if (hold_valid) begin
+      write_request = hold_parity == window_parity;
+      write_parity  = hold_parity;
+      write_region  = hold_region;
+      write_pair    = hold_pair;
+    end else begin
+      write_request = update_taken;
+      write_parity  = update_parity;
+      write_region  = update_region;
+      write_pair    = update_pair;
+    end
+  end
+
+  assign write_collides = write_request & read_enable & (write_region == read_region);
+  assign write_enable   = write_request & ~write_collides;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= write_collides;
+
+      table_port_rule : assert (!(write_enable && read_enable && write_region == read_region));
+      update_in_time  : assert (!(read_enable && write_request && write_region == read_region));
+      single_hold     : assert (!(hold_valid && update_taken));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_collides) begin
+      hold_parity <= write_parity;
+      hold_region <= write_region;
+      hold_pair   <= write_pair;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Initial flags
+  // --------------------------------------------------------------------------
+  logic [REGIONS-1:0] initial_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      initial_flag <= '1;
+    end else if (frame_load) begin
+      initial_flag <= '1;
+    end else if (write_enable) begin
+      initial_flag[write_region] <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table and read selection
+  // --------------------------------------------------------------------------
+  logic [PAIR_W-1:0] table_pair;
+  logic              read_initial;
+  logic              data_initial;
+
+  rrc_sram_2p_256x32 u_table (
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_address (write_region),
+    .write_data    (write_pair),
+    .read_enable   (read_enable),
+    .read_address  (read_region),
+    .read_data     (table_pair)
+  );
+
+  // Flag sampled at the same edge as the macro address, so that a flag and
+  // its table word always come from the same update
+  always_ff @(posedge clk) begin
+    read_initial <= frame_start | initial_flag[read_region];
+    data_initial <= read_initial;
+  end
+
+  assign gain   = data_initial ? active_gain   : table_pair[PAIR_W-1:OFFSET_W];
+  assign offset = data_initial ? active_offset : table_pair[OFFSET_W-1:0];
+
+endmodule
