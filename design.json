@@ -8,6 +8,7 @@
     "rtl/rrc_compare.sv",
     "rtl/rrc_cov_read.sv",
     "rtl/rrc_divider.sv",
+    "rtl/rrc_fit_mac.sv",
     "rtl/rrc_fit_products.sv",
     "rtl/rrc_fit_solve.sv",
     "rtl/rrc_fit_sums.sv",
@@ -55,7 +56,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late_row",
+      "+test=deadline",
+      "+test=frames",
+      "+test=reset",
+      "+test=fit",
+      "+test=ready",
+      "+test=gaps"
     ]
   },
   "spec": "doc/specification.rst",
@@ -63,7 +71,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "rrc_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

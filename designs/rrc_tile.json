@@ -28,11 +28,10 @@
   "bench": {
     "top": "rrc_tb",
     "files": [
-      "rtl/rrc_pkg.sv",
       "rtl/rrc_cam_in.sv",
-      "rtl/rrc_clock_gate.sv",
       "rtl/rrc_cov_read.sv",
       "rtl/rrc_divider.sv",
+      "rtl/rrc_fit_mac.sv",
       "rtl/rrc_fit_solve.sv",
       "rtl/rrc_fit_sums.sv",
       "rtl/rrc_gain_table.sv",
@@ -58,7 +57,14 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late_row",
+      "+test=deadline",
+      "+test=frames",
+      "+test=reset",
+      "+test=fit",
+      "+test=ready",
+      "+test=gaps"
     ]
   },
   "spec": "doc/specification.rst",
