@@ -39,14 +39,14 @@ processed before record 1. A beat is transferred when ``s_ref_tvalid`` and
 
 The record types are given in the following table.
 
-======  ==========  ==========================================================
-[31:30] type        fields
-======  ==========  ==========================================================
-00      idle        none, the record is ignored
-01      span        [29:28] subrow, [25:13] start, [12:0] end; [27:26] are 0
-10      frame start [11:0] frame height H in rows; [29:12] are 0
-11      config      [29:24] address, [15:0] data; [23:16] are 0
-======  ==========  ==========================================================
+=======  ===========  ==========================================================
+[31:30]  type         fields
+=======  ===========  ==========================================================
+00       idle         none, the record is ignored
+01       span         [29:28] subrow, [25:13] start, [12:0] end, [27:26] are 0
+10       frame start  [11:0] frame height H in rows, [29:12] are 0
+11       config       [29:24] address, [15:0] data, [23:16] are 0
+=======  ===========  ==========================================================
 
 A span covers the subsample columns ``start`` to ``end`` inclusive of one
 subrow of the current pixel row, in quarter pixels (0 to 8191). A span with
@@ -166,15 +166,24 @@ the errors settle below 16 units, which is at most 1/64 of ``N*Sxx`` once
 refuses fits whose blur varies by less than a quarter of its root mean square
 within the region, where the gain is ill-conditioned anyway.
 
+The offset clamp is kept as stated, although legal inputs cannot reach it.
+Because the gain is never negative, the offset is at most 16 times the mean
+gray level, 16,368 for a gray level of 1,023. The offset falls to -32,768,
+which is -2,048 gray levels, only when the gain times the mean blur exceeds
+2,048 gray levels, and a fit that the keep rule accepts bounds that product
+below about 1,981.
+
 3.6 Initial pair
 ----------------
 
 A region reads the frame's initial gain and offset until its first refresh of
-that frame that does not keep the old values. The initial pair and the
-kernel have a shadow copy, written by configuration records, and an active
-copy. Both active copies load from their shadows when the frame's first
-window is issued. The thresholds load their active copy at the frame's first
-camera beat.
+that frame that does not keep the old values. The initial pair, the kernel
+and the two thresholds each have a shadow copy, written by configuration
+records, and an active copy that the datapath uses. The kernel and the
+initial pair load their active copies with the frame's first window, and the
+thresholds load theirs with the frame's first camera beat, which is already
+compared against the new thresholds. The interface specification,
+section 3, gives the cycle of each load.
 
 4. Frames and timing rules
 ==========================
@@ -186,15 +195,26 @@ A frame start record opens a frame of ``H`` rows (8 to 4095). Its row slots
 follow, one for each row, each ending with a beat that has ``s_ref_tlast``
 set. The frame start record is the first record of row slot 0.
 Configuration records may stand in any row slot and count within its beats.
+A frame start record with ``H = 0`` is ignored, and so is a frame start
+record inside a frame. Span records outside a frame are dropped.
 
-The reference side pairs each frame with a camera frame. A camera beat with
-``s_cam_tuser`` starts a camera frame only when the reference side is primed,
-which means that it has taken the frame start record and rendered rows 0, 1
-and 2 of a frame that has no camera frame yet. Camera beats are otherwise
-dropped, until the next beat with ``s_cam_tuser``. A started camera frame
-accepts the next ``256 * H`` beats and drops beats after them until the next
-frame start. When a beat with ``s_cam_tuser`` is dropped while a reference
-frame is waiting, that frame is flagged late on every result (section 4.4).
+The reference side pairs each frame with a camera frame. It is primed for the
+camera 10 cycles after the frame's first window leaves the window queue
+(section 6.4). By then the frame start has been taken and rows 0, 1 and 2
+have been rendered. Priming ends when a camera frame starts. A camera beat
+with ``s_cam_tuser`` that arrives outside a camera frame starts one when the
+reference side is primed in the cycle after the beat is sampled, and is
+dropped otherwise. Beats without ``s_cam_tuser`` outside a camera frame are
+dropped. A camera frame takes exactly ``256 * H`` beats, the first beat
+included, and then ends. Inside a camera frame ``s_cam_tuser`` is ignored,
+and ``s_cam_tlast`` is only copied to the result. Neither flag changes the
+beat count.
+
+A beat with ``s_cam_tuser`` that is dropped while a reference frame waits for
+its camera flags that frame late (section 4.4). The flag applies to the
+windows issued after the drop. When the waiting frame is the one whose rows
+0 and 1 are read during the last two passes of the previous frame, all of
+its windows are flagged.
 
 4.2 Reference deadlines
 -----------------------
@@ -214,8 +234,12 @@ beats ``b`` to the end of the slot cause at most ``256 - b - F`` writes and
 records, for every ``b``. A row of 512 records, two a beat on two different
 subrows, with each record inside one or two words, meets it.
 
-4.3 Configuration spacing
--------------------------
+4.3 Configuration
+-----------------
+
+Configuration records are taken at any time: inside or outside a frame,
+before the first frame start after reset, and after a late abort. They are
+never dropped.
 
 Configuration records for a frame stand after the beat that ends row slot 3
 of the previous frame and before the frame's own frame start record. Because
@@ -226,32 +250,121 @@ The minimum frame height is 8 rows.
 4.4 Late reference
 ------------------
 
-The reader takes coverage row ``R`` at the cycle given in section 4.2,
-whether or not it is complete. When it is not, the reference-late flag is set
-on every window from then to the end of the frame, and the results of those
-windows carry ``m_res_tuser[1]``. The renderer then drops the rest of the
-frame's records, both coverage buffers are freed, and the next frame starts
-clean.
+The reader reads coverage row ``R`` in pass ``R`` (section 6.4). Passes 0, 1
+and 2 of a frame wait for their row, and rows 0 to 2 cannot be late. From
+pass 3 on, the camera frame has started, because pass 2 needs the credits of
+camera beats to finish. A pass then starts when the previous one ends,
+whether or not its row is complete. A row that is not complete
+then is late. The reader sets the reference-late flag on all windows from
+row ``R - 2`` to the end of the frame, and the results of those windows carry
+``m_res_tuser[1]``. It reads rows ``R`` and later as zero coverage and signals
+a late abort to the renderer, which drops the rest of the frame's span
+records and frees both coverage buffers. The next frame starts clean.
+
+4.5 Limitations
+---------------
+
+A row whose records break the condition of section 4.2 can render late. The
+design flags such a frame and does not repair it.
+
+A beat with ``s_cam_tuser`` that is dropped in the roughly 15 cycles between
+the start of pass 2 and priming is not flagged on all results. The windows
+issued before the drop, up to about 10, keep the late flag clear. When a
+later beat with ``s_cam_tuser`` starts the camera frame, the first results of
+that frame carry ``m_res_tuser[1] = 0`` and the rest carry 1.
 
 5. Memories
 ===========
 
+5.1 Macros
+----------
+
 The 18 SRAM macros belong to ``rrc_top``. Each sits behind a wrapper that
-registers its read data at the DOUT pins. Their use is listed below.
+registers its read data at the DOUT pins. Data addressed before edge ``n``
+is valid after edge ``n + 1``. Their use is listed below.
 
 =============  =====  =========  ============================================
 group          count  macro      use
 =============  =====  =========  ============================================
 coverage       8      1P 256x32  two buffers by four subrows, word k holds
                                  pixels 8k to 8k+7, 4 subsamples each
-line buffers   5      1P 256x48  one row each, 8 coverage values of 5 bits
+line buffers   5      1P 256x48  one row each, 8 coverage values of 5 bits,
+                                 bits 47:40 written 0
 fit sums       4      2P 256x32  Sx, Sy, Sxx, Sxy of region k at address k
 gain table     1      2P 256x32  {gain, offset} of region k at address k
 =============  =====  =========  ============================================
 
 No single-port macro is read and written in one cycle. No two-port macro
-reads and writes one address in one cycle. The newest line buffer is written
-in the cycle in which the four others are read.
+reads and writes one address in one cycle. RTL assertions check both rules
+on all macros. No macro is cleared after reset, because each word is written
+before it is used, as the following sections show.
+
+5.2 Coverage buffers
+--------------------
+
+The four macros of a buffer belong to the reader while the buffer's full flag
+is set and to the four subrow engines of the renderer otherwise. The port of
+each macro is selected by that flag alone. A buffer becomes full when all
+four engines have finished its row slot. The reader releases it in the
+cycle after the macros sample the read of word 255, and the renderer may then
+enter it with the next row slot. A word that no span of its subrow touches is not written.
+Written-word flags, cleared when a slot enters the buffer, mark such words,
+and the reader fills them with bit 31 of the last written word before them
+in the same subrow (0 at word 0).
+
+5.3 Line buffers
+----------------
+
+The five line buffers form a rotation. In pass ``p`` one of them is the
+newest and receives coverage row ``p``, word by word, while the other four
+hold rows ``p - 4`` to ``p - 1``. In each cycle of the pass, word ``w`` is
+written to the newest buffer and word ``w`` of the four others is read, so
+each macro sees one access a cycle. The next pass moves the newest role to
+the following buffer. Its first cycle reads word 0 of the four older buffers,
+including the one written last, and writes word 0 to the new newest buffer.
+The word of row ``p`` is also passed straight into the window as its fifth
+row.
+
+5.4 Fit sums
+------------
+
+The fit sums take one read-modify-write a beat. For a fit beat at the east
+end of the fit bus in cycle 0, the timing is as follows.
+
+====  ==================================================================
+edge  action
+====  ==================================================================
+1     input register, read address of region k presented
+2     read of region k sampled by the macros
+3     read data register
+4     decayed sums and the refresh request registered
+5     write of region k, read of the beat three beats later sampled
+====  ==================================================================
+
+The write of region ``k`` therefore meets the read of region ``k + 3``, or of
+``k + 1`` or ``k + 2`` when beats have gaps, and never of region ``k``. The
+first row of a frame ignores the read data, which keeps stale sums from an
+earlier frame or from before reset out of the fit. ``N`` is common to all regions and
+is kept in a register.
+
+5.5 Gain table
+--------------
+
+The table is read once a window. The read of region ``k`` is sampled two
+edges before window ``k`` is on the reference bus. An update from the solver
+passes an input register and is written at the next edge. When that edge
+also samples a read of the same region, the read returns the stored pair and
+the update waits one cycle in a hold register before it is written. An
+update that is to apply to a window must be sampled by the table at least
+four edges before that window is on the reference bus.
+
+Each update carries the parity of the frame whose sums produced it. The
+table toggles its own parity with each frame's first window and writes only
+updates of matching parity. A late update of the previous frame is thus
+dropped. A held update is checked again when it is written. The per-region
+initial flags are set with the frame's first window and cleared by the
+region's first write. Until then the region reads the active initial pair.
+Both parities are 0 in the first frame after reset.
 
 6. Structure
 ============
@@ -302,3 +415,238 @@ edge     register
 9        east capture register
 10       output register at the east edge
 =======  ============================================================
+
+6.4 Reference side
+------------------
+
+The reader turns coverage rows into windows in passes of 256 cycles. A frame
+of ``H`` rows takes passes 0 to ``H + 1``. Pass ``p`` reads coverage row
+``p`` from a full buffer and writes it to the newest line buffer, for ``p``
+below ``H``. From pass 2 on it also issues the 256 windows of row ``p - 2``.
+Passes 0 and 1 issue no windows, and passes ``H`` and ``H + 1`` read no
+coverage, since rows ``H`` and ``H + 1`` lie outside the frame.
+
+Back-to-back frames share passes. Pass 0 of the next frame merges into pass
+``H`` of the current one when its frame start has been taken and its row 0
+is full at the start of that pass. Its pass 1 merges into pass ``H + 1`` only
+when pass 0 has merged and row 1 is full. A pass that does not merge leaves
+the next frame to start with separate passes after pass ``H + 1``.
+
+Between the coverage read and the window registers, the steps of a pass wait
+in a queue of 6 entries. A credit count lets at most ``REF_AHEAD = 12`` windows be issued ahead of the
+camera beats accepted at the west edge, and a beat accepted in a cycle
+returns its credit in that cycle. A window on the reference bus at edge
+``w`` is at the head of the FIFO in tile ``t`` from edge ``w + 6 + t``,
+after the tile's input register, window stage, row sums, blur and
+prediction. A camera beat that enters the camera input register at edge
+``e`` pops that FIFO at edge ``e + 3 + t``. Its window must therefore be on
+the reference bus by edge ``e - 4``. With the credit in use, the window of beat
+``j`` is on the bus 8 cycles before beat ``j`` enters the camera input
+register. The first beat of a frame can enter 7 cycles after the frame's
+first window, which leaves 3 cycles of margin.
+
+6.5 Refresh pipeline
+--------------------
+
+A refresh request leaves the fit sums with the write of its region (section
+5.4). The solver takes it as follows, counting edges from the fit beat.
+
+=======  ============================================================
+edge     step
+=======  ============================================================
+5        solver holding register
+6        gain stage starts
+22       handoff to the offset stage, 16 cycles a region
+32       update register, 10 cycles in the offset stage
+=======  ============================================================
+
+The gain stage takes exactly 16 cycles a region, and a row refreshes one
+region in 16. A request therefore waits at most 15 cycles in the holding
+register.
+The worst update latency is therefore 47 cycles. The fit beat reaches the
+east end 8 cycles after its camera beat is sampled, and the update passes one
+register in each tile and the gain table's input register on its way west,
+so it is written at most 61 cycles after the camera beat. The region's
+window for row ``r + 1`` is issued no earlier than ``256 - 12 = 244`` beats
+after that beat and reaches the reference bus 4 cycles later. The update
+must be written within 244 cycles. The worst case uses a quarter of that.
+
+6.6 Units
+---------
+
+Trial synthesis at the slow corner gave the cell counts below. The tile
+holds 23,644 cells (2,694 registers and 60 clock gates, 334,549 um2), close to
+the estimate of 24,000, and ``LANES = 2`` was kept. The 60 clock-gate cells
+are counted in the tile's total only.
+
+====================  =====  ====================================================  ================
+unit                  level  function                                              cells
+====================  =====  ====================================================  ================
+``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   7,924 and 7,921
+``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,287
+``rrc_ref_fifo``      tile   prediction FIFO, 16 entries of 43 bits                1,423
+``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   872 and 861
+``rrc_tile``          tile   window stage, tag registers                           746
+``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       731
+``rrc_tile_ports``    tile   bus registers and rotation                            598
+``rrc_compare``       tile   difference and flags, per lane                        107 and 114
+``rrc_ref_in``        top    input register, skid buffer, record issue             1,013
+``rrc_render``        top    four subrow engines of about 1,490 cells, written-    15,110
+                             word flags of 7,212 cells, coverage buffers
+``rrc_cov_read``      top    coverage read, fill, popcount                         885
+``rrc_window``        top    pass sequencer, queue, line buffers, credit           3,571
+``rrc_gain_table``    top    gain table, initial pair and flags, updates           1,928
+``rrc_cam_in``        top    camera input and frame acceptance                     294
+``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,706
+``rrc_fit_solve``     top    closed-form gain and offset                           6,164
+``rrc_res_out``       top    capture, output and ready registers                   220
+====================  =====  ====================================================  ================
+
+The last four units of the reader group (``rrc_cov_read`` to ``rrc_cam_in``)
+give 6,519 cells when synthesized together. The top holds about 30,700
+cells besides the tiles, against the estimate of 25,000. With four tiles the macro
+holds about 125,300 cells before placement.
+
+7. Reset and test
+=================
+
+``rst_n`` is asynchronous and active low. It enters a two-stage reset
+synchronizer in ``rrc_top`` whose first stage is fed a constant 1. Both
+stages are cleared by ``rst_n`` at once, and the second stage drives a
+buffered reset tree to the control registers of the top and, through the
+``rst_n`` pin of each tile, of the tiles. Assertion therefore clears all
+control registers together without a clock edge, and release reaches all of
+them in the same cycle, two edges after ``rst_n`` rises. The tree is timed
+for recovery and removal. Pure data registers have no reset. The interface
+specification, section 4, gives the cycle counts at the ports.
+
+All other registers are scan registers, stitched into 8 chains from
+``scan_in`` on the west edge through the top's west region, the four tiles in
+order and the east region to ``scan_out`` on the east edge. Scan registers
+replace the functional ones after the floorplan, and the chains are stitched
+by location after a first global placement. The clock gates (``sg13g2_slgcp_1``)
+take ``scan_en`` as their test enable and open for shift. The reset
+synchronizer is kept out of the chains. ``rst_n`` must therefore be held high
+through scan shift and capture, because a low pulse would clear the loaded
+state through the synchronizer, which the chains do not control.
+
+8. Clocking
+===========
+
+The macro has one clock, ``clk_px``. It runs at 6.45 ns (155 MHz) in the
+functional mode and at 40 ns in scan shift. Both modes carry a setup
+uncertainty of 0.19 ns, a hold uncertainty of 0.05 ns and an on-chip
+variation of 5% on cells and nets. Port budgets are given in the interface
+specification, section 1, and count from the mean clock arrival at the
+registers.
+
+``clk_px`` enters on the west edge. The top's tree drives the top's
+registers, the 18 SRAM clock pins and the ``clk_px`` pins of the four tiles,
+which sit on the tiles' north edges below a trunk in the north band. Each
+tile has a tree of its own, and the tile's timing views carry its insertion
+delay (about 1.3 ns at the slow corner). Top-level timing thus sees the
+tile's port registers at their real clock arrival. Port registers must stay
+within 0.7 ns of each other across the hierarchy.
+
+The SRAM read path sets the clock plan. At the slow corner the macros give
+5.13 ns (1P 256x32) to 5.33 ns (1P 256x48 and 2P 256x32) from clock to
+output, or 5.39 to 5.60 ns with the 5% derate. Of the 6.26 ns that remain
+after setup uncertainty, the read register's setup takes about 0.33 ns, which
+leaves 0.33 to 0.54 ns for the wire from DOUT. Each SRAM clock pin is
+therefore taken from an early tap of the tree, about 0.5 ns ahead of the mean
+register arrival, which adds that time to each read path. The early clock
+also covers most of the macros' input hold time (0.87 ns at the slow corner
+and 0.33 ns at the fast), and the write side keeps its margin because its
+setup time is negative.
+
+A pipeline stage with ``L`` ns of logic needs ``1.05 * (0.40 + L) + 0.33 +
+0.19 + 0.03`` ns, with 0.40 ns clock to output, 0.33 ns setup and 0.03 ns of
+hold margin. That bounds ``L`` at 5.2 ns after placement, and synthesis aims
+at 4.7 ns to leave room for wires.
+
+9. Floorplan
+============
+
+9.1 Outline and regions
+-----------------------
+
+The macro outline is 4,330.08 by 1,402.38 um (6.07 mm2, aspect 3.09), with
+core margins of 3.84 um at the sides and 3.78 um at the top and bottom. Its
+height follows from the tiles. A tile is 350 rows of 3.78 um, 1,323.00 um,
+and sits 34.02 um above the core bottom, with a north band of 37.80 um above
+it. The regions from west to east are listed below.
+
+====================  ====================  ====================================================
+region                x (um)                content
+====================  ====================  ====================================================
+west logic            3.84 to 253.44        camera input, reference input, renderer
+coverage column       253.44 to 670.08      8 coverage macros in four face-to-face pairs, one
+                                            pair a subrow, buffer 0 below buffer 1
+middle logic          670.08 to 873.60      coverage reader, popcount
+line-buffer column    873.60 to 1,576.43    pairs of line buffers 0 and 1, 2 and 3, and line
+                                            buffer 4 with the gain table, window registers
+tiles                 1,640.16 to 3,534.24  four tiles with 20.16 um channels
+east region           3,554.40 to 4,326.24  fit-sum macros (x with y, xx with xy), fit sums,
+                                            solver, output registers
+====================  ====================  ====================================================
+
+The macros of a pair face each other across a channel of 21 rows (79.38 um),
+the lower one mirrored. Each pair is centred in an equal share of the core
+height. The read registers of each macro are held to a strip 20 um deep along
+its pin edge, because the read path leaves no time for a wire across the
+channel. Macro halos are 10 um at the sides and 5 um above and below.
+
+The north band above the tiles and the strip below them carry only wires and
+repair buffers. The band carries the clock trunk, the reset and scan-enable
+trees and the ready decision, which crosses from ``rrc_ref_in`` to the
+``s_ref_tready`` register at the east edge in one cycle. No top-level net
+crosses a tile, because the tile abstract blocks Metal1 to Metal5.
+
+9.2 Tiles and channels
+----------------------
+
+The tile height is fixed at 350 rows and its width follows from its cell
+area at 62% utilization, 458.40 um with the current netlist. Four tiles and
+three channels of 20.16 um (42 sites) span 1,894.08 um. Each tile-to-tile
+path runs from a register in one tile to a register in the next. Of the
+6.26 ns after setup uncertainty, 1.80 ns belong to the launching tile (clock
+to output and the wire to its east edge), 0.10 ns to the channel and 4.36 ns
+to the receiving tile, which holds the three-operand 25-bit add behind
+``w_fit_i`` (about 3.9 ns of logic).
+
+9.3 Pins
+--------
+
+The macro's inputs sit on the west edge and its outputs on the east edge,
+each in the order of the port table of the interface specification from
+south to north, on Metal3 (1.0 by 0.2 um). The 160 west pins are spread at
+8.40 um and the 117 east pins at 11.76 um, the largest multiples of the
+0.42 um track that fit the core height.
+
+A tile has 678 pin pairs on Metal3, each west pin at the height of its east
+partner, so one abstract serves all four tiles and the channel wires run
+straight. The pairs are spaced at 1.68 um (4 tracks) in bus order from south
+to north: scan, update, fit, result, reference, camera and configuration.
+``scan_en``, ``clk_px`` and ``rst_n`` sit on Metal4 at the middle of the
+north edge, 9.6 um apart.
+
+9.4 Layers and power grid
+-------------------------
+
+The layers and grids of the two levels are listed below.
+
+=====  ================  ===================================================  ==========
+level  signal layers     grid                                                 supply pins
+=====  ================  ===================================================  ==========
+tile   Metal1 to Metal4  Metal1 rails, Metal4 and Metal5 straps 2.20 um wide  Metal5
+                         at a 100 um pitch
+top    Metal1 to Metal5  TopMetal1 and TopMetal2 straps 2.20 um wide at a     TopMetal2
+                         75.60 um pitch, Metal5 straps at 20 um over each
+                         SRAM's Metal4 pins, TopMetal1 onto the tiles'
+                         Metal5 straps
+=====  ================  ===================================================  ==========
+
+The tile needs the vertical Metal4 straps because its Metal1 rails and Metal5
+straps both run east to west. The static IR-drop limit of 3% per rail is
+split into 1% inside a tile and 2% at the top, since the drops of the two
+levels add. Both levels start at 62% utilization.
