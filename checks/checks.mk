@@ -1,0 +1,117 @@
+# ============================================================================
+# checks.mk : project checks beyond the sign-off run
+# ============================================================================
+
+CHECKS_DIR    := $(ROOT)/checks
+CHECKS_BUILD  := $(BUILD)/checks
+FAULTS_DIR    := $(ROOT)/tests/faults
+CHECK_THREADS ?= 4
+CHECK_STAGE   ?= place
+OPENROAD      ?= openroad
+STA           ?= sta
+
+include $(TOOLS_DIR)/checks_tools.mk
+
+# Level of each short name
+CHECK_LEVEL_tile := rrc_tile
+CHECK_LEVEL_top  := rrc_top
+
+# Output of the open tools without their banners and notes
+CHECK_FILTER := grep -v -e '^\[INFO' -e '^OpenROAD ' -e '^Features included' -e 'licens'
+
+# $(call check_layout,LEVEL) runs the floorplan check on the layout in CHECK_DEF
+check_layout = env LEVEL=$(1) DEF=$(CHECK_DEF) CONFIG=$(ROOT)/flow/$(1).cfg.tcl \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+check-floorplan-tile check-floorplan-top: check-floorplan-%:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_layout,$(CHECK_LEVEL_$*)) > $(CHECKS_BUILD)/floorplan_$*.log 2>&1; \
+	  status=$$?; $(CHECK_FILTER) $(CHECKS_BUILD)/floorplan_$*.log; exit $$status
+
+check-floorplan-tile: CHECK_DEF ?= $(BUILD)/rrc_tile/$(CHECK_STAGE)/$(CHECK_STAGE).def
+check-floorplan-top:  CHECK_DEF ?= $(BUILD)/rrc_top/$(CHECK_STAGE)/$(CHECK_STAGE).def
+
+# A copy of the top layout with one input pin on the east edge and one memory
+# turned by 90 degrees must fail on those two items among any others.
+FAULT_PIN   := s_cam_tvalid
+FAULT_MACRO := u_window.u_line2.u_macro
+
+check-floorplan-fault: CHECK_DEF := $(CHECKS_BUILD)/fault/floorplan_damaged.def
+check-floorplan-fault:
+	@mkdir -p $(CHECKS_BUILD)/fault
+	@python3 $(FAULTS_DIR)/floorplan_damage.py $(BUILD)/rrc_top/$(CHECK_STAGE)/$(CHECK_STAGE).def \
+	  $(CHECK_DEF) $(FAULT_PIN) $(FAULT_MACRO)
+	@log=$(CHECKS_BUILD)/fault/floorplan.log; \
+	  if $(call check_layout,rrc_top) > $$log 2>&1; then \
+	    echo "check-floorplan-fault: the damaged layout passed"; exit 1; fi; \
+	  grep '^FAIL' $$log; \
+	  grep -q '^FAIL  west pins .*$(FAULT_PIN) on the east edge' $$log && \
+	  grep -q '^FAIL  memory orientation .*$(FAULT_MACRO) R90' $$log || \
+	    { echo "check-floorplan-fault: the check failed for another reason"; exit 1; }; \
+	  echo "check-floorplan-fault: failed as expected"
+
+.PHONY: check-floorplan-tile check-floorplan-top check-floorplan-fault
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+XCHECK_SEED   ?= 1
+SRAM_MODELS   := $(SRAM_DIR)/verilog
+XCHECK_FAULT  := $(CHECKS_BUILD)/xcheck_fault
+
+# The memory models instantiate cores from files of other names
+XCHECK_LIBRARY := -y $(SRAM_MODELS) +libext+.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call xcheck_files,DIR,RTL) writes DIR/files.f
+xcheck_files = mkdir -p $(1) && printf '%s\n' $(2) $(CHECKS_DIR)/sg13g2_slgcp_1.sv \
+  $(CHECKS_DIR)/rrc_xcheck_tb.sv $(XCHECK_LIBRARY) > $(1)/files.f
+
+check-xcheck:
+	@$(call xcheck_files,$(CHECKS_BUILD)/xcheck,$(RTL))
+	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck); status=$$?; \
+	  grep -E '^(ERROR|FATAL).*|^xcheck:' $(CHECKS_BUILD)/xcheck/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(CHECKS_BUILD)/xcheck/xcheck.log; then \
+	    echo "check-xcheck: failed, see $(CHECKS_BUILD)/xcheck/xcheck.log"; exit 1; fi
+
+# A copy of the result register file without the reset of m_res_tuser must
+# fail on exactly that output.
+check-xcheck-fault:
+	@mkdir -p $(XCHECK_FAULT)
+	@python3 $(FAULTS_DIR)/xcheck_damage.py $(ROOT)/rtl/rrc_res_out.sv $(XCHECK_FAULT)/rrc_res_out.sv
+	@$(call xcheck_files,$(XCHECK_FAULT),$(filter-out %/rrc_res_out.sv,$(RTL)) $(XCHECK_FAULT)/rrc_res_out.sv)
+	@if $(call xcheck_sim,$(XCHECK_FAULT)); then \
+	  echo "check-xcheck-fault: the damaged design passed"; exit 1; fi; \
+	  grep -E '^xcheck:' $(XCHECK_FAULT)/xcheck.log | tail -2; \
+	  if grep '^ERROR.*xcheck: cycle' $(XCHECK_FAULT)/xcheck.log | grep -v -q 'm_res_tuser x'; then \
+	    echo "check-xcheck-fault: another output was unknown"; exit 1; fi; \
+	  grep -q '^ERROR.*xcheck: cycle .*m_res_tuser xx' $(XCHECK_FAULT)/xcheck.log || \
+	    { echo "check-xcheck-fault: the check failed for another reason"; exit 1; }; \
+	  echo "check-xcheck-fault: failed as expected"
+
+.PHONY: check-xcheck check-xcheck-fault
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# The tile is timed from its own netlist, so its abstract views stay out
+# $(call check_timing,SCRIPT)
+check_timing = env BUILD=$(BUILD) SDC=$(ROOT)/constraints/rrc_top.sdc MODE=func \
+  LIBS_SLOW="$(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))" \
+  LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \
+  $(STA) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/$(1)
+
+check-port-skew check-tile-links: check-%:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_timing,$(subst -,_,$*).tcl) > $(CHECKS_BUILD)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|info|Error)|passed,' $(CHECKS_BUILD)/$*.log; exit $$status
+
+.PHONY: check-port-skew check-tile-links

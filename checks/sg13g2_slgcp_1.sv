@@ -1,0 +1,23 @@
+// ============================================================================
+// sg13g2_slgcp_1.sv : clock gate model for four-state simulation
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
