@@ -83,13 +83,4 @@ module rrc_blur
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  for (genvar tap = 0; tap < KERNEL_TAPS; tap++) begin : g_coverage_check
-    coverage_range : assert property (
-      @(posedge clk) window_valid |-> window[tap*COV_W +: COV_W] <= COV_W'(16)
-    );
-  end
-
 endmodule

@@ -446,10 +446,10 @@ module rrc_fit_solve
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
-      refresh_not_dropped : assert final (!(refresh_valid && hold_valid && !start));
-      offset_stage_free   : assert final (!(handoff && offset_busy && !offset_done));
+      refresh_not_dropped : assert (!(refresh_valid && hold_valid && !start));
+      offset_stage_free   : assert (!(handoff && offset_busy && !offset_done));
     end
   end
 

@@ -316,9 +316,9 @@ module rrc_fit_sums
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
-      sram_port_conflict : assert final (!(read_enable && write_enable && (region == write_region)));
+      sram_port_conflict : assert (!(read_enable && write_enable && (region == write_region)));
     end
   end
 

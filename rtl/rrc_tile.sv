@@ -238,6 +238,14 @@ module rrc_tile
       .blur         (blur)
     );
 
+    // Coverage never exceeds 16, which sizes the row sums
+    for (genvar tap = 0; tap < KERNEL_TAPS; tap++) begin : g_coverage_check
+      coverage_range : assert property (
+        @(posedge clk_px) disable iff (!rst_n)
+        stage_valid |-> lane_window[tap*COV_W +: COV_W] <= COV_W'(16)
+      );
+    end
+
     rrc_predict u_predict (
       .clk        (clk_px),
       .scan_en    (scan_en),

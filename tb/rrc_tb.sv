@@ -122,6 +122,7 @@ module rrc_tb;
 
   // Reset
   logic reset_level;
+  logic power_on_done;
   int   reset_left;
   int   reset_next;
   int   release_cycle;
@@ -320,7 +321,12 @@ module rrc_tb;
   // ---------------------------------------------------------------------------
   // Output sampling and reset drive at the falling edge
   // ---------------------------------------------------------------------------
-  initial rst_n = 1'b0;
+  // A falling edge at the start resets the synchronizer from any state
+  initial begin
+    rst_n = 1'b1;
+    #1ps;
+    rst_n = 1'b0;
+  end
 
   always @(negedge clk_px) begin
     ready_seen = s_ref_tready;
@@ -339,6 +345,7 @@ module rrc_tb;
     cycle = 0;
     errors = 0;
     reset_level = 1'b0;
+    power_on_done = 1'b0;
     reset_left = 8;
     reset_next = 0;
     release_cycle = -1;
@@ -389,14 +396,26 @@ module rrc_tb;
 
     cycle++;
 
+    // Power-on reset is pulsed twice. The second pulse starts with the
+    // synchronized reset high, so that every register, clock-gated ones
+    // too, sees its falling edge from any start state.
+    if (!power_on_done) begin
+      if (cycle == 4) reset_level = 1'b1;
+      if (cycle == 8) begin
+        reset_level = 1'b0;
+        reset_left = 8;
+        power_on_done = 1'b1;
+      end
+    end
+
     // Ports held quiet during reset
-    if (!reset_seen && cycle > 1) begin
+    if (!reset_seen && power_on_done && cycle > 9) begin
       if (ready_seen !== 1'b0) fail("s_ref_tready not low during reset");
       if (result_valid_seen !== 1'b0) fail("m_res_tvalid not low during reset");
     end
 
     // Reset sequencing, results in flight are lost
-    if (!rst_n) begin
+    if (!rst_n && power_on_done) begin
       flushed += queue_size;
       queue_size = 0;
       in_row = 1'b0;
@@ -405,7 +424,7 @@ module rrc_tb;
       if (reset_left > 0) reset_left--;
       if (reset_left == 0) reset_level = 1'b1;
       if (reset_next > 0) resume_pending = 1'b1;
-    end else if (release_cycle < 0) begin
+    end else if (release_cycle < 0 && power_on_done) begin
       release_cycle = cycle;
     end
 
@@ -420,7 +439,7 @@ module rrc_tb;
     end
 
     // Results
-    if (rst_n) begin
+    if (rst_n && power_on_done) begin
       if (result_valid_seen === 1'b1) begin
         check_result();
       end else begin
@@ -434,7 +453,7 @@ module rrc_tb;
     end
 
     // Reference beat taken at this edge
-    if (ref_valid && ready_seen === 1'b1 && rst_n) begin
+    if (ref_valid && ready_seen === 1'b1 && rst_n && power_on_done) begin
       if (verbose && (ref_index == 0 || ref_mem[ref_index - 1][64] || ref_mem[ref_index][64]
                       || cycle > offer_edge))
         $display("cycle %0d: reference beat %0d taken%s, offered %0d cycles earlier", cycle, ref_index,
@@ -501,7 +520,7 @@ module rrc_tb;
     end
 
     // Reference sender, held valid during reset to show that no beat is taken
-    if (!ref_valid && ref_index < ref_count) begin
+    if (!ref_valid && ref_index < ref_count && power_on_done) begin
       if (!rst_n || !reset_level)
         ref_valid = 1'b1;
       else
