@@ -1,0 +1,98 @@
+# ============================================================================
+# common.tcl : libraries, checkpoints and hooks shared by every stage
+# ============================================================================
+
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set flow_dir  $::env(FLOW_DIR)
+
+source $flow_dir/$level.cfg.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# A session that writes a timing view loads one corner alone, because the
+# views of a session with several corners all get the slow clock to output.
+set corners {slow fast}
+if {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env(LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $library
+  }
+}
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+
+# The flow leaves scan enable free, so that its tree is buffered and the
+# shift paths get hold repair. Sign-off holds it low in functional mode.
+# It changes only in shift mode, whose 40 ns are about six functional cycles.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path 6 -setup -from [get_ports scan_en]
+  set_multicycle_path 5 -hold  -from [get_ports scan_en]
+  source $::env(PLATFORM)/setRC.tcl
+  set_dont_use $::env(DONT_USE_LAYOUT)
+}
+
+# Port budgets count from the mean arrival of the built tree once the SDC
+# sees clock_tree_built, so that is set before the constraints are read.
+proc load_stage {stage} {
+  read_db $::level_dir/$stage/$stage.odb
+  if {$stage in {cts route}} {
+    set ::clock_tree_built 1
+  }
+  read_constraints
+  if {$stage in {cts route}} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc save_stage {stage} {
+  write_db  $stage.odb
+  write_def $stage.def
+  write_verilog $stage.v
+}
+
+# ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# Tool-specific settings stay outside the flow and are sourced when present
+proc run_hook {name} {
+  if {![info exists ::env(HOOKS)]} {
+    return
+  }
+  set script $::env(HOOKS)/$name.tcl
+  if {[file exists $script]} {
+    uplevel #0 [list source $script]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_stage {stage} {
+  set corner [lindex $::corners 0]
+  report_design_area                                        > $stage.area.rpt
+  report_worst_slack -max -digits 3                         > $stage.slack.rpt
+  report_tns -digits 3                                     >> $stage.slack.rpt
+  report_worst_slack -min -digits 3                        >> $stage.slack.rpt
+  report_checks -path_delay max -group_path_count 10 -format end -corner $corner > $stage.ends.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 -corner $corner                               > $stage.paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage.limits.rpt
+}

@@ -1,0 +1,90 @@
+# ============================================================================
+# rrc_tile.cfg.tcl : tile settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set die_rows            350
+set core_margin_x       3.84
+set core_margin_y       3.78
+set utilization         0.62
+
+# Buses from south to north, west port first
+set edge_buses {
+  {scan_in  scan_out}
+  {w_upd_o  e_upd_i}
+  {w_fit_i  e_fit_o}
+  {w_res_i  e_res_o}
+  {w_ref_i  e_ref_o}
+  {w_cam_i  e_cam_o}
+  {w_cfg_i  e_cfg_o}
+}
+set edge_pin_layer      Metal3
+set edge_pin_size       {1.0 0.2}
+
+set north_pins          {scan_en clk_px rst_n}
+set north_pin_layer     Metal4
+set north_pin_size      {0.2 1.0}
+set north_pin_spacing   9.6
+
+set scan_exclude        {}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Metal1 and Metal5 both run east to west, so vertical Metal4 straps join
+# the rails to the Metal5 straps that serve as the tile's supply pins.
+set grid_pin_layers     {Metal5}
+set rail_width          0.44
+#                       layer   width   pitch   offset
+set grid_straps {
+                       {Metal4  2.20    100.0   25.0}
+                       {Metal5  2.20    100.0   25.0}
+}
+set grid_connects {
+  {Metal1 Metal4}
+  {Metal4 Metal5}
+}
+set macro_grids         {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers       Metal2-Metal4
+set place_density       0.68
+set placement_regions   {}
+set setup_margin        0.0
+
+# Chains cross the tile from scan_in to scan_out
+set scan_chains         8
+set scan_column_um      10.0
+#                       x range (um)    from            to
+set scan_segments {
+                       {0 1e6           port:scan_in    port:scan_out}
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer   sg13g2_buf_16
+set clock_max_skew      0.15
+set hold_margin         0.03
+set early_clock_masters {}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_hold_margin   0.03
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.15
+  Metal4 0.15
+}
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,132 @@
+# ============================================================================
+# rrc_top.cfg.tcl : macro settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set row_height            3.78
+set die_height            1402.38
+set core_margin_x         3.84
+set core_margin_y         3.78
+
+# Regions from west to east, x in um
+set coverage_column       {403.44 883.44}
+set line_column           {1023.60 1773.60}
+set tile_x0               1790.16
+set tile_y                37.80
+set tile_channel          20.16
+set east_width            796.80
+
+# Memories face each other in pairs across a channel of rows, which holds
+# the read registers at their DOUT pins. The fit sums' two channels fill the
+# east region's height, because the sums and the solver work between them.
+set sram_channel          79.38
+set east_channel          396.90
+set sram_halo             10.0
+set pin_edge_halo         5.0
+set read_strip            20.0
+
+# Units by the zone that holds them in global placement: the renderer up
+# to the line buffer column, the line buffers' units from there to the
+# tiles, and the east region
+set unit_zones {
+  render {u_reset_sync u_ref_in u_render}
+  lines  {u_cov_read u_window}
+  east   {u_fit_sums u_fit_solve u_res_out}
+}
+set wire_channels         {u_render u_window}
+
+set west_pins {
+  clk_px rst_n s_cam_tdata s_cam_tvalid s_cam_tlast s_cam_tuser
+  s_ref_tdata s_ref_tvalid s_ref_tlast scan_en scan_in
+}
+set east_pins {
+  s_ref_tready m_res_tdata m_res_tvalid m_res_tlast m_res_tuser scan_out
+}
+set edge_pin_layer        Metal3
+set edge_pin_size         {1.0 0.2}
+
+# The reset synchronizer stays out of the chains
+set scan_exclude          {u_reset_sync.*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails reach TopMetal1 through via stacks, TopMetal2 straps are the supply
+# pins, Metal5 crosses the memories' Metal4 supply pins and TopMetal1 lands
+# on the tiles' Metal5 straps.
+set grid_pin_layers       {TopMetal2}
+set rail_width            0.44
+#                       layer      width   pitch   offset
+set grid_straps {
+                       {TopMetal1  2.20    75.60   13.60}
+                       {TopMetal2  2.20    75.60   13.60}
+}
+set grid_connects {
+  {Metal1 TopMetal1}
+  {TopMetal1 TopMetal2}
+}
+set macro_grids {
+  {memories
+    {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+    {{Metal5 2.20 20.00 5.00}}
+    {{Metal4 Metal5} {Metal5 TopMetal1}}}
+  {tiles
+    {rrc_tile}
+    {}
+    {{Metal5 TopMetal1}}}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers         Metal2-Metal5
+set place_density         0.66
+set placement_regions     {zone_render zone_lines zone_east}
+set setup_margin          0.0
+
+# Chains run through the west region, the four tiles and the east region
+set scan_chains           8
+set scan_column_um        10.0
+#                       x range                     from                   to
+set scan_segments {
+                       {0             u_tile0:xMin  port:scan_in           pin:u_tile0/scan_in}
+                       {u_tile3:xMax  1e6           pin:u_tile3/scan_out   port:scan_out}
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer     sg13g2_buf_16
+set clock_max_skew        0.15
+set hold_margin           0.03
+
+# Memory clock pins are tapped this far ahead of the registers
+set early_clock_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set early_clock_pins      {A_CLK B_CLK}
+set early_clock_lead      0.5
+set early_clock_allowance 0.15
+set early_clock_buffer    sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_hold_margin     0.03
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,327 @@
+# ============================================================================
+# rrc_top.floorplan.tcl : macro outline, memories, tiles and pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The width follows from the tiles, with the east region after them
+set tile_width  [microns [[[$block findInst u_tile0] getMaster] getWidth]]
+set tile_height [microns [[[$block findInst u_tile0] getMaster] getHeight]]
+set tiles_x1    [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
+set die_width   [expr {$tiles_x1 + $tile_channel + $east_width + $core_margin_x}]
+puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um"
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+                   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+make_cell_tracks
+
+set core_bottom $core_margin_y
+set core_top    [expr {$die_height - $core_margin_y}]
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Four tiles in a row across the middle, tile t west of tile t+1, so that
+# every east pin faces its west partner across one channel.
+for {set tile 0} {$tile < 4} {incr tile} {
+  set x [expr {$tile_x0 + $tile * ($tile_width + $tile_channel)}]
+  place_macro -macro_name u_tile$tile -location [list $x $tile_y] -orientation R0 -exact
+}
+set tiles_y1 [expr {$tile_y + $tile_height}]
+puts "floorplan: tiles from x [format %.2f $tile_x0] to [format %.2f $tiles_x1] um"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Inputs on the west edge and outputs on the east edge, each list from south
+# to north, spread over the core height on the track grid.
+proc place_edge {ports x} {
+  set bits {}
+  foreach port $ports {
+    set found [port_bits $port]
+    if {![llength $found]} {
+      error "floorplan: no port $port"
+    }
+    lappend bits {*}$found
+  }
+  set pitch [expr {floor(($::core_top - $::core_bottom) / [llength $bits] / 0.42) * 0.42}]
+  set y [expr {round(($::core_bottom + $pitch / 2) / 0.42) * 0.42}]
+  foreach bit $bits {
+    place_pin -pin_name $bit -layer $::edge_pin_layer -location [list $x $y] \
+      -pin_size $::edge_pin_size -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+  puts "floorplan: [llength $bits] pins at a pitch of [format %.2f $pitch] um"
+}
+
+place_edge $west_pins 0
+place_edge $east_pins $die_width
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+# Memory instances of one master whose name holds the given text, in name
+# order. Names are compared without the escapes that brackets carry.
+proc memories {master text} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string first $text $name] >= 0} {
+      lappend found [list $name $inst]
+    }
+  }
+  lmap entry [lsort -index 0 $found] { lindex $entry 1 }
+}
+
+# A face-to-face pair: the lower macro mirrored so that its pins face up,
+# the upper one upright with its pins facing down, rows between them.
+proc place_pair {lower upper x channel_y channel} {
+  set lower_height [microns [[$lower getMaster] getHeight]]
+  place_macro -macro_name [$lower getName] -orientation MX -exact \
+    -location [list $x [expr {$channel_y - $lower_height}]]
+  place_macro -macro_name [$upper getName] -orientation R0 -exact \
+    -location [list $x [expr {$channel_y + $channel}]]
+}
+
+# Pairs spread over the core height, channels on the row grid
+proc place_column {pairs x channel} {
+  set slot [expr {($::core_top - $::core_bottom) / [llength $pairs]}]
+  set index 0
+  foreach pair $pairs {
+    lassign $pair lower upper
+    set middle [expr {$::core_bottom + ($index + 0.5) * $slot}]
+    set channel_y [expr {round(($middle - $channel / 2) / $::row_height) * $::row_height}]
+    place_pair $lower $upper $x $channel_y $channel
+    incr index
+  }
+}
+
+# Coverage: one pair for each subrow, buffer 0 below buffer 1
+set coverage_pairs {}
+for {set subrow 0} {$subrow < 4} {incr subrow} {
+  set pair {}
+  for {set buffer 0} {$buffer < 2} {incr buffer} {
+    lappend pair [memories RM_IHPSG13_1P_256x32_c2_bm_bist "g_buffer\[$buffer\].g_subrow\[$subrow\]"]
+  }
+  lappend coverage_pairs $pair
+}
+place_column $coverage_pairs [lindex $coverage_column 0] $sram_channel
+
+# Line buffers in order, the last one paired with the gain table
+set lines [memories RM_IHPSG13_1P_256x48_c2_bm_bist u_line]
+set gain  [memories RM_IHPSG13_2P_256x32_c2_bm_bist u_gain_table]
+place_column [list [lrange $lines 0 1] [lrange $lines 2 3] [list [lindex $lines 4] $gain]] \
+  [lindex $line_column 0] $sram_channel
+
+# Fit sums, x facing y and xx facing xy across channels that fill the
+# height, so that the sums and the solver work between the pin edges
+set east_x0 [expr {$tiles_x1 + $tile_channel}]
+foreach name {x y xx xy} {
+  set sums($name) [memories RM_IHPSG13_2P_256x32_c2_bm_bist "u_sram_$name."]
+}
+place_column [list [list $sums(x) $sums(y)] [list $sums(xx) $sums(xy)]] \
+  [expr {$east_x0 + $sram_halo}] $east_channel
+
+# Every macro must have been found and placed
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "floorplan: macro [$inst getName] has no place"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# The read registers of each memory are held to a strip of rows along its
+# pin edge, because 0.33 ns after the clock to output leave no room for a
+# wire across the channel. The tie cells of its unused pins join them.
+set region_count 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set prefix "[string range [$inst getName] 0 end-[string length .u_macro]].read_data"
+  set registers {}
+  foreach other [$block getInsts] {
+    if {[string first $prefix [$other getName]] == 0} {
+      lappend registers $other
+    }
+  }
+  if {![llength $registers]} {
+    error "floorplan: no read registers beside [$inst getName]"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend registers [$driver getInst]
+    }
+  }
+
+  set box [$inst getBBox]
+  set depth [expr {round($read_strip * $dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [$box yMax]
+    set y1 [expr {$y0 + $depth}]
+  } else {
+    set y1 [$box yMin]
+    set y0 [expr {$y1 - $depth}]
+  }
+  set region [odb::dbRegion_create $block "read_strip_$region_count"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region "read_strip_$region_count"]
+  foreach register $registers {
+    $group addInst $register
+  }
+  incr region_count
+}
+puts "floorplan: $region_count read strips"
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# The tiles' abstract closes every signal layer, so a unit split across the
+# row of tiles would have to wire around it through the narrow bands, and
+# the renderer would fill the line buffers' channels. Global placement
+# holds each unit to its zone, the read registers keeping their strips.
+# Cells of the top's own glue follow most of their neighbours.
+set zone_bounds(render) [list $core_margin_x [lindex $line_column 0]]
+set zone_bounds(lines)  [list [lindex $line_column 0] $tile_x0]
+set zone_bounds(east)   [list [expr {$tiles_x1 + $tile_channel}] [expr {$die_width - $core_margin_x}]]
+foreach {zone units} $unit_zones {
+  lassign $zone_bounds($zone) x0 x1
+  set region [odb::dbRegion_create $block "zone_$zone"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+                            [expr {round($x1 * $dbu)}] [expr {round($core_top * $dbu)}]
+  set zone_group($zone) [odb::dbGroup_create $region "zone_$zone"]
+  foreach unit $units {
+    set zone_of($unit) $zone
+  }
+}
+
+set free {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[info exists zone_of($unit)]} {
+    $zone_group($zone_of($unit)) addInst $inst
+  } else {
+    lappend free $inst
+  }
+}
+
+# The zone of a cell, or of the read strip that holds it
+proc zone_of_inst {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return ""
+  }
+  if {[string match zone_* [$group getName]]} {
+    return [string range [$group getName] 5 end]
+  }
+  set x [[lindex [[$group getRegion] getBoundaries] 0] xMin]
+  zone_at $x
+}
+
+proc zone_at {x} {
+  foreach zone [array names ::zone_bounds] {
+    lassign $::zone_bounds($zone) x0 x1
+    if {$x >= $x0 * $::dbu && $x < $x1 * $::dbu} {
+      return $zone
+    }
+  }
+  return ""
+}
+
+for {set pass 0} {$pass < 4 && [llength $free]} {incr pass} {
+  set left {}
+  foreach inst $free {
+    array unset votes
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set zone [zone_of_inst [$other getInst]]
+        if {$zone ne ""} {
+          incr votes($zone)
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set zone [zone_at [[$bterm getBBox] xMin]]
+        if {$zone ne ""} {
+          incr votes($zone)
+        }
+      }
+    }
+    if {![array size votes]} {
+      lappend left $inst
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
+    $zone_group($best) addInst $inst
+  }
+  set free $left
+}
+foreach inst $free {
+  $zone_group(render) addInst $inst
+}
+foreach zone [array names zone_group] {
+  puts "floorplan: [llength [$zone_group($zone) getInsts]] cells held to zone $zone"
+}
+
+# ----------------------------------------------------------------------------
+# Rows and keep-outs
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $pin_edge_halo
+
+# The north band above the tiles, the strip below them and the channels
+# between them carry only wires and the buffers that repair puts there.
+proc soft_blockage {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+soft_blockage $tile_x0 $tiles_y1 $tiles_x1 $core_top
+soft_blockage $tile_x0 $core_bottom $tiles_x1 $tile_y
+
+# Between its read strips a channel carries the memory wires out to its
+# ends, so global placement leaves it to them.
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$inst getOrient] ne "MX"
+      || $unit ni $wire_channels} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bottom [expr {[microns [$box yMax]] + $read_strip}]
+  set top    [expr {[microns [$box yMax]] + $sram_channel - $read_strip}]
+  soft_blockage [microns [$box xMin]] $bottom [microns [$box xMax]] $top
+}
