@@ -204,3 +204,23 @@ clean-top:
 
 .PHONY: tile top all clean-tile clean-top
 .DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------------
+# Checks, sign-off and continuous integration
+# ----------------------------------------------------------------------------
+
+include $(ROOT)/checks/checks.mk
+-include $(ROOT)/flow/targets.mk
+
+SIGNOFF_JOBS ?= 6
+
+# Lock, design description and bench at both levels, with mutants on the top
+ci-bench:
+	signoff lock
+	signoff run signoff/rrc_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_tile.ci
+	signoff run signoff/rrc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
+
+ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
+    check-floorplan-fault check-xcheck check-xcheck-fault
+
+.PHONY: ci ci-bench

@@ -19,6 +19,7 @@
     "rtl/rrc_render.sv",
     "rtl/rrc_render_engine.sv",
     "rtl/rrc_render_flags.sv",
+    "rtl/rrc_render_queue.sv",
     "rtl/rrc_res_out.sv",
     "rtl/rrc_reset_sync.sv",
     "rtl/rrc_sram_1p_256x32.sv",

@@ -219,20 +219,29 @@ its windows are flagged.
 4.2 Reference deadlines
 -----------------------
 
-Coverage has two row buffers. The renderer takes a row slot only when a
-buffer is free, and the first beat of a slot waits for it. ``T(R)`` is the
-cycle in which beat 0 of camera row ``R`` is sampled. The buffer for row
-``R`` frees at ``T(R-3) - REF_AHEAD - F`` and row ``R`` is first read at
-``T(R-2) - REF_AHEAD - F``, with ``REF_AHEAD = 12`` and ``F`` given in the
-interface specification. A row is in time when its last write lands before
-that read. The records of a row slot are rendered at one record a cycle on
-each subrow and one coverage-word write a cycle on each subrow. Writes to one
-word are merged, so a word is written at most once a row.
+Coverage has two row buffers. ``T(R)`` is the cycle in which beat 0 of
+camera row ``R`` is sampled. With the reference in time and the camera
+steady, the buffer that will hold row ``R`` is released at ``T(R-3) - 18``,
+and the first word of row ``R`` is read at ``T(R-2) - 16``, so the renderer
+has 254 cycles from the release to the complete row.
 
-A row renders in time when, for every subrow, the records of that subrow in
-beats ``b`` to the end of the slot cause at most ``256 - b - F`` writes and
-records, for every ``b``. A row of 512 records, two a beat on two different
-subrows, with each record inside one or two words, meets it.
+A row slot is accepted ahead of its buffer. Each subrow engine has a queue of
+16 records, so a slot may be sent as far ahead as ``s_ref_tready`` allows.
+Once the buffer is released, each engine takes one record a cycle and writes
+one coverage word a cycle into its subrow. Writes to one word are merged, so a
+word is written at most once a row. The fixed latency ``F`` from the transfer
+of a slot's last beat to the complete row is 9 cycles when no work is queued.
+
+Let ``d(b)`` be the number of cycles from ``T(R-3) - 18`` to the transfer of
+beat ``b`` of the slot, or 0 for a beat transferred earlier. A row renders in
+time when, for every subrow and every beat ``b``, the records of that subrow
+in beats ``b`` to the end of the slot, and the coverage-word writes that they
+cause, each number at most ``247 - d(b)``. In particular the last beat of a
+slot must be transferred by ``T(R-3) + 228``, and a slot whose last beat is
+transferred one cycle later is late. A full row of 512 records, two a beat,
+spread evenly over the four subrows (128 records and at most 247 writes on
+each), meets the condition. A row that puts more than 247 records or writes
+on one subrow cannot meet it, whatever its timing, and is flagged late.
 
 4.3 Configuration
 -----------------
@@ -242,10 +251,12 @@ before the first frame start after reset, and after a late abort. They are
 never dropped.
 
 Configuration records for a frame stand after the beat that ends row slot 3
-of the previous frame and before the frame's own frame start record. Because
-a slot waits for its buffer, such a record is taken after the previous
-frame's first window and first camera beat, so one shadow copy suffices.
-The minimum frame height is 8 rows.
+of the previous frame and before the frame's own frame start record. A
+configuration record is issued only once the buffer of its row slot has been
+released, so such a record is taken after the previous frame's first window
+and first camera beat, and one shadow copy suffices. A frame start record
+waits until every earlier row is complete. The minimum frame height is 8
+rows.
 
 4.4 Late reference
 ------------------

@@ -39,6 +39,7 @@ module rrc_render
   logic [1:0][QX_W-1:0]   lane_end;
   logic [1:0]             lane_frame;
   logic [1:0]             lane_span;
+  logic [1:0]             lane_config;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     assign lane_record[l] = record_data[32*l +: 32];
@@ -49,42 +50,45 @@ module rrc_render
     assign lane_frame[l]  = record_lanes[l] && lane_type[l] == REC_FRAME &&
                             lane_record[l][HEIGHT_W-1:0] != '0;
     assign lane_span[l]   = record_lanes[l] && lane_type[l] == REC_SPAN;
+    assign lane_config[l] = record_lanes[l] && lane_type[l] == REC_CONFIG;
   end
 
   // ---------------------------------------------------------------------------
   // Slot acceptance
   // ---------------------------------------------------------------------------
   logic [HEIGHT_W-1:0] slots_left;
-  logic                slot_open;
   logic                write_pointer;
-  logic [1:0]          buffer_busy;
+  logic [5:0]          rows_pending;
+  logic [5:0]          rows_unreleased;
 
   logic                in_frame;
   logic                opens_frame;
-  logic                opens_slot;
   logic                in_slot;
   logic [HEIGHT_W-1:0] new_height;
-  logic [3:0]          engine_room_one;
-  logic [3:0]          engine_room_two;
-  logic                engine_room;
+  logic [3:0]          engine_room;
   logic                accept;
   logic                close_slot;
   logic [1:0]          lane_taken;
+  logic [1:0]          row_complete;
+  logic [1:0]          release_now;
 
   assign in_frame    = slots_left != '0;
   assign opens_frame = !in_frame && (lane_frame != 2'b00);
-  assign opens_slot  = opens_frame || (in_frame && !slot_open);
   assign in_slot     = in_frame || opens_frame;
   assign new_height  = lane_frame[0] ? lane_record[0][HEIGHT_W-1:0] : lane_record[1][HEIGHT_W-1:0];
-  assign engine_room = record_last ? (&engine_room_two) : (&engine_room_one);
 
-  // Records outside a frame are dropped, except a frame start, which waits
-  // for the header mailbox and for its buffer like any slot entry.
+  // Records outside a frame are dropped. A frame start waits for the header
+  // mailbox and until every accepted row is complete, so that a late abort
+  // never empties the queues of records that belong to the next frame.
+  // A configuration record in a slot waits until the slot's buffer has been
+  // released, as if the slot had to enter its buffer first. Issued earlier,
+  // it could reach the thresholds before the current frame's first camera
+  // beat while the camera lags the reference.
   assign record_ready = !late_abort &&
                         (!in_slot ||
-                         (engine_room &&
-                          (!opens_slot || !buffer_busy[write_pointer]) &&
-                          (!opens_frame || !frame_valid)));
+                         ((&engine_room) &&
+                          (!opens_frame || (!frame_valid && rows_pending == '0)) &&
+                          (lane_config == 2'b00 || rows_unreleased <= 6'd1)));
 
   assign accept     = record_valid && record_ready;
   assign close_slot = accept && in_slot && record_last;
@@ -94,23 +98,44 @@ module rrc_render
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slots_left    <= '0;
-      slot_open     <= 1'b0;
       write_pointer <= 1'b0;
     end else if (late_abort) begin
       slots_left    <= '0;
-      slot_open     <= 1'b0;
       write_pointer <= 1'b0;
     end else if (accept && in_slot) begin
       if (record_last) begin
         slots_left    <= (opens_frame ? new_height : slots_left) - HEIGHT_W'(1);
-        slot_open     <= 1'b0;
         write_pointer <= !write_pointer;
-      end else begin
-        slot_open <= 1'b1;
-        if (opens_frame) begin
-          slots_left <= new_height;
-        end
+      end else if (opens_frame) begin
+        slots_left <= new_height;
       end
+    end
+  end
+
+  // Rows accepted and not yet complete, and not yet released. A completion
+  // counts one cycle late, which only delays a waiting frame start.
+  logic [1:0] row_completed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_pending    <= '0;
+      rows_unreleased <= '0;
+      row_completed   <= '0;
+    end else if (late_abort) begin
+      rows_pending    <= '0;
+      rows_unreleased <= '0;
+      row_completed   <= '0;
+    end else begin
+      rows_pending    <= rows_pending + 6'(close_slot) - 6'(row_completed[0]) - 6'(row_completed[1]);
+      rows_unreleased <= rows_unreleased + 6'(close_slot) - 6'(release_now[0]) - 6'(release_now[1]);
+      row_completed   <= row_complete;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      pending_in_range    : assert (late_abort || rows_unreleased != '1 || !close_slot);
+      pending_before_free : assert (late_abort || rows_pending <= rows_unreleased);
     end
   end
 
@@ -134,6 +159,28 @@ module rrc_render
   end
 
   // ---------------------------------------------------------------------------
+  // Buffer release and flag clear
+  // ---------------------------------------------------------------------------
+  // The written flags of a buffer clear in the edge that samples its release,
+  // so the engines may write the next row from the following cycle. After
+  // reset the flags of both buffers clear once before any engine starts.
+  logic [1:0] clear_flags;
+  logic [1:0] buffer_ready;
+  logic       flags_clean;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags_clean <= 1'b0;
+    end else begin
+      flags_clean <= 1'b1;
+    end
+  end
+
+  assign release_now  = buffer_release & buffer_full;
+  assign clear_flags  = release_now | {2{late_abort || !flags_clean}};
+  assign buffer_ready = ~buffer_full & {2{flags_clean}};
+
+  // ---------------------------------------------------------------------------
   // Subrow engines
   // ---------------------------------------------------------------------------
   logic [3:0]       write_valid;
@@ -147,83 +194,64 @@ module rrc_render
     logic span_here;
     logic lane_select;
 
+    // The flush bit of an entry is record_last itself, which equals
+    // close_slot whenever the entry is pushed and is known earlier.
     assign lane_select = !(lane_taken[0] && lane_subrow[0] == 2'(s));
     assign span_here   = lane_taken[lane_select] && lane_subrow[lane_select] == 2'(s);
 
     rrc_render_engine u_engine (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .late_abort    (late_abort),
-      .span_valid    (span_here),
-      .span_start    (lane_start[lane_select]),
-      .span_end      (lane_end[lane_select]),
-      .flush_valid   (close_slot),
-      .buffer        (write_pointer),
-      .room_one      (engine_room_one[s]),
-      .room_two      (engine_room_two[s]),
-      .write_valid   (write_valid[s]),
-      .write_buffer  (write_buffer[s]),
-      .write_address (write_address[s]),
-      .write_data    (write_data[s]),
-      .done_valid    (done_valid[s]),
-      .done_buffer   (done_buffer[s])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .late_abort     (late_abort),
+      .entry_valid    (span_here || close_slot),
+      .entry_span     (span_here),
+      .entry_flush    (record_last),
+      .entry_buffer   (write_pointer),
+      .entry_start    (lane_start[lane_select]),
+      .entry_end      (lane_end[lane_select]),
+      .entry_room     (engine_room[s]),
+      .buffer_ready   (buffer_ready),
+      .buffer_release (release_now),
+      .write_valid    (write_valid[s]),
+      .write_buffer   (write_buffer[s]),
+      .write_address  (write_address[s]),
+      .write_data     (write_data[s]),
+      .done_valid     (done_valid[s]),
+      .done_buffer    (done_buffer[s])
     );
   end
 
   // ---------------------------------------------------------------------------
   // Buffer state
   // ---------------------------------------------------------------------------
-  // A buffer is busy from its slot entry to its release, so that a slot never
-  // enters a buffer whose previous row is still being written.
   logic [1:0][3:0] done_seen;
-  logic [1:0]      enter_buffer;
-  logic [1:0]      clear_flags;
-
-  assign enter_buffer[0] = accept && opens_slot && !write_pointer;
-  assign enter_buffer[1] = accept && opens_slot && write_pointer;
-
-  // The flags clear one cycle after the slot entry, well before the first
-  // write of the slot lands.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_flags <= '0;
-    end else begin
-      clear_flags <= enter_buffer;
-    end
-  end
 
   for (genvar b = 0; b < 2; b++) begin : g_state
     logic [3:0] done_now;
-    logic       row_done;
 
-    assign done_now = done_valid & ~(done_buffer ^ {4{1'(b)}});
-    assign row_done = &(done_seen[b] | done_now);
+    assign done_now        = done_valid & ~(done_buffer ^ {4{1'(b)}});
+    assign row_complete[b] = !buffer_full[b] && (&(done_seen[b] | done_now));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         done_seen[b]   <= '0;
         buffer_full[b] <= 1'b0;
-        buffer_busy[b] <= 1'b0;
-      end else if (late_abort) begin
+      end else if (late_abort || release_now[b]) begin
         done_seen[b]   <= '0;
         buffer_full[b] <= 1'b0;
-        buffer_busy[b] <= 1'b0;
       end else begin
-        if (row_done) begin
-          done_seen[b]   <= '0;
+        done_seen[b] <= done_seen[b] | done_now;
+        if (row_complete[b]) begin
           buffer_full[b] <= 1'b1;
-        end else begin
-          done_seen[b] <= done_seen[b] | done_now;
-          if (buffer_release[b]) begin
-            buffer_full[b] <= 1'b0;
-          end
         end
-        if (enter_buffer[b]) begin
-          buffer_busy[b] <= 1'b1;
-        end else if (buffer_release[b] && buffer_full[b]) begin
-          buffer_busy[b] <= 1'b0;
-        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (rst_n) begin
+        single_done     : assert (late_abort || (done_seen[b] & done_now) == '0);
+        done_before_use : assert (!release_now[b] || done_now == '0);
       end
     end
   end
@@ -285,6 +313,7 @@ module rrc_render
       always_ff @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
           no_write_when_full : assert (!engine_write || !buffer_full[b]);
+          no_write_on_clear  : assert (!engine_write || !clear_flags[b] || late_abort);
         end
       end
     end

@@ -10,13 +10,16 @@ module rrc_render_engine
   input  logic            scan_en,
   input  logic            late_abort,
 
-  input  logic            span_valid,
-  input  logic [QX_W-1:0] span_start,
-  input  logic [QX_W-1:0] span_end,
-  input  logic            flush_valid,
-  input  logic            buffer,
-  output logic            room_one,
-  output logic            room_two,
+  input  logic            entry_valid,
+  input  logic            entry_span,
+  input  logic            entry_flush,
+  input  logic            entry_buffer,
+  input  logic [QX_W-1:0] entry_start,
+  input  logic [QX_W-1:0] entry_end,
+  output logic            entry_room,
+
+  input  logic [1:0]      buffer_ready,
+  input  logic [1:0]      buffer_release,
 
   output logic            write_valid,
   output logic            write_buffer,
@@ -27,6 +30,70 @@ module rrc_render_engine
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int RECORD_W    = 3 + 2 * QX_W;
+
+  // ---------------------------------------------------------------------------
+  // Record queue
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic            span;
+    logic            flush;
+    logic            buffer;
+    logic [QX_W-1:0] start;
+    logic [QX_W-1:0] last;
+  } record_t;
+
+  record_t record_in;
+  record_t record_head;
+  logic    head_valid;
+  logic    head_writable;
+  logic    head_room;
+  logic    take;
+  logic    room_one;
+  logic    room_two;
+
+  assign record_in = '{span: entry_span, flush: entry_flush, buffer: entry_buffer,
+                       start: entry_start, last: entry_end};
+
+  rrc_render_queue #(
+    .INDEX_W (4),
+    .WIDTH   (RECORD_W)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .flush      (late_abort),
+    .push       (entry_valid),
+    .push_data  (record_in),
+    .room       (entry_room),
+    .head_valid (head_valid),
+    .head_data  (record_head),
+    .pop        (take)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Buffer ownership
+  // ---------------------------------------------------------------------------
+  // A slot end marks its buffer finished for this engine until the reader
+  // releases it. Records of the next row in that buffer wait in the queue,
+  // even when the other engines have not yet finished the current row.
+  logic [1:0] finished;
+
+  assign head_writable = buffer_ready[record_head.buffer] && !finished[record_head.buffer];
+  assign head_room     = record_head.flush ? room_two : room_one;
+  assign take          = head_valid && head_writable && head_room && !late_abort;
+
+  for (genvar b = 0; b < 2; b++) begin : g_owner
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finished[b] <= 1'b0;
+      end else if (late_abort || buffer_release[b]) begin
+        finished[b] <= 1'b0;
+      end else if (take && record_head.flush && record_head.buffer == 1'(b)) begin
+        finished[b] <= 1'b1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Dispatch register
@@ -42,8 +109,8 @@ module rrc_render_engine
       dispatch_span  <= 1'b0;
       dispatch_flush <= 1'b0;
     end else begin
-      dispatch_span  <= span_valid && !late_abort;
-      dispatch_flush <= flush_valid && !late_abort;
+      dispatch_span  <= take && record_head.span;
+      dispatch_flush <= take && record_head.flush;
     end
   end
 
@@ -51,15 +118,15 @@ module rrc_render_engine
 
   rrc_clock_gate u_dispatch_gate (
     .clk       (clk),
-    .enable    (span_valid || flush_valid),
+    .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (dispatch_clk)
   );
 
   always_ff @(posedge dispatch_clk) begin
-    dispatch_start  <= span_start;
-    dispatch_end    <= span_end;
-    dispatch_buffer <= buffer;
+    dispatch_start  <= record_head.start;
+    dispatch_end    <= record_head.last;
+    dispatch_buffer <= record_head.buffer;
   end
 
   // ---------------------------------------------------------------------------
@@ -192,7 +259,7 @@ module rrc_render_engine
     end
   end
 
-  // Entries that the dispatch register and the merge stage may still push
+  // Intervals that the dispatch register and the merge stage may still push
   assign queue_claimed = queue_count + 3'(flush_pending) + 3'(dispatch_flush) +
                          3'(dispatch_span && open_valid && !flush_pending);
   assign room_one      = queue_claimed <= 3'(QUEUE_DEPTH - 1);

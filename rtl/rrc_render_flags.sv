@@ -21,14 +21,14 @@ module rrc_render_flags (
   localparam int GROUPS      = 256 / GROUP_WORDS;
 
   // Flags are held inverted (set means not yet written), which lets one gate
-  // per flag merge the slot clear and the write.
+  // per flag merge the buffer clear and the write.
   logic [255:0] unwritten [2][4];
 
   // ---------------------------------------------------------------------------
   // Flag groups
   // ---------------------------------------------------------------------------
-  // Each group of 32 flags has its own clock gate. A slot entry opens all
-  // groups of its buffer at once, and a write opens one group of one subrow.
+  // Each group of 32 flags has its own clock gate. A clear opens all groups
+  // of its buffer at once, and a write opens one group of one subrow.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar s = 0; s < 4; s++) begin : g_subrow
       logic hit;
