@@ -108,7 +108,7 @@ module rrc_ref_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       skid_not_full : assert (!input_valid || skid_count < 3'(SKID_DEPTH));
     end

@@ -132,7 +132,7 @@ module rrc_render
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       pending_in_range    : assert (late_abort || rows_unreleased != '1 || !close_slot);
       pending_before_free : assert (late_abort || rows_pending <= rows_unreleased);
@@ -248,7 +248,7 @@ module rrc_render
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (rst_n) begin
         single_done     : assert (late_abort || (done_seen[b] & done_now) == '0);
         done_before_use : assert (!release_now[b] || done_now == '0);
@@ -310,7 +310,7 @@ module rrc_render
         .read_data  (read_data[b][32*s +: 32])
       );
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk) begin
         if (rst_n) begin
           no_write_when_full : assert (!engine_write || !buffer_full[b]);
           no_write_on_clear  : assert (!engine_write || !clear_flags[b] || late_abort);
@@ -321,7 +321,7 @@ module rrc_render
 
   assign cov_read_data = read_data[read_buffer_data];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       read_only_full : assert (!cov_read_enable || buffer_full[cov_read_buffer]);
     end

@@ -265,7 +265,7 @@ module rrc_render_engine
   assign room_one      = queue_claimed <= 3'(QUEUE_DEPTH - 1);
   assign room_two      = queue_claimed <= 3'(QUEUE_DEPTH - 2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       queue_not_full : assert (!queue_push || late_abort || queue_count < 3'(QUEUE_DEPTH));
     end

@@ -56,7 +56,7 @@ module rrc_render_flags (
       end
 
       // Each word is written at most once a row
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk) begin
         if (rst_n) begin
           single_write : assert (!hit || clear[b] || unwritten[b][s][set_address[s]]);
         end

@@ -81,7 +81,7 @@ module rrc_render_queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       queue_not_full : assert (!store || flush || count < (INDEX_W + 1)'(DEPTH));
       pop_has_head   : assert (!pop || head_valid);
