@@ -221,6 +221,7 @@ ci-bench:
 	signoff run signoff/rrc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
 
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
-    check-floorplan-fault check-xcheck check-xcheck-fault
+    check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
+    check-scan-fault flow-gate-fault
 
 .PHONY: ci ci-bench

@@ -5,10 +5,13 @@
 include = "signoff/rrc_tile.limits.toml"
 design  = "designs/rrc_tile.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rrc_tile/synth/netlist.v"
-def   = "build/rrc_tile/final/final.def"
-gds   = "build/rrc_tile/final/final.gds"
+synth = "$build/rrc_tile/synth/netlist.v"
+def   = "$build/rrc_tile/final/final.def"
+gds   = "$build/rrc_tile/final/final.gds"
 
 # Modes
 [[mode]]

@@ -6,10 +6,13 @@ include = "signoff/rrc_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rrc_top/synth/netlist.v"
-def   = "build/rrc_top/final/final.def"
-gds   = "build/rrc_top/final/final.gds"
+synth = "$build/rrc_top/synth/netlist.v"
+def   = "$build/rrc_top/final/final.def"
+gds   = "$build/rrc_top/final/final.gds"
 
 # Modes
 [[mode]]
@@ -35,9 +38,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Tile partition, one abstract for the four instances
 [[macro]]
 name = "rrc_tile"
-lef  = "build/rrc_tile/abstract/rrc_tile.lef"
-gds  = "build/rrc_tile/final/final.gds"
-lib  = { slow = "build/rrc_tile/abstract/rrc_tile_slow.lib", typical = "build/rrc_tile/abstract/rrc_tile_typ.lib", fast = "build/rrc_tile/abstract/rrc_tile_fast.lib" }
+lef  = "$build/rrc_tile/abstract/rrc_tile.lef"
+gds  = "$build/rrc_tile/final/final.gds"
+lib  = { slow = "$build/rrc_tile/abstract/rrc_tile_slow.lib", typical = "$build/rrc_tile/abstract/rrc_tile_typ.lib", fast = "$build/rrc_tile/abstract/rrc_tile_fast.lib" }
 
 # Scan
 [[inserted]]
