@@ -400,6 +400,9 @@ def build_slots(height, row_records, next_config=None, config_slot=4):
             records = [model.frame_record(height)] + records
         if next_config is not None and row == config_slot:
             records = next_config.records() + records
+        if not records:
+            # An empty row still needs a beat that carries its end
+            records = [model.RECORD_IDLE]
         slots.append({"beats": pack_beats(records)})
     return slots
 
@@ -735,18 +738,41 @@ def case_fit():
     gray = np.clip(gray, 0, model.GRAY_MAX)
     odd_camera = CameraFrame(odd, gray)
 
+    # Solid region at gain 40 and offset 100, refreshed at row 15, then bare
+    # substrate: the truncated sums must keep the initial pair, so that the
+    # bare rows raise no false flag (design review case R1)
+    center_kernel = [[0] * 5 for _ in range(5)]
+    center_kernel[2][2] = 4095
+    solid = make_config(center_kernel, 30, 30, 40 * 512, 100 * 16)
+
     # Strong kernel and steep gray, so that the gain saturates high and the offset low
     coverage = np.zeros((8, model.ROW_PIXELS), dtype=np.int64)
     coverage[:, :256] = case.rng.choice([0, 16, 16, 16], (8, 256))
-    slots = coverage_frame_slots(coverage)
+    slots = coverage_frame_slots(coverage, solid)
     strong_frame = case.add_reference(ReferenceFrame(8, slots))
     blur = frame_blur(slots, strong)
     gray = np.clip((blur - 1400) * 4 + case.rng.integers(0, 5, blur.shape), 0, model.GRAY_MAX)
     strong_camera = CameraFrame(strong_frame, gray)
 
+    solid_region = 15
+    columns = slice(8 * solid_region, 8 * solid_region + 8)
+    coverage = np.zeros((20, model.ROW_PIXELS), dtype=np.int64)
+    coverage[:16, columns] = 16
+    slots = coverage_frame_slots(coverage)
+    solid_frame = case.add_reference(ReferenceFrame(20, slots))
+    blur = frame_blur(slots, solid)
+    assert int(blur[0, 8 * solid_region]) == 1024
+    gray = np.where(blur == 1024, 740, 100)
+    solid_camera = CameraFrame(solid_frame, gray)
+    expected = model.run_frame(solid, coverage, gray)
+    kept = [entry for entry in expected.refreshed if entry[0] == 15 and entry[1] == solid_region]
+    assert kept and not kept[0][2], kept
+    assert not expected.difference[16:, columns].any()
+
     case.add_camera(CameraFrame(setup, setup_gray), anchor=(setup, 2))
     case.add_camera(odd_camera)
     case.add_camera(strong_camera)
+    case.add_camera(solid_camera)
     return case
 
 
