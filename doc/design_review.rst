@@ -22,13 +22,13 @@ The findings of the first review are listed in the following table.
 =====  ========  =============================================  ==============================================  ==================================================  ========
 id     severity  failing case                                   fix                                             covering test or run                                status
 =====  ========  =============================================  ==============================================  ==================================================  ========
-L1     blocking  384 one-subsample records on subrows 1 to 3,   Writes to one word are merged. The row slot     Bench run ``late_row``: flag from the late row to the   passes
-                 then 124 boundary-crossing records on subrow   condition is stated (specification 4.2). A      frame's end, next frame bit-exact. Workload run:
-                 0 render in about 440 cycles against 256.      late row sets the reference-late flag until     512 records a row, no flag.
+L1     blocking  384 one-subsample records on subrows 1 to 3,   Writes to one word are merged. The row slot     Bench run ``late_row``: flag from the late row      passes
+                 then 124 boundary-crossing records on subrow   condition is stated (specification 4.2). A      to the frame's end, next frame bit-exact.
+                 0 render in about 440 cycles against 256.      late row sets the reference-late flag until     Workload run: 512 records a row, no flag.
                                                                 the frame ends (specification 4.4).
 O1 L2  serious   A sender exactly three rows ahead, or a        The deadline of a row's last record and the     Bench run ``deadline``: sender at the deadline      passes
-                 configuration packet between two full rows,    count of configuration beats within a slot are  (bit-exact) and one beat later (flag). Bench run
-                 lands the last records 5 to 20 cycles late.    stated (specification 4.2, 4.3).                ``config``: packet inside a shorter row.
+                 configuration packet between two full rows,    count of configuration beats within a slot are  (bit-exact) and one beat later (flag). Every
+                 lands the last records 5 to 20 cycles late.    stated (specification 4.2, 4.3).                run: configuration records inside a row slot.
 L3     serious   A configuration packet for frame f+1 changes   Kernel and initial pair have shadow copies      Bench run ``frames``: back-to-back frames with a    passes
                  the last rows of frame f.                      loaded at the frame's first window. Thresholds  new kernel and initial pair sent three rows
                                                                 switch at the first camera beat. Updates carry  before the boundary.
@@ -41,7 +41,7 @@ L5     serious   Truncating decay gives a solid region a        A denominator wi
 B1     blocking  Metal1 rails and Metal5 straps are both        The tile grid adds vertical Metal4 straps.      Tile grid and IR checks of the sign-off run, and    passes
                  horizontal, so the tile grid is not joined.                                                    the floorplan check in CI.
 B2     serious   The 256x48 and two-port SRAMs leave 0.33 ns    SRAM pin edges face 80 um row channels, read    Placed timing of each SRAM group's read path at     open
-                 on the read path, and a long DOUT wire fails.  registers sit at the DOUT pins, SRAM clocks    the slow corner.
+                 on the read path, and a long DOUT wire fails.  registers sit at the DOUT pins, SRAM clocks     the slow corner.
                                                                 come from an early tap.
 B3     serious   Hold on about 620 SRAM inputs takes the whole  The early SRAM clock covers the SRAM hold       Hold-buffer share script at both levels and         open
                  2% hold-buffer budget.                         time.                                           corners.
@@ -50,7 +50,7 @@ B4     serious   ``s_ref_tready`` on the west edge breaks the   The pin is on th
                  budget.                                        one cycle, with a deeper skid buffer.
 B5     serious   A stage with 5.5 ns of logic misses by         At most 4.7 ns of logic per stage at            Synthesis and placed timing at the slow corner.     open
                  0.29 ns.                                       synthesis.
-O2     minor     The newest line buffer's last write meets the  The newest line buffer is written in the       RTL assertions on every macro in every bench run.   passes
+O2     minor     The newest line buffer's last write meets the  The newest line buffer is written in the        RTL assertions on every macro in every bench run.   passes
                  preload read of word 0.                        cycle in which the other four are read.
 O3     minor     A 17th divider cycle builds a backlog that     Each divider stage takes at most 16 cycles a    Workload run with the assertion that every update   passes
                  breaks the row r+1 rule.                       region.                                         is written before its region's next read.
@@ -61,7 +61,7 @@ The cases of the second reading are listed in the following table.
 =====  ========  =============================================  ==============================================  ==================================================  ========
 id     severity  failing case                                   fix                                             covering test or run                                status
 =====  ========  =============================================  ==============================================  ==================================================  ========
-R1     serious   Integer decay gives a flat region a positive   Sums and N carry 3 fraction bits, and the keep  Bench run ``fit``: a solid region (blur 16.0,      passes
+R1     serious   Integer decay gives a flat region a positive   Sums and N carry 3 fraction bits, and the keep  Bench run ``fit``: a solid region (blur 16.0,       passes
                  denominator, so a false fit replaces a good    rule refuses any denominator within 1/16 of     gray 740) refreshed at row 15, then bare
                  pair and flags bare substrate.                 N*Sxx (specification 3.5).                      substrate, no false flag.
 R2     serious   No frame end: a gap between frames misaligns   The frame start record carries the height.      Bench run ``gaps``: next frame's reference sent     passes

@@ -1,6 +1,6 @@
-=====================================
+=========================================
 Run 001: first whole sign-off of the tile
-=====================================
+=========================================
 
 The tile was taken from the first full pass of the flow (synthesis, scan,
 floorplan, grid, placement, clock tree, routing, GDS) and signed off whole at
