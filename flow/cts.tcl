@@ -3,9 +3,10 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/scan.tcl
 load_stage place
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook cts
 
 # ----------------------------------------------------------------------------
@@ -16,6 +17,16 @@ run_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size 8 -max_skew $clock_max_skew
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+set chain_sources {}
+foreach segment $scan_segments {
+  lappend chain_sources {*}[scan_terminals [lindex $segment 2] $scan_chains]
+}
+puts "cts: [scan_reorder $chain_sources] scan chains ordered by clock leaf"
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -48,27 +59,25 @@ proc register_clock_mean {} {
 # The read path gains the lead, and the memory inputs need fewer hold cells.
 proc tap_early {inst target} {
   set block  [ord::get_db_block]
-  set iterms [lmap iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $::early_clock_pins && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
-  }]
+  set iterms [memory_clock_pins $inst]
   set net    [[lindex $iterms 0] getNet]
-  set levels 0
   while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_tree_cells} {
+    set upper [tap_above $net]
+    if {$upper eq ""} {
       break
     }
-    set early [expr {[get_property [sta::db_to_sta_pin $driver] arrival_max_rise] <= $target}]
+    set early [expr {[get_property [sta::db_to_sta_pin [$net getFirstOutput]] arrival_max_rise] <= $target}]
     if {$early && [llength [$net getITerms]] < 8} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
-    incr levels
+    set net $upper
   }
 
-  set name   "early_clock_[incr ::early_clock_count]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::early_clock_buffer] $name]
-  set local  [odb::dbNet_create $block $name]
+  # The buffer and its net get different names, so that the net's SPEF
+  # nodes cannot be read as pins of the buffer.
+  set count  [incr ::early_clock_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::early_clock_buffer] early_clock_buffer_$count]
+  set local  [odb::dbNet_create $block early_clock_$count]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $local
   $local setSigType CLOCK
@@ -83,30 +92,77 @@ proc tap_early {inst target} {
   set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $step : [$box yMin] - 2 * $step}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  return $levels
+  return $buffer
+}
+
+proc memory_clock_pins {inst} {
+  lmap iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $::early_clock_pins && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+  }
+}
+
+# Input net of the tree cell that drives a net, or nothing at the root
+proc tap_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_tree_cells} {
+    return ""
+  }
+  [[$driver getInst] findITerm A] getNet
+}
+
+proc memory_clock_arrival {inst} {
+  set latest 0.0
+  foreach iterm [memory_clock_pins $inst] {
+    set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
+  }
+  return $latest
 }
 
 if {[llength $early_clock_masters]} {
   set clock_tree_cells  [concat $clock_buffers $clock_root_buffer]
   set early_clock_count 0
-  set target [expr {[register_clock_mean] - $early_clock_lead - $early_clock_allowance}]
+  set mean   [register_clock_mean]
+  set target [expr {$mean - $early_clock_lead - $early_clock_allowance}]
   puts "cts: memory clock taps aimed at [format %.3f $target] ns"
+  set early_buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $early_clock_masters} {
-      puts "cts: [$inst getName] tapped [tap_early $inst $target] levels up"
+      lappend early_buffers $inst [tap_early $inst $target]
     }
   }
   detailed_placement
   estimate_parasitics -placement
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $early_clock_masters} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in $early_clock_pins && [$iterm getNet] ne "NULL"} {
-          set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-          puts "cts: [$inst getName]/[[$iterm getMTerm] getName] clock at [format %.3f $arrival] ns"
-        }
+
+  # The wire from a distant tap can eat the allowance. Such a buffer moves
+  # its input one level further up, to a net with room under the fanout
+  # limit, until its memory has the full lead.
+  set latest [expr {$mean - $early_clock_lead}]
+  for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach {inst buffer} $early_buffers {
+      if {[memory_clock_arrival $inst] <= $latest} {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set upper [tap_above [$input getNet]]
+      while {$upper ne "" && [llength [$upper getITerms]] >= 8} {
+        set upper [tap_above $upper]
+      }
+      if {$upper ne ""} {
+        $input disconnect
+        $input connect $upper
+        incr moved
       }
     }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  foreach {inst buffer} $early_buffers {
+    set arrival [memory_clock_arrival $inst]
+    puts "cts: [$inst getName] clock at [format %.3f $arrival] ns, [format %.3f [expr {$mean - $arrival}]] ns ahead"
   }
 }
 

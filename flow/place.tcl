@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/scan.tcl
 load_stage pdn
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook place
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage cts
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook route
 
 # ----------------------------------------------------------------------------

@@ -55,6 +55,7 @@ set macro_grids         {}
 # ----------------------------------------------------------------------------
 
 set signal_layers       Metal2-Metal4
+set clock_layers        Metal2-Metal4
 set place_density       0.68
 set placement_regions   {}
 set setup_margin        0.0

@@ -11,13 +11,17 @@ set die_height            1402.38
 set core_margin_x         3.84
 set core_margin_y         3.78
 
-# Regions from west to east, x in um
-set coverage_column       {403.44 883.44}
-set line_column           {1023.60 1773.60}
-set tile_x0               1790.16
+# Regions from west to east, x in um. Each column gives the west edge of
+# its memories and the east end of the widest one. The tiles and channels
+# are whole numbers of sites from the die origin, so that the tiles' north
+# pins sit on the Metal4 tracks, and a channel is the widest such width
+# within the 20 um limit.
+set coverage_column       {403.44 820.08}
+set line_column           {1023.60 1726.43}
+set tile_x0               1790.40
 set tile_y                37.80
-set tile_channel          20.16
-set east_width            796.80
+set tile_channel          19.68
+set east_width            768.48
 
 # Memories face each other in pairs across a channel of rows, which holds
 # the read registers at their DOUT pins. The fit sums' two channels fill the
@@ -32,7 +36,7 @@ set read_strip            20.0
 # to the line buffer column, the line buffers' units from there to the
 # tiles, and the east region
 set unit_zones {
-  render {u_reset_sync u_ref_in u_render}
+  render {u_ref_in u_render}
   lines  {u_cov_read u_window}
   east   {u_fit_sums u_fit_solve u_res_out}
 }
@@ -48,8 +52,10 @@ set east_pins {
 set edge_pin_layer        Metal3
 set edge_pin_size         {1.0 0.2}
 
-# The reset synchronizer stays out of the chains
+# The reset synchronizer stays out of the chains. It sits in the north band
+# at the middle of the die, where its tree reaches both ends soonest.
 set scan_exclude          {u_reset_sync.*}
+set reset_sync_cells      {u_reset_sync.*}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -88,6 +94,11 @@ set signal_layers         Metal2-Metal5
 set place_density         0.66
 set placement_regions     {zone_render zone_lines zone_east}
 set setup_margin          0.0
+
+# Clock nets keep to the two upper layers, where global routing finds the
+# room that the estimates assume. Detoured through the crowded lower layers,
+# they skewed the tree after placement and nearly tripled the hold buffers.
+set clock_layers          Metal4-Metal5
 
 # Chains run through the west region, the four tiles and the east region
 set scan_chains           8

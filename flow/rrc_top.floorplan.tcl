@@ -13,7 +13,17 @@ proc microns {value} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The width follows from the tiles, with the east region after them
+# The width follows from the tiles, with the east region after them.
+#
+# The top cannot start at 62% utilization. The tile row sets the height, and
+# the columns of two-port macros (702.83 um wide with halos of 10 um) set the
+# width of the line-buffer and east regions, which hold only about 166,000
+# and 159,000 um2 of cells and so stay about a third full. The renderer's
+# region is already as narrow as its 569,000 um2 allow at the placement
+# density of 0.66, because memory halos, read strips and the channel
+# keep-outs take a share of its rows, and it places at 64%. Narrowed by
+# 88 um, it reached 75% and routing overflowed. The top's 957,000 um2 of cells thus fill about
+# 37% of the 2,578,000 um2 of free core at the start.
 set tile_width  [microns [[[$block findInst u_tile0] getMaster] getWidth]]
 set tile_height [microns [[[$block findInst u_tile0] getMaster] getHeight]]
 set tiles_x1    [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
@@ -220,9 +230,18 @@ foreach {zone units} $unit_zones {
   }
 }
 
+proc reset_sync_cell {inst} {
+  foreach pattern $::reset_sync_cells {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set free {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [reset_sync_cell $inst]} {
     continue
   }
   set unit [lindex [split [$inst getName] .] 0]
@@ -325,3 +344,34 @@ foreach inst [$block getInsts] {
   set top    [expr {[microns [$box yMax]] + $sram_channel - $read_strip}]
   soft_blockage [microns [$box xMin]] $bottom [microns [$box xMax]] $top
 }
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer
+# ----------------------------------------------------------------------------
+
+# Fixed in the north band at the middle of the die, so that the reset tree
+# spans half the die in each direction and passes close to every tile pin.
+# The rows are cut first, since a row that holds a fixed cell stays whole.
+set reset_x [expr {$core_margin_x + floor(($die_width / 2 - $core_margin_x) / 0.48) * 0.48}]
+set reset_y [expr {$tiles_y1 + round(($core_top - $tiles_y1) / 2 / $row_height) * $row_height}]
+set reset_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == round($reset_y * $dbu) && [$box xMin] <= round($reset_x * $dbu)
+      && [$box xMax] > round($reset_x * $dbu)} {
+    set reset_row $row
+  }
+}
+if {$reset_row eq ""} {
+  error "floorplan: no row at y $reset_y for the reset synchronizer"
+}
+set x [expr {round($reset_x * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[reset_sync_cell $inst]} {
+    $inst setOrient [$reset_row getOrient]
+    $inst setLocation $x [expr {round($reset_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+puts "floorplan: reset synchronizer at x [format %.2f $reset_x], y [format %.2f $reset_y] um"

@@ -194,3 +194,134 @@ proc scan_close {end net chain last} {
     odb::dbNet_destroy $tied_net
   }
 }
+
+# ----------------------------------------------------------------------------
+# Reorder by clock leaf
+# ----------------------------------------------------------------------------
+
+# The next stop of a chain from a net: a scan register, or the terminal
+# that ends the segment, looking through the buffers and inverter pairs
+# that repair has added
+proc scan_next {net} {
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set pin    [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {!$inverted && $pin eq "SCD" && [string match sg13g2_sdfrbp* $master]} {
+        return [list register $inst]
+      }
+      if {!$inverted && (([[$inst getMaster] isBlock] && [string match scan_in* $pin])
+          || [string match scan_chain_buffer_* [$inst getName]])} {
+        return [list end $iterm]
+      }
+      if {$pin ne "A"} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend pending [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      }
+    }
+
+    # A port buffer that drives scan_out ends the chain at its input
+    foreach bterm [$net getBTerms] {
+      if {!$inverted && [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        set driver [[$net getFirstOutput] getInst]
+        return [list end [$driver findITerm A]]
+      }
+    }
+  }
+  return {}
+}
+
+# Once the clock tree stands, each chain is ordered again so that the
+# registers of one leaf net follow each other. A link between two leaves
+# is a hold path across the tree's skew and derates, so fewer such links
+# need fewer hold buffers. Leaves keep the place of their first register
+# in the chain, so the links stay short.
+proc scan_reorder {sources} {
+  set moved 0
+  foreach source $sources {
+    set net [$source getNet]
+    set first_net ""
+    set order {}
+    while {1} {
+      set next [scan_next $net]
+      if {![llength $next]} {
+        error "scan: chain from [$net getName] has no end"
+      }
+      lassign $next kind object
+      if {$kind eq "end"} {
+        set end $object
+        break
+      }
+      if {$first_net eq ""} {
+        set first_net [[$object findITerm SCD] getNet]
+      }
+      lappend order $object
+      set net [[$object findITerm Q] getNet]
+    }
+    if {[llength $order] < 2} {
+      continue
+    }
+
+    set groups [dict create]
+    foreach inst $order {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set sorted {}
+    set placed [dict create]
+    foreach inst $order {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $placed $leaf]} {
+        dict set placed $leaf 1
+        lappend sorted {*}[dict get $groups $leaf]
+      }
+    }
+    if {$sorted eq $order} {
+      continue
+    }
+
+    set previous $first_net
+    foreach inst $sorted {
+      set input [$inst findITerm SCD]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm Q] getNet]
+    }
+    $end disconnect
+    $end connect $previous
+    incr moved
+  }
+
+  # Buffers and inverters that served only old links drive nothing now
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+  }
+  return $moved
+}
