@@ -485,38 +485,36 @@ must be written within 244 cycles. The worst case uses a quarter of that.
 6.6 Units
 ---------
 
-Trial synthesis at the slow corner gave the cell counts below. The tile
-holds 23,644 cells (2,694 registers and 60 clock gates, 334,549 um2), close to
-the estimate of 24,000, and ``LANES = 2`` was kept. The 60 clock-gate cells
-are counted in the tile's total only.
+Synthesis at the slow corner, with register names and polarity kept, gives
+the cell counts below for the signed-off build. The tile holds 23,051 cells,
+close to the estimate of 24,000, and ``LANES = 2`` was kept. The top holds
+35,529 cells of its own, against the estimate of 25,000, mostly because the
+renderer needs 2,048 written-word flags and a 16-record queue on each subrow
+engine. With four tiles the macro holds 127,733 cells before placement.
 
 ====================  =====  ====================================================  ================
 unit                  level  function                                              cells
 ====================  =====  ====================================================  ================
-``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   7,924 and 7,921
-``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,287
-``rrc_ref_fifo``      tile   prediction FIFO, 16 entries of 43 bits                1,423
-``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   872 and 861
-``rrc_tile``          tile   window stage, tag registers                           746
-``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       731
-``rrc_tile_ports``    tile   bus registers and rotation                            598
-``rrc_compare``       tile   difference and flags, per lane                        107 and 114
-``rrc_ref_in``        top    input register, skid buffer, record issue             1,013
-``rrc_render``        top    four subrow engines of about 1,490 cells, written-    15,110
-                             word flags of 7,212 cells, coverage buffers
-``rrc_cov_read``      top    coverage read, fill, popcount                         885
-``rrc_window``        top    pass sequencer, queue, line buffers, credit           3,571
-``rrc_gain_table``    top    gain table, initial pair and flags, updates           1,928
-``rrc_cam_in``        top    camera input and frame acceptance                     294
-``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,706
-``rrc_fit_solve``     top    closed-form gain and offset                           6,164
-``rrc_res_out``       top    capture, output and ready registers                   220
+``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   7,124 and 7,135
+``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,621
+``rrc_ref_fifo``      tile   prediction FIFO, 16 entries of 43 bits                1,010
+``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   729 and 733
+``rrc_tile``          tile   window stage, tag registers, clock gates              1,904
+``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       760
+``rrc_tile_ports``    tile   bus registers and rotation                            696
+``rrc_compare``       tile   difference and flags, per lane                        167 and 172
+``rrc_ref_in``        top    input register, skid buffer, record issue             1,018
+``rrc_render``        top    subrow engines and queues, written-word flags,        19,050
+                             coverage buffers
+``rrc_cov_read``      top    coverage read, fill, popcount                         715
+``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,910
+                             table
+``rrc_cam_in``        top    camera input and frame acceptance                     277
+``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,899
+``rrc_fit_solve``     top    closed-form gain and offset                           6,316
+``rrc_res_out``       top    capture, output and ready registers                   219
+``rrc_top``           top    reset synchronizer and glue                           125
 ====================  =====  ====================================================  ================
-
-The last four units of the reader group (``rrc_cov_read`` to ``rrc_cam_in``)
-give 6,519 cells when synthesized together. The top holds about 30,700
-cells besides the tiles, against the estimate of 25,000. With four tiles the macro
-holds about 125,300 cells before placement.
 
 7. Reset and test
 =================
@@ -555,7 +553,7 @@ registers.
 registers, the 18 SRAM clock pins and the ``clk_px`` pins of the four tiles,
 which sit on the tiles' north edges below a trunk in the north band. Each
 tile has a tree of its own, and the tile's timing views carry its insertion
-delay (about 1.3 ns at the slow corner). Top-level timing thus sees the
+delay (1.26 ns at the slow corner in the signed-off tile). Top-level timing thus sees the
 tile's port registers at their real clock arrival. Port registers must stay
 within 0.7 ns of each other across the hierarchy.
 
@@ -565,7 +563,12 @@ output, or 5.39 to 5.60 ns with the 5% derate. Of the 6.26 ns that remain
 after setup uncertainty, the read register's setup takes about 0.33 ns, which
 leaves 0.33 to 0.54 ns for the wire from DOUT. Each SRAM clock pin is
 therefore taken from an early tap of the tree, about 0.5 ns ahead of the mean
-register arrival, which adds that time to each read path. The early clock
+register arrival, which adds that time to each read path. In the routed top
+the 18 SRAM clocks lead the register mean by 0.555 to 0.663 ns. The top's
+clock nets route on Metal4 and Metal5, because on Metal2 and Metal3 they
+detoured around crowded gcells and skewed the gated branches. Scan chains are
+reordered after the clock tree so that registers of one clock leaf follow
+each other, which keeps hold buffers off the shift paths. The early clock
 also covers most of the macros' input hold time (0.87 ns at the slow corner
 and 0.33 ns at the fast), and the write side keeps its margin because its
 setup time is negative.
@@ -581,7 +584,7 @@ at 4.7 ns to leave room for wires.
 9.1 Outline and regions
 -----------------------
 
-The macro outline is 4,330.08 by 1,402.38 um (6.07 mm2, aspect 3.09), with
+The macro outline is 4,536.48 by 1,402.38 um (6.36 mm2, aspect 3.23), with
 core margins of 3.84 um at the sides and 3.78 um at the top and bottom. Its
 height follows from the tiles. A tile is 350 rows of 3.78 um, 1,323.00 um,
 and sits 34.02 um above the core bottom, with a north band of 37.80 um above
@@ -590,14 +593,14 @@ it. The regions from west to east are listed below.
 ====================  ====================  ====================================================
 region                x (um)                content
 ====================  ====================  ====================================================
-west logic            3.84 to 253.44        camera input, reference input, renderer
-coverage column       253.44 to 670.08      8 coverage macros in four face-to-face pairs, one
+west logic            3.84 to 393.44        camera input, reference input, renderer
+coverage column       403.44 to 820.08      8 coverage macros in four face-to-face pairs, one
                                             pair a subrow, buffer 0 below buffer 1
-middle logic          670.08 to 873.60      coverage reader, popcount
-line-buffer column    873.60 to 1,576.43    pairs of line buffers 0 and 1, 2 and 3, and line
+middle logic          830.08 to 1,013.60    coverage reader, popcount
+line-buffer column    1,023.60 to 1,726.43  pairs of line buffers 0 and 1, 2 and 3, and line
                                             buffer 4 with the gain table, window registers
-tiles                 1,640.16 to 3,534.24  four tiles with 20.16 um channels
-east region           3,554.40 to 4,326.24  fit-sum macros (x with y, xx with xy), fit sums,
+tiles                 1,790.40 to 3,744.48  four tiles with 19.68 um channels
+east region           3,764.16 to 4,532.64  fit-sum macros (x with y, xx with xy), fit sums,
                                             solver, output registers
 ====================  ====================  ====================================================
 
@@ -607,8 +610,18 @@ height. The read registers of each macro are held to a strip 20 um deep along
 its pin edge, because the read path leaves no time for a wire across the
 channel. Macro halos are 10 um at the sides and 5 um above and below.
 
+The west logic region is 390 um wide rather than the plan's 250 um, because
+the renderer with its record queues and 2,048 written-word flags needs it:
+narrowed by 88 um, it placed at 75% and overflowed in global routing. The
+line-buffer and east regions are as wide as their 702.83 um two-port macros
+but hold only about 166,000 and 159,000 um2 of cells. The die height is set
+by the tile row, so the top's own logic starts at 36.7% of its free core
+area, not at the 62% that the requirements set (listed as open).
+
 The north band above the tiles and the strip below them carry only wires and
-repair buffers. The band carries the clock trunk, the reset and scan-enable
+repair buffers. The reset synchronizer is fixed in the band at the middle of
+the die, so that its buffered output reaches the top's registers and the four
+tiles' ``rst_n`` pins within half the die width. The band carries the clock trunk, the reset and scan-enable
 trees and the ready decision, which crosses from ``rrc_ref_in`` to the
 ``s_ref_tready`` register at the east edge in one cycle. No top-level net
 crosses a tile, because the tile abstract blocks Metal1 to Metal5.
@@ -617,8 +630,9 @@ crosses a tile, because the tile abstract blocks Metal1 to Metal5.
 ----------------------
 
 The tile height is fixed at 350 rows and its width follows from its cell
-area at 62% utilization, 458.40 um with the current netlist. Four tiles and
-three channels of 20.16 um (42 sites) span 1,894.08 um. Each tile-to-tile
+area at 62% utilization, 473.76 um with the current netlist. Four tiles and
+three channels of 19.68 um (41 sites, the widest whole number of sites under
+the 20 um limit) span 1,954.08 um. Each tile-to-tile
 path runs from a register in one tile to a register in the next. Of the
 6.26 ns after setup uncertainty, 1.80 ns belong to the launching tile (clock
 to output and the wire to its east edge), 0.10 ns to the channel and 4.36 ns
