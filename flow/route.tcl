@@ -22,6 +22,9 @@ global_route -congestion_report_file route.congestion.rpt
 # routes' estimate.
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$route_setup_margin > 0} {
+  repair_timing -setup -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $route_hold_margin
 repair_design
 detailed_placement

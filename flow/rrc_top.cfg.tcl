@@ -134,6 +134,7 @@ set early_clock_buffer    sg13g2_buf_4
 # ----------------------------------------------------------------------------
 
 set route_hold_margin     0.03
+set route_setup_margin    0.0
 set route_adjustments {
   Metal2 0.65
   Metal3 0.50

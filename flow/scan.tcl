@@ -181,6 +181,12 @@ proc scan_close {end net chain last} {
   $end disconnect
   $end connect $port_net
 
+  # A net that keeps the port's name after the port leaves it would merge
+  # with the port in a written netlist and give it a second driver
+  if {$tied_net ne "NULL" && [$tied_net getName] eq [$end getName]} {
+    $tied_net rename scan_chain_link_$chain
+  }
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_chain_buffer_$chain]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
