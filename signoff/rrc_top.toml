@@ -55,3 +55,13 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, released through the two-stage synchronizer"
+
+# Decks
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "rst_n is held high through shift and capture; the synchronizer is left out of the chains and keeps its two stages in test"
