@@ -44,10 +44,10 @@ lib  = { slow = "$build/rrc_tile/abstract/rrc_tile_slow.lib", typical = "$build/
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "rrc_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, through the top's west registers into u_tile0 and from tile to tile; a tile's scan inputs reach only the scan data pins of its registers, which scan_en held low ignores"
 
 # Reset
 [[crossing]]
