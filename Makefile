@@ -214,11 +214,11 @@ include $(ROOT)/checks/checks.mk
 
 SIGNOFF_JOBS ?= 6
 
-# Lock, design description and bench at both levels, with mutants on the top
+# Lock, design description, bench and coverage at both levels, mutants on the top
 ci-bench:
 	signoff lock
-	signoff run signoff/rrc_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_tile.ci
-	signoff run signoff/rrc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
+	signoff run signoff/rrc_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_tile.ci
+	signoff run signoff/rrc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
 
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
