@@ -109,9 +109,24 @@ check_timing = env BUILD=$(BUILD) SDC=$(ROOT)/constraints/rrc_top.sdc MODE=func 
   LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \
   $(STA) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/$(1)
 
-check-port-skew check-tile-links: check-%:
+check-port-skew check-tile-links check-flat-timing: check-%:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call check_timing,$(subst -,_,$*).tcl) > $(CHECKS_BUILD)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|info|Error)|passed,' $(CHECKS_BUILD)/$*.log; exit $$status
 
-.PHONY: check-port-skew check-tile-links
+.PHONY: check-port-skew check-tile-links check-flat-timing
+
+# A copy of the top's constraints with the functional period cut to 4.5 ns
+# must fail the flat setup check.
+check-flat-timing-fault:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 $(FAULTS_DIR)/flat_timing_damage.py $(ROOT)/constraints/rrc_top.sdc $(CHECKS_BUILD)/rrc_top_damaged.sdc
+	@env BUILD=$(BUILD) SDC=$(CHECKS_BUILD)/rrc_top_damaged.sdc MODE=func \
+	  LIBS_SLOW="$(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))" \
+	  LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \
+	  $(STA) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_fault.log 2>&1; \
+	  status=$$?; grep -E '^FAIL  setup slow' $(CHECKS_BUILD)/flat_timing_fault.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  setup slow' $(CHECKS_BUILD)/flat_timing_fault.log; then \
+	    echo "check-flat-timing-fault: failed as expected"; else echo "check-flat-timing-fault: the damaged constraints passed"; exit 1; fi
+
+.PHONY: check-flat-timing-fault
