@@ -143,9 +143,9 @@ cts-$(2): place-$(2)
 route-$(2): cts-$(2)
 	@$(call layout_stage,$(1),route,$(BUILD)/$(1)/cts/inputs.sha256)
 
-final-$(2): route-$(2) $(FINAL_AFTER_$(2))
-	@$(RUN_STAGE) $(BUILD)/$(1)/final $(BUILD)/$(1)/route/inputs.sha256 $(ROOT)/flow/gds.py \
-	  $(LAYOUTS_$(1)) -- $(SHELL) -c 'cp $(BUILD)/$(1)/route/route.def final.def && \
+final-$(2): $(FINAL_FROM_$(2))-$(2) $(FINAL_AFTER_$(2))
+	@$(RUN_STAGE) $(BUILD)/$(1)/final $(BUILD)/$(1)/$(FINAL_FROM_$(2))/inputs.sha256 $(ROOT)/flow/gds.py \
+	  $(LAYOUTS_$(1)) -- $(SHELL) -c 'cp $(BUILD)/$(1)/$(FINAL_FROM_$(2))/$(FINAL_FROM_$(2)).def final.def && \
 	  env LYT=$(LAYER_TECH) LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$(1))" \
 	  LAYOUTS="$(LAYOUTS_$(1))" DEF=final.def GDS=final.gds $(PYTHON) $(ROOT)/flow/gds.py'
 
@@ -154,10 +154,19 @@ endef
 
 SYNTH_AFTER_top := abstract-tile
 FINAL_AFTER_top := final-tile
+
+# The top's GDS comes from its slew repair on the routed database
+FINAL_FROM_tile := route
+FINAL_FROM_top  := eco
 PYTHON          ?= python3
 
 $(eval $(call level_rules,rrc_tile,tile))
 $(eval $(call level_rules,rrc_top,top))
+
+eco-top: route-top
+	@$(call layout_stage,rrc_top,eco,$(BUILD)/rrc_top/route/inputs.sha256)
+
+.PHONY: eco-top
 
 # Tile abstract, each corner's timing view written in a session of its own
 abstract-tile: $(ABSTRACT_FROM)-tile
