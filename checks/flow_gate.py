@@ -84,10 +84,13 @@ def read_facts(paths):
 
 def check_level(gate, short, level_dir, facts_dir, modes):
     prefix = f"flow-{short}"
-    route = os.path.join(level_dir, "route")
+
+    # The last routed stage: the slew repair where the level has one
+    stage = "eco" if os.path.exists(os.path.join(level_dir, "eco", "eco.slack.rpt")) else "route"
+    route = os.path.join(level_dir, stage)
 
     # Slack after detailed routing
-    slack_file = os.path.join(route, "route.slack.rpt")
+    slack_file = os.path.join(route, f"{stage}.slack.rpt")
     try:
         slack = read_slack(slack_file)
     except OSError:
@@ -99,7 +102,7 @@ def check_level(gate, short, level_dir, facts_dir, modes):
             gate.result(f"{prefix}-{key}", slack[side] >= 0, f"worst slack {slack[side]:.3f} ns")
 
     # Router violations
-    drc_file = os.path.join(route, "route.drc.rpt")
+    drc_file = os.path.join(route, f"{stage}.drc.rpt")
     if not os.path.exists(drc_file):
         gate.result(f"{prefix}-drc", False, f"{drc_file} is missing")
     else:

@@ -5,7 +5,7 @@
 # Each level is read from the latest stage whose netlist exists. Anything
 # short of routed netlists with parasitics at both levels fails the check.
 set build     $::env(BUILD)
-set stages    {route cts place}
+set stages    {eco route cts place}
 set complete  1
 set passed    0
 set failed    0
@@ -69,7 +69,7 @@ foreach level {rrc_tile rrc_top} {
   set spef($level)    $build/$level/$stage/$stage.spef
   read_verilog $netlist($level)
   note "netlist $level" $netlist($level)
-  if {$stage ne "route"} {
+  if {$stage ni {eco route}} {
     set complete 0
     note "not read" "$build/$level/route/route.v (missing)"
   }

@@ -69,13 +69,17 @@ flow_facts = rm -f $(FLOW_GATE_DIR)/$(1).$(2).rpt && \
   $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/flow_gate.tcl \
   > $(FLOW_GATE_DIR)/$(1).$(2).log 2>&1
 
-ci-flow: route-top
+# The last routed stage of each level
+FINAL_STAGE_rrc_tile := $(FINAL_FROM_tile)
+FINAL_STAGE_rrc_top  := $(FINAL_FROM_top)
+
+ci-flow: eco-top
 	@$(MAKE) --no-print-directory flow-gate
 
 flow-gate:
 	@mkdir -p $(FLOW_GATE_DIR)
 	@$(foreach level,rrc_tile rrc_top,$(foreach mode,$(FLOW_GATE_MODES), \
-	  $(call flow_facts,$(level),$(mode),$(BUILD)/$(level)/route/route.def) || \
+	  $(call flow_facts,$(level),$(mode),$(BUILD)/$(level)/$(FINAL_STAGE_$(level))/$(FINAL_STAGE_$(level)).def) || \
 	  echo "flow-gate: facts of $(level) in $(mode) failed, see $(FLOW_GATE_DIR)/$(level).$(mode).log";))
 	@python3 $(CHECKS_DIR)/flow_gate.py tile=$(TILE_DIR) top=$(TOP_DIR) --facts $(FLOW_GATE_DIR) \
 	  --modes "$(FLOW_GATE_MODES)" --pending $(PENDING)
@@ -123,7 +127,7 @@ EQUIV_BOX_PINS_rrc_tile :=
 EQUIV_BOX_PINS_rrc_top  := rrc_tile.scan_in rrc_tile.scan_out
 
 # The last netlist of a level
-last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v) $(BUILD)/$(1)/route/route.v)
+last_netlist = $(BUILD)/$(1)/$(FINAL_STAGE_$(1))/$(FINAL_STAGE_$(1)).v
 
 # $(call equiv_proof,NAME,LEVEL,NETLIST) proves the netlist equal to the
 # RTL of the level in build/checks/equiv/NAME, whose path is resolved first
@@ -178,7 +182,7 @@ $(SCAN_MODELS): $(CELL_LIB_SLOW)
 	@$(YOSYS) -q -p "read_liberty -ignore_miss_func $(CELL_LIB_SLOW); write_verilog -noattr $@" > $@.log 2>&1
 
 SCAN_NETLIST_rrc_tile := $(TILE_DIR)/route/route.v
-SCAN_NETLIST_rrc_top  := $(TOP_DIR)/route/route.v
+SCAN_NETLIST_rrc_top  := $(TOP_DIR)/eco/eco.v
 SCAN_TILE_rrc_tile    :=
 SCAN_TILE_rrc_top     := $(TILE_DIR)/route/route.v
 SCAN_LIBRARY_rrc_tile :=
