@@ -11,8 +11,9 @@ the plan later added the cases R1 to R6. Each finding below names the failing
 case, the change made to the design, and the test or run that covers it. The
 status column says whether that test or run exists and passes. The bench
 runs, the assertions and the project's checks were run at the commit that
-last changed this table. B1 rests on the tile's passing sign-off run (run
-002). B2 to B5 stay open until the top's sign-off run passes.
+last changed this table. B1 rests on the tile's passing sign-off runs (runs
+002 and 004). B2 to B5 rest on the top's passing sign-off run (run 006) and
+the hold-buffer share of the project's tile-link check.
 
 2. Findings
 ===========
@@ -40,15 +41,15 @@ L5     serious   Truncating decay gives a solid region a        A denominator wi
                  negative denominator.                          old values (specification 3.5).                 zero denominators, bit-exact.
 B1     blocking  Metal1 rails and Metal5 straps are both        The tile grid adds vertical Metal4 straps.      Tile grid and IR checks of the sign-off run, and    passes
                  horizontal, so the tile grid is not joined.                                                    the floorplan check in CI.
-B2     serious   The 256x48 and two-port SRAMs leave 0.33 ns    SRAM pin edges face 80 um row channels, read    Placed timing of each SRAM group's read path at     open
+B2     serious   The 256x48 and two-port SRAMs leave 0.33 ns    SRAM pin edges face 80 um row channels, read    Placed timing of each SRAM group's read path at     passes
                  on the read path, and a long DOUT wire fails.  registers sit at the DOUT pins, SRAM clocks     the slow corner.
                                                                 come from an early tap.
-B3     serious   Hold on about 620 SRAM inputs takes the whole  The early SRAM clock covers the SRAM hold       Hold-buffer share script at both levels and         open
+B3     serious   Hold on about 620 SRAM inputs takes the whole  The early SRAM clock covers the SRAM hold       Hold-buffer share script at both levels and         passes
                  2% hold-buffer budget.                         time.                                           corners.
-B4     serious   ``s_ref_tready`` on the west edge breaks the   The pin is on the east edge, launched by a      Pin-side check in CI, port timing of                open
+B4     serious   ``s_ref_tready`` on the west edge breaks the   The pin is on the east edge, launched by a      Pin-side check in CI, port timing of                passes
                  pin-side rule, and moved alone it misses its   register there, fed across the north band in    ``s_ref_tready``, bench run ``ready``.
                  budget.                                        one cycle, with a deeper skid buffer.
-B5     serious   A stage with 5.5 ns of logic misses by         At most 4.7 ns of logic per stage at            Synthesis and placed timing at the slow corner.     open
+B5     serious   A stage with 5.5 ns of logic misses by         At most 4.7 ns of logic per stage at            Synthesis and placed timing at the slow corner.     passes
                  0.29 ns.                                       synthesis.
 O2     minor     The newest line buffer's last write meets the  The newest line buffer is written in the        RTL assertions on every macro in every bench run.   passes
                  preload read of word 0.                        cycle in which the other four are read.

@@ -28,6 +28,10 @@ B3     3cbe012    top    route           +0.380  0        +0.045  1473 / 2734  0
                                                                                                    extraction; run stopped
 C      912bc8e    tile   route           +0.250  0        +0.058  -            0     -             setup repair margin of 0.06 ns at
                                                                                                    routing
+004    912bc8e    tile   sign-off        +0.199  0        +0.071  none         0     413,493       tile SIGNOFF PASS
+005    912bc8e    top    sign-off        +0.301  0        +0.008  none         0     1,006,179     one SRAM pin over its slew limit
+D      462c3b5    top    slew repair     +0.308  0        +0.049  -            0     -             153 SRAM inputs buffered
+006    462c3b5    top    sign-off        +0.241  0        +0.008  none         0     1,008,326     top SIGNOFF PASS
 =====  =========  =====  ==============  ======  =======  ======  ===========  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -36,6 +40,9 @@ The records of the runs are listed below.
 - ``002-tile-signoff.rst``: the tile signed off.
 - ``003-top-closure.rst``: reset distribution, hold-buffer share, channels
   and utilization of the top, and the tile's sign-off miss that followed.
+- ``004-tile-signoff.rst``: the tile signed off on the current flow.
+- ``005-top-signoff.rst``: first whole sign-off of the top, one slew miss.
+- ``006-top-signoff.rst``: the top signed off after the slew repair.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
