@@ -232,5 +232,6 @@ ci-bench:
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
     check-scan-fault flow-gate-fault
+	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
