@@ -65,9 +65,13 @@ ir_drop_pct = 2.0                # share of the 3% rail budget at the top; a til
 top_layer = "Metal5"             # top signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"   # grid on Metal5, TopMetal1 and TopMetal2
 
+# Outline at the 62% starting utilization of the top's own cells, within the
+# 7 mm2 ceiling: four tiles of 626,784 um2, 18 SRAMs of 1,231,491 um2 and the
+# top's 957,000 um2 of cells at the start over 0.62 give a core of 5,282,175 um2,
+# and the core ring of about 3.8 um brings the die to about 5,322,500 um2.
 [[goal]]
 figure = "die_area_um2"          # whole outline, SRAMs included
-max = 7000000
+max = 5330000
 
 [[goal]]
 figure = "outline_aspect"        # about 3:1, long west to east
