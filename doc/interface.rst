@@ -100,6 +100,12 @@ cycles for every lane. There is no ready signal. Between beats
 ``m_res_tdata``, ``m_res_tlast`` and ``m_res_tuser`` hold the values of the
 last beat, and they carry no meaning while ``m_res_tvalid`` is low.
 
+``m_res_tuser[1]`` is high on every result of a camera frame whose reference
+frame waited while a beat with ``s_cam_tuser`` was dropped (specification,
+section 4.1). After a late abort it is also high on the results of the rows
+that the abort reaches (specification, section 4.4). It is low on all other
+results.
+
 3. Registers
 ============
 

@@ -211,10 +211,16 @@ and ``s_cam_tlast`` is only copied to the result. Neither flag changes the
 beat count.
 
 A beat with ``s_cam_tuser`` that is dropped while a reference frame waits for
-its camera flags that frame late (section 4.4). The flag applies to the
-windows issued after the drop. When the waiting frame is the one whose rows
-0 and 1 are read during the last two passes of the previous frame, all of
-its windows are flagged.
+its camera flags that frame late, and every result of its camera frame
+carries ``m_res_tuser[1]``. A frame waits from the cycle after the reader
+takes its frame start record until its camera frame starts, and this
+includes the frame whose rows 0 and 1 are read during the last two passes of
+the previous frame. The mark is taken when the camera frame starts and joins
+the results at the east capture register, not the windows, so it does not
+depend on how many windows were issued before the drop. This holds at every
+cycle offset of the drop, including the last beat that is dropped before
+priming and a beat sampled at the edge just before the beat that starts the
+camera frame.
 
 4.2 Reference deadlines
 -----------------------
@@ -278,11 +284,9 @@ records and frees both coverage buffers. The next frame starts clean.
 A row whose records break the condition of section 4.2 can render late. The
 design flags such a frame and does not repair it.
 
-A beat with ``s_cam_tuser`` that is dropped in the roughly 15 cycles between
-the start of pass 2 and priming is not flagged on all results. The windows
-issued before the drop, up to about 10, keep the late flag clear. When a
-later beat with ``s_cam_tuser`` starts the camera frame, the first results of
-that frame carry ``m_res_tuser[1] = 0`` and the rest carry 1.
+A beat with ``s_cam_tuser`` that is dropped while no reference frame waits
+for its camera flags nothing. This is the case after reset and after a
+camera frame has ended, until the reader takes the next frame start record.
 
 5. Memories
 ===========
