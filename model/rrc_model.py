@@ -290,8 +290,8 @@ def decode_stream(beats, resets=()):
     """Split a reference stream into frames.
 
     beats is a list of (tdata, tlast). A reset before beat i, listed in
-    resets, clears the shadow registers and drops records until the next
-    frame start record.
+    resets, clears the shadow registers and drops span records until the
+    next frame start record. Configuration records are never dropped.
     """
     shadow = Config()
     frames = []
@@ -313,6 +313,10 @@ def decode_stream(beats, resets=()):
                 frames.append(frame)
                 row = 0
                 dropping = False
+            elif kind == RECORD_CONFIG:
+                assert (record >> 16) & 0xFF == 0
+                assert dropping or frame is None or row >= 4, "configuration record in row slot 0 to 3"
+                shadow.write((record >> 24) & 0x3F, record & 0xFFFF)
             elif dropping or frame is None:
                 continue
             elif kind == RECORD_SPAN:
@@ -322,10 +326,6 @@ def decode_stream(beats, resets=()):
                 if frame.spans[row]:
                     assert start >= frame.spans[row][-1][1], "spans not sorted"
                 frame.spans[row].append((subrow, start, end))
-            elif kind == RECORD_CONFIG:
-                assert (record >> 16) & 0xFF == 0
-                assert row >= 4, "configuration record in row slot 0 to 3"
-                shadow.write((record >> 24) & 0x3F, record & 0xFFFF)
         if frame is not None and not dropping:
             frame.slots[-1].append(data)
             if last:
@@ -442,6 +442,13 @@ def self_test():
     frames = decode_stream(stream)
     assert len(frames) == 1 and frames[0].spans[0] == [(1, 4, 7)]
     assert frames[0].coverage()[0, 1] == 4
+
+    # Configuration ahead of the frame start after a reset, spans outside a frame dropped
+    stream = [(config_record(CONFIG_INITIAL_GAIN, 700) | span_record(0, 0, 3) << 32, 0)]
+    stream += [(frame_record(8), 1)] + [(0, 1)] * 7
+    frames = decode_stream(stream, resets={0})
+    assert frames[0].config.initial_gain == 700 and frames[0].first_beat == 1
+    assert not any(frames[0].spans)
     print("rrc_model self-test passed")
 
 
