@@ -29,6 +29,15 @@ WORKLOAD_RECORDS = 512
 # Cycles from the last beat of row slot 2 to a safe camera frame start
 PRIME_MARGIN     = 320
 
+# Cycles from the transfer of a frame start record, taken with no work queued
+# in a one-beat row slot 0, to the first camera beat that can start its frame.
+# The earliest frame after reset has its first reference beat at edge 5 and
+# that camera beat at edge 542 (interface specification, section 4.2).
+START_TO_PRIME   = 537
+
+# Cycles from the last camera beat of a frame to a reset that loses none of its results
+DROP_RESET_DELAY = 16
+
 ROW_BEATS        = model.ROW_BEATS
 WATCHDOG_SLACK   = 4000
 
@@ -186,18 +195,22 @@ class ReferenceFrame:
         self.height = height
         self.slots = slots
         self.first_beat = None
+        self.start_beat = None
         self.slot_first = []
         self.slot_last = []
 
 
 class CameraFrame:
     def __init__(self, reference, gray, accepted=True, late_row=None, all_late=False,
-                 rows=None, tuser=True):
+                 rows=None, tuser=True, beats=ROW_BEATS, flagged=False):
         self.reference = reference
         self.gray = gray
         self.accepted = accepted
         self.late_row = late_row
         self.all_late = all_late
+        self.beats = beats
+        # Late flag on every result, with the data still checked
+        self.flagged = flagged
         if rows is None and gray is not None:
             rows = gray.shape[0]
         self.rows = rows
@@ -224,6 +237,9 @@ class Case:
         for slot in frame.slots:
             frame.slot_first.append(len(self.reference_beats))
             for index, beat in enumerate(slot["beats"]):
+                if frame.start_beat is None and model.RECORD_FRAME in (model.record_type(beat & 0xFFFFFFFF),
+                                                                       model.record_type(beat >> 32)):
+                    frame.start_beat = len(self.reference_beats)
                 self.reference_beats.append({"data": beat, "last": index == len(slot["beats"]) - 1,
                                              "slot": slot, "index": index})
             frame.slot_last.append(len(self.reference_beats) - 1)
@@ -234,12 +250,16 @@ class Case:
     # Camera stream
     # ------------------------------------------------------------------
     def add_camera(self, frame, gap=0, anchor=None, delay=PRIME_MARGIN):
-        """Queue a camera frame. anchor is (reference frame, slot) whose last beat must be taken first."""
+        """Queue a camera frame.
+
+        anchor is (reference frame, slot), whose last beat must be taken first,
+        or a reference beat index.
+        """
         frame.first_row = len(self.camera_rows)
         for row in range(frame.rows):
             entry = {"gap": gap if row == 0 else 0, "anchor": None, "delay": 0,
                      "tuser": frame.tuser and row == 0, "accepted": frame.accepted,
-                     "frame": frame, "row": row, "base": 0}
+                     "frame": frame, "row": row, "base": 0, "beats": frame.beats}
             if row == 0 and anchor is not None:
                 entry["anchor"] = anchor
                 entry["delay"] = delay
@@ -251,15 +271,15 @@ class Case:
     def set_row_gap(self, row_index, gap):
         self.camera_rows[row_index]["gap"] = gap
 
-    def add_reset(self, camera_frame, row, beat, length, resume_frame, jump=True):
-        """Assert reset after the camera beat (row, beat) of a frame is sampled.
+    def add_reset(self, camera_frame, row, beat, length, resume_frame, jump=True, delay=0):
+        """Assert reset delay cycles after the camera beat (row, beat) of a frame is sampled.
 
         The frame resume_frame is the first after the reset. With jump, the sender
-        offers its frame start record in the first cycle after the reset ends,
-        otherwise it carries on with the beat it held.
+        offers its first beat in the first cycle after the reset ends, otherwise
+        it carries on with the beat it held.
         """
-        self.resets.append({"frame": camera_frame, "row": row, "beat": beat,
-                            "length": length, "resume": resume_frame, "jump": jump})
+        self.resets.append({"frame": camera_frame, "row": row, "beat": beat, "length": length,
+                            "resume": resume_frame, "jump": jump, "delay": delay})
 
     # ------------------------------------------------------------------
     # Expected results
@@ -274,7 +294,7 @@ class Case:
             if not entry["accepted"] or entry["row"] >= frame.gray.shape[0]:
                 continue
             if id(frame) not in results:
-                reference = by_first[frame.reference.first_beat]
+                reference = by_first[frame.reference.start_beat]
                 assert reference.height == frame.gray.shape[0]
                 results[id(frame)] = model.run_frame(reference.config, reference.coverage(), frame.gray)
             result = results[id(frame)]
@@ -283,7 +303,7 @@ class Case:
             late = frame.all_late or (frame.late_row is not None and row >= frame.late_row - 2)
             for beat in range(ROW_BEATS):
                 self.expected.append({"data": result.beats[row][beat], "last": beat == ROW_BEATS - 1,
-                                      "first": row == 0 and beat == 0, "late": late,
+                                      "first": row == 0 and beat == 0, "late": late or frame.flagged,
                                       "check": not late})
         self.results = results
 
@@ -292,7 +312,7 @@ class Case:
         for reset in self.resets:
             resolved.append({"row": reset["frame"].first_row + reset["row"], "beat": reset["beat"],
                              "length": reset["length"], "resume_beat": reset["resume"].first_beat,
-                             "jump": reset["jump"]})
+                             "jump": reset["jump"], "delay": reset["delay"]})
         return resolved
 
     # ------------------------------------------------------------------
@@ -330,13 +350,16 @@ class Case:
         lines = []
         for entry in self.camera_rows:
             anchor_beat, anchored = 0, 0
-            if entry["anchor"] is not None:
+            if isinstance(entry["anchor"], int):
+                anchor_beat, anchored = entry["anchor"], 1
+            elif entry["anchor"] is not None:
                 frame, slot = entry["anchor"]
                 anchor_beat, anchored = frame.slot_last[slot], 1
             assert anchor_beat < 65536 and entry["gap"] < 65536 and entry["delay"] < 65536
+            assert 1 <= entry["beats"] <= ROW_BEATS
             word = (entry["base"] | (entry["gap"] << 32) | (anchor_beat << 48) | (entry["delay"] << 64)
                     | (int(entry["accepted"]) << 80) | (int(entry["tuser"]) << 81) | (anchored << 82)
-                    | (entry["row"] << 84))
+                    | (entry["row"] << 84) | (entry["beats"] << 96))
             lines.append("%032x" % word)
         write_hex(directory, self.name + "_row.hex", lines)
 
@@ -351,8 +374,9 @@ class Case:
 
         lines = []
         for reset in resolved:
+            assert reset["delay"] < 256
             word = (reset["row"] | (reset["beat"] << 16) | (reset["length"] << 32)
-                    | (reset["resume_beat"] << 48) | (int(reset["jump"]) << 64))
+                    | (reset["resume_beat"] << 48) | (int(reset["jump"]) << 64) | (reset["delay"] << 72))
             lines.append("%020x" % word)
         write_hex(directory, self.name + "_rst.hex", lines)
 
@@ -367,7 +391,7 @@ class Case:
         cycles += sum(entry["gap"] for entry in self.camera_rows)
         cycles += sum(sum(slot.get("idle", [])) + len(slot["beats"])
                       for frame in self.frames for slot in frame.slots)
-        cycles += sum(reset["length"] for reset in self.resets)
+        cycles += sum(reset["length"] + reset["delay"] for reset in self.resets)
         return cycles + WATCHDOG_SLACK
 
 
@@ -845,6 +869,80 @@ def case_gaps():
     return case
 
 
+def drop_slots(case, config, next_config=None):
+    """A frame that primes as the earliest one after reset.
+
+    Its configuration stands outside the frame, ahead of a row slot 0 that
+    holds the frame start record alone. Rows 1 and 2 are light, so that they
+    are complete before their passes.
+    """
+    coverage = textured_coverage(case.rng, 8, 0.3)
+    coverage[0] = 0
+    rows = [[model.span_record(*span) for span in coverage_spans(coverage[row])] for row in range(8)]
+    slots = build_slots(8, rows, next_config, config_slot=4)
+    setup = pack_beats(config.records())
+    slots[0]["beats"] = setup + slots[0]["beats"]
+    # Two records of one beat take two cycles, and the frame start waits until they are done
+    slots[0]["idle"] = [0] + [1] * (len(setup) - 1) + [8]
+    return slots
+
+
+def case_tuser_drop():
+    """A beat with s_cam_tuser dropped at every offset around frame priming."""
+    case = Case("tuser_drop", 9)
+    configs = [realistic_config(), realistic_config(1.1, -0.2), realistic_config(0.8, 0.3)]
+    configs[1].bright, configs[1].dark = 25, 60
+    configs[2].initial_offset = 60 * 16
+
+    # Offsets of the dropped beat from the first edge at which a camera frame
+    # can start, from before pass 2 to after priming. None drops a beat before
+    # the frame start record is sent, while no frame waits.
+    offsets = [-22, None] + list(range(-21, 3))
+    offsets.remove(-1)
+    offsets.append(-1)
+    full = {-8, -1}
+
+    instances = []
+    for index, offset in enumerate(offsets):
+        config = configs[index % len(configs)]
+        last = index == len(offsets) - 1
+        following = configs[(index + 1) % len(configs)] if last else None
+        slots = drop_slots(case, config, following)
+        reference = case.add_reference(ReferenceFrame(8, slots))
+        gray = gray_image(frame_blur(slots, config), case.rng)
+        rows = 8 if offset in full else 1
+        if offset is None:
+            lone = CameraFrame(reference, gray, accepted=False, rows=1, beats=1)
+            case.add_camera(lone, anchor=reference.first_beat, delay=2)
+            camera = CameraFrame(reference, gray, rows=rows)
+            case.add_camera(camera, anchor=(reference, 0), delay=START_TO_PRIME)
+        elif offset < 0:
+            lone = CameraFrame(reference, gray, accepted=False, rows=1, beats=1)
+            case.add_camera(lone, anchor=(reference, 0), delay=START_TO_PRIME + offset)
+            camera = CameraFrame(reference, gray, rows=rows, flagged=True)
+            case.add_camera(camera, anchor=(reference, 0), delay=START_TO_PRIME)
+        else:
+            camera = CameraFrame(reference, gray, rows=rows)
+            case.add_camera(camera, anchor=(reference, 0), delay=START_TO_PRIME + offset)
+        instances.append((camera, reference, config))
+
+    # A reset ends each frame once its results are out, and the sender
+    # restarts with the next frame's configuration. The next frame is held
+    # back until then, because a full camera frame lets the sender run into it.
+    for (camera, _, _), (_, resume, _) in zip(instances, instances[1:]):
+        case.add_reset(camera, camera.rows - 1, ROW_BEATS - 1, 2 + camera.first_row % 5, resume,
+                       delay=DROP_RESET_DELAY)
+        resume.slots[0]["gate"] = (camera, camera.rows - 1, ROW_BEATS + DROP_RESET_DELAY)
+
+    # The next frame follows the last flagged one without a drop and carries no flag
+    config = configs[len(offsets) % len(configs)]
+    coverage = textured_coverage(case.rng, 8, 0.5)
+    slots = coverage_frame_slots(coverage)
+    reference = case.add_reference(ReferenceFrame(8, slots))
+    case.add_camera(CameraFrame(reference, gray_image(frame_blur(slots, config), case.rng)))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -854,6 +952,7 @@ CASES = {
     "fit": case_fit,
     "ready": case_ready,
     "gaps": case_gaps,
+    "tuser_drop": case_tuser_drop,
 }
 
 
