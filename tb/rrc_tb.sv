@@ -13,7 +13,7 @@ module rrc_tb;
   localparam int ROW_DEPTH   = 256;
   localparam int CAM_DEPTH   = 65536;
   localparam int RES_DEPTH   = 65536;
-  localparam int RESET_DEPTH = 16;
+  localparam int RESET_DEPTH = 64;
   localparam int QUEUE_DEPTH = 64;
   localparam int ROW_BEATS   = 256;
   localparam int DRAIN       = 64;
@@ -22,7 +22,7 @@ module rrc_tb;
   logic [127:0] ref_mem   [REF_DEPTH];
 
   // Camera row: result index 31:0, gap 47:32, anchor beat 63:48, anchor delay 79:64,
-  // accepted 80, frame start 81, anchored 82, frame row 95:84
+  // accepted 80, frame start 81, anchored 82, frame row 95:84, beats 104:96
   logic [127:0] row_mem   [ROW_DEPTH];
 
   // Camera beat: eight 10-bit pixels
@@ -31,7 +31,7 @@ module rrc_tb;
   // Result: data 103:0, last 104, user 106:105, data checked 107
   logic [111:0] res_mem   [RES_DEPTH];
 
-  // Reset: camera row 15:0, beat 31:16, length 47:32, resume beat 63:48, resume 64
+  // Reset: camera row 15:0, beat 31:16, length 47:32, resume beat 63:48, resume 64, delay 79:72
   logic [79:0]  reset_mem [RESET_DEPTH];
 
   // Counts: reference beats, camera rows, results, resets, watchdog cycles
@@ -125,6 +125,8 @@ module rrc_tb;
   logic power_on_done;
   int   reset_left;
   int   reset_next;
+  int   reset_due;
+  int   reset_due_length;
   int   release_cycle;
   logic resume_pending;
 
@@ -183,6 +185,10 @@ module rrc_tb;
     return row_mem[row][81];
   endfunction
 
+  function automatic int row_beats(int row);
+    return int'(row_mem[row][104:96]);
+  endfunction
+
   function automatic string row_name(int row, int beat);
     return $sformatf("row %0d (frame row %0d) beat %0d", row, int'(row_mem[row][95:84]), beat);
   endfunction
@@ -200,7 +206,7 @@ module rrc_tb;
       if (release_cycle < 0) return 1'b0;
       start = release_cycle + 1 + int'(row_mem[row][47:32]);
     end else begin
-      start = row_start[row - 1] + ROW_BEATS + int'(row_mem[row][47:32]);
+      start = row_start[row - 1] + row_beats(row - 1) + int'(row_mem[row][47:32]);
     end
     if (row_mem[row][82]) begin
       anchor = int'(row_mem[row][63:48]);
@@ -309,6 +315,12 @@ module rrc_tb;
     res_count = int'(meta_mem[2]);
     reset_count = int'(meta_mem[3]);
     watchdog = int'(meta_mem[4]);
+    for (int row = 0; row < row_count && row < ROW_DEPTH; row++) begin
+      if (row_beats(row) < 1 || row_beats(row) > ROW_BEATS) begin
+        $display("BENCH FAIL case %s camera row %0d has %0d beats", test_name, row, row_beats(row));
+        $finish;
+      end
+    end
     if (ref_count > REF_DEPTH || row_count > ROW_DEPTH || res_count > RES_DEPTH
         || reset_count > RESET_DEPTH || row_count * ROW_BEATS > CAM_DEPTH || watchdog <= 0) begin
       $display("BENCH FAIL case %s does not fit the bench memories", test_name);
@@ -348,6 +360,8 @@ module rrc_tb;
     power_on_done = 1'b0;
     reset_left = 8;
     reset_next = 0;
+    reset_due = -1;
+    reset_due_length = 0;
     release_cycle = -1;
     resume_pending = 1'b0;
     ref_index = 0;
@@ -486,19 +500,26 @@ module rrc_tb;
       if (reset_next < reset_count) begin
         reset_entry = reset_mem[reset_next];
         if (cam_row == int'(reset_entry[15:0]) && cam_beat == int'(reset_entry[31:16])) begin
-          reset_level = 1'b0;
-          reset_left = int'(reset_entry[47:32]);
+          reset_due = cycle + int'(reset_entry[79:72]);
+          reset_due_length = int'(reset_entry[47:32]);
           reset_next++;
-          $display("cycle %0d: reset after camera row %0d beat %0d for %0d cycles", cycle, cam_row, cam_beat,
-                   reset_left);
+          $display("cycle %0d: reset at cycle %0d, after camera row %0d beat %0d, for %0d cycles", cycle,
+                   reset_due, cam_row, cam_beat, reset_due_length);
         end
       end
       cam_beat++;
-      if (cam_beat == ROW_BEATS) begin
+      if (cam_beat == row_beats(cam_row)) begin
         cam_beat = 0;
         cam_row++;
         cam_valid = 1'b0;
       end
+    end
+
+    // Reset asserted at its due edge
+    if (reset_due >= 0 && cycle >= reset_due) begin
+      reset_level = 1'b0;
+      reset_left = reset_due_length;
+      reset_due = -1;
     end
 
     // Camera schedule, beats run back to back within a row
@@ -510,7 +531,7 @@ module rrc_tb;
     if (cam_valid) begin
       s_cam_tvalid <= 1'b1;
       s_cam_tdata <= cam_mem[cam_row * ROW_BEATS + cam_beat];
-      s_cam_tlast <= (cam_beat == ROW_BEATS - 1);
+      s_cam_tlast <= (cam_beat == row_beats(cam_row) - 1);
       s_cam_tuser <= (cam_beat == 0) && row_tuser(cam_row);
     end else begin
       s_cam_tvalid <= 1'b0;
