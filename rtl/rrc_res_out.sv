@@ -9,6 +9,7 @@ module rrc_res_out
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [RES_W-1:0]       result_bus,
+  input  logic                   camera_late,
   input  logic                   ref_ready_next,
   output logic [RES_DATA_W-1:0]  m_res_tdata,
   output logic                   m_res_tvalid,
@@ -26,6 +27,8 @@ module rrc_res_out
   logic                   capture_late;
   logic [RES_DATA_W-1:0]  capture_data;
   logic                   capture_clk;
+  logic                   frame_late;
+  logic                   result_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,15 +45,24 @@ module rrc_res_out
     .gated_clk (capture_clk)
   );
 
+  // The drop mark of a camera frame joins its results here. It is held from
+  // the frame's first result on, because the next frame can start and take
+  // a new mark before the last result of this one has arrived.
+  assign result_late = result_bus[RES_LATE] | (result_bus[RES_FIRST] ? camera_late : frame_late);
+
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_last  <= 1'b0;
       capture_first <= 1'b0;
       capture_late  <= 1'b0;
+      frame_late    <= 1'b0;
     end else begin
       capture_last  <= result_bus[RES_LAST];
       capture_first <= result_bus[RES_FIRST];
-      capture_late  <= result_bus[RES_LATE];
+      capture_late  <= result_late;
+      if (result_bus[RES_FIRST]) begin
+        frame_late <= camera_late;
+      end
     end
   end
 

@@ -113,6 +113,7 @@ module rrc_top
   logic                    camera_tuser_drop;
   logic                    camera_primed;
   logic [HEIGHT_W-1:0]     camera_height;
+  logic                    camera_late;
 
   logic [REF_W-1:0]        ref_bus;
   logic [CAM_W-1:0]        cam_bus;
@@ -152,6 +153,7 @@ module rrc_top
     .camera_tuser_drop (camera_tuser_drop),
     .camera_primed     (camera_primed),
     .camera_height     (camera_height),
+    .camera_late       (camera_late),
     .cfg_bus           (cfg_bus),
     .update_bus        (update_west),
     .ref_bus           (ref_bus)
@@ -320,6 +322,7 @@ module rrc_top
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .result_bus     (res_chain[TILES]),
+    .camera_late    (camera_late),
     .ref_ready_next (ref_ready_next),
     .m_res_tdata    (m_res_tdata),
     .m_res_tvalid   (m_res_tvalid),

@@ -29,6 +29,7 @@ module rrc_window
   input  logic                    camera_tuser_drop,
   output logic                    camera_primed,
   output logic [HEIGHT_W-1:0]     camera_height,
+  output logic                    camera_late,
 
   // Configuration and refresh updates
   input  logic [CFG_W-1:0]        cfg_bus,
@@ -103,6 +104,7 @@ module rrc_window
     .camera_start      (camera_start),
     .camera_tuser_drop (camera_tuser_drop),
     .camera_height     (camera_height),
+    .camera_late       (camera_late),
     .entry_ready       (entry_ready),
     .entry_valid       (entry_valid),
     .entry_read        (entry.read),

@@ -20,6 +20,7 @@ module rrc_window_sequencer
   input  logic                camera_start,
   input  logic                camera_tuser_drop,
   output logic [HEIGHT_W-1:0] camera_height,
+  output logic                camera_late,
 
   // Step entries
   input  logic                entry_ready,
@@ -55,7 +56,7 @@ module rrc_window_sequencer
   // Current frame
   logic                current_valid;
   logic [HEIGHT_W-1:0] current_height;
-  logic                current_late;
+  logic                current_drop;
   logic                current_abort;
   logic                current_camera;
 
@@ -63,7 +64,7 @@ module rrc_window_sequencer
   logic                next_valid;
   logic [HEIGHT_W-1:0] next_height;
   logic                next_second;
-  logic                next_late;
+  logic                next_drop;
 
   logic                buffer_pointer;
   logic [1:0]          release_pending;
@@ -203,7 +204,7 @@ module rrc_window_sequencer
   assign entry_rows   = normal ? pass_rows : start_rows;
   assign entry_issue  = (normal & pass_windows) | closing;
   assign entry_first  = normal & pass_first & (pass_word == 9'd1);
-  assign entry_late   = current_late | drop_current;
+  assign entry_late   = current_abort;
 
   // --------------------------------------------------------------------------
   // Pass registers
@@ -249,22 +250,26 @@ module rrc_window_sequencer
     if (!rst_n) begin
       current_valid  <= 1'b0;
       current_height <= '0;
-      current_late   <= 1'b0;
+      current_drop   <= 1'b0;
       current_abort  <= 1'b0;
       current_camera <= 1'b0;
       next_valid     <= 1'b0;
       next_height    <= '0;
       next_second    <= 1'b0;
-      next_late      <= 1'b0;
+      next_drop      <= 1'b0;
+      camera_late    <= 1'b0;
     end else begin
+      // Drops reach a frame only before its camera frame starts, so the mark
+      // taken at the start is final for all of its results.
       if (camera_start) begin
         current_camera <= 1'b1;
+        camera_late    <= current_drop;
       end
       if (drop_current) begin
-        current_late <= 1'b1;
+        current_drop <= 1'b1;
       end
       if (drop_next) begin
-        next_late <= 1'b1;
+        next_drop <= 1'b1;
       end
 
       if (entry_valid && closing && !start && !current_more) begin
@@ -274,13 +279,12 @@ module rrc_window_sequencer
       if (entry_valid && start) begin
         if (start_abort) begin
           current_abort <= 1'b1;
-          current_late  <= 1'b1;
         end
         if (current_more && start_take) begin
           next_valid  <= 1'b1;
           next_height <= frame_height;
           next_second <= 1'b0;
-          next_late   <= 1'b0;
+          next_drop   <= 1'b0;
         end
         if (start_second) begin
           next_second <= 1'b1;
@@ -288,7 +292,7 @@ module rrc_window_sequencer
         if (promote) begin
           current_valid  <= 1'b1;
           current_height <= next_height;
-          current_late   <= next_late | drop_next;
+          current_drop   <= next_drop | drop_next;
           current_abort  <= 1'b0;
           current_camera <= 1'b0;
           next_valid     <= 1'b0;
@@ -296,7 +300,7 @@ module rrc_window_sequencer
         if (fresh) begin
           current_valid  <= 1'b1;
           current_height <= frame_height;
-          current_late   <= 1'b0;
+          current_drop   <= 1'b0;
           current_abort  <= 1'b0;
           current_camera <= 1'b0;
         end
@@ -333,6 +337,7 @@ module rrc_window_sequencer
 
       height_legal        : assert (!(entry_valid && start && start_take) || frame_height >= 8);
       late_after_camera   : assert (!(entry_valid && start && start_abort) || current_camera);
+      drop_before_start   : assert (!(camera_start && camera_tuser_drop));
       start_pairs_current : assert (!camera_start || (current_valid && !current_camera));
     end
   end
