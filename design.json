@@ -64,7 +64,8 @@
       "+test=reset",
       "+test=fit",
       "+test=ready",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=tuser_drop"
     ]
   },
   "spec": "doc/specification.rst",
