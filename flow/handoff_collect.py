@@ -1,0 +1,128 @@
+# ============================================================================
+# handoff_collect.py : gather the hand-off views and write their manifest
+# ============================================================================
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", required=True)
+parser.add_argument("--handoff", required=True)
+parser.add_argument("--root", required=True)
+parser.add_argument("--top-from", required=True)
+parser.add_argument("--tile-from", required=True)
+parser.add_argument("--rules", required=True)
+arguments = parser.parse_args()
+
+top_stage = arguments.top_from
+tile_stage = arguments.tile_from
+top = f"rrc_top/{top_stage}"
+tile = f"rrc_tile/{tile_stage}"
+corners = "slow typ fast"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Each view as (view, file, corner, copies, source). A view with copies is
+# the concatenation of those build files. The others were written by the
+# sessions of the hand-off target from the named source.
+views = [
+    ("top layout",          "rrc_top.gds",        "-",     ["rrc_top/final/final.gds"], None),
+    ("top abstract",        "rrc_top.lef",        "-",     [], top),
+    ("top timing",          "rrc_top_slow.lib",   "slow",  [], top),
+    ("top timing",          "rrc_top_typ.lib",    "typ",   [], top),
+    ("top timing",          "rrc_top_fast.lib",   "fast",  [], top),
+    ("top netlist, final",  "rrc_top_final.v",    "-",     [f"{tile}/{tile_stage}.v", f"{top}/{top_stage}.v"], None),
+    ("top netlist, synth",  "rrc_top_synth.v",    "-",     ["rrc_tile/synth/netlist.v", "rrc_top/synth/netlist.v"], None),
+    ("top parasitics",      "rrc_top.spef",       corners, [f"{top}/{top_stage}.spef"], None),
+    ("top constraints",     "rrc_top_func.sdc",   "-",     [], "constraints/rrc_top.sdc, MODE=func"),
+    ("top constraints",     "rrc_top_shift.sdc",  "-",     [], "constraints/rrc_top.sdc, MODE=shift"),
+    ("tile abstract",       "rrc_tile.lef",       "-",     ["rrc_tile/abstract/rrc_tile.lef"], None),
+    ("tile timing",         "rrc_tile_slow.lib",  "slow",  ["rrc_tile/abstract/rrc_tile_slow.lib"], None),
+    ("tile timing",         "rrc_tile_typ.lib",   "typ",   ["rrc_tile/abstract/rrc_tile_typ.lib"], None),
+    ("tile timing",         "rrc_tile_fast.lib",  "fast",  ["rrc_tile/abstract/rrc_tile_fast.lib"], None),
+    ("tile netlist, final", "rrc_tile_final.v",   "-",     [f"{tile}/{tile_stage}.v"], None),
+    ("tile netlist, synth", "rrc_tile_synth.v",   "-",     ["rrc_tile/synth/netlist.v"], None),
+    ("tile parasitics",     "rrc_tile.spef",      corners, [f"{tile}/{tile_stage}.spef"], None),
+    ("tile constraints",    "rrc_tile_func.sdc",  "-",     [], "constraints/rrc_tile.sdc, MODE=func"),
+    ("tile constraints",    "rrc_tile_shift.sdc", "-",     [], "constraints/rrc_tile.sdc, MODE=shift"),
+]
+
+for view, name, corner, copies, source in views:
+    target = os.path.join(arguments.handoff, name)
+    if copies:
+        with open(target, "wb") as output:
+            for part in copies:
+                with open(os.path.join(arguments.build, part), "rb") as data:
+                    shutil.copyfileobj(data, output)
+    if not os.path.isfile(target) or os.path.getsize(target) == 0:
+        raise SystemExit(f"handoff: {name} was not written")
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+commit = subprocess.run(
+    ["git", "-C", arguments.root, "describe", "--always", "--dirty", "--abbrev=12"],
+    capture_output=True, text=True, check=True).stdout.strip()
+
+instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+
+# Fill cells stand in the routed netlists but are not counted
+filler = re.compile(r"_(fill|decap)_")
+
+
+def cell_counts(path):
+    counts = {}
+    module = None
+    with open(path) as netlist:
+        for line in netlist:
+            words = line.split()
+            if words[:1] == ["module"]:
+                module = re.split(r"[\s(]", line.strip()[7:], maxsplit=1)[0]
+                counts[module] = 0
+                continue
+            match = instance.match(line)
+            if module and match and match.group(1) not in keywords and not filler.search(match.group(1)):
+                counts[module] += 1
+    return counts
+
+
+def size(name):
+    path = os.path.join(arguments.handoff, name)
+    if name.endswith(".v"):
+        counts = cell_counts(path)
+        return ", ".join(f"{module} {count:,} cells" for module, count in counts.items())
+    return f"{os.path.getsize(path):,} bytes"
+
+
+# A stage is named with the start of its input hash, which tells apart two
+# builds of one commit
+def stage(path):
+    parts = path.split("/")
+    stamp = os.path.join(arguments.build, *parts[:2], "inputs.sha256")
+    if parts[0] not in ("rrc_top", "rrc_tile") or not os.path.isfile(stamp):
+        return path
+    return f"{path} ({open(stamp).read().strip()[:8]})"
+
+
+rows = [("view", "file", "source", "commit", "corner", "size")]
+for view, name, corner, copies, source in views:
+    label = stage(source) if source else " + ".join(stage(path) for path in copies)
+    rows.append((view, name, label, commit, corner, size(name)))
+
+widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as manifest:
+    for row in rows:
+        manifest.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+    manifest.write(
+        f"\nThe kit has one extraction rule set ({os.path.basename(arguments.rules)}), so each level\n"
+        "has one SPEF, extracted at its nominal values, which serves the slow, typical and\n"
+        "fast corners alike.\n")
+
+print(f"handoff: {len(views)} views in {arguments.handoff}, commit {commit}")
