@@ -5,70 +5,194 @@ Boirota-RRC integration notes
 1. Design
 =========
 
-Boirota-RRC is one hard macro in IHP SG13G2, 4,330.08 by 1,402.38 um, that
-compares a line-scan camera image with a reference rendered from span
-records, 8 pixels a clock at 155 MHz. It holds four identical tiles
-(``rrc_tile``) and 18 SRAM macros under the top level ``rrc_top``. Its
-function and timing rules are given in the specification, and its ports,
-registers and reset behaviour in the interface specification.
+Boirota-RRC is one hard macro (``rrc_top``) in IHP SG13G2 that compares a
+line-scan camera image with a reference rendered from span records, 8 pixels
+a clock at 155 MHz. It holds four identical tiles (``rrc_tile``), all built
+from one abstract, and 18 SRAM macros. The processor places the macro twice,
+once for each camera. Its function and timing rules are given in the
+specification, and its ports, registers and reset behaviour in the interface
+specification.
 
-2. Hand-off views
-=================
+The layout and timing figures of these notes come from the flow build of
+commit ``6c32e58``, whose views were written by ``make handoff`` and read back
+by ``make check-handoff``. It is called the hand-off build below. Figures from
+other runs name their run, whose record is in ``runs/``.
 
-The views are built by make from a clean checkout into ``build/``, which is
-not part of the repository. They are listed below.
+2. Outline and pins
+===================
 
-===================================================  ====================================================
-file                                                 content
-===================================================  ====================================================
-``build/rrc_top/final/final.gds``                    macro layout, tiles and SRAMs merged
-``build/rrc_tile/abstract/rrc_tile.lef``             tile abstract, Metal1 to Metal5 blocked except pins
-``build/rrc_tile/abstract/rrc_tile_slow.lib``        tile timing view, 1.08 V, 125 C
-``build/rrc_tile/abstract/rrc_tile_typ.lib``         tile timing view, 1.20 V, 25 C
-``build/rrc_tile/abstract/rrc_tile_fast.lib``        tile timing view, 1.32 V, -40 C
-``build/<level>/synth/netlist.v``                    synthesized netlist of ``rrc_tile`` or ``rrc_top``
-``build/<level>/route/route.v``                      routed netlist, scan chains stitched
-``build/<level>/route/route.spef``                   parasitics of the routed level
-``constraints/rrc_top.sdc``, ``rrc_tile.sdc``        constraints of both levels, ``MODE`` = func or shift
-===================================================  ====================================================
+2.1 Outline
+-----------
 
-The Makefile has one target for each stage of each level (for example
-``route-top``), and ``make abstract-tile`` builds the tile through routing
-and writes its abstract and timing views. The SRAM timing
-views of the kit's fast corner are at -55 C against -40 C for the cells,
-and sign-off uses them as given.
+The outline of the hand-off build is a rectangle of 4,536.48 by 1,402.38 um
+(6.36 mm2, aspect 3.23), long west to east, with its origin at the lower left
+corner. The LEF ``SIZE`` equals the bounding box of the GDS top cell
+``rrc_top``. The outline is not final (section 11), so the sizes and pin
+positions in this section will change with the next build.
 
-3. Hookup
-=========
-
-3.1 Clock and reset
--------------------
-
-``clk_px`` is the only clock, 6.45 ns in operation and 40 ns in scan shift.
-``rst_n`` is asynchronous and active low. It may be asserted at any time
-without a running clock, and its release is synchronized inside the macro.
-The first reference beat is taken at the fifth rising edge after release
-(the interface specification, section 4).
-
-3.2 Scan
+2.2 Pins
 --------
 
-The macro has 8 scan chains from ``scan_in`` on the west edge to
-``scan_out`` on the east edge, and full scan with clock gates that open
-under ``scan_en``. ``scan_en`` must be held at 0 in functional operation.
-``rst_n`` must be held high through shift and capture, because the reset
-synchronizer is not in the chains and a reset pulse would clear the loaded
-state.
-
-3.3 Pins and power
-------------------
-
 All inputs sit on the west edge and all outputs on the east edge, on Metal3,
-in the order of the port table of the interface specification. The supply
-pins are the TopMetal2 straps. Static IR drop inside the macro is held within
-3% per rail.
+each pin 1.0 um deep and 0.2 um wide at the edge. The order on each edge is
+that of the port table of the interface specification, section 1.1, which is
+the order of the neighbours' pins, with bit 0 of a bus to the south. The
+positions of the hand-off build are listed below, from south to north.
 
-4. Stream rules
+=====  ================  ====  =================  =====================
+edge   port              bits  neighbour          y of pin centres (um)
+=====  ================  ====  =================  =====================
+west   ``clk_px``        1     chip clock tree    7.98
+west   ``rst_n``         1     chip reset         16.38
+west   ``s_cam_tdata``   80    camera front end   24.78 to 688.38
+west   ``s_cam_tvalid``  1     camera front end   696.78
+west   ``s_cam_tlast``   1     camera front end   705.18
+west   ``s_cam_tuser``   1     camera front end   713.58
+west   ``s_ref_tdata``   64    pattern store      721.98 to 1,251.18
+west   ``s_ref_tvalid``  1     pattern store      1,259.58
+west   ``s_ref_tlast``   1     pattern store      1,267.98
+west   ``scan_en``       1     test controller    1,276.38
+west   ``scan_in``       8     test controller    1,284.78 to 1,343.58
+east   ``s_ref_tready``  1     pattern store      9.66
+east   ``m_res_tdata``   104   defect merge       21.42 to 1,232.70
+east   ``m_res_tvalid``  1     defect merge       1,244.46
+east   ``m_res_tlast``   1     defect merge       1,256.22
+east   ``m_res_tuser``   2     defect merge       1,267.98 to 1,279.74
+east   ``scan_out``      8     test controller    1,291.50 to 1,373.82
+=====  ================  ====  =================  =====================
+
+The 160 west pins are spaced at 8.40 um and the 117 east pins at 11.76 um.
+The north and south edges carry no pins.
+
+3. Layers and power
+===================
+
+3.1 Layers
+----------
+
+The macro routes its signals on Metal1 to Metal5, and its power grid uses
+Metal5, TopMetal1 and TopMetal2. The LEF blocks the whole outline on every
+layer that the macro uses, except TopMetal2, which holds nothing but the
+supply straps. The layers are listed below.
+
+=========  =========================================  =============================
+layer      use inside the macro                       over the macro
+=========  =========================================  =============================
+Metal1     cells, rails, signals                      blocked
+Metal2     signals                                    blocked
+Metal3     signals, all signal pins                   blocked
+Metal4     signals, clock, SRAM supply pins           blocked
+Metal5     signals, clock, straps, tile supply pins   blocked
+TopMetal1  grid straps                                blocked
+TopMetal2  grid straps, the supply pins               free between the supply pins
+=========  =========================================  =============================
+
+No chip-level wire may therefore cross the macro below TopMetal2. Chip
+wires on TopMetal2 may run east to west between the straps, at the spacing
+of the kit's rules from the pin shapes.
+
+3.2 Supply pins and IR drop
+---------------------------
+
+The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps of the macro's
+grid. They run east to west from x = 3.84 um to 4,532.64 um, 2.20 um wide, at
+a pitch of 75.60 um for each net, ``VSS`` and ``VDD`` alternating 37.80 um
+apart. The hand-off build has 18 ``VDD`` straps (centres at y = 55.18 to
+1,340.38 um) and 19 ``VSS`` straps (centres at y = 17.38 to 1,378.18 um). The
+chip joins them on TopMetal2, at their ends or along them.
+
+The static IR drop inside the macro is held within 3% of the supply per rail.
+Because the drops of the two levels add, 1% belongs to the tiles and 2% to
+the top's grid. The sign-off runs measured 0.29% in the tile (run 004) and
+0.26% at the top (run 006), each level fed over its own supply pins. The
+chip's own drop up to the TopMetal2 straps comes on top of these figures.
+
+4. Clock
+========
+
+4.1 Clock pin
+-------------
+
+``clk_px`` is the only clock. It runs at 6.45 ns in operation and at 40 ns
+in scan shift, with a setup uncertainty of 0.19 ns and a hold uncertainty of
+0.05 ns in both modes. The macro's own tree drives its registers, the SRAM
+clock pins and the clock pins of the four tiles. The insertion delay from the
+``clk_px`` pin is given below for the hand-off build. The earliest and latest
+arrivals are the clock tree paths of the macro's Liberty views at a 0.1 ns
+transition on the pin, and the mean is the mean arrival at the macro's
+registers in the session that wrote each view.
+
+=======  ==================  =================  ===============
+corner   earliest (ns)       latest (ns)        mean (ns)
+=======  ==================  =================  ===============
+slow     2.379               3.450              3.248
+typical  1.560               2.262              2.105
+fast     1.077               1.575              1.435
+=======  ==================  =================  ===============
+
+4.2 Port budgets
+----------------
+
+Every input is sampled by a register at the west edge and every output is
+driven by a register at the east edge. The time that the chip may use outside
+the macro is listed below for each group of ports. Minimum delays are 0 ns
+on every port.
+
+=================================  =================  ==========  ========
+ports                              outside            functional  shift
+=================================  =================  ==========  ========
+``s_cam_*``                        camera front end   2.6 ns      16 ns
+``s_ref_*``                        pattern store      3.2 ns      16 ns
+``m_res_*``                        defect merge       2.9 ns      16 ns
+``scan_en``, ``scan_in``           test controller    2.6 ns      16 ns
+``scan_out``                       test controller    2.9 ns      16 ns
+=================================  =================  ==========  ========
+
+The budgets count from the mean clock arrival at the macro's registers, not
+from the ``clk_px`` pin. The hand-off SDC files give them as plain numbers
+against ``clk_px``, which is how they read with an ideal clock. For the
+budgets to hold as given, the chip's tree must bring ``clk_px`` to the macro
+pin earlier than to the neighbouring registers by the mean arrival of
+section 4.1 (3.248 ns at the slow corner in the hand-off build). With the
+chip's clock propagated, the Liberty arcs already run from the pin and
+include the insertion delay.
+
+The constraints assume that each input is driven as by a ``sg13g2_buf_4``
+and that each output drives 20 fF. ``rst_n`` has no clocked budget. It must
+reach the reset synchronizer within 6.45 ns of the pin and has no hold
+requirement.
+
+5. Reset
+========
+
+``rst_n`` is asynchronous and active low. It may be asserted at any time,
+also without a running clock, and it clears all control registers at once.
+Its release passes a two-stage synchronizer inside the macro and reaches all
+control registers at the same clock edge. Edges are counted from the first
+rising edge of ``clk_px`` after ``rst_n`` rises (edge 1). The ports behave as
+follows around a reset, as measured in simulation of the RTL (interface
+specification, section 4).
+
+=================================  ============================  ======================================
+port                               while ``rst_n`` is low        after release
+=================================  ============================  ======================================
+``s_cam_*``                        beats are not accepted        beats sampled at edges 1 and 2 are
+                                                                 ignored, later ones are considered
+``s_ref_tdata``, ``s_ref_tvalid``  no transfer                   the first beat is taken at edge 5
+``s_ref_tready``                   low from the falling edge     high after edge 4
+``m_res_tvalid``                   low from the falling edge     first result after edge 551 at the
+                                                                 earliest
+``m_res_tlast``, ``m_res_tuser``   low from the falling edge     change with the first result
+``m_res_tdata``                    holds its last value          holds until the first result
+``scan_out``                       last register of each chain   last register of each chain
+=================================  ============================  ======================================
+
+A frame in progress is lost on both streams at a reset and is not resumed.
+The first camera beat that can start a frame comes at edge 542 at the
+earliest, because the reference side needs two passes of 256 cycles first.
+``rst_n`` must be held high through scan shift and capture (section 9.1).
+
+6. Stream rules
 ===============
 
 The sender of the reference stream must keep the following rules.
@@ -92,29 +216,172 @@ predecessor back to back, it must therefore come at least about 540 cycles
 after the frame start record is taken. An earlier beat with ``s_cam_tuser``
 is dropped and can flag the frame late.
 
-5. Results and flags
-====================
+7. Results and latency
+======================
 
 Every accepted camera beat gives one result beat 10 cycles later, the same
-for every lane. ``m_res_tuser[0]`` marks the first result of a frame and
-``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
+on every lane, from the camera beat at the west port to its result at the
+east port. This is the testbench's workload figure ``latency_cycles`` in the
+top's sign-off run 006, and it is fixed by the pipeline of the
+specification, section 6.3. ``m_res_tuser[0]`` marks the first result of a
+frame and ``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
+
 ``m_res_tuser[1]`` marks results whose reference was late. It is set from
 camera row ``R - 2`` to the end of the frame when coverage row ``R`` was not
-complete in time, and on the frame's results when its first camera beat was
-dropped because the reference was not ready. Flagged results rest on
-incomplete coverage or on a camera frame paired with the wrong reference, so
-they carry no defect information. The next frame starts clean.
+complete in time, and on every result of a frame that waited through a
+dropped beat with ``s_cam_tuser``. Flagged results rest on incomplete
+coverage or on a camera frame paired with the wrong reference, so they carry
+no defect information. The next frame starts clean.
 
-6. Known limitations
-====================
+8. Power
+========
+
+Power at the typical corner on the testbench's workload has not yet been
+measured on the hand-off build, because no sign-off report of that build
+exists. The last figure, 267.4 mW for the whole macro, is that of the top's
+sign-off run 006.
+
+9. Test
+=======
+
+9.1 Scan
+--------
+
+The macro has full scan with 8 chains from ``scan_in`` on the west edge
+through the top's west region, the four tiles in order and the east region
+to ``scan_out`` on the east edge. The clock gates open while ``scan_en`` is
+high. The chain lengths of the hand-off build, traced from its final netlist
+by the project's scan check, are listed below. No chain inverts its data.
+
+=======  =========  ==========================
+chain    registers  of which in the four tiles
+=======  =========  ==========================
+0        2,619      1,348
+1        2,621      1,348
+2        2,619      1,348
+3        2,621      1,348
+4        2,620      1,348
+5        2,620      1,348
+6        2,620      1,348
+7        2,621      1,348
+=======  =========  ==========================
+
+Shift runs at 25 MHz (40 ns), so one load of the longest chain takes
+2,621 cycles, 104.84 us. ``scan_en`` and ``scan_in`` must arrive within
+16 ns of the mean clock arrival in shift, and ``scan_out`` leaves the same
+share of the period to the chip. ``scan_en`` is held at 0 in functional
+operation, and its tree inside the macro is timed for one shift period, so
+it may change only while ``clk_px`` runs at the shift period. ``rst_n`` must
+be held high through shift and capture, because the reset synchronizer is
+not in the chains and a low pulse would clear the loaded state.
+
+9.2 SRAM test pins
+------------------
+
+The 18 SRAMs are of the kit's ``bm_bist`` type, and none of their test pins
+reaches a port of the macro. Each memory wrapper ties them as listed below,
+so the memories are tested only through their functional paths.
+
+===================================  =======  ==========================================
+SRAM pins                            tied to  reason
+===================================  =======  ==========================================
+``A_BIST_EN``, ``B_BIST_EN``         0        built-in test port off
+every other ``*_BIST_*`` pin         0        unused while the test port is off
+``A_DLY``, ``B_DLY``                 1        as the kit's datasheet requires
+``A_BM``                             all 1    whole-word writes
+``B_BM`` of the two-port macros      all 0    port B only reads
+===================================  =======  ==========================================
+
+10. Hand-off views
+==================
+
+``make handoff`` builds the views into ``build/handoff`` after the flow, so
+from a clean checkout it runs the whole flow first. It writes the file
+``MANIFEST`` beside them, which gives for each view its source stage with the
+start of that stage's input hash, the commit, the corner and the size or
+cell count. ``make check-handoff`` reads the views back in fresh sessions
+and stops at the first mismatch: the LEF size against the GDS, the pin names
+and directions of the LEF, every Liberty view and the final netlist, and a
+one-instance wrapper timed on every Liberty view. The views are listed below.
+
+========================  ============================================================
+file                      content
+========================  ============================================================
+``rrc_top.gds``           macro layout, tiles and SRAMs merged
+``rrc_top.lef``           macro abstract, pins, blockages, supply pins on TopMetal2
+``rrc_top_slow.lib``      macro timing at 1.08 V, 125 C
+``rrc_top_typ.lib``       macro timing at 1.20 V, 25 C
+``rrc_top_fast.lib``      macro timing at 1.32 V, -40 C
+``rrc_top_final.v``       routed netlist after the slew repair, ``rrc_tile`` as a
+                          module of its own instantiated four times
+``rrc_top_synth.v``       synthesized netlist, ``rrc_tile`` likewise
+``rrc_top.spef``          parasitics of the routed macro, every corner
+``rrc_top_func.sdc``      constraints in operation
+``rrc_top_shift.sdc``     constraints in scan shift
+``rrc_tile.lef``          tile abstract, Metal1 to Metal5 blocked except pins
+``rrc_tile_slow.lib``     tile timing at 1.08 V, 125 C, as the top was built with
+``rrc_tile_typ.lib``      tile timing at 1.20 V, 25 C, likewise
+``rrc_tile_fast.lib``     tile timing at 1.32 V, -40 C, likewise
+``rrc_tile_final.v``      routed tile netlist
+``rrc_tile_synth.v``      synthesized tile netlist
+``rrc_tile.spef``         parasitics of the routed tile, every corner
+``rrc_tile_func.sdc``     tile constraints in operation
+``rrc_tile_shift.sdc``    tile constraints in scan shift
+========================  ============================================================
+
+Each Liberty view of the macro was written from the routed database with its
+parasitics, in a session with that corner alone, so that each corner carries
+its own clock-to-output, and from constraints without an input driving cell,
+which the timing model would otherwise count into every arc. The tile views
+are copies of those of the tile's abstract stage. The SDC files stand alone
+and read nothing from the sign-off installation.
+
+The kit has one set of extraction rules, so each level has one SPEF file at
+the rules' nominal values, and the same file serves the slow, typical and
+fast corners. The timing views were written with these parasitics at every
+corner. Sign-off extracts its own parasitics at each corner.
+
+11. Limitations
+===============
+
+The items below are open. Each names the build or run that shows it.
+
+The outline of the hand-off build covers 6,361,866 um2, over the die-area
+goal of 5,330,000 um2 in the locked limits of the top. The top's floorplan
+is being made smaller to meet it, so the outline, the pin positions and the
+figures that rest on the layout will change.
+
+The top's own logic starts at 36.7% of its free core area, not at the 62% of
+the specification, because the die height follows the tile row and the
+line-buffer and east regions are as wide as their two-port SRAMs (run 003).
+
+The top holds 35,483 cells of its own against the estimate of 25,000, mostly
+the renderer's 2,048 written-word flags and its record queues (synthesized
+netlist of the hand-off build).
+
+The tile's blur stage takes 5.34 ns from register to register after routing,
+over the plan's 5.2 ns for a placed stage. It meets the clock at every
+corner (run 004).
+
+Two mutants survive in control logic and no test reaches them: a lost reset
+of the solver's gain-stage busy flag, and the gain table's collision hold,
+which legal streams never exercise. Both conclusions rest on reasoning, not
+on a proof.
+
+The GDS holds no metal fill, and the top's DRC in run 006 ran without the
+kit's extra rules, so the density rules are unchecked. The SRAM timing views
+of the kit's fast corner are at -55 C against -40 C for the cells, and
+sign-off uses them as given.
 
 A reference row whose records break the on-time condition of the
-specification, section 4.2, renders late, and its frame is flagged from two
-rows earlier on. The design detects this and does not repair it, so the
-sender must keep to the condition.
+specification, section 4.2, can render late, and its frame is then flagged
+from two rows earlier on (section 7). A row that puts more than 247 records
+or coverage-word writes on one subrow cannot meet the condition, whatever its
+timing, so 512 records a row are rendered in time only when they are spread
+over the subrows. The design flags such a frame and does not repair it, so
+the sender must keep to the condition.
 
-A beat with ``s_cam_tuser`` that is dropped in the roughly 15 cycles between
-the start of a frame's first window pass and the priming of the reference
-side flags only the windows issued after the drop. Up to about 10 results at
-the start of the camera frame that is started by a later ``s_cam_tuser``
-then carry ``m_res_tuser[1] = 0``, although the frame is late.
+A beat with ``s_cam_tuser`` that is dropped while no reference frame waits
+for its camera flags nothing. This is the case after reset and after a camera
+frame has ended, until the reader takes the next frame start record
+(specification, section 4.5).
