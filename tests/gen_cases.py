@@ -937,9 +937,20 @@ def case_tuser_drop():
     # The next frame follows the last flagged one without a drop and carries no flag
     config = configs[len(offsets) % len(configs)]
     coverage = textured_coverage(case.rng, 8, 0.5)
-    slots = coverage_frame_slots(coverage)
+    slots = coverage_frame_slots(coverage, config, config_slot=4)
     reference = case.add_reference(ReferenceFrame(8, slots))
-    case.add_camera(CameraFrame(reference, gray_image(frame_blur(slots, config), case.rng)))
+    following = case.add_camera(CameraFrame(reference, gray_image(frame_blur(slots, config), case.rng)))
+
+    # The frame after it has rows 0 and 1 read in the last two passes of the
+    # one before, and its row 2 held back, so it waits through a beat dropped
+    # after the camera frame before it has ended
+    coverage = textured_coverage(case.rng, 8, 0.5)
+    slots = coverage_frame_slots(coverage)
+    slots[2]["gate"] = (following, 7, ROW_BEATS + 40)
+    reference = case.add_reference(ReferenceFrame(8, slots))
+    gray = gray_image(frame_blur(slots, config), case.rng)
+    case.add_camera(CameraFrame(reference, gray, accepted=False, rows=1, beats=1), gap=10)
+    case.add_camera(CameraFrame(reference, gray, flagged=True), anchor=(reference, 2))
     return case
 
 
