@@ -220,6 +220,7 @@ clean-top:
 
 include $(ROOT)/checks/checks.mk
 -include $(ROOT)/flow/targets.mk
+include $(ROOT)/flow/handoff.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -231,7 +232,7 @@ ci-bench:
 
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault
+    check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
