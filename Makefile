@@ -140,8 +140,11 @@ place-$(2): pdn-$(2)
 cts-$(2): place-$(2)
 	@$(call layout_stage,$(1),cts,$(BUILD)/$(1)/place/inputs.sha256)
 
-route-$(2): cts-$(2)
-	@$(call layout_stage,$(1),route,$(BUILD)/$(1)/cts/inputs.sha256)
+groute-$(2): cts-$(2)
+	@$(call layout_stage,$(1),groute,$(BUILD)/$(1)/cts/inputs.sha256)
+
+route-$(2): groute-$(2)
+	@$(call layout_stage,$(1),route,$(BUILD)/$(1)/groute/inputs.sha256)
 
 final-$(2): $(FINAL_FROM_$(2))-$(2) $(FINAL_AFTER_$(2))
 	@$(RUN_STAGE) $(BUILD)/$(1)/final $(BUILD)/$(1)/$(FINAL_FROM_$(2))/inputs.sha256 $(ROOT)/flow/gds.py \
@@ -149,7 +152,7 @@ final-$(2): $(FINAL_FROM_$(2))-$(2) $(FINAL_AFTER_$(2))
 	  env LYT=$(LAYER_TECH) LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$(1))" \
 	  LAYOUTS="$(LAYOUTS_$(1))" DEF=final.def GDS=final.gds $(PYTHON) $(ROOT)/flow/gds.py'
 
-.PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) route-$(2) final-$(2)
+.PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) groute-$(2) route-$(2) final-$(2)
 endef
 
 SYNTH_AFTER_top := abstract-tile

@@ -51,11 +51,11 @@ proc read_constraints {} {
 # sees clock_tree_built, so that is set before the constraints are read.
 proc load_stage {stage} {
   read_db $::level_dir/$stage/$stage.odb
-  if {$stage in {cts route}} {
+  if {$stage in {cts groute route}} {
     set ::clock_tree_built 1
   }
   read_constraints
-  if {$stage in {cts route}} {
+  if {$stage in {cts groute route}} {
     set_propagated_clock [all_clocks]
   }
 }
@@ -95,4 +95,44 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 -corner $corner                               > $stage.paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage.limits.rpt
+}
+
+# Gcells over their adjusted capacity and the tracks by which they are over,
+# counted from a global route's congestion report. The router writes no
+# report for a route without overflow, so the caller deletes an old one
+# before it routes.
+proc congestion_figures {file} {
+  if {![file exists $file]} {
+    return {0 0}
+  }
+  set gcells 0
+  set tracks 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr gcells
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $stream
+  list $gcells $tracks
+}
+
+# Area of the cells that hold repair adds (hold<N>) over the level's own
+# standard-cell area, fill and macros left out
+proc hold_share {} {
+  set total 0.0
+  set hold  0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set total [expr {$total + $area}]
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+    }
+  }
+  expr {$hold / $total}
 }

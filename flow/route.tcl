@@ -1,37 +1,19 @@
 # ============================================================================
-# route.tcl : global and detailed routing, fill and extraction
+# route.tcl : detailed routing, fill and extraction
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage cts
+load_stage groute
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook route
 
-# ----------------------------------------------------------------------------
-# Global routing
-# ----------------------------------------------------------------------------
-
+# The saved global routes give the detailed router its guides and its
+# first timing estimate.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file route.congestion.rpt
-
-# Hold is repaired once more on routed wires, with the changed nets routed
-# again incrementally. The margin covers what extraction adds to the global
-# routes' estimate.
 estimate_parasitics -global_routing
-global_route -start_incremental
-if {$route_setup_margin > 0} {
-  repair_timing -setup -setup_margin $route_setup_margin
-}
-repair_timing -hold -hold_margin $route_hold_margin
-repair_design
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-report_stage global
 
 # ----------------------------------------------------------------------------
 # Detailed routing
