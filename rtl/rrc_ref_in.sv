@@ -117,9 +117,8 @@ module rrc_ref_in
   // ---------------------------------------------------------------------------
   // Record issue
   // ---------------------------------------------------------------------------
-  // Idle records and empty spans are masked here. Two configuration records,
-  // or two live spans of one subrow, leave as two issues so that the
-  // configuration bus and each subrow engine take one a cycle.
+  // Idle records and empty spans are masked here. Two configuration records
+  // leave as two issues so that the configuration bus takes one a cycle.
   logic [64:0] head;
   logic [1:0]  head_type   [2];
   logic [1:0]  head_live;
@@ -150,9 +149,7 @@ module rrc_ref_in
     assign head_live[l] = head_type[l] != REC_IDLE && !(head_span[l] && start > last);
   end
 
-  assign split_beat = (head_live == 2'b11) &&
-                      ((head_type[0] == REC_CONFIG && head_type[1] == REC_CONFIG) ||
-                       (head_span == 2'b11 && head[29:28] == head[61:60]));
+  assign split_beat = head_live == 2'b11 && head_type[0] == REC_CONFIG && head_type[1] == REC_CONFIG;
 
   assign accept     = record_valid && record_ready;
   assign issue_load = skid_count != '0 && (!record_valid || accept);

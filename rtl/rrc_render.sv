@@ -68,7 +68,6 @@ module rrc_render
   logic [3:0]          engine_room;
   logic                accept;
   logic                close_slot;
-  logic [1:0]          lane_taken;
   logic [1:0]          row_complete;
   logic [1:0]          release_now;
 
@@ -80,20 +79,21 @@ module rrc_render
   // Records outside a frame are dropped. A frame start waits for the header
   // mailbox and until every accepted row is complete, so that a late abort
   // never empties the queues of records that belong to the next frame.
-  // A configuration record in a slot waits until the slot's buffer has been
-  // released, as if the slot had to enter its buffer first. Issued earlier,
-  // it could reach the thresholds before the current frame's first camera
-  // beat while the camera lags the reference.
+  // A configuration record, inside a slot or between slots, waits until row
+  // 2 of the open frame has been released. The reader has then issued that
+  // frame's first window and taken its first camera beat, which load the
+  // active copies. A wait for the slot's own buffer would stop the slot from
+  // running ahead, and a record between slots has no slot.
+  logic config_hold;
+
   assign record_ready = !late_abort &&
+                        (lane_config == 2'b00 || !config_hold) &&
                         (!in_slot ||
                          ((&engine_room) &&
-                          (!opens_frame || (!frame_valid && rows_pending == '0)) &&
-                          (lane_config == 2'b00 || rows_unreleased <= 6'd1)));
+                          (!opens_frame || (!frame_valid && rows_pending == '0))));
 
   assign accept     = record_valid && record_ready;
   assign close_slot = accept && in_slot && record_last;
-  assign lane_taken = {accept && in_slot && lane_span[1],
-                       accept && in_frame && lane_span[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,6 +136,44 @@ module rrc_render
     if (rst_n) begin
       pending_in_range    : assert (late_abort || rows_unreleased != '1 || !close_slot);
       pending_before_free : assert (late_abort || rows_pending <= rows_unreleased);
+      one_release         : assert (release_now != 2'b11);
+    end
+  end
+
+  // Rows of the open frame released so far, up to 3. Rows of the previous
+  // frame that were still unreleased at its frame start are counted off
+  // first.
+  logic       frame_open;
+  logic [1:0] carried;
+  logic [1:0] frame_released;
+  logic       released;
+
+  assign released    = release_now != 2'b00;
+  assign config_hold = frame_open && frame_released != 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open     <= 1'b0;
+      carried        <= '0;
+      frame_released <= '0;
+    end else if (late_abort) begin
+      frame_open     <= 1'b0;
+      carried        <= '0;
+      frame_released <= '0;
+    end else if (accept && opens_frame) begin
+      frame_open     <= 1'b1;
+      carried        <= 2'(rows_unreleased) - 2'(released);
+      frame_released <= '0;
+    end else if (released && carried != '0) begin
+      carried <= carried - 2'd1;
+    end else if (released && frame_released != 2'd3) begin
+      frame_released <= frame_released + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      carried_in_range : assert (late_abort || !(accept && opens_frame) || rows_unreleased <= 6'd2);
     end
   end
 
@@ -183,6 +221,11 @@ module rrc_render
   // ---------------------------------------------------------------------------
   // Subrow engines
   // ---------------------------------------------------------------------------
+  // Write queue entry (write, done, buffer, address, data), and the queue
+  // behind each engine's head register
+  localparam int WRITE_W       = 43;
+  localparam int WRITE_INDEX_W = 3;
+
   logic [3:0]       write_valid;
   logic [3:0]       write_buffer;
   logic [3:0][7:0]  write_address;
@@ -191,34 +234,82 @@ module rrc_render
   logic [3:0]       done_buffer;
 
   for (genvar s = 0; s < 4; s++) begin : g_engine
-    logic span_here;
-    logic lane_select;
+    logic [1:0]             mine;
+    logic [1:0]             push_count;
+    logic [2*QX_W+1:0]      push_first;
+    logic [2*QX_W+1:0]      push_second;
+    logic [2*QX_W+1:0]      lane_item [2];
+    logic [2*QX_W+1:0]      end_item;
 
-    // The flush bit of an entry is record_last itself, which equals
-    // close_slot whenever the entry is pushed and is known earlier.
-    assign lane_select = !(lane_taken[0] && lane_subrow[0] == 2'(s));
-    assign span_here   = lane_taken[lane_select] && lane_subrow[lane_select] == 2'(s);
+    // A beat brings up to two spans of this subrow. The slot end rides on
+    // the last of them, or goes alone when the last beat has none. The
+    // items are formed without the accept decision, which only sets the
+    // count, because that decision arrives late in the cycle.
+    assign mine[0] = in_frame && lane_span[0] && lane_subrow[0] == 2'(s);
+    assign mine[1] = in_slot && lane_span[1] && lane_subrow[1] == 2'(s);
 
-    rrc_render_engine u_engine (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .late_abort     (late_abort),
-      .entry_valid    (span_here || close_slot),
-      .entry_span     (span_here),
-      .entry_flush    (record_last),
-      .entry_buffer   (write_pointer),
-      .entry_start    (lane_start[lane_select]),
-      .entry_end      (lane_end[lane_select]),
-      .entry_room     (engine_room[s]),
-      .buffer_ready   (buffer_ready),
-      .buffer_release (release_now),
-      .write_valid    (write_valid[s]),
-      .write_buffer   (write_buffer[s]),
-      .write_address  (write_address[s]),
-      .write_data     (write_data[s]),
-      .done_valid     (done_valid[s]),
-      .done_buffer    (done_buffer[s])
+    assign lane_item[0] = {1'b1, record_last && !mine[1], lane_start[0], lane_end[0]};
+    assign lane_item[1] = {1'b1, record_last, lane_start[1], lane_end[1]};
+    assign end_item     = {1'b0, 1'b1, {2*QX_W{1'b0}}};
+
+    assign push_count  = !accept || !in_slot ? 2'd0 : (mine == 2'b11 ? 2'd2 : 2'(mine != 2'b00 || record_last));
+    assign push_first  = mine[0] ? lane_item[0] : (mine[1] ? lane_item[1] : end_item);
+    assign push_second = lane_item[1];
+
+    logic [1:0]             queue_push_count;
+    logic [WRITE_W-1:0]     queue_push_first;
+    logic [WRITE_W-1:0]     queue_push_second;
+    logic [WRITE_INDEX_W:0] queue_fill;
+    logic [WRITE_W-1:0]     queue_head;
+    logic [WRITE_W-1:0]     queue_unused;
+    logic                   queue_pop;
+
+    rrc_render_engine #(
+      .WRITE_W       (WRITE_W),
+      .WRITE_INDEX_W (WRITE_INDEX_W)
+    ) u_engine (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .late_abort        (late_abort),
+      .push_count        (push_count),
+      .push_buffer       (write_pointer),
+      .push_first        (push_first),
+      .push_second       (push_second),
+      .push_room         (engine_room[s]),
+      .buffer_ready      (buffer_ready),
+      .buffer_release    (release_now),
+      .queue_push_count  (queue_push_count),
+      .queue_push_first  (queue_push_first),
+      .queue_push_second (queue_push_second),
+      .queue_fill        (queue_fill),
+      .queue_head        (queue_head),
+      .queue_pop         (queue_pop),
+      .write_valid       (write_valid[s]),
+      .write_buffer      (write_buffer[s]),
+      .write_address     (write_address[s]),
+      .write_data        (write_data[s]),
+      .done_valid        (done_valid[s]),
+      .done_buffer       (done_buffer[s])
+    );
+
+    // Entries behind the engine's head register
+    rrc_render_queue #(
+      .INDEX_W (WRITE_INDEX_W),
+      .WIDTH   (WRITE_W)
+    ) u_writes (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .flush       (late_abort),
+      .push_count  (queue_push_count),
+      .push_first  (queue_push_first),
+      .push_second (queue_push_second),
+      .room_two    (),
+      .count       (queue_fill),
+      .head_first  (queue_head),
+      .head_second (queue_unused),
+      .pop_count   ({1'b0, queue_pop})
     );
   end
 
@@ -250,8 +341,9 @@ module rrc_render
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        single_done     : assert (late_abort || (done_seen[b] & done_now) == '0);
-        done_before_use : assert (!release_now[b] || done_now == '0);
+        single_done         : assert (late_abort || (done_seen[b] & done_now) == '0);
+        done_before_use     : assert (!release_now[b] || done_now == '0);
+        no_write_after_done : assert (late_abort || (done_seen[b] & write_valid & ~(write_buffer ^ {4{1'(b)}})) == '0);
       end
     end
   end

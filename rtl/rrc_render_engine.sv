@@ -1,157 +1,215 @@
 // ============================================================================
-// rrc_render_engine.sv : span union and boundary-word writes of one subrow
+// rrc_render_engine.sv : span union and coverage-word writes of one subrow
 // ============================================================================
 
 module rrc_render_engine
   import rrc_pkg::*;
-(
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
-  input  logic            late_abort,
+#(
+  parameter int WRITE_W       = 43,
+  parameter int WRITE_INDEX_W = 3
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        late_abort,
 
-  input  logic            entry_valid,
-  input  logic            entry_span,
-  input  logic            entry_flush,
-  input  logic            entry_buffer,
-  input  logic [QX_W-1:0] entry_start,
-  input  logic [QX_W-1:0] entry_end,
-  output logic            entry_room,
+  input  logic [1:0]                  push_count,
+  input  logic                        push_buffer,
+  input  logic [2*QX_W+1:0]           push_first,
+  input  logic [2*QX_W+1:0]           push_second,
+  output logic                        push_room,
 
-  input  logic [1:0]      buffer_ready,
-  input  logic [1:0]      buffer_release,
+  input  logic [1:0]                  buffer_ready,
+  input  logic [1:0]                  buffer_release,
 
-  output logic            write_valid,
-  output logic            write_buffer,
-  output logic [7:0]      write_address,
-  output logic [31:0]     write_data,
-  output logic            done_valid,
-  output logic            done_buffer
+  output logic [1:0]                  queue_push_count,
+  output logic [WRITE_W-1:0]          queue_push_first,
+  output logic [WRITE_W-1:0]          queue_push_second,
+  input  logic [WRITE_INDEX_W:0]      queue_fill,
+  input  logic [WRITE_W-1:0]          queue_head,
+  output logic                        queue_pop,
+
+  output logic                        write_valid,
+  output logic                        write_buffer,
+  output logic [7:0]                  write_address,
+  output logic [31:0]                 write_data,
+  output logic                        done_valid,
+  output logic                        done_buffer
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int RECORD_W    = 3 + 2 * QX_W;
+  localparam int RECORD_INDEX_W = 2;
+  localparam int WRITE_DEPTH    = 2 ** WRITE_INDEX_W + 1;
 
   // ---------------------------------------------------------------------------
   // Record queue
   // ---------------------------------------------------------------------------
+  // An item is a span with its columns, or a bare slot end (span low). The
+  // slot end rides on the last item of the subrow in the slot's last beat.
   typedef struct packed {
     logic            span;
-    logic            flush;
+    logic            slot_end;
     logic            buffer;
     logic [QX_W-1:0] start;
     logic [QX_W-1:0] last;
-  } record_t;
+  } item_t;
 
-  record_t record_in;
-  record_t record_head;
-  logic    head_valid;
-  logic    head_writable;
-  logic    head_room;
-  logic    take;
-  logic    room_one;
-  logic    room_two;
+  item_t                   item_in [2];
+  item_t                   queue_first;
+  item_t                   queue_second;
+  logic [RECORD_INDEX_W:0] queue_count;
+  logic [1:0]              take_count;
 
-  assign record_in = '{span: entry_span, flush: entry_flush, buffer: entry_buffer,
-                       start: entry_start, last: entry_end};
+  assign item_in[0] = {push_first[2*QX_W+1:2*QX_W], push_buffer, push_first[2*QX_W-1:0]};
+  assign item_in[1] = {push_second[2*QX_W+1:2*QX_W], push_buffer, push_second[2*QX_W-1:0]};
 
   rrc_render_queue #(
-    .INDEX_W (4),
-    .WIDTH   (RECORD_W)
-  ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .flush      (late_abort),
-    .push       (entry_valid),
-    .push_data  (record_in),
-    .room       (entry_room),
-    .head_valid (head_valid),
-    .head_data  (record_head),
-    .pop        (take)
+    .INDEX_W (RECORD_INDEX_W),
+    .WIDTH   ($bits(item_t))
+  ) u_records (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .flush       (late_abort),
+    .push_count  (push_count),
+    .push_first  (item_in[0]),
+    .push_second (item_in[1]),
+    .room_two    (push_room),
+    .count       (queue_count),
+    .head_first  (queue_first),
+    .head_second (queue_second),
+    .pop_count   (take_count)
   );
 
   // ---------------------------------------------------------------------------
-  // Buffer ownership
+  // Stage handshakes
   // ---------------------------------------------------------------------------
-  // A slot end marks its buffer finished for this engine until the reader
-  // releases it. Records of the next row in that buffer wait in the queue,
-  // even when the other engines have not yet finished the current row.
-  logic [1:0] finished;
+  // Each stage moves on when the next one is empty or empties in the same
+  // cycle. The word stage alone waits on the write queue.
+  logic dispatch_valid;
+  logic flush_pending;
+  logic word_valid;
+  logic word_done;
+  logic union_free;
+  logic union_takes;
+  logic flush_now;
+  logic dispatch_free;
+  logic take_one;
+  logic word_advance;
 
-  assign head_writable = buffer_ready[record_head.buffer] && !finished[record_head.buffer];
-  assign head_room     = record_head.flush ? room_two : room_one;
-  assign take          = head_valid && head_writable && head_room && !late_abort;
-
-  for (genvar b = 0; b < 2; b++) begin : g_owner
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        finished[b] <= 1'b0;
-      end else if (late_abort || buffer_release[b]) begin
-        finished[b] <= 1'b0;
-      end else if (take && record_head.flush && record_head.buffer == 1'(b)) begin
-        finished[b] <= 1'b1;
-      end
-    end
-  end
+  assign union_free    = !word_valid || word_done;
+  assign flush_now     = flush_pending && union_free;
+  assign union_takes   = dispatch_valid && !flush_pending && union_free;
+  assign dispatch_free = !dispatch_valid || union_takes;
+  assign take_one      = queue_first.slot_end || queue_count == (RECORD_INDEX_W + 1)'(1);
+  assign take_count    = !dispatch_free || queue_count == '0 ? 2'd0 : (take_one ? 2'd1 : 2'd2);
 
   // ---------------------------------------------------------------------------
   // Dispatch register
   // ---------------------------------------------------------------------------
-  logic            dispatch_span;
-  logic            dispatch_flush;
-  logic [QX_W-1:0] dispatch_start;
-  logic [QX_W-1:0] dispatch_end;
-  logic            dispatch_buffer;
+  logic  dispatch_second;
+  item_t dispatch_a;
+  item_t dispatch_b;
+  logic  dispatch_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dispatch_span  <= 1'b0;
-      dispatch_flush <= 1'b0;
-    end else begin
-      dispatch_span  <= take && record_head.span;
-      dispatch_flush <= take && record_head.flush;
+      dispatch_valid  <= 1'b0;
+      dispatch_second <= 1'b0;
+    end else if (late_abort) begin
+      dispatch_valid  <= 1'b0;
+      dispatch_second <= 1'b0;
+    end else if (dispatch_free) begin
+      dispatch_valid  <= take_count != 2'd0;
+      dispatch_second <= take_count == 2'd2;
     end
   end
 
-  logic dispatch_clk;
-
   rrc_clock_gate u_dispatch_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (take_count != 2'd0),
     .scan_en   (scan_en),
     .gated_clk (dispatch_clk)
   );
 
   always_ff @(posedge dispatch_clk) begin
-    dispatch_start  <= record_head.start;
-    dispatch_end    <= record_head.last;
-    dispatch_buffer <= record_head.buffer;
+    dispatch_a <= queue_first;
+    dispatch_b <= queue_second;
   end
 
   // ---------------------------------------------------------------------------
   // Union of overlapping spans
   // ---------------------------------------------------------------------------
-  // A slot end first records a flush and closes the open interval one cycle
-  // later, so that the merge stage never queues two intervals in one cycle.
+  // Every comparison is made against the open interval and against span A
+  // at once, and the results select, so that span B does not wait for the
+  // merge of span A.
   logic            open_valid;
   logic [QX_W-1:0] open_start;
   logic [QX_W-1:0] open_end;
   logic [QX_W:0]   open_after;
-  logic            open_buffer;
-  logic            flush_pending;
+  logic            slot_buffer;
 
-  logic            open_live;
-  logic            extend;
-  logic            grows;
-  logic            close;
-  logic            queue_push;
+  logic            span_a;
+  logic            span_b;
+  logic [QX_W:0]   a_after;
+  logic [QX_W:0]   b_after;
+  logic            extend_a;
+  logic            a_grows;
+  logic            close_a;
+  logic            middle_valid;
+  logic            middle_is_open;
+  logic [QX_W-1:0] middle_start;
+  logic [QX_W-1:0] middle_end;
+  logic            b_reaches_open;
+  logic            b_reaches_a;
+  logic            b_grows_open;
+  logic            b_grows_a;
+  logic            extend_b;
+  logic            b_grows;
+  logic            close_b;
+  logic            final_valid;
+  logic [QX_W-1:0] final_start;
+  logic [QX_W-1:0] final_end;
+  logic [QX_W:0]   final_after;
+  logic            slot_ends;
 
-  assign open_live  = open_valid && !flush_pending;
-  assign extend     = dispatch_span && open_live && {1'b0, dispatch_start} <= open_after;
-  assign grows      = dispatch_end > open_end;
-  assign close      = dispatch_span && open_live && !extend;
-  assign queue_push = flush_pending || close;
+  assign span_a   = dispatch_a.span;
+  assign span_b   = dispatch_second && dispatch_b.span;
+  assign a_after  = {1'b0, dispatch_a.last} + 1'b1;
+  assign b_after  = {1'b0, dispatch_b.last} + 1'b1;
+  assign extend_a = span_a && open_valid && {1'b0, dispatch_a.start} <= open_after;
+  assign a_grows  = dispatch_a.last > open_end;
+  assign close_a  = span_a && open_valid && !extend_a;
+
+  // Open interval after span A
+  assign middle_valid   = open_valid || span_a;
+  assign middle_is_open = !span_a || (extend_a && !a_grows);
+  assign middle_start   = extend_a || !span_a ? open_start : dispatch_a.start;
+  assign middle_end     = middle_is_open ? open_end : dispatch_a.last;
+
+  // Open interval after span B
+  assign b_reaches_open = {1'b0, dispatch_b.start} <= open_after;
+  assign b_reaches_a    = {1'b0, dispatch_b.start} <= a_after;
+  assign b_grows_open   = dispatch_b.last > open_end;
+  assign b_grows_a      = dispatch_b.last > dispatch_a.last;
+  assign extend_b       = span_b && middle_valid && (middle_is_open ? b_reaches_open : b_reaches_a);
+  assign b_grows        = middle_is_open ? b_grows_open : b_grows_a;
+  assign close_b        = span_b && middle_valid && !extend_b;
+
+  always_comb begin
+    final_valid = middle_valid || span_b;
+    final_start = middle_start;
+    final_end   = middle_end;
+    final_after = middle_is_open ? open_after : a_after;
+    if (span_b && !extend_b) begin
+      final_start = dispatch_b.start;
+    end
+    if (span_b && (!extend_b || b_grows)) begin
+      final_end   = dispatch_b.last;
+      final_after = b_after;
+    end
+  end
+
+  assign slot_ends = dispatch_a.slot_end || (dispatch_second && dispatch_b.slot_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,279 +218,270 @@ module rrc_render_engine
     end else if (late_abort) begin
       open_valid    <= 1'b0;
       flush_pending <= 1'b0;
-    end else begin
-      if (dispatch_span) begin
-        open_valid <= 1'b1;
-      end else if (flush_pending) begin
-        open_valid <= 1'b0;
-      end
-      flush_pending <= dispatch_flush;
+    end else if (flush_now) begin
+      open_valid    <= 1'b0;
+      flush_pending <= 1'b0;
+    end else if (union_takes) begin
+      open_valid    <= final_valid;
+      flush_pending <= slot_ends;
     end
   end
 
-  logic end_clk;
-  logic start_clk;
+  logic open_clk;
 
-  rrc_clock_gate u_end_gate (
+  rrc_clock_gate u_open_gate (
     .clk       (clk),
-    .enable    (dispatch_span && (!extend || grows)),
+    .enable    (union_takes),
     .scan_en   (scan_en),
-    .gated_clk (end_clk)
+    .gated_clk (open_clk)
   );
 
-  rrc_clock_gate u_start_gate (
-    .clk       (clk),
-    .enable    (dispatch_span && !extend),
-    .scan_en   (scan_en),
-    .gated_clk (start_clk)
-  );
-
-  always_ff @(posedge end_clk) begin
-    open_end   <= dispatch_end;
-    open_after <= {1'b0, dispatch_end} + 1'b1;
-  end
-
-  always_ff @(posedge start_clk) begin
-    open_start <= dispatch_start;
-  end
-
-  always_ff @(posedge clk) begin
-    if (dispatch_span || dispatch_flush) begin
-      open_buffer <= dispatch_buffer;
-    end
+  always_ff @(posedge open_clk) begin
+    open_start  <= final_start;
+    open_end    <= final_end;
+    open_after  <= final_after;
+    slot_buffer <= dispatch_a.buffer;
   end
 
   // ---------------------------------------------------------------------------
-  // Interval queue
+  // Word input register
   // ---------------------------------------------------------------------------
+  // Closed intervals in record order, or the open interval and a bare slot
+  // end after the slot's last dispatch.
   typedef struct packed {
-    logic            has_interval;
-    logic            flush;
-    logic            buffer;
+    logic            slot_end;
     logic [QX_W-1:0] start;
     logic [QX_W-1:0] last;
-  } interval_t;
-
-  interval_t  queue [QUEUE_DEPTH];
-  interval_t  head;
-  interval_t  closed;
-  logic [1:0] queue_write_index;
-  logic [1:0] queue_read_index;
-  logic [2:0] queue_count;
-  logic       queue_pop;
-  logic [2:0] queue_claimed;
-
-  assign closed = '{has_interval: open_valid, flush: flush_pending, buffer: open_buffer,
-                    start: open_start, last: open_end};
-
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
-    logic      entry_clk;
-    interval_t entry;
-
-    rrc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (queue_push && queue_write_index == 2'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= closed;
-    end
-
-    assign queue[i] = entry;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write_index <= '0;
-      queue_read_index  <= '0;
-      queue_count       <= '0;
-    end else if (late_abort) begin
-      queue_write_index <= '0;
-      queue_read_index  <= '0;
-      queue_count       <= '0;
-    end else begin
-      queue_write_index <= queue_write_index + 2'(queue_push);
-      queue_read_index  <= queue_read_index + 2'(queue_pop);
-      queue_count       <= queue_count + 3'(queue_push) - 3'(queue_pop);
-    end
-  end
-
-  // Intervals that the dispatch register and the merge stage may still push
-  assign queue_claimed = queue_count + 3'(flush_pending) + 3'(dispatch_flush) +
-                         3'(dispatch_span && open_valid && !flush_pending);
-  assign room_one      = queue_claimed <= 3'(QUEUE_DEPTH - 1);
-  assign room_two      = queue_claimed <= 3'(QUEUE_DEPTH - 2);
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      queue_not_full : assert (!queue_push || late_abort || queue_count < 3'(QUEUE_DEPTH));
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Boundary pieces of the head interval
-  // ---------------------------------------------------------------------------
-  typedef struct packed {
-    logic        has_interval;
-    logic        flush;
-    logic        buffer;
-    logic [7:0]  start_word;
-    logic [31:0] start_bits;
-    logic        has_end;
-    logic [7:0]  end_word;
-    logic [31:0] end_bits;
   } piece_t;
 
-  logic        same_word;
-  logic        ends_on_boundary;
-  logic [31:0] low_mask;
-  logic [31:0] high_mask;
-  piece_t      pieces;
-  piece_t      piece;
-  logic        piece_valid;
-  logic        piece_take;
-  logic        piece_done;
-  logic        piece_clk;
+  piece_t closed_first;
+  piece_t closed_second;
+  piece_t open_piece;
+  piece_t a_piece;
+  piece_t end_piece;
+  piece_t middle_piece;
+  logic   word_load;
+  logic   word_shift;
+  logic   word_second;
+  logic   word_buffer;
+  piece_t word_a;
+  piece_t word_b;
+  piece_t load_a;
+  piece_t load_b;
+  logic   load_second;
 
-  assign head             = queue[queue_read_index];
-  assign same_word        = head.start[QX_W-1:5] == head.last[QX_W-1:5];
-  assign ends_on_boundary = &head.last[4:0];
-  assign low_mask         = {32{1'b1}} << head.start[4:0];
-  assign high_mask        = {32{1'b1}} >> (5'd31 - head.last[4:0]);
+  assign open_piece   = '{slot_end: 1'b0, start: open_start, last: open_end};
+  assign a_piece      = '{slot_end: 1'b0, start: dispatch_a.start, last: dispatch_a.last};
+  assign middle_piece = '{slot_end: 1'b0, start: middle_start, last: middle_end};
+  assign end_piece    = '{slot_end: 1'b1, start: '0, last: '0};
 
-  assign pieces.has_interval = head.has_interval;
-  assign pieces.flush        = head.flush;
-  assign pieces.buffer       = head.buffer;
-  assign pieces.start_word   = head.start[QX_W-1:5];
-  assign pieces.start_bits   = same_word ? (low_mask & high_mask) : low_mask;
-  assign pieces.has_end      = !(&head.last) && (ends_on_boundary || !same_word);
-  assign pieces.end_word     = head.last[QX_W-1:5] + 8'(ends_on_boundary);
-  assign pieces.end_bits     = ends_on_boundary ? '0 : high_mask;
+  // Span A closes only the open interval, and span B closes what A left
+  assign closed_first  = close_a ? open_piece : middle_piece;
+  assign closed_second = a_piece;
 
-  assign piece_take = queue_count != '0 && (!piece_valid || piece_done);
-  assign queue_pop  = piece_take;
-
-  rrc_clock_gate u_piece_gate (
-    .clk       (clk),
-    .enable    (piece_take),
-    .scan_en   (scan_en),
-    .gated_clk (piece_clk)
-  );
-
-  always_ff @(posedge piece_clk) begin
-    piece <= pieces;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      piece_valid <= 1'b0;
-    end else if (late_abort) begin
-      piece_valid <= 1'b0;
-    end else if (piece_take) begin
-      piece_valid <= 1'b1;
-    end else if (piece_done) begin
-      piece_valid <= 1'b0;
+  always_comb begin
+    if (flush_pending) begin
+      load_a      = open_valid ? open_piece : end_piece;
+      load_b      = end_piece;
+      load_second = open_valid;
+    end else begin
+      load_a      = closed_first;
+      load_b      = closed_second;
+      load_second = close_a && close_b;
     end
   end
 
+  assign word_load  = flush_now || (union_takes && (close_a || close_b));
+  assign word_shift = word_valid && !word_done && word_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid  <= 1'b0;
+      word_second <= 1'b0;
+    end else if (late_abort) begin
+      word_valid  <= 1'b0;
+      word_second <= 1'b0;
+    end else if (word_load) begin
+      word_valid  <= 1'b1;
+      word_second <= load_second;
+    end else if (word_done) begin
+      word_valid  <= 1'b0;
+      word_second <= 1'b0;
+    end else if (word_shift && word_advance) begin
+      word_second <= 1'b0;
+    end
+  end
+
+  logic word_clk;
+
+  rrc_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_load || (word_shift && word_advance)),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_a      <= word_load ? load_a : word_b;
+    word_b      <= load_b;
+    word_buffer <= word_load ? (flush_pending ? slot_buffer : dispatch_a.buffer) : word_buffer;
+  end
+
   // ---------------------------------------------------------------------------
-  // Pending word
+  // Word stage
   // ---------------------------------------------------------------------------
-  // An interval can close the pending word and its own start word in one
-  // cycle. A slot end that adds a third write takes a second cycle (phase).
+  // The pending word collects the pieces that share its address. An item
+  // pushes at most two entries, and the stage takes both items only when
+  // they push at most two together.
   typedef struct packed {
     logic        write;
     logic        done;
     logic        buffer;
     logic [7:0]  address;
     logic [31:0] data;
+  } entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  address;
+    logic [31:0] bits;
   } word_t;
 
-  logic        pending_valid;
-  logic [7:0]  pending_address;
-  logic [31:0] pending_bits;
-  logic        flush_phase;
+  typedef struct packed {
+    logic        has_end;
+    logic [7:0]  start_address;
+    logic [31:0] start_bits;
+    logic [7:0]  end_address;
+    logic [31:0] end_bits;
+  } bounds_t;
 
-  logic        flush_only;
-  logic        merge_start;
-  logic [31:0] start_merged;
-  logic        close_pending;
-  logic        close_start;
-  logic        close_final;
-  logic [7:0]  next_address;
-  logic [31:0] next_bits;
-  word_t       pending_word;
-  word_t       start_word_out;
-  word_t       final_word;
-  word_t       first_word;
-  word_t       second_word;
-  logic        first_valid;
-  logic        second_valid;
-  logic        finish;
-  logic [1:0]  words_needed;
-  logic [1:0]  words_room;
-  logic        advance;
+  function automatic bounds_t bounds(piece_t piece);
+    logic [31:0] low_mask;
+    logic [31:0] high_mask;
+    logic        same_word;
+    logic        on_boundary;
+    low_mask              = {32{1'b1}} << piece.start[4:0];
+    high_mask             = {32{1'b1}} >> (5'd31 - piece.last[4:0]);
+    same_word             = piece.start[QX_W-1:5] == piece.last[QX_W-1:5];
+    on_boundary           = &piece.last[4:0];
+    bounds.has_end        = !(&piece.last) && (on_boundary || !same_word);
+    bounds.start_address  = piece.start[QX_W-1:5];
+    bounds.start_bits     = same_word ? (low_mask & high_mask) : low_mask;
+    bounds.end_address    = piece.last[QX_W-1:5] + 8'(on_boundary);
+    bounds.end_bits       = on_boundary ? '0 : high_mask;
+  endfunction
 
-  assign flush_only    = !piece.has_interval || flush_phase;
-  assign merge_start   = !pending_valid || pending_address == piece.start_word;
-  assign start_merged  = (merge_start && pending_valid) ? (pending_bits | piece.start_bits) : piece.start_bits;
-  assign close_pending = !flush_only && pending_valid && !merge_start;
-  assign close_start   = !flush_only && piece.has_end;
-  assign close_final   = piece.flush;
-  assign next_address  = piece.has_end ? piece.end_word : piece.start_word;
-  assign next_bits     = piece.has_end ? piece.end_bits : start_merged;
-  assign finish        = !(close_pending && close_start && close_final);
+  logic                   pending_valid;
+  logic [7:0]             pending_address;
+  logic [31:0]            pending_bits;
+  word_t                  pending;
+  logic [WRITE_INDEX_W:0] write_count;
+  logic                   word_room;
+  bounds_t                bounds_a;
+  bounds_t                bounds_b;
 
-  assign pending_word   = '{write: 1'b1, done: 1'b0, buffer: piece.buffer,
-                            address: pending_address, data: pending_bits};
-  assign start_word_out = '{write: 1'b1, done: 1'b0, buffer: piece.buffer,
-                            address: piece.start_word, data: start_merged};
+  logic                   merge_a;
+  word_t                  start_a;
+  word_t                  after_a;
+  logic [1:0]             entries_a;
+  logic                   merge_b;
+  word_t                  start_b;
+  word_t                  after_b;
+  logic [1:0]             entries_b;
+  logic                   take_both;
+  entry_t                 entry_out [2];
+  logic [1:0]             entry_count;
+  word_t                  pending_next;
 
-  // The last word of a slot carries the done mark, or goes alone when the
-  // slot left no pending word.
+  assign pending      = '{valid: pending_valid, address: pending_address, bits: pending_bits};
+  assign word_room    = write_count <= (WRITE_INDEX_W + 1)'(WRITE_DEPTH - 2);
+  assign word_advance = word_valid && word_room;
+  assign bounds_a     = bounds(word_a);
+  assign bounds_b     = bounds(word_b);
+
+  // Item A against the pending word
+  assign merge_a = pending.valid && pending.address == bounds_a.start_address;
+  assign start_a = '{valid: 1'b1, address: bounds_a.start_address,
+                     bits: merge_a ? (pending.bits | bounds_a.start_bits) : bounds_a.start_bits};
+
   always_comb begin
-    final_word = '{write: 1'b1, done: 1'b1, buffer: piece.buffer,
-                   address: next_address, data: next_bits};
-    if (flush_only) begin
-      final_word.write   = pending_valid;
-      final_word.address = pending_address;
-      final_word.data    = pending_bits;
+    if (word_a.slot_end) begin
+      after_a   = '0;
+      entries_a = 2'd1;
+    end else begin
+      after_a   = bounds_a.has_end ? '{valid: 1'b1, address: bounds_a.end_address, bits: bounds_a.end_bits} : start_a;
+      entries_a = 2'(pending.valid && !merge_a) + 2'(bounds_a.has_end);
     end
   end
 
+  // Item B against the word that A leaves pending, with both addresses
+  // compared at once
+  logic b_meets_start;
+  logic b_meets_end;
+
+  assign b_meets_start = bounds_a.start_address == bounds_b.start_address;
+  assign b_meets_end   = bounds_a.end_address == bounds_b.start_address;
+  assign merge_b       = !word_a.slot_end && (bounds_a.has_end ? b_meets_end : b_meets_start);
+  assign start_b       = '{valid: 1'b1, address: bounds_b.start_address,
+                           bits: merge_b ? (after_a.bits | bounds_b.start_bits) : bounds_b.start_bits};
+
   always_comb begin
-    first_valid  = 1'b1;
-    second_valid = 1'b0;
-    first_word   = final_word;
-    second_word  = final_word;
-    if (close_pending) begin
-      first_word   = pending_word;
-      second_valid = close_start || close_final;
-      second_word  = close_start ? start_word_out : final_word;
-    end else if (close_start) begin
-      first_word   = start_word_out;
-      second_valid = close_final;
-    end else if (!close_final) begin
-      first_valid = 1'b0;
+    if (word_b.slot_end) begin
+      after_b   = '0;
+      entries_b = 2'd1;
+    end else begin
+      after_b   = bounds_b.has_end ? '{valid: 1'b1, address: bounds_b.end_address, bits: bounds_b.end_bits} : start_b;
+      entries_b = 2'(!merge_b) + 2'(bounds_b.has_end);
     end
   end
 
-  assign words_needed = 2'(first_valid) + 2'(second_valid);
-  assign advance      = piece_valid && words_needed <= words_room;
-  assign piece_done   = advance && finish;
+  assign take_both = word_second && 3'(entries_a) + 3'(entries_b) <= 3'd2;
+  assign word_done = word_advance && (take_both || !word_second);
+
+  // Entries in order, A's before B's
+  always_comb begin
+    entry_t pending_entry;
+    entry_t start_a_entry;
+    entry_t after_a_entry;
+    entry_t start_b_entry;
+    pending_entry = '{write: pending.valid, done: word_a.slot_end, buffer: word_buffer,
+                      address: pending.address, data: pending.bits};
+    start_a_entry = '{write: 1'b1, done: 1'b0, buffer: word_buffer,
+                      address: start_a.address, data: start_a.bits};
+    after_a_entry = '{write: 1'b1, done: word_b.slot_end, buffer: word_buffer,
+                      address: after_a.address, data: after_a.bits};
+    start_b_entry = '{write: 1'b1, done: 1'b0, buffer: word_buffer,
+                      address: start_b.address, data: start_b.bits};
+
+    entry_out[0] = pending_entry;
+    entry_out[1] = start_a_entry;
+    entry_count  = entries_a;
+    if (!word_a.slot_end && !(pending.valid && !merge_a)) begin
+      entry_out[0] = start_a_entry;
+    end
+    if (take_both && entries_b != 2'd0) begin
+      if (entries_a == 2'd0) begin
+        entry_out[0] = (word_b.slot_end || !merge_b) ? after_a_entry : start_b_entry;
+        entry_out[1] = start_b_entry;
+      end else begin
+        entry_out[1] = (word_b.slot_end || !merge_b) ? after_a_entry : start_b_entry;
+      end
+      entry_count = entries_a + entries_b;
+    end
+    if (!word_advance) begin
+      entry_count = 2'd0;
+    end
+  end
+
+  assign pending_next = take_both ? after_b : after_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      flush_phase   <= 1'b0;
     end else if (late_abort) begin
       pending_valid <= 1'b0;
-      flush_phase   <= 1'b0;
-    end else if (advance) begin
-      pending_valid <= !(close_final && finish);
-      flush_phase   <= !finish;
+    end else if (word_advance) begin
+      pending_valid <= pending_next.valid;
     end
   end
 
@@ -440,81 +489,95 @@ module rrc_render_engine
 
   rrc_clock_gate u_pending_gate (
     .clk       (clk),
-    .enable    (advance && !flush_only),
+    .enable    (word_advance),
     .scan_en   (scan_en),
     .gated_clk (pending_clk)
   );
 
   always_ff @(posedge pending_clk) begin
-    pending_address <= next_address;
-    pending_bits    <= next_bits;
+    pending_address <= pending_next.address;
+    pending_bits    <= pending_next.bits;
   end
 
   // ---------------------------------------------------------------------------
   // Write queue
   // ---------------------------------------------------------------------------
-  // The memory takes one word a cycle from the head of this queue.
-  localparam int WRITE_DEPTH = 2;
-
-  word_t      write_queue [WRITE_DEPTH];
-  word_t      write_head;
-  logic       write_read_index;
-  logic       write_write_index;
-  logic [1:0] write_count;
+  // Only this queue waits for the buffer. Its oldest entry sits in a head
+  // register that drives the macro pins, so that the long path to the
+  // coverage column, whose clock comes early, starts at a register and not
+  // behind the read multiplexer of the queue. The head goes to the macro
+  // when the buffer is not full and this engine has not yet finished its
+  // row.
+  logic       head_valid;
+  entry_t     head;
+  logic       head_free;
+  logic       head_from_queue;
+  logic       head_from_stage;
   logic       write_pop;
+  logic [1:0] finished;
 
-  assign write_pop  = write_count != '0;
-  assign words_room = 2'(WRITE_DEPTH) - write_count + 2'(write_pop);
-  assign write_head = write_queue[write_read_index];
-
-  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write
-    logic  slot_clk;
-    logic  takes_first;
-    word_t slot;
-
-    assign takes_first = write_write_index == 1'(i);
-
-    rrc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (advance && (takes_first ? first_valid : second_valid)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      slot <= takes_first ? first_word : second_word;
-    end
-
-    assign write_queue[i] = slot;
-  end
+  // The queue behind the head register is instantiated beside the engine
+  // in the renderer, which keeps the repeated engine module small.
+  assign write_count       = (WRITE_INDEX_W + 1)'(queue_fill) + (WRITE_INDEX_W + 1)'(head_valid);
+  assign head_free         = !head_valid || write_pop;
+  assign head_from_queue   = head_free && queue_fill != '0;
+  assign head_from_stage   = head_free && queue_fill == '0 && entry_count != 2'd0;
+  assign queue_push_count  = head_from_stage ? entry_count - 2'd1 : entry_count;
+  assign queue_push_first  = head_from_stage ? entry_out[1] : entry_out[0];
+  assign queue_push_second = entry_out[1];
+  assign queue_pop         = head_from_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_read_index  <= 1'b0;
-      write_write_index <= 1'b0;
-      write_count       <= '0;
+      head_valid <= 1'b0;
     end else if (late_abort) begin
-      write_read_index  <= 1'b0;
-      write_write_index <= 1'b0;
-      write_count       <= '0;
-    end else begin
-      if (write_pop) begin
-        write_read_index <= !write_read_index;
-      end
-      if (advance) begin
-        write_write_index <= write_write_index ^ (first_valid ^ second_valid);
-        write_count       <= write_count + words_needed - 2'(write_pop);
-      end else begin
-        write_count <= write_count - 2'(write_pop);
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= head_from_queue || head_from_stage;
+    end
+  end
+
+  logic head_clk;
+
+  rrc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_from_queue || head_from_stage),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_from_queue ? queue_head : entry_out[0];
+  end
+
+  assign write_pop = head_valid && buffer_ready[head.buffer] && !finished[head.buffer];
+
+  for (genvar b = 0; b < 2; b++) begin : g_owner
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finished[b] <= 1'b0;
+      end else if (late_abort || buffer_release[b]) begin
+        finished[b] <= 1'b0;
+      end else if (write_pop && head.done && head.buffer == 1'(b)) begin
+        finished[b] <= 1'b1;
       end
     end
   end
 
-  assign write_valid   = write_pop && write_head.write;
-  assign write_buffer  = write_head.buffer;
-  assign write_address = write_head.address;
-  assign write_data    = write_head.data;
-  assign done_valid    = write_pop && write_head.done;
-  assign done_buffer   = write_head.buffer;
+  assign write_valid   = write_pop && head.write;
+  assign write_buffer  = head.buffer;
+  assign write_address = head.address;
+  assign write_data    = head.data;
+  assign done_valid    = write_pop && head.done;
+  assign done_buffer   = head.buffer;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      word_stage_fits : assert (!word_advance || late_abort || entry_count <= 2'd2);
+      head_first      : assert (late_abort || head_valid || queue_fill == '0);
+      pair_in_slot    : assert (!dispatch_valid || !dispatch_second || !dispatch_a.slot_end);
+      pair_one_buffer : assert (!dispatch_valid || !dispatch_second || dispatch_a.buffer == dispatch_b.buffer);
+    end
+  end
 
 endmodule

@@ -1,9 +1,9 @@
 // ============================================================================
-// rrc_render_queue.sv : record queue in front of one subrow engine
+// rrc_render_queue.sv : two-wide queue of one subrow engine
 // ============================================================================
 
 module rrc_render_queue #(
-  parameter int INDEX_W = 4,
+  parameter int INDEX_W = 3,
   parameter int WIDTH   = 29
 ) (
   input  logic             clk,
@@ -11,56 +11,69 @@ module rrc_render_queue #(
   input  logic             scan_en,
   input  logic             flush,
 
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  output logic             room,
+  input  logic [1:0]       push_count,
+  input  logic [WIDTH-1:0] push_first,
+  input  logic [WIDTH-1:0] push_second,
+  output logic             room_two,
 
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
-  input  logic             pop
+  output logic [INDEX_W:0] count,
+  output logic [WIDTH-1:0] head_first,
+  output logic [WIDTH-1:0] head_second,
+  input  logic [1:0]       pop_count
 );
 
   localparam int DEPTH = 2 ** INDEX_W;
+  localparam int ROWS  = DEPTH / 2;
+  localparam int ROW_W = INDEX_W - 1;
 
-  logic [WIDTH-1:0]   entry [DEPTH];
+  // Entry p sits in bank p[0], row p >> 1, so the two entries pushed or
+  // popped in one cycle always fall in different banks.
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
-  logic [INDEX_W:0]   count;
-  logic               empty;
-  logic               bypass;
-  logic               store;
-  logic               take;
+  logic [WIDTH-1:0]   bank_head [2];
 
-  // An entry that arrives at an empty queue and is popped at once passes
-  // straight through, so the queue adds no cycle when there is no backlog.
-  assign empty      = count == '0;
-  assign head_valid = push || !empty;
-  assign head_data  = empty ? push_data : entry[read_index];
-  assign bypass     = empty && pop;
-  assign store      = push && !bypass;
-  assign take       = pop && !empty;
-  assign room       = count != (INDEX_W + 1)'(DEPTH);
+  assign room_two = count <= (INDEX_W + 1)'(DEPTH - 2);
 
   // ---------------------------------------------------------------------------
-  // Entries
+  // Banks
   // ---------------------------------------------------------------------------
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] held;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic             takes_first;
+    logic             bank_push;
+    logic [ROW_W-1:0] write_row;
+    logic [ROW_W-1:0] read_row;
+    logic [WIDTH-1:0] bank_data;
+    logic [WIDTH-1:0] row_data [ROWS];
 
-    rrc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (store && write_index == INDEX_W'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+    assign takes_first = write_index[0] == 1'(b);
+    assign bank_push   = takes_first ? push_count != 2'd0 : push_count == 2'd2;
+    assign bank_data   = takes_first ? push_first : push_second;
+    assign write_row   = write_index[INDEX_W-1:1] + ROW_W'(b < int'(write_index[0]));
+    assign read_row    = read_index[INDEX_W-1:1] + ROW_W'(b < int'(read_index[0]));
 
-    always_ff @(posedge entry_clk) begin
-      held <= push_data;
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic             row_clk;
+      logic [WIDTH-1:0] held;
+
+      rrc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (bank_push && write_row == ROW_W'(r)),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        held <= bank_data;
+      end
+
+      assign row_data[r] = held;
     end
 
-    assign entry[i] = held;
+    assign bank_head[b] = row_data[read_row];
   end
+
+  assign head_first  = bank_head[read_index[0]];
+  assign head_second = bank_head[!read_index[0]];
 
   // ---------------------------------------------------------------------------
   // Pointers
@@ -75,16 +88,17 @@ module rrc_render_queue #(
       read_index  <= '0;
       count       <= '0;
     end else begin
-      write_index <= write_index + INDEX_W'(store);
-      read_index  <= read_index + INDEX_W'(take);
-      count       <= count + (INDEX_W + 1)'(store) - (INDEX_W + 1)'(take);
+      write_index <= write_index + INDEX_W'(push_count);
+      read_index  <= read_index + INDEX_W'(pop_count);
+      count       <= count + (INDEX_W + 1)'(push_count) - (INDEX_W + 1)'(pop_count);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      queue_not_full : assert (!store || flush || count < (INDEX_W + 1)'(DEPTH));
-      pop_has_head   : assert (!pop || head_valid);
+      queue_not_full : assert (flush || count + (INDEX_W + 1)'(push_count) <= (INDEX_W + 1)'(DEPTH));
+      pop_has_head   : assert (flush || (INDEX_W + 1)'(pop_count) <= count);
+      push_legal     : assert (push_count != 2'd3 && pop_count != 2'd3);
     end
   end
 
