@@ -225,29 +225,110 @@ camera frame.
 4.2 Reference deadlines
 -----------------------
 
-Coverage has two row buffers. ``T(R)`` is the cycle in which beat 0 of
-camera row ``R`` is sampled. With the reference in time and the camera
-steady, the buffer that will hold row ``R`` is released at ``T(R-3) - 18``,
-and the first word of row ``R`` is read at ``T(R-2) - 16``, so the renderer
-has 254 cycles from the release to the complete row.
+Coverage has two row buffers. ``T(R)`` is the edge that samples beat 0 of
+camera row ``R``. From pass 3 of a frame on, the camera paces the reader
+(section 6.4). Pass ``R - 1`` issues the windows of row ``R - 3`` and ends as
+the last of them is issued, so pass ``R`` starts in the cycle after edge
+``T(R-3) + 238``. Its first read needs the buffer of row ``R`` full at that
+edge. Pass ``R - 2`` ends in the same way, and the renderer samples the
+release of that buffer at edge ``T(R-4) + 240``. These figures hold when
+rows ``R - 4`` and ``R - 3`` each arrive without gaps, and gaps between rows
+only move them apart. With the camera steady the release is at
+``T(R-3) - 16``, 254 edges before the full flag is needed.
 
-A row slot is accepted ahead of its buffer. Each subrow engine has a queue of
-16 records, so a slot may be sent as far ahead as ``s_ref_tready`` allows.
-Once the buffer is released, each engine takes one record a cycle and writes
-one coverage word a cycle into its subrow. Writes to one word are merged, so a
-word is written at most once a row. The fixed latency ``F`` from the transfer
-of a slot's last beat to the complete row is 9 cycles when no work is queued.
+A row slot is accepted ahead of its buffer, as far as ``s_ref_tready``
+allows. The subrow engines merge the records and assemble coverage words
+before the release, and only the writes wait for the buffer (section 6.7).
+After the release each engine writes at most one entry a cycle into its
+macro. An entry is a coverage word, or the done mark of a subrow that has no
+record in the slot. A subrow with ``k`` entries completes at edge
+``max(E + k, r(j) + k - j + 1)`` over its entries ``j = 1`` to ``k``, where
+``E`` is the edge that samples the release and ``r(j)`` the edge at which
+entry ``j`` enters the write queue. ``E + k`` is the port's part, one write a
+cycle from the release. The second term is the engine's part. The front end
+takes two records a cycle while they push at most two entries together, so
+runs of records inside one word pass at two records a cycle and records that
+cross a word boundary at one. An entry enters the write queue no sooner than
+6 edges after the transfer of the beat of its record, and before the release
+only while the queue has room. A subrow can therefore push at most 254
+entries, and a row that needs more on one subrow is late whatever its timing.
+The previous design began only at the release and took one record and wrote
+one word a cycle, which bounded a subrow to 247 records or words.
 
-Let ``d(b)`` be the number of cycles from ``T(R-3) - 18`` to the transfer of
-beat ``b`` of the slot, or 0 for a beat transferred earlier. A row renders in
-time when, for every subrow and every beat ``b``, the records of that subrow
-in beats ``b`` to the end of the slot, and the coverage-word writes that they
-cause, each number at most ``247 - d(b)``. In particular the last beat of a
-slot must be transferred by ``T(R-3) + 228``, and a slot whose last beat is
-transferred one cycle later is late. A full row of 512 records, two a beat,
-spread evenly over the four subrows (128 records and at most 247 writes on
-each), meets the condition. A row that puts more than 247 records or writes
-on one subrow cannot meet it, whatever its timing, and is flagged late.
+A row renders in time when the rules of section 6.7 set its buffer's full
+flag no later than the edge before the start of its pass. The rules take the
+edges at which the beats are offered, the release edges, the edges at which
+the reader takes frame start records, and late aborts. For a slot that the
+sender offers only once the engines hold nothing of earlier rows, they can
+be run for that slot alone.
+
+A row of 512 records needs 256 beats, two more than the window, so its first
+beats must be taken before the release. The renderer takes them while every
+engine has room in its record queue, and an engine's front end runs ahead
+until its write queue has fewer than two free entries of 9. The slots below
+show the bounds that remain. The sender offers each slot from a given edge
+on, one beat a cycle, two records a beat in order of their start columns.
+The buffer is released at ``T(R-3) - 16`` and the engines hold nothing else.
+The third column gives the latest edge from which the slot can be offered
+and still be in time, and the transfer of its last beat at that offer. Offered
+one edge later, each of these slots is late by one edge.
+
+======================================================  ==========================  ==================
+slot                                                    latest offer, last beat     offered early,
+                                                                                    full at
+======================================================  ==========================  ==================
+512 one-subsample records on one subrow, 16 in each     ``T(R-3) - 25``,            ``T(R-3) + 178``
+of 32 words                                             ``T(R-3) + 230``
+128 records on each subrow                              ``T(R-3) - 26``,            ``T(R-3) + 219``
+                                                        ``T(R-3) + 229``
+256 one-subsample records on each of two subrows        ``T(R-3) - 25``,            ``T(R-3) + 224``
+                                                        ``T(R-3) + 230``
+one span of 4,096 columns, then 511 records in 16       ``T(R-3) - 25``,            ``T(R-3) + 185``
+words of the same subrow                                ``T(R-3) + 230``
+review case L1: 128 one-subsample records on each of    ``T(R-3) - 208``,           ``T(R-3) + 232``
+subrows 1 to 3 in words 0 to 7, then 124 records on     ``T(R-3) + 191``
+subrow 0 that each cross a word boundary (248 words)
+508 records at a 16-column pitch on one subrow (254     ``T(R-3) - 23``,            ``T(R-3) + 238``
+words)                                                  ``T(R-3) + 230``
+127 records on one subrow that each cross a word        ``T(R-3) - 22``,            ``T(R-3) + 238``
+boundary (254 words)                                    ``T(R-3) + 193``
+512 records at a 16-column pitch on one subrow (256     late                        ``T(R-3) + 240``
+words)
+128 records in words 0 to 31 of subrow 1, then 112      late                        ``T(R-3) + 257``
+records on subrow 0 that each cross a word boundary
+(224 words)
+8 records on one subrow that each cross a word          late                        ``T(R-3) + 246``
+boundary, then 504 one-subsample records in 32 words
+of the same subrow
+======================================================  ==========================  ==================
+
+Rows six to eight show the port bound. A word assembled early still takes
+one write cycle after the release, so a subrow of 254 words is in time only
+when its words are ready as the port takes them. The last two rows stay
+within the port bound and are late whatever their timing. In the first of
+them subrow 1 fills its write queue before the release and holds back the
+stream, so the records of subrow 0 reach their engine only as subrow 1
+drains. In the second the first records need 16 entries, more than the
+write queue holds, so the 504 records behind them must all pass the front
+end after the release, two a cycle.
+
+A slot of one beat with one record on each subrow it uses, whose buffer is
+released and whose engines hold nothing else, completes 8 edges after the
+transfer of that beat. A last beat with one record on each subrow it uses,
+each inside one word and not ending on bit 31, completes 8 to 10 edges after
+its transfer when the engines hold no other work, depending on the entries
+of the interval that it closes. Such a beat is in time up to
+``T(R-3) + 228`` whatever came before it. Other last beats follow from the
+completion formula above.
+
+Rows 0 and 1 of a frame have no deadline of their own, because passes 0 and
+1 wait for them. When the frame follows another, its frame start record is
+accepted only once every row of the previous frame is complete, so rows 0
+and 1 are taken into the engines no earlier than two edges after the
+previous frame's last row is complete. Row 0 must be full at the start of
+pass ``H`` of the previous frame, and row 1 at the start of pass ``H + 1``,
+for the passes to merge (section 6.4). A frame whose passes do not merge
+starts with separate passes, and section 4.1 applies to its camera frame.
 
 4.3 Configuration
 -----------------
@@ -258,11 +339,11 @@ never dropped.
 
 Configuration records for a frame stand after the beat that ends row slot 3
 of the previous frame and before the frame's own frame start record. A
-configuration record is issued only once the buffer of its row slot has been
-released, so such a record is taken after the previous frame's first window
-and first camera beat, and one shadow copy suffices. A frame start record
-waits until every earlier row is complete. The minimum frame height is 8
-rows.
+configuration record is issued only once three rows of the open frame have
+been released (section 6.7, rule 9), so such a record is taken after the
+previous frame's first window and first camera beat, and one shadow copy
+suffices. A frame start record waits until every earlier row is complete.
+The minimum frame height is 8 rows.
 
 4.4 Late reference
 ------------------
@@ -282,7 +363,16 @@ records and frees both coverage buffers. The next frame starts clean.
 ---------------
 
 A row whose records break the condition of section 4.2 can render late. The
-design flags such a frame and does not repair it.
+design flags such a frame and does not repair it. Two bounds remain in the
+renderer. A subrow can write at most 254 entries in the window, which is the
+limit of the single port. The front end runs ahead of the release only until
+its write queue is full and the record queues are full. A slot whose early
+records need more than 9 entries on one subrow therefore holds back the
+records that follow, of that subrow and of the others, until the release.
+Each entry beyond the 9 delays them by about one cycle, and the records held
+back must pass the front end after the release at two a cycle at most. Such
+a slot can be late whatever its timing, as the last two rows of the table in
+section 4.2 show.
 
 A beat with ``s_cam_tuser`` that is dropped while no reference frame waits
 for its camera flags nothing. This is the case after reset and after a
@@ -519,6 +609,185 @@ unit                  level  function                                           
 ``rrc_res_out``       top    capture, output and ready registers                   219
 ``rrc_top``           top    reset synchronizer and glue                           125
 ====================  =====  ====================================================  ================
+
+6.7 Renderer
+------------
+
+This section is the design of the renderer. ``rrc_ref_in`` registers the
+reference port and issues one beat a cycle, and ``rrc_render`` splits each
+beat among four subrow engines (``rrc_render_engine``), one for each subrow
+and its two coverage macros. An engine merges its spans into intervals, turns
+the intervals into coverage words and writes the words into the buffer of
+the slot. Its front end runs ahead of the buffer's release, and only its
+write queue waits for the buffer. The stages of one engine are listed below.
+The oldest entry of the write queue sits in a head register that drives the
+macro pins, because the wire to the coverage column leaves no time for a
+read multiplexer, and the other 8 wait behind it.
+
+=================  ===========  ==================================================
+stage              holds        work in one cycle
+=================  ===========  ==================================================
+record queue       4 items      up to two items in from the issue register, up to
+                                two out
+dispatch register  2 items      the items taken from the record queue
+union              1 interval   merges two spans into the open interval and passes
+                                the intervals that close
+word input         2 items      intervals or a slot end waiting for the word stage
+word stage         1 word       up to two items into the pending word, up to two
+                                entries out
+write queue        9 entries    one entry into the coverage macro
+=================  ===========  ==================================================
+
+``rrc_ref_in`` masks idle records and spans with ``start > end``, so only
+live spans reach the engines. An engine's items of a beat are the live span
+records of its subrow in record order, with the buffer of the slot. A span
+in record 0 counts only when the frame was open before the beat. The beat
+that ends a slot marks the engine's last item as the slot end, or adds a
+bare slot end when it has no live record of the subrow. A beat with two span
+records of one subrow is issued in one cycle, and only a beat with two live
+configuration records takes two.
+
+A word has an address and 32 bits. An interval's start word holds its
+columns in its first word. Its end word is the word of its last column with
+the columns up to it, or the next word with no bits set when the last column
+is bit 31 of its word. An interval has no end word when it ends at column
+8191 or inside its first word short of bit 31. The reader fills the words in
+between from bit 31 of the start word, so they are not written.
+
+The rules below fix the timing. Cycle ``n`` lies between edges ``n`` and
+``n + 1``, and a state named "at the start of cycle ``n``" is the one after
+edge ``n``.
+
+====  ============================================================================
+rule  timing
+====  ============================================================================
+1     A beat is transferred at edge ``n + 1`` when ``s_ref_tvalid`` and
+      ``s_ref_tready`` are high in cycle ``n``. ``s_ref_tready`` in cycle
+      ``n + 1`` is the ready decision of cycle ``n``, and the decision of cycle
+      ``n + 1`` is set when fewer than 5 of the following are counted in cycle
+      ``n``: the beats in the skid buffer, a beat in the input register,
+      ``s_ref_tready`` and the decision. The transferred beat is in the input
+      register in cycle ``n + 1`` and in the skid buffer from edge ``n + 2``.
+      The issue register loads the oldest beat of the skid buffer at edge
+      ``n + 1`` when in cycle ``n`` it was empty or its beat was accepted. A
+      beat with two live configuration records loads twice, one record each
+      time, and leaves the skid buffer with the second.
+2     The renderer accepts the beat of the issue register in cycle ``n``
+      unless a late abort is signalled in cycle ``n``, the beat holds a
+      configuration record that rule 9 holds back, or the beat belongs to a
+      slot (it is inside a frame or opens one) and either some engine has
+      fewer than two free entries in its record queue at the start of cycle
+      ``n`` or the beat opens a frame while the header register is full or a
+      row is accepted and not complete. A row counts as complete from the edge
+      after the one that sets its full flag, and the header register is
+      emptied at the edge after the reader takes it. The beat's items are in
+      the record queues from edge ``n + 1``.
+3     In cycle ``n`` an engine moves the first two items of its record queue
+      into its dispatch register, or the first alone when it is the only one or
+      carries the slot end. It does so when the dispatch register is empty at
+      the start of cycle ``n`` or is emptied in cycle ``n``.
+4     In cycle ``n`` the union stage empties the dispatch register when no slot
+      end is pending and the word input is empty at the start of cycle ``n`` or
+      is emptied in cycle ``n``. A span that starts at most one column after
+      the end of the open interval extends it, and any other span closes it
+      and opens a new one. The closed intervals, none, one or two in record
+      order, are the word input from edge ``n + 1``.
+5     After a dispatch with the slot end, the union stage passes the open
+      interval, if any, and a bare slot end as the word input. It does so in
+      the next cycle that meets the condition of rule 4, instead of emptying
+      the dispatch register, and then has no open interval.
+6     In cycle ``n``, when the write queue has at least two free entries at the
+      start of cycle ``n``, the word stage takes both items of the word input
+      if together they push at most two entries, and otherwise the first,
+      which leaves the second for the next cycle. An interval whose start word
+      has the pending word's address merges into it, and otherwise pushes the
+      pending word. It then pushes its start word and makes its end word
+      pending, or makes its start word pending when it has no end word. A slot
+      end pushes the pending word with the done mark, or a bare done mark
+      when no word is pending. The entries are in the write queue from edge
+      ``n + 1``.
+7     In cycle ``n`` the head entry of the write queue leaves when its buffer
+      is not full at the start of cycle ``n`` and the engine has not sent its
+      done mark to that buffer since the buffer was last released. The macro
+      samples the word at edge ``n + 1``.
+8     The buffer is full from edge ``n + 1`` when the last of the four done
+      marks of its row leaves in cycle ``n``. The edge that samples the
+      release clears the full flag.
+9     A configuration record, inside a slot or between slots, waits until
+      three rows of the open frame have been released. Releases of rows of
+      the previous frame that were unreleased when the frame start record was
+      accepted do not count. Before the first frame start after reset or a
+      late abort no frame is open, and nothing waits.
+====  ============================================================================
+
+Rule 9 keeps a configuration record for the next frame behind the open
+frame's pass 2. The reader has then issued that frame's first window and
+taken its first camera beat, which load the active copies (section 3.6). A
+configuration record in row slot 4 waits for the release of slot 4's own
+buffer, so the records behind it in that slot reach the engines only from
+the release on. In later slots the wait has long passed when the slot is
+sent.
+
+With the write queue full before the release, one entry leaves in every
+cycle from the release on, so an engine whose words are ready completes
+``k`` edges after the release for ``k`` entries.
+
+The two buffers are kept in order by the rules below. RTL assertions check
+the first three in every simulation.
+
+- An entry leaves only for a buffer that is not full and whose written-word
+  flags have been cleared. The edge that samples a release clears both the
+  full flag and the flags, and the first entry of the next row leaves in the
+  cycle after it, so the macro samples it one edge later.
+- An engine sends nothing to a buffer between its own done mark and the
+  buffer's release. Its queues keep slot order, so the next row's entries for
+  that buffer wait behind the done mark, and those for the other buffer wait
+  behind them.
+- No queue overflows. An engine takes items only into free stages, and the
+  renderer accepts a beat of a slot only with two free record-queue entries
+  in every engine.
+- A late abort is signalled for one cycle. At the following edge it clears
+  every queue and stage, the open interval, the pending word, the done marks
+  sent, the full flags and the written-word flags of both buffers, the count
+  of rows left in the frame, the slot's buffer pointer (back to buffer 0, as
+  in the reader), the counts of rows accepted and not complete or not
+  released, and the open frame of rule 9. No beat is accepted in the cycle
+  of the abort. No engine holds a record of the next frame, because a frame
+  start record waits until every accepted row is complete.
+
+A frame start record and a configuration record hold the stream while they
+wait. Before a release an engine stops taking items once its write queue has
+fewer than two free entries, which leaves 8 or 9 entries in it, and the
+renderer stops accepting beats when any record queue lacks two free entries.
+A subrow whose records pile up early can thus hold back the records of other
+subrows until its buffer is released.
+
+The depths were chosen against their cost. The table below gives, for each
+choice, the synthesized top (cells, registers and area at the slow corner,
+macros included) and the effect on the slots of section 4.2 offered early,
+from the rules above. The first row is the previous design.
+
+============  ===========  ======  =========  ==============  ================================
+record queue  write queue  cells   registers  area (um2)      effect
+============  ===========  ======  =========  ==============  ================================
+16            2            35,475  10,181     4,437,206       247 records or entries on a
+                                                              subrow
+4             9            39,330  9,510      4,436,578       chosen, every slot of section
+                                                              4.2 in time but the last three
+4             17           42,025  10,898     4,519,761       the last slot in time, full at
+                                                              ``T(R-3) + 238``
+8             17           43,261  11,374     4,548,524       as 4 and 17, 128 records on
+                                                              each subrow full 8 edges sooner
+============  ===========  ======  =========  ==============  ================================
+
+The 8 more entries of the deeper write queue cost 2,700 cells and 83,000 um2
+and gain one cycle an entry only on slots that fill the queue before the
+release. The record queue beyond 4 items gains less than 10 edges on any
+slot of section 4.2. The chosen depths have fewer registers and the same
+area as the previous design, and 3,855 more cells, most of them in the
+two-span union and the word stage. The latest path of the renderer in
+synthesis runs from the word input through the stage handshakes to the
+record-queue count, with 0.05 ns to spare by the estimate of the layout.
 
 7. Reset and test
 =================
