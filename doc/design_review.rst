@@ -7,13 +7,18 @@ Boirota-RRC design review
 
 The plan of the block was reviewed before design work, from the requirements
 and the plan alone, by working concrete cases through it. A second reading of
-the plan later added the cases R1 to R6. Each finding below names the failing
-case, the change made to the design, and the test or run that covers it. The
-status column says whether that test or run exists and passes. The bench
-runs, the assertions and the project's checks were run at the commit that
-last changed this table. B1 rests on the tile's passing sign-off runs (runs
-002 and 004). B2 to B5 rest on the top's passing sign-off run (run 006) and
-the hold-buffer share of the project's tile-link check.
+the plan later added the cases R1 to R6. The redesign of the renderer for 512
+records a row was reviewed the same way, from the requirements and the
+specification, and added the cases N1 to N12. Each finding below names the
+failing case, the change made to the design, and the test or run that covers
+it. The status column says whether that test or run exists and passes. The
+bench runs, the assertions and the project's checks were run at the commit
+that last changed this table. B1 rests on the tile's passing sign-off runs
+(runs 002 and 004). B2 to B5 rest on the top's passing sign-off run (run 006)
+and the hold-buffer share of the project's tile-link check. The directed cases
+named for N1 to N12 were run on the RTL in the testbench, with expected
+results from the model and the rules of the specification, section 6.7, but
+are not yet cases of the committed testbench, so their status is open.
 
 2. Findings
 ===========
@@ -79,4 +84,50 @@ R5     serious   Regions 255 and 0 reach the 16-cycle solver    One holding regi
 R6     serious   A configuration packet for the next frame      The initial pair has a shadow copy loaded at    Bench run ``frames``: blank region across the       passes
                  changes the initial pair still used by the     the frame's first window.                       boundary with a changed initial offset.
                  current frame.
+=====  ========  =============================================  ==============================================  ==================================================  ========
+
+The cases of the review of the renderer's redesign are listed in the
+following table.
+
+=====  ========  =============================================  ==============================================  ==================================================  ========
+id     severity  failing case                                   fix                                             covering test or run                                status
+=====  ========  =============================================  ==============================================  ==================================================  ========
+N1     minor     A span with start > end as the last record of  The text states that empty spans are masked at  Directed case: empty spans throughout, and an       open
+                 a subrow leaves the engine without a slot end  issue and that the slot end rides on the last   empty last record of subrow 0 in every slot.
+                 as the rules read.                             live record. The RTL already did so.
+N2     serious   Configuration records between a frame's last   A configuration record waits, inside or         Directed case: three frames of one-beat slots,      open
+                 one-beat slot and the next frame start are     between slots, until three rows of the open     each next configuration between the last slot and
+                 taken before the frame's first window.         frame are released (specification 6.7, rule     the frame start. Fails on the previous rule.
+                                                                9).
+N3     serious   A camera gap before row R-2 moves the stated   The deadline is the start of pass R, edge       Directed case: a gap of 100 cycles before row R-2,  open
+                 deadline T(R-2)-18, while the reader starts    T(R-3)+238, and the release is at T(R-4)+240    512 records offered at the latest edge and one
+                 pass R at T(R-3)+239.                          (specification 4.2).                            later.
+N4     serious   A heavy last row delays the next frame start   No change, because a late abort must never      Bench case still to be written: a heavy row H-1     open
+                 until the release of row 0's buffer, and a     flush records of the next frame. The merge      followed by a heavy row 0, camera frames back to
+                 heavy row 0 then misses the merged pass.       deadlines of rows 0 and 1 are stated            back.
+                                                                (specification 4.2).
+N5     serious   128 records in 32 words on subrow 1, then 112  No change. Deeper queues only move the bound    Directed case: the slot offered early is late, as   open
+                 boundary-crossing records on subrow 0, are     (16 and 17 entries make this slot in time and   the rules predict.
+                 late whatever their timing.                    one more record late again). The bound and
+                                                                this slot are stated (specification 4.2, 4.5).
+N6     serious   A configuration record at the start of a slot  Rule 9 lets configuration records in slot 5     Directed case: slot 5 of 256 beats that begins      open
+                 stops the run-ahead, so any slot of 249 beats  and later pass once row 2 is released. Only     with two configuration records, offered early, in
+                 or more is late.                               slot 4 waits for its own buffer.                time. Late on the previous rule.
+N7     minor     The figures of 8 to 10 edges and a last beat   Figures recomputed from the rules with the      Directed cases for each slot of the table in        open
+                 at T(R-3)+229 or +230 do not hold for every    port's ready decision, offered at the latest    specification 4.2: in time at the latest offer,
+                 slot.                                          edge, with the range for a last record inside   late one edge later.
+                                                                one word stated.
+N8     minor     The rules leave out the port's ready decision  Rules 1 and 2 give the ready decision, the      Bench runs without a reset and the directed cases,  open
+                 and the frame start wait, so a model cannot    skid buffer, the header register and the        replayed through the rules from their offers,
+                 run them from the port.                        completion count.                               releases, frame takes and aborts: every transfer,
+                                                                                                                accept and full edge matched the RTL.
+N9     minor     The late abort text leaves out the buffer      The text lists every state that the abort       Bench runs ``late_row`` and ``deadline``.           passes
+                 pointer, the row counts and the accept in the  clears and the blocked accept. The RTL already
+                 abort cycle.                                   did so.
+N10    minor     The write queue can stop one entry short of    The text says that the run-ahead stops with     RTL assertion that no queue overflows, in every     passes
+                 full.                                          one or no entry free.                           bench run.
+N11    minor     The register count of the depth table leaves   The depth table gives the synthesized cells,    Synthesis of the top at the slow corner.            passes
+                 out the stages.                                registers and area of each choice.
+N12    minor     The depth table cites case L1 without its      Case L1 is a row of the table in specification  Bench run ``late_row``, and a directed case of L1   open
+                 mix.                                           4.2.                                            at the latest offer and one edge later.
 =====  ========  =============================================  ==============================================  ==================================================  ========
