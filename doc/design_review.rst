@@ -106,10 +106,11 @@ N4     serious   A heavy last row delays the next frame start   No change, becau
                  until the release of row 0's buffer, and a     flush records of the next frame. The merge      followed by a heavy row 0, camera frames back to
                  heavy row 0 then misses the merged pass.       deadlines of rows 0 and 1 are stated            back.
                                                                 (specification 4.2).
-N5     serious   128 records in 32 words on subrow 1, then 112  No change. Deeper queues only move the bound    Directed case: the slot offered early is late, as   open
-                 boundary-crossing records on subrow 0, are     (16 and 17 entries make this slot in time and   the rules predict.
-                 late whatever their timing.                    one more record late again). The bound and
-                                                                this slot are stated (specification 4.2, 4.5).
+N5     serious   128 records in 32 words on subrow 1, then 112  No change. Deeper queues only move the bound:   Directed case: the slot offered early is late, as   open
+                 boundary-crossing records on subrow 0, are     with 16 and 17 entries this slot is in time,    the rules predict.
+                 late whatever their timing.                    and two more records on subrow 0 make it late
+                                                                again. The bound and this slot are stated
+                                                                (specification 4.2, 4.5).
 N6     serious   A configuration record at the start of a slot  Rule 9 lets configuration records in slot 5     Directed case: slot 5 of 256 beats that begins      open
                  stops the run-ahead, so any slot of 249 beats  and later pass once row 2 is released. Only     with two configuration records, offered early, in
                  or more is late.                               slot 4 waits for its own buffer.                time. Late on the previous rule.
