@@ -85,9 +85,9 @@ decision reaches the port, so the stream sustains one beat a cycle.
 Without a stall, a beat transferred at edge ``T`` reaches the renderer at
 edge ``T + 3``. A configuration record of that beat is on the configuration
 bus in the cycle after ``T + 3``. A beat that holds two configuration
-records, or two span records on one subrow, takes two cycles in the
-renderer, record 0 first. Idle records and spans with ``start > end`` are
-masked and do not cause a second cycle. ``s_ref_tlast`` ends a row slot and
+records takes two cycles in the renderer, record 0 first. Two span records
+of one subrow enter their engine in one cycle. Idle records and spans with
+``start > end`` are masked. ``s_ref_tlast`` ends a row slot and
 is not checked against the frame height.
 
 2.3 Result output
@@ -217,8 +217,9 @@ configuration bus        configuration record, frame start    Both are taken in 
                                                               applies to the frame that this frame start opens.
 configuration bus        two configuration records in one     Two cycles, record 0 first, so record 1 wins when
                          beat                                 both have one address.
-subrow engine            two spans of one subrow in one beat  Two cycles, record 0 first. The union is rendered, so
-                                                              the order does not change the coverage.
+subrow engine            two spans of one subrow in one beat  One cycle. Both enter the engine together, and their
+                                                              union is rendered, so the order does not change the
+                                                              coverage.
 window credit            camera beat accepted, window issued  The credit of the accepted beat is free in the same
                          in one cycle                         cycle, so a full credit count does not stall the window.
 =======================  ===================================  =========================================================
