@@ -68,12 +68,6 @@ def decode_span(record):
     return (record >> 28) & 3, (record >> 13) & 0x1FFF, record & 0x1FFF
 
 
-def words_of_span(start, end):
-    if start > end:
-        return []
-    return list(range(start // WORD_COLUMNS, end // WORD_COLUMNS + 1))
-
-
 # ----------------------------------------------------------------------------
 # Configuration registers
 # ----------------------------------------------------------------------------
@@ -338,31 +332,348 @@ def decode_stream(beats, resets=()):
 
 
 # ----------------------------------------------------------------------------
-# Renderer load
+# Renderer timing
 # ----------------------------------------------------------------------------
-def slot_load(slot):
-    """Records and coverage-word writes of each subrow from beat b to the end."""
-    beats = len(slot)
-    records = np.zeros((SUBROWS, beats + 1), dtype=np.int64)
-    writes = np.zeros((SUBROWS, beats + 1), dtype=np.int64)
-    touched = [set() for _ in range(SUBROWS)]
-    for beat in range(beats - 1, -1, -1):
-        records[:, beat] = records[:, beat + 1]
-        for record in (slot[beat] & 0xFFFFFFFF, slot[beat] >> 32):
-            if record_type(record) == RECORD_SPAN:
-                subrow, start, end = decode_span(record)
-                records[subrow, beat] += 1
-                touched[subrow].update(words_of_span(start, end))
+RECORD_QUEUE          = 4
+WRITE_QUEUE           = 9
+SKID_DEPTH            = 5
+WINDOW_EDGES          = 254
+LAST_COLUMN           = COLUMNS - 1
+
+
+def bit_mask(low, high):
+    return ((1 << (high + 1)) - 1) & ~((1 << low) - 1)
+
+
+def interval_words(start, end):
+    """Start word and end word of an interval as (address, bits), the end word None when it has none."""
+    first, last = start // WORD_COLUMNS, end // WORD_COLUMNS
+    low, high = start % WORD_COLUMNS, end % WORD_COLUMNS
+    start_word = (first, bit_mask(low, high if first == last else WORD_COLUMNS - 1))
+    if end == LAST_COLUMN or (first == last and high != WORD_COLUMNS - 1):
+        return start_word, None
+    if high == WORD_COLUMNS - 1:
+        return start_word, (last + 1, 0)
+    return start_word, (last, bit_mask(0, high))
+
+
+class Item:
+    """A span of one subrow, or a bare slot end when start is None."""
+
+    def __init__(self, start, end, buffer, slot_end):
+        self.start = start
+        self.end = end
+        self.buffer = buffer
+        self.slot_end = slot_end
+
+
+class Engine:
+    def __init__(self):
+        self.records = []
+        self.dispatch = []
+        self.open = None
+        self.end_pending = None
+        self.word_input = []
+        self.pending = None
+        self.writes = []
+        self.done_sent = [False, False]
+
+    @staticmethod
+    def entries(item, pending):
+        """Entries (address, bits, buffer, done) that one item pushes, and the pending word after it."""
+        if item.start is None:
+            address, bits = pending if pending is not None else (None, 0)
+            return [(address, bits, item.buffer, True)], None
+        start_word, end_word = interval_words(item.start, item.end)
+        pushed = []
+        if pending is not None and pending[0] == start_word[0]:
+            start_word = (start_word[0], start_word[1] | pending[1])
+        elif pending is not None:
+            pushed.append((pending[0], pending[1], item.buffer, False))
+        if end_word is None:
+            return pushed, start_word
+        pushed.append((start_word[0], start_word[1], item.buffer, False))
+        return pushed, end_word
+
+
+class Renderer:
+    """Reference port, record issue and subrow engines, cycle by cycle.
+
+    Cycle n lies between edges n and n + 1. offers holds (edge, tdata,
+    tlast) for each beat, offered from that edge until it is transferred.
+    releases maps each edge that samples a release to its buffer, takes
+    holds the edges at which the reader takes frame start records, and
+    aborts the cycles in which a late abort is signalled. A slot run alone
+    starts inside an open frame, with frame = (rows left, rows released).
+    """
+
+    def __init__(self, offers, releases, takes=(), aborts=(), full=(False, False), frame=None):
+        self.offers = sorted(offers, key=lambda offer: offer[0])
+        self.releases = dict(releases)
+        self.takes = set(takes)
+        self.aborts = set(aborts)
+        self.full = list(full)
+        self.engines = [Engine() for _ in range(SUBROWS)]
+        self.written = [[{} for _ in range(SUBROWS)] for _ in range(2)]
+        self.done_count = [0, 0]
+
+        # Port and issue register
+        self.ready = True
+        self.decision = True
+        self.input_beat = None
+        self.skid = []
+        self.issue = None
+        self.second_half = False
+        self.transfers = []
+
+        # Slots, frames and the configuration wait
+        self.pointer = 0
+        self.rows_left = 0
+        self.frame_open = False
+        self.frame_releases = 0
+        self.releases_owed = 0
+        if frame is not None:
+            self.rows_left, self.frame_releases = frame
+            self.frame_open = True
+        self.header_full = False
+        self.slot_rows = [[], []]
+        self.complete_from = []
+        self.unreleased = 0
+        self.completions = []
+
+    def step(self, n):
+        engines = self.engines
+        skid_count = len(self.skid)
+        write_free = [WRITE_QUEUE - len(engine.writes) for engine in engines]
+        record_free = [RECORD_QUEUE - len(engine.records) for engine in engines]
+        done_now = [0, 0]
+        abort = n in self.aborts
+
+        # Rule 7, one entry a cycle into the macro
+        for subrow, engine in enumerate(engines):
+            if engine.writes:
+                address, bits, buffer, done = engine.writes[0]
+                if not self.full[buffer] and not engine.done_sent[buffer]:
+                    engine.writes.pop(0)
+                    if address is not None:
+                        assert address not in self.written[buffer][subrow], "word written twice"
+                        self.written[buffer][subrow][address] = bits
+                    if done:
+                        engine.done_sent[buffer] = True
+                        done_now[buffer] += 1
+
+        # Rule 6, word stage
+        input_free = []
+        for engine, free in zip(engines, write_free):
+            taken = 0
+            if engine.word_input and free >= 2:
+                pushed, pending = engine.entries(engine.word_input[0], engine.pending)
+                taken = 1
+                if len(engine.word_input) == 2:
+                    second, after = engine.entries(engine.word_input[1], pending)
+                    if len(pushed) + len(second) <= 2:
+                        pushed, pending, taken = pushed + second, after, 2
+                engine.pending = pending
+                engine.writes.extend(pushed)
+            engine.word_input = engine.word_input[taken:]
+            input_free.append(not engine.word_input)
+
+        # Rules 4 and 5, union
+        dispatch_free = []
+        for engine, free in zip(engines, input_free):
+            was_empty = not engine.dispatch
+            if free and engine.end_pending is not None:
+                engine.word_input = [] if engine.open is None else [engine.open]
+                engine.word_input.append(Item(None, None, engine.end_pending, True))
+                engine.open = None
+                engine.end_pending = None
+            elif free and engine.dispatch:
+                closed = []
+                for item in engine.dispatch:
+                    if item.start is not None:
+                        if engine.open is not None and item.start <= engine.open.end + 1:
+                            engine.open.end = max(engine.open.end, item.end)
+                        else:
+                            if engine.open is not None:
+                                closed.append(engine.open)
+                            engine.open = Item(item.start, item.end, item.buffer, False)
+                    if item.slot_end:
+                        engine.end_pending = item.buffer
+                engine.word_input = closed
+                engine.dispatch = []
+            dispatch_free.append(was_empty or not engine.dispatch)
+
+        # Rule 3, dispatch
+        for engine, free in zip(engines, dispatch_free):
+            if free and engine.records:
+                engine.dispatch = [engine.records.pop(0)]
+                if engine.records and not engine.dispatch[0].slot_end:
+                    engine.dispatch.append(engine.records.pop(0))
+
+        # Rules 2 and 9, accept
+        accepted = False
+        if self.issue is not None and not abort:
+            records, last = self.issue
+            in_frame = self.rows_left > 0
+            starts = [record is not None and record_type(record) == RECORD_FRAME and record & 0xFFF != 0
+                      for record in records]
+            opens = not in_frame and any(starts)
+            configs = any(record is not None and record_type(record) == RECORD_CONFIG for record in records)
+            held = configs and self.frame_open and self.frame_releases < 3
+            if in_frame or opens:
+                complete = all(edge is not None and edge <= n for edge in self.complete_from)
+                held = held or min(record_free) < 2 or (opens and (self.header_full or not complete))
+            if not held:
+                accepted = True
+                self.accept(records, last, starts, in_frame, opens)
+
+        # Rule 1, issue register and port
+        if self.issue is None or accepted:
+            self.issue = None
+            if self.skid:
+                data, last = self.skid[0]
+                halves = [record_type(data & 0xFFFFFFFF), record_type(data >> 32)].count(RECORD_CONFIG) == 2
+                if halves and not self.second_half:
+                    self.issue = ((data & 0xFFFFFFFF, None), False)
+                    self.second_half = True
+                else:
+                    self.skid.pop(0)
+                    self.issue = ((None, data >> 32) if halves else (data & 0xFFFFFFFF, data >> 32), last)
+                    self.second_half = False
+        counted = skid_count + int(self.input_beat is not None) + int(self.ready) + int(self.decision)
+        if self.input_beat is not None:
+            self.skid.append(self.input_beat)
+        self.input_beat = None
+        if self.offers and self.offers[0][0] <= n + 1 and self.ready:
+            _, data, last = self.offers.pop(0)
+            self.input_beat = (data, last)
+            self.transfers.append(n + 1)
+        self.ready = self.decision
+        self.decision = counted < SKID_DEPTH
+
+        # Rule 8, full flags, releases and the header register at edge n + 1
+        for buffer in (0, 1):
+            self.done_count[buffer] += done_now[buffer]
+            if self.done_count[buffer] == SUBROWS:
+                self.done_count[buffer] = 0
+                self.full[buffer] = True
+                row = self.slot_rows[buffer].pop(0)
+                self.complete_from[row] = n + 2
+                self.completions.append((row, buffer, n + 1))
+        if n + 1 in self.releases:
+            buffer = self.releases[n + 1]
+            self.full[buffer] = False
+            self.written[buffer] = [{} for _ in range(SUBROWS)]
+            for engine in engines:
+                engine.done_sent[buffer] = False
+            self.unreleased = max(0, self.unreleased - 1)
+            if self.releases_owed > 0:
+                self.releases_owed -= 1
+            else:
+                self.frame_releases += 1
+        if n in self.takes:
+            self.header_full = False
+        if abort:
+            self.clear()
+
+    def accept(self, records, last, starts, in_frame, opens):
+        """Items of an accepted beat into the record queues, and the slot and frame counts."""
+        opened_first = False
+        if opens:
+            lane = starts.index(True)
+            self.rows_left = records[lane] & 0xFFF
+            self.header_full = True
+            self.frame_open = True
+            self.frame_releases = 0
+            self.releases_owed = self.unreleased
+            opened_first = lane == 0
+        if not (in_frame or opens):
+            return
+
+        # A span in record 0 counts only when the frame was open before the beat
+        items = [[] for _ in range(SUBROWS)]
+        for lane, record in enumerate(records):
+            if record is None or record_type(record) != RECORD_SPAN:
+                continue
+            if not in_frame and (lane == 0 or not opened_first):
+                continue
+            subrow, start, end = decode_span(record)
+            if start <= end:
+                items[subrow].append(Item(start, end, self.pointer, False))
+        if last:
+            for subrow in range(SUBROWS):
+                if items[subrow]:
+                    items[subrow][-1].slot_end = True
+                else:
+                    items[subrow].append(Item(None, None, self.pointer, True))
+        for engine, engine_items in zip(self.engines, items):
+            engine.records.extend(engine_items)
+        if last:
+            self.slot_rows[self.pointer].append(len(self.complete_from))
+            self.complete_from.append(None)
+            self.unreleased += 1
+            self.rows_left -= 1
+            self.pointer ^= 1
+
+    def clear(self):
+        """Late abort at the end of its cycle."""
+        for engine in self.engines:
+            engine.__init__()
+        self.full = [False, False]
+        self.written = [[{} for _ in range(SUBROWS)] for _ in range(2)]
+        self.done_count = [0, 0]
+        self.rows_left = 0
+        self.pointer = 0
+        self.slot_rows = [[], []]
+        self.complete_from = [edge for edge in self.complete_from if edge is not None]
+        self.unreleased = 0
+        self.frame_open = False
+
+    def run(self, first, last):
+        for n in range(first, last):
+            self.step(n)
+        return self.completions
+
+    def coverage_bits(self, buffer):
+        """Subsample bits that the reader sees in a buffer, with its fill of unwritten words."""
+        bits = np.zeros((SUBROWS, COLUMNS), dtype=bool)
+        columns = np.arange(WORD_COLUMNS)
         for subrow in range(SUBROWS):
-            writes[subrow, beat] = len(touched[subrow])
-    return records[:, :beats], writes[:, :beats]
+            fill = 0
+            for address in range(COLUMNS // WORD_COLUMNS):
+                word = self.written[buffer][subrow].get(address)
+                if word is None:
+                    word = 0xFFFFFFFF if fill else 0
+                fill = (word >> 31) & 1
+                bits[subrow, address * WORD_COLUMNS:(address + 1) * WORD_COLUMNS] = (word >> columns) & 1
+        return bits
 
 
-def slot_margin(slot, latency):
-    """Smallest spare count over beats and subrows; negative means late."""
-    records, writes = slot_load(slot)
-    limit = ROW_BEATS - np.arange(len(slot)) - latency
-    return int(min((limit - records).min(), (limit - writes).min()))
+def slot_completion(slot, first_edge=0, release=0, last_edge=None, row=ROW_BEATS):
+    """Edge at which row slot row of a frame sets its buffer's full flag, run alone.
+
+    The engines hold nothing else, the beats are offered one a cycle from
+    first_edge, the last beat from last_edge when it is given, and the
+    buffer is full until the edge release samples its release.
+    """
+    offers = [(first_edge + index, data, index == len(slot) - 1) for index, data in enumerate(slot)]
+    if last_edge is not None:
+        offers[-1] = (last_edge, slot[-1], True)
+    # Rows 0 to r - 3 were released before, and a record ahead of the frame
+    # start in slot 0 waits on the previous frame, long released
+    released = row - 2 if row >= 3 else 3
+    renderer = Renderer(offers, {release: 0}, full=(True, False), frame=(1, released))
+    start = min(first_edge, release) - 2
+    stop = max(offers[-1][0], release) + 2 * WINDOW_EDGES + 8 * len(slot)
+    renderer.run(start, stop)
+    assert renderer.completions, "slot never completes"
+    return renderer.completions[0][2], renderer
+
+
+def slot_margin(slot, first_edge=0, release=0, last_edge=None, row=ROW_BEATS):
+    """Edges to spare before the full flag is needed, negative when the slot is late."""
+    completion, _ = slot_completion(slot, first_edge, release, last_edge, row)
+    return release + WINDOW_EDGES - completion
 
 
 # ----------------------------------------------------------------------------
@@ -449,6 +760,37 @@ def self_test():
     frames = decode_stream(stream, resets={0})
     assert frames[0].config.initial_gain == 700 and frames[0].first_beat == 1
     assert not any(frames[0].spans)
+
+    # Interval words: inside one word, up to bit 31, across words, to the last column
+    assert interval_words(4, 9) == ((0, 0x3F0), None)
+    assert interval_words(4, 31) == ((0, 0xFFFFFFF0), (1, 0))
+    assert interval_words(30, 33) == ((0, 0xC0000000), (1, 0x3))
+    assert interval_words(8000, LAST_COLUMN) == ((250, 0xFFFFFFFF), None)
+
+    # Renderer coverage matches the spans, with empty spans masked
+    rng = np.random.default_rng(5)
+    for _ in range(20):
+        spans = []
+        for _ in range(int(rng.integers(1, 40))):
+            start = int(rng.integers(0, COLUMNS))
+            spans.append((int(rng.integers(0, SUBROWS)), start, min(LAST_COLUMN, start + int(rng.integers(-4, 200)))))
+        spans.sort(key=lambda span: span[1])
+        records = [span_record(*span) for span in spans] + [RECORD_IDLE]
+        slot = [records[index] | records[index + 1] << 32 for index in range(0, len(records) - 1, 2)]
+        completion, renderer = slot_completion(slot, 0, 0)
+        assert (renderer.coverage_bits(0) == subsample_bits(spans)).all()
+
+    # One span alone completes 8 edges after its transfer, with the buffer released
+    assert slot_completion([span_record(0, 4, 9)], 0, 0)[0] == 8
+
+    # 512 one-subsample records in 32 words, sent early, are full 194 edges
+    # after the release, and 512 records in 256 words on one subrow are late
+    records = [span_record(1, 32 * word + 2 * index, 32 * word + 2 * index) for word in range(32) for index in range(16)]
+    slot = [records[index] | records[index + 1] << 32 for index in range(0, 512, 2)]
+    assert slot_completion(slot, -300, 0)[0] == 194
+    records = [span_record(1, 16 * index, 16 * index) for index in range(512)]
+    slot = [records[index] | records[index + 1] << 32 for index in range(0, 512, 2)]
+    assert slot_margin(slot, -300, 0) < 0
     print("rrc_model self-test passed")
 
 
