@@ -65,7 +65,9 @@
       "+test=fit",
       "+test=ready",
       "+test=gaps",
-      "+test=tuser_drop"
+      "+test=tuser_drop",
+      "+test=render_mix",
+      "+test=render_late"
     ]
   },
   "spec": "doc/specification.rst",
