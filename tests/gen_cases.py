@@ -1050,11 +1050,77 @@ def case_render_mix():
             offer = latest_offer(beats)
             rows[row] = lambda camera, row, beats=beats, offer=offer: offered_slot(camera, row, beats, offer)
         case.add_camera(table_frame(case, config, rows))
+
+    # A camera gap of 100 cycles before row R - 2 moves neither deadline nor release (review N3)
+    gap_frame(case, config, 0)
+
+    # Slot 5 of 256 beats led by the next frame's configuration and offered
+    # early is in time (review N6)
+    following = config.copy()
+    following.initial_offset = 95 * 16
+    following.bright = 28
+    records = [model.config_record(model.CONFIG_INITIAL_OFFSET, following.initial_offset),
+               model.config_record(model.CONFIG_BRIGHT, following.bright)]
+    beats = pack_beats(records + table_records("single")[:510])
+    assert len(beats) == ROW_BEATS and model.slot_margin(beats, -EARLY_OFFER, row=5) >= 0
+    slot = lambda camera, row: offered_slot(camera, row, beats, -EARLY_OFFER)
+    case.add_camera(table_frame(case, config, {5: slot}))
+
+    # Empty spans throughout, and an empty last record of subrow 0 in every slot (review N1)
+    coverage = textured_coverage(case.rng, 8, 0.4)
+    rows = []
+    for row in range(8):
+        spans = coverage_spans(coverage[row])
+        for index in sorted(case.rng.integers(1, len(spans), 6), reverse=True):
+            start = spans[index][1]
+            if start > 0:
+                end = max(0, start - 1 - int(case.rng.integers(0, 3)))
+                spans.insert(index, (int(case.rng.integers(0, 4)), start, end))
+        spans.append((0, model.LAST_COLUMN, model.LAST_COLUMN - 1))
+        rows.append([model.span_record(*span) for span in spans])
+    slots = build_slots(8, rows)
+    reference = case.add_reference(ReferenceFrame(8, slots))
+    case.add_camera(CameraFrame(reference, gray_image(frame_blur(slots, following), case.rng)))
+
+    # Three frames of one-beat slots, each configured between the last slot of
+    # the frame before and its own frame start (review N2)
+    for index in range(3):
+        frame_config = realistic_config(0.8 + 0.2 * index, 0.1 * index)
+        frame_config.initial_offset = (60 + 25 * index) * 16
+        rows = []
+        for row in range(8):
+            start = int(case.rng.integers(0, 7000))
+            end = start + int(case.rng.integers(4, 900))
+            rows.append([model.span_record(int(case.rng.integers(0, 4)), start, end)])
+            if row:
+                rows[-1].append(model.span_record(int(case.rng.integers(0, 4)), start + 1000, start + 1100))
+        slots = build_slots(8, rows)
+        slots[0]["beats"] = pack_beats(frame_config.records()) + slots[0]["beats"]
+        reference = case.add_reference(ReferenceFrame(8, slots))
+        case.add_camera(CameraFrame(reference, gray_image(frame_blur(slots, frame_config), case.rng)))
     return case
 
 
+def gap_frame(case, config, extra_edges):
+    """512 one-subsample records on one subrow at their latest offer, with a camera gap before row R - 2."""
+    beats = pack_beats(table_records("single"))
+    offer = latest_offer(beats) + extra_edges
+    slot = lambda camera, row: offered_slot(camera, row, beats, offer)
+    camera = table_frame(case, config, {5: slot})
+    if extra_edges:
+        camera.late_row = 5
+        case.add_camera(camera, anchor=(camera.reference, 2))
+    else:
+        case.add_camera(camera)
+    case.set_row_gap(camera.first_row + 3, 100)
+    return camera
+
+
 def case_render_late():
-    """The slots of the table of specification 4.2 one edge after their latest offer, and the slots late whatever their timing."""
+    """The slots of the table of specification 4.2 one edge after their latest offer.
+
+    The two slots that are late whatever their timing are offered early.
+    """
     case = Case("render_late", 11)
     layout = Layout(case.rng)
     config = realistic_config()
@@ -1072,6 +1138,7 @@ def case_render_late():
         camera = table_frame(case, config, {5: slot})
         camera.late_row = 5
         case.add_camera(camera, anchor=(camera.reference, 2))
+    gap_frame(case, config, 1)
     return case
 
 
