@@ -283,7 +283,7 @@ of 32 words                                             ``T(R-3) + 230``
                                                         ``T(R-3) + 229``
 256 one-subsample records on each of two subrows        ``T(R-3) - 25``,            ``T(R-3) + 224``
                                                         ``T(R-3) + 230``
-one span of 4,096 columns, then 511 records in 16       ``T(R-3) - 25``,            ``T(R-3) + 185``
+one span of 4,096 columns, then 511 records in 32       ``T(R-3) - 25``,            ``T(R-3) + 185``
 words of the same subrow                                ``T(R-3) + 230``
 review case L1: 128 one-subsample records on each of    ``T(R-3) - 208``,           ``T(R-3) + 232``
 subrows 1 to 3 in words 0 to 7, then 124 records on     ``T(R-3) + 191``
