@@ -15,10 +15,11 @@ it. The status column says whether that test or run exists and passes. The
 bench runs, the assertions and the project's checks were run at the commit
 that last changed this table. B1 rests on the tile's passing sign-off runs
 (runs 002 and 004). B2 to B5 rest on the top's passing sign-off run (run 006)
-and the hold-buffer share of the project's tile-link check. The directed cases
-named for N1 to N12 were run on the RTL in the testbench, with expected
-results from the model and the rules of the specification, section 6.7, but
-are not yet cases of the committed testbench, so their status is open.
+and the hold-buffer share of the project's tile-link check. The cases of N1
+to N3, N5 to N7 and N12 are parts of the bench runs ``render_mix`` and
+``render_late``, whose expected results come from the reference model and
+the rules of the specification, section 6.7. The case of N4 has not been
+written, so N4 stays open.
 
 2. Findings
 ===========
@@ -92,36 +93,37 @@ following table.
 =====  ========  =============================================  ==============================================  ==================================================  ========
 id     severity  failing case                                   fix                                             covering test or run                                status
 =====  ========  =============================================  ==============================================  ==================================================  ========
-N1     minor     A span with start > end as the last record of  The text states that empty spans are masked at  Directed case: empty spans throughout, and an       open
-                 a subrow leaves the engine without a slot end  issue and that the slot end rides on the last   empty last record of subrow 0 in every slot.
-                 as the rules read.                             live record. The RTL already did so.
-N2     serious   Configuration records between a frame's last   A configuration record waits, inside or         Directed case: three frames of one-beat slots,      open
-                 one-beat slot and the next frame start are     between slots, until three rows of the open     each next configuration between the last slot and
-                 taken before the frame's first window.         frame are released (specification 6.7, rule     the frame start. Fails on the previous rule.
-                                                                9).
-N3     serious   A camera gap before row R-2 moves the stated   The deadline is the start of pass R, edge       Directed case: a gap of 100 cycles before row R-2,  open
-                 deadline T(R-2)-18, while the reader starts    T(R-3)+238, and the release is at T(R-4)+240    512 records offered at the latest edge and one
-                 pass R at T(R-3)+239.                          (specification 4.2).                            later.
+N1     minor     A span with start > end as the last record of  The text states that empty spans are masked at  Bench run ``render_mix``: empty spans throughout,   passes
+                 a subrow leaves the engine without a slot end  issue and that the slot end rides on the last   and an empty last record of subrow 0 in every
+                 as the rules read.                             live record. The RTL already did so.            slot.
+N2     serious   Configuration records between a frame's last   A configuration record waits, inside or         Bench run ``render_mix``: three frames of one-beat  passes
+                 one-beat slot and the next frame start are     between slots, until three rows of the open     slots, each next configuration between the last
+                 taken before the frame's first window.         frame are released (specification 6.7, rule     slot and the frame start. Fails on the previous
+                                                                9).                                             rule.
+N3     serious   A camera gap before row R-2 moves the stated   The deadline is the start of pass R, edge       Bench runs ``render_mix`` and ``render_late``: a    passes
+                 deadline T(R-2)-18, while the reader starts    T(R-3)+238, and the release is at T(R-4)+240    gap of 100 cycles before row R-2, 512 records
+                 pass R at T(R-3)+239.                          (specification 4.2).                            offered at the latest edge and one later.
 N4     serious   A heavy last row delays the next frame start   No change, because a late abort must never      Bench case still to be written: a heavy row H-1     open
                  until the release of row 0's buffer, and a     flush records of the next frame. The merge      followed by a heavy row 0, camera frames back to
                  heavy row 0 then misses the merged pass.       deadlines of rows 0 and 1 are stated            back.
                                                                 (specification 4.2).
-N5     serious   128 records in 32 words on subrow 1, then 112  No change. Deeper queues only move the bound:   Directed case: the slot offered early is late, as   open
-                 boundary-crossing records on subrow 0, are     with 16 and 17 entries this slot is in time,    the rules predict.
+N5     serious   128 records in 32 words on subrow 1, then 112  No change. Deeper queues only move the bound:   Bench run ``render_late``: the slot offered early   passes
+                 boundary-crossing records on subrow 0, are     with 16 and 17 entries this slot is in time,    is late, as the rules predict.
                  late whatever their timing.                    and two more records on subrow 0 make it late
                                                                 again. The bound and this slot are stated
                                                                 (specification 4.2, 4.5).
-N6     serious   A configuration record at the start of a slot  Rule 9 lets configuration records in slot 5     Directed case: slot 5 of 256 beats that begins      open
-                 stops the run-ahead, so any slot of 249 beats  and later pass once row 2 is released. Only     with two configuration records, offered early, in
-                 or more is late.                               slot 4 waits for its own buffer.                time. Late on the previous rule.
-N7     minor     The figures of 8 to 10 edges and a last beat   Figures recomputed from the rules with the      Directed cases for each slot of the table in        open
-                 at T(R-3)+229 or +230 do not hold for every    port's ready decision, offered at the latest    specification 4.2: in time at the latest offer,
-                 slot.                                          edge, with the range for a last record inside   late one edge later.
+N6     serious   A configuration record at the start of a slot  Rule 9 lets configuration records in slot 5     Bench run ``render_mix``: slot 5 of 256 beats that  passes
+                 stops the run-ahead, so any slot of 249 beats  and later pass once row 2 is released. Only     begins with two configuration records, offered
+                 or more is late.                               slot 4 waits for its own buffer.                early, in time. Late on the previous rule.
+N7     minor     The figures of 8 to 10 edges and a last beat   Figures recomputed from the rules with the      Bench runs ``render_mix`` and ``render_late``:      passes
+                 at T(R-3)+229 or +230 do not hold for every    port's ready decision, offered at the latest    each slot of the table in specification 4.2 in
+                 slot.                                          edge, with the range for a last record inside   time at the latest offer, late one edge later.
                                                                 one word stated.
-N8     minor     The rules leave out the port's ready decision  Rules 1 and 2 give the ready decision, the      Bench runs without a reset and the directed cases,  open
-                 and the frame start wait, so a model cannot    skid buffer, the header register and the        replayed through the rules from their offers,
-                 run them from the port.                        completion count.                               releases, frame takes and aborts: every transfer,
-                                                                                                                accept and full edge matched the RTL.
+N8     minor     The rules leave out the port's ready decision  Rules 1 and 2 give the ready decision, the      The reference model runs rules 1 to 9 from the      passes
+                 and the frame start wait, so a model cannot    skid buffer, the header register and the        offers, releases, frame takes and aborts, and
+                 run them from the port.                        completion count.                               decides every late row of the bench runs
+                                                                                                                ``late_row``, ``deadline``, ``render_mix`` and
+                                                                                                                ``render_late``.
 N9     minor     The late abort text leaves out the buffer      The text lists every state that the abort       Bench runs ``late_row`` and ``deadline``.           passes
                  pointer, the row counts and the accept in the  clears and the blocked accept. The RTL already
                  abort cycle.                                   did so.
@@ -129,6 +131,6 @@ N10    minor     The write queue can stop one entry short of    The text says th
                  full.                                          one or no entry free.                           bench run.
 N11    minor     The register count of the depth table leaves   The depth table gives the synthesized cells,    Synthesis of the top at the slow corner.            passes
                  out the stages.                                registers and area of each choice.
-N12    minor     The depth table cites case L1 without its      Case L1 is a row of the table in specification  Bench run ``late_row``, and a directed case of L1   open
-                 mix.                                           4.2.                                            at the latest offer and one edge later.
+N12    minor     The depth table cites case L1 without its      Case L1 is a row of the table in specification  Bench runs ``render_mix`` and ``render_late``:      passes
+                 mix.                                           4.2.                                            case L1 at the latest offer and one edge later.
 =====  ========  =============================================  ==============================================  ==================================================  ========
