@@ -97,10 +97,12 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage.limits.rpt
 }
 
-# Gcells over their adjusted capacity and the tracks by which they are over,
-# counted from a global route's congestion report. The router writes no
-# report for a route without overflow, so the caller deletes an old one
-# before it routes.
+# Gcells over their adjusted capacity and the tracks by which their layers
+# are over, counted from a global route's congestion report. Each entry
+# gives the gcell's capacity and use summed over its layers, and the excess
+# of its layers apart as its congestion. The router writes no report for a
+# route without overflow, so the caller deletes an old one before it
+# routes.
 proc congestion_figures {file} {
   if {![file exists $file]} {
     return {0 0}
@@ -109,9 +111,9 @@ proc congestion_figures {file} {
   set tracks 0
   set stream [open $file]
   while {[gets $stream line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
       incr gcells
-      incr tracks [expr {$usage - $capacity}]
+      incr tracks $excess
     }
   }
   close $stream
