@@ -186,16 +186,20 @@ abstract-tile: $(ABSTRACT_FROM)-tile
 # ----------------------------------------------------------------------------
 
 VIEW_RUN := openroad -no_init -no_splash -exit
+MAP_RUN  := openroad -gui -no_init -no_splash
 
-# A picture of each stage that has a DEF and no newer picture
+# A picture of each stage that has a DEF and no newer picture. The global
+# route's picture is its congestion map, drawn in an offscreen window.
 images:
 	@for def in $(wildcard $(BUILD)/rrc_*/*/*.def); do \
 	  level=$$(basename $$(dirname $$(dirname $$def))); png=$${def%.def}.png; \
 	  if [ ! -f $$png ] || [ $$def -nt $$png ]; then \
 	    lefs="$(SRAM_LEFS) $(TILE_VIEWS)/rrc_tile.lef"; [ $$level = rrc_tile ] && lefs=""; \
+	    run="$(VIEW_RUN)"; markers=""; \
+	    case $$def in */groute/groute.def) run="$(MAP_RUN)"; markers=$$(dirname $$def)/groute.congestion.rpt;; esac; \
 	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$$lefs" \
-	      DEF=$$def IMAGE=$$png IMAGE_WIDTH=2000 $(VIEW_RUN) $(ROOT)/flow/image.tcl > $${png%.png}.image.log 2>&1 \
-	      && echo "$$png" || { echo "$$png failed"; exit 1; }; \
+	      DEF=$$def IMAGE=$$png IMAGE_WIDTH=2000 $${markers:+MARKERS=$$markers} $$run $(ROOT)/flow/image.tcl \
+	      > $${png%.png}.image.log 2>&1 && test -f $$png && echo "$$png" || { echo "$$png failed"; exit 1; }; \
 	  fi; \
 	done
 

@@ -160,14 +160,25 @@ set memories [lmap inst $blocks {
 if {![llength $memories]} {
   note "memories" "none at this level"
 } else {
+  # A memory stands upright, unless the flow names it among the turned ones,
+  # which stand at 90 or 270 degrees
+  set turned_patterns [expr {[info exists flow::turned_memories] ? $flow::turned_memories : {}}]
   set wrong {}
+  set turned 0
   foreach inst $memories {
-    if {[$inst getOrient] ni {R0 MX MY R180}} {
+    set allowed {R0 MX MY R180}
+    foreach pattern $turned_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set allowed {R90 R270 MXR90 MYR90}
+        incr turned
+      }
+    }
+    if {[$inst getOrient] ni $allowed} {
       lappend wrong "[$inst getName] [$inst getOrient]"
     }
   }
   result [expr {![llength $wrong]}] "memory orientation" \
-    [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $memories] memories in R0, MX, MY or R180"}]
+    [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $memories] memories, $turned of them turned as the flow sets"}]
 
   set core_box [box_list $core]
   set outside {}
@@ -264,6 +275,34 @@ if {$level eq "rrc_top"} {
     result [expr {$narrowest > 0 && $widest <= $channel_limit_um}] "tile channels" \
       "[join [lmap channel $channels {format %.2f $channel}] {, }] um (limit $channel_limit_um)"
   }
+}
+
+# The row of tiles holds only wires, buffers and the reset synchronizer,
+# so every other cell of the top stands at one of the ends.
+if {$level eq "rrc_top" && [llength $tiles] == 4} {
+  set row_x0 [[[lindex $tiles 0] getBBox] xMin]
+  set row_x1 [[[lindex $tiles 3] getBBox] xMax]
+  set inside {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $row_x0 || [$box xMin] >= $row_x1} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate|antennanp)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set synchronizer 0
+    foreach pattern $flow::reset_sync_cells {
+      if {[string match $pattern [$inst getName]]} {
+        set synchronizer 1
+      }
+    }
+    if {!$synchronizer} {
+      lappend inside "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  result [expr {![llength $inside]}] "logic at the ends" \
+    [expr {[llength $inside] ? "[llength $inside] cells over the tile row, [join [lrange $inside 0 2] {, }]" : "no logic between x [format %.2f [um $row_x0]] and [format %.2f [um $row_x1]] um"}]
 }
 
 # ----------------------------------------------------------------------------
