@@ -7,27 +7,32 @@
 # ----------------------------------------------------------------------------
 
 set row_height            3.78
-set die_height            1402.38
+set site_width            0.48
 set core_margin_x         3.84
 set core_margin_y         3.78
 
-# Regions from west to east, x in um. Each column gives the west edge of
-# its memories and the east end of the widest one. The tiles and channels
-# are whole numbers of sites from the die origin, so that the tiles' north
-# pins sit on the Metal4 tracks, and a channel is the widest such width
-# within the 20 um limit.
-set coverage_column       {403.44 820.08}
-set line_column           {1023.60 1726.43}
-set tile_x0               1790.40
-set tile_y                37.80
-set tile_channel          19.68
-set east_width            768.48
+# The tiles stand on the core's bottom edge. The band above them carries the
+# clock trunk, the reset, scan-enable and ready wires and their buffers to
+# the tiles' north pins and across to the east region.
+set south_strip_rows      0
+set north_band_rows       9
+
+# Regions from west to east, widths in um. Each column takes the width of
+# its widest memory, its memories on its west edge. The channels between
+# the tiles carry only the straight wires between facing pins. The east
+# strip runs from the last tile to the halo of the fit sums.
+set render_width          400.0
+set middle_width          183.52
+set window_gap            63.97
+set tile_channel          4.80
+set east_strip            60.0
 
 # Memories face each other in pairs across a channel of rows, which holds
-# the read registers at their DOUT pins. The fit sums' two channels fill the
-# east region's height, because the sums and the solver work between them.
+# the read registers at their DOUT pins. In the east region x faces y across
+# the channel that meets the tiles' fit and result pins, and xx faces xy
+# across the one above.
 set sram_channel          79.38
-set east_channel          396.90
+set east_channel          461.16
 set sram_halo             10.0
 set pin_edge_halo         5.0
 set read_strip            20.0
@@ -51,6 +56,15 @@ set east_pins {
 }
 set edge_pin_layer        Metal3
 set edge_pin_size         {1.0 0.2}
+
+# Inputs at the tiles' pin pitch, the camera bits level with the camera
+# pins of the first tile
+set west_pin_pitch        1.68
+set west_pin_anchor       {s_cam_tdata w_cam_i*}
+
+# Outputs are held close to the result bus of the last tile, at this pitch,
+# so that the output registers need no wires along the east edge.
+set east_pin_pitch        2.52
 
 # The reset synchronizer stays out of the chains. It sits in the north band
 # at the middle of the die, where its tree reaches both ends soonest.

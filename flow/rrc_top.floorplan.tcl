@@ -9,25 +9,80 @@ proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+# Memory instances of one master whose name holds the given text, in name
+# order. Names are compared without the escapes that brackets carry.
+proc memories {master text} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string first $text $name] >= 0} {
+      lappend found [list $name $inst]
+    }
+  }
+  if {![llength $found]} {
+    error "floorplan: no memory $master named *$text*"
+  }
+  lmap entry [lsort -index 0 $found] { lindex $entry 1 }
+}
+
+proc width_of {inst} {
+  microns [[$inst getMaster] getWidth]
+}
+
+proc height_of {inst} {
+  microns [[$inst getMaster] getHeight]
+}
+
+proc on_sites {x} {
+  expr {ceil($x / $::site_width - 1e-6) * $::site_width}
+}
+
+# ----------------------------------------------------------------------------
+# Memories by group
+# ----------------------------------------------------------------------------
+
+set coverage_pairs {}
+for {set subrow 0} {$subrow < 4} {incr subrow} {
+  set pair {}
+  for {set buffer 0} {$buffer < 2} {incr buffer} {
+    lappend pair [memories RM_IHPSG13_1P_256x32_c2_bm_bist "g_buffer\[$buffer\].g_subrow\[$subrow\]"]
+  }
+  lappend coverage_pairs $pair
+}
+set lines [memories RM_IHPSG13_1P_256x48_c2_bm_bist u_line]
+set gain  [memories RM_IHPSG13_2P_256x32_c2_bm_bist u_gain_table]
+foreach name {x y xx xy} {
+  set sums($name) [memories RM_IHPSG13_2P_256x32_c2_bm_bist "u_sram_$name."]
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-# The width follows from the tiles, with the east region after them.
-#
-# The top cannot start at 62% utilization. The tile row sets the height, and
-# the columns of two-port macros (702.83 um wide with halos of 10 um) set the
-# width of the line-buffer and east regions, which hold only about 166,000
-# and 159,000 um2 of cells and so stay about a third full. The renderer's
-# region is already as narrow as its 569,000 um2 allow at the placement
-# density of 0.66, because memory halos, read strips and the channel
-# keep-outs take a share of its rows, and it places at 64%. Narrowed by
-# 88 um, it reached 75% and routing overflowed. The top's 957,000 um2 of cells thus fill about
-# 37% of the 2,578,000 um2 of free core at the start.
-set tile_width  [microns [[[$block findInst u_tile0] getMaster] getWidth]]
-set tile_height [microns [[[$block findInst u_tile0] getMaster] getHeight]]
-set tiles_x1    [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
-set die_width   [expr {$tiles_x1 + $tile_channel + $east_width + $core_margin_x}]
+# The height follows from the tile and the rows below and above it. The
+# width is the sum of the regions, each column as wide as its memories.
+set tile_width  [width_of [$block findInst u_tile0]]
+set tile_height [height_of [$block findInst u_tile0]]
+set tile_rows   [expr {round($tile_height / $row_height)}]
+set core_height [expr {($south_strip_rows + $tile_rows + $north_band_rows) * $row_height}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+
+set coverage_width [width_of [lindex $coverage_pairs 0 0]]
+set line_width     [tcl::mathfunc::max [width_of [lindex $lines 0]] [width_of $gain]]
+set sums_width     [width_of $sums(x)]
+
+set coverage_x0 [expr {$core_margin_x + $render_width + $sram_halo}]
+set coverage_x1 [expr {$coverage_x0 + $coverage_width}]
+set line_x0     [expr {$coverage_x1 + $sram_halo + $middle_width + $sram_halo}]
+set line_x1     [expr {$line_x0 + $line_width}]
+
+# Tiles and channels are whole numbers of sites from the die origin, so
+# that the tiles' north pins sit on the Metal4 tracks.
+set tile_x0  [on_sites [expr {$line_x1 + $window_gap}]]
+set tiles_x1 [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
+set east_x0  $tiles_x1
+set sums_x0  [expr {$east_x0 + $east_strip + $sram_halo}]
+set die_width [on_sites [expr {$sums_x0 + $sums_width + $sram_halo + $core_margin_x}]]
 puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um"
 
 initialize_floorplan -site CoreSite \
@@ -45,6 +100,7 @@ set core_top    [expr {$die_height - $core_margin_y}]
 
 # Four tiles in a row across the middle, tile t west of tile t+1, so that
 # every east pin faces its west partner across one channel.
+set tile_y [expr {$core_bottom + $south_strip_rows * $row_height}]
 for {set tile 0} {$tile < 4} {incr tile} {
   set x [expr {$tile_x0 + $tile * ($tile_width + $tile_channel)}]
   place_macro -macro_name u_tile$tile -location [list $x $tile_y] -orientation R0 -exact
@@ -56,9 +112,8 @@ puts "floorplan: tiles from x [format %.2f $tile_x0] to [format %.2f $tiles_x1] 
 # Pins
 # ----------------------------------------------------------------------------
 
-# Inputs on the west edge and outputs on the east edge, each list from south
-# to north, spread over the core height on the track grid.
-proc place_edge {ports x} {
+# Bits of the given ports in list order
+proc edge_bits {ports} {
   set bits {}
   foreach port $ports {
     set found [port_bits $port]
@@ -67,42 +122,61 @@ proc place_edge {ports x} {
     }
     lappend bits {*}$found
   }
-  set pitch [expr {floor(($::core_top - $::core_bottom) / [llength $bits] / 0.42) * 0.42}]
-  set y [expr {round(($::core_bottom + $pitch / 2) / 0.42) * 0.42}]
+  return $bits
+}
+
+# Pins from south to north on the track grid, from y0 at the given pitch
+proc place_edge {bits x y0 pitch} {
+  set y [expr {round($y0 / 0.42) * 0.42}]
   foreach bit $bits {
     place_pin -pin_name $bit -layer $::edge_pin_layer -location [list $x $y] \
       -pin_size $::edge_pin_size -force_to_die_boundary
     set y [expr {$y + $pitch}]
   }
-  puts "floorplan: [llength $bits] pins at a pitch of [format %.2f $pitch] um"
+  puts "floorplan: [llength $bits] pins from y [format %.2f $y0] at a pitch of [format %.2f $pitch] um"
 }
 
-place_edge $west_pins 0
-place_edge $east_pins $die_width
+# Inputs run at the tiles' pin pitch, the camera bits level with the first
+# tile's camera pins, so that the camera bus crosses the west region
+# straight. The pins before and after them follow at the same pitch.
+proc pin_span {inst pattern} {
+  set ys {}
+  foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {![llength $ys]} {
+    error "floorplan: no pin $pattern on $inst"
+  }
+  list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
+}
+
+set bits [edge_bits $west_pins]
+lassign $west_pin_anchor port tile_pins
+set first [lsearch -glob $bits "$port*"]
+set y0 [expr {[lindex [pin_span u_tile0 $tile_pins] 0] - $first * $west_pin_pitch}]
+if {$y0 < $core_bottom || $y0 + ([llength $bits] - 1) * $west_pin_pitch > $core_top} {
+  error "floorplan: the west pins leave the core"
+}
+place_edge $bits 0 $y0 $west_pin_pitch
+
+# Outputs are centred on the last tile's result pins
+lassign [pin_span u_tile3 e_res_o*] low high
+set bits [edge_bits $east_pins]
+set y0   [expr {max($core_bottom + $east_pin_pitch, ($low + $high) / 2 - ([llength $bits] - 1) * $east_pin_pitch / 2)}]
+place_edge $bits $die_width $y0 $east_pin_pitch
 
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 
-# Memory instances of one master whose name holds the given text, in name
-# order. Names are compared without the escapes that brackets carry.
-proc memories {master text} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[[$inst getMaster] getName] eq $master && [string first $text $name] >= 0} {
-      lappend found [list $name $inst]
-    }
-  }
-  lmap entry [lsort -index 0 $found] { lindex $entry 1 }
-}
-
 # A face-to-face pair: the lower macro mirrored so that its pins face up,
 # the upper one upright with its pins facing down, rows between them.
 proc place_pair {lower upper x channel_y channel} {
-  set lower_height [microns [[$lower getMaster] getHeight]]
   place_macro -macro_name [$lower getName] -orientation MX -exact \
-    -location [list $x [expr {$channel_y - $lower_height}]]
+    -location [list $x [expr {$channel_y - [height_of $lower]}]]
   place_macro -macro_name [$upper getName] -orientation R0 -exact \
     -location [list $x [expr {$channel_y + $channel}]]
 }
@@ -121,30 +195,26 @@ proc place_column {pairs x channel} {
 }
 
 # Coverage: one pair for each subrow, buffer 0 below buffer 1
-set coverage_pairs {}
-for {set subrow 0} {$subrow < 4} {incr subrow} {
-  set pair {}
-  for {set buffer 0} {$buffer < 2} {incr buffer} {
-    lappend pair [memories RM_IHPSG13_1P_256x32_c2_bm_bist "g_buffer\[$buffer\].g_subrow\[$subrow\]"]
-  }
-  lappend coverage_pairs $pair
-}
-place_column $coverage_pairs [lindex $coverage_column 0] $sram_channel
+place_column $coverage_pairs $coverage_x0 $sram_channel
 
 # Line buffers in order, the last one paired with the gain table
-set lines [memories RM_IHPSG13_1P_256x48_c2_bm_bist u_line]
-set gain  [memories RM_IHPSG13_2P_256x32_c2_bm_bist u_gain_table]
 place_column [list [lrange $lines 0 1] [lrange $lines 2 3] [list [lindex $lines 4] $gain]] \
-  [lindex $line_column 0] $sram_channel
+  $line_x0 $sram_channel
 
-# Fit sums, x facing y and xx facing xy across channels that fill the
-# height, so that the sums and the solver work between the pin edges
-set east_x0 [expr {$tiles_x1 + $tile_channel}]
-foreach name {x y xx xy} {
-  set sums($name) [memories RM_IHPSG13_2P_256x32_c2_bm_bist "u_sram_$name."]
+# Fit sums: x at the core bottom faces y across the channel beside the
+# tiles' fit and result pins, xx sits back to back on y, and xy at the core
+# top faces xx across the rest of the height.
+set x_y0  $core_bottom
+set y_y0  [expr {round(($x_y0 + [height_of $sums(x)] + $east_channel) / $row_height) * $row_height}]
+set xx_y0 [expr {$y_y0 + [height_of $sums(y)] + 2 * $pin_edge_halo}]
+set xy_y0 [expr {$core_top - [height_of $sums(xy)]}]
+place_macro -macro_name [$sums(x) getName]  -orientation MX -exact -location [list $sums_x0 $x_y0]
+place_macro -macro_name [$sums(y) getName]  -orientation R0 -exact -location [list $sums_x0 $y_y0]
+place_macro -macro_name [$sums(xx) getName] -orientation MX -exact -location [list $sums_x0 $xx_y0]
+place_macro -macro_name [$sums(xy) getName] -orientation R0 -exact -location [list $sums_x0 $xy_y0]
+if {$xy_y0 - ($xx_y0 + [height_of $sums(xx)]) < $sram_channel} {
+  error "floorplan: the channel of xx and xy is under $sram_channel um"
 }
-place_column [list [list $sums(x) $sums(y)] [list $sums(xx) $sums(xy)]] \
-  [expr {$east_x0 + $sram_halo}] $east_channel
 
 # Every macro must have been found and placed
 foreach inst [$block getInsts] {
@@ -214,10 +284,12 @@ puts "floorplan: $region_count read strips"
 # row of tiles would have to wire around it through the narrow bands, and
 # the renderer would fill the line buffers' channels. Global placement
 # holds each unit to its zone, the read registers keeping their strips.
-# Cells of the top's own glue follow most of their neighbours.
-set zone_bounds(render) [list $core_margin_x [lindex $line_column 0]]
-set zone_bounds(lines)  [list [lindex $line_column 0] $tile_x0]
-set zone_bounds(east)   [list [expr {$tiles_x1 + $tile_channel}] [expr {$die_width - $core_margin_x}]]
+# Cells of the top's own glue follow most of their neighbours. The rows
+# beside the last tile belong to no zone, since global placement needs some
+# free rows for the cells of none, the fixed reset synchronizer among them.
+set zone_bounds(render) [list $core_margin_x [expr {$line_x0 - $sram_halo}]]
+set zone_bounds(lines)  [list [expr {$line_x0 - $sram_halo}] $tile_x0]
+set zone_bounds(east)   [list [expr {$east_x0 + 2 * $sram_halo}] [expr {$die_width - $core_margin_x}]]
 foreach {zone units} $unit_zones {
   lassign $zone_bounds($zone) x0 x1
   set region [odb::dbRegion_create $block "zone_$zone"]
@@ -329,7 +401,9 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 soft_blockage $tile_x0 $tiles_y1 $tiles_x1 $core_top
-soft_blockage $tile_x0 $core_bottom $tiles_x1 $tile_y
+if {$tile_y > $core_bottom} {
+  soft_blockage $tile_x0 $core_bottom $tiles_x1 $tile_y
+}
 
 # Between its read strips a channel carries the memory wires out to its
 # ends, so global placement leaves it to them.
@@ -352,7 +426,7 @@ foreach inst [$block getInsts] {
 # Fixed in the north band at the middle of the die, so that the reset tree
 # spans half the die in each direction and passes close to every tile pin.
 # The rows are cut first, since a row that holds a fixed cell stays whole.
-set reset_x [expr {$core_margin_x + floor(($die_width / 2 - $core_margin_x) / 0.48) * 0.48}]
+set reset_x [expr {$core_margin_x + floor(($die_width / 2 - $core_margin_x) / $site_width) * $site_width}]
 set reset_y [expr {$tiles_y1 + round(($core_top - $tiles_y1) / 2 / $row_height) * $row_height}]
 set reset_row ""
 foreach row [$block getRows] {
