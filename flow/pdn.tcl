@@ -38,8 +38,12 @@ foreach pair $grid_connects {
 # ----------------------------------------------------------------------------
 
 foreach macro_grid $macro_grids {
-  lassign $macro_grid name masters straps connects
-  define_pdn_grid -name $name -macro -cells $masters -grid_over_boundary
+  lassign $macro_grid name masters straps connects orients
+  set selection [list -cells $masters]
+  if {[llength $orients]} {
+    lappend selection -orient $orients
+  }
+  define_pdn_grid -name $name -macro {*}$selection -grid_over_boundary
   foreach strap $straps {
     lassign $strap layer width pitch offset
     add_pdn_stripe -grid $name -layer $layer -width $width -pitch $pitch -offset $offset

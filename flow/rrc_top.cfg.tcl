@@ -15,24 +15,25 @@ set core_margin_y         3.78
 # clock trunk, the reset, scan-enable and ready wires and their buffers to
 # the tiles' north pins and across to the east region.
 set south_strip_rows      0
-set north_band_rows       9
+set north_band_rows       5
 
 # Regions from west to east, widths in um. Each column takes the width of
 # its widest memory, its memories on its west edge. The channels between
 # the tiles carry only the straight wires between facing pins. The east
 # strip runs from the last tile to the halo of the fit sums.
 set render_width          400.0
-set middle_width          183.52
+set middle_width          160.0
 set window_gap            63.97
 set tile_channel          4.80
-set east_strip            60.0
+set east_strip            20.0
 
 # Memories face each other in pairs across a channel of rows, which holds
-# the read registers at their DOUT pins. In the east region x faces y across
-# the channel that meets the tiles' fit and result pins, and xx faces xy
-# across the one above.
+# the read registers at their DOUT pins. The fit sums stand turned upright
+# in pairs across channels of sites, the two pairs back to back.
 set sram_channel          79.38
-set east_channel          461.16
+set sums_channel          60.0
+set sums_back             20.0
+set turned_memories       {u_fit_sums.*}
 set sram_halo             10.0
 set pin_edge_halo         5.0
 set read_strip            20.0
@@ -77,7 +78,8 @@ set reset_sync_cells      {u_reset_sync.*}
 
 # Rails reach TopMetal1 through via stacks, TopMetal2 straps are the supply
 # pins, Metal5 crosses the memories' Metal4 supply pins and TopMetal1 lands
-# on the tiles' Metal5 straps.
+# on the tiles' Metal5 straps. On a turned memory the Metal4 supply pins
+# run along Metal5, so TopMetal1 straps cross them instead.
 set grid_pin_layers       {TopMetal2}
 set rail_width            0.44
 #                       layer      width   pitch   offset
@@ -93,7 +95,13 @@ set macro_grids {
   {memories
     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
     {{Metal5 2.20 20.00 5.00}}
-    {{Metal4 Metal5} {Metal5 TopMetal1}}}
+    {{Metal4 Metal5} {Metal5 TopMetal1}}
+    {R0 MX MY R180}}
+  {turned_memories
+    {RM_IHPSG13_2P_256x32_c2_bm_bist}
+    {{TopMetal1 2.20 20.00 5.00}}
+    {{Metal4 TopMetal1} {TopMetal1 TopMetal2}}
+    {R90 R270 MXR90 MYR90}}
   {tiles
     {rrc_tile}
     {}

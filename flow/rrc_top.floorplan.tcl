@@ -82,7 +82,9 @@ set tile_x0  [on_sites [expr {$line_x1 + $window_gap}]]
 set tiles_x1 [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
 set east_x0  $tiles_x1
 set sums_x0  [expr {$east_x0 + $east_strip + $sram_halo}]
-set die_width [on_sites [expr {$sums_x0 + $sums_width + $sram_halo + $core_margin_x}]]
+set sums_height [height_of $sums(x)]
+set sums_x1  [expr {$sums_x0 + 4 * $sums_height + 2 * $sums_channel + $sums_back}]
+set die_width [on_sites [expr {$sums_x1 + $sram_halo + $core_margin_x}]]
 puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um"
 
 initialize_floorplan -site CoreSite \
@@ -201,19 +203,16 @@ place_column $coverage_pairs $coverage_x0 $sram_channel
 place_column [list [lrange $lines 0 1] [lrange $lines 2 3] [list [lindex $lines 4] $gain]] \
   $line_x0 $sram_channel
 
-# Fit sums: x at the core bottom faces y across the channel beside the
-# tiles' fit and result pins, xx sits back to back on y, and xy at the core
-# top faces xx across the rest of the height.
-set x_y0  $core_bottom
-set y_y0  [expr {round(($x_y0 + [height_of $sums(x)] + $east_channel) / $row_height) * $row_height}]
-set xx_y0 [expr {$y_y0 + [height_of $sums(y)] + 2 * $pin_edge_halo}]
-set xy_y0 [expr {$core_top - [height_of $sums(xy)]}]
-place_macro -macro_name [$sums(x) getName]  -orientation MX -exact -location [list $sums_x0 $x_y0]
-place_macro -macro_name [$sums(y) getName]  -orientation R0 -exact -location [list $sums_x0 $y_y0]
-place_macro -macro_name [$sums(xx) getName] -orientation MX -exact -location [list $sums_x0 $xx_y0]
-place_macro -macro_name [$sums(xy) getName] -orientation R0 -exact -location [list $sums_x0 $xy_y0]
-if {$xy_y0 - ($xx_y0 + [height_of $sums(xx)]) < $sram_channel} {
-  error "floorplan: the channel of xx and xy is under $sram_channel um"
+# Fit sums turned upright against the core top, each pin edge facing a
+# channel that opens south onto the logic beside the last tile's fit and
+# result pins: x faces y across one channel and xx faces xy across the
+# other, with y and xx back to back. Turned by 90 degrees a macro has its
+# pins on its east edge, by 270 degrees on its west edge.
+set sums_y0 [expr {floor(($core_top - [width_of $sums(x)]) / $row_height) * $row_height}]
+set x $sums_x0
+foreach {name orient gap} [list x R90 $sums_channel y R270 $sums_back xx R90 $sums_channel xy R270 0] {
+  place_macro -macro_name [$sums($name) getName] -orientation $orient -exact -location [list $x $sums_y0]
+  set x [expr {$x + $sums_height + $gap}]
 }
 
 # Every macro must have been found and placed
@@ -256,18 +255,21 @@ foreach inst [$block getInsts] {
     }
   }
 
+  # A turned memory's pin edge has the wider side halo, which its strip
+  # adds, so that the rows there hold a register and its neighbour.
   set box [$inst getBBox]
   set depth [expr {round($read_strip * $dbu)}]
-  if {[$inst getOrient] eq "MX"} {
-    set y0 [$box yMax]
-    set y1 [expr {$y0 + $depth}]
-  } else {
-    set y1 [$box yMin]
-    set y0 [expr {$y1 - $depth}]
+  set side_depth [expr {round(($read_strip + $sram_halo) * $dbu)}]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch [$inst getOrient] {
+    MX   { set y0 $y1; set y1 [expr {$y0 + $depth}] }
+    R0   { set y1 $y0; set y0 [expr {$y1 - $depth}] }
+    R90  { set x0 $x1; set x1 [expr {$x0 + $side_depth}] }
+    R270 { set x1 $x0; set x0 [expr {$x1 - $side_depth}] }
   }
   set region [odb::dbRegion_create $block "read_strip_$region_count"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region "read_strip_$region_count"]
   foreach register $registers {
     $group addInst $register
