@@ -65,7 +65,10 @@
       "+test=reset",
       "+test=fit",
       "+test=ready",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=tuser_drop",
+      "+test=render_mix",
+      "+test=render_late"
     ]
   },
   "spec": "doc/specification.rst",
