@@ -36,14 +36,18 @@ echo "$(1): $$result"
 endef
 endif
 
+# A release run writes its figures into runs/signoff.csv, which later runs
+# are compared with. SIGNOFF_RECORD= leaves the file as committed.
+SIGNOFF_RECORD ?= --record
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_item,build,$(MAKE) --no-print-directory all)
 	@if grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt; then \
 	  tail -n 20 $(SIGNOFF_LOGS)/build.log; echo "signoff: the build failed, nothing was judged"; exit 1; fi
-	@$(call signoff_item,signoff-tile,signoff run signoff/rrc_tile.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/rrc_tile)
-	@$(call signoff_item,signoff-top,signoff run signoff/rrc_top.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/rrc_top)
+	@$(call signoff_item,signoff-tile,signoff run signoff/rrc_tile.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/rrc_tile)
+	@$(call signoff_item,signoff-top,signoff run signoff/rrc_top.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/rrc_top)
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_item,$(check),$(MAKE) --no-print-directory $(check));)
 	@echo
 	@cat $(SIGNOFF_LOGS)/summary.txt
