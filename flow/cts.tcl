@@ -87,9 +87,15 @@ proc tap_early {inst target} {
   }
   set pin_box [[lindex $iterms 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set box [$inst getBBox]
   set step [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
-  set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $step : [$box yMin] - 2 * $step}]
+  switch [$inst getOrient] {
+    MX      { set y [expr {[$box yMax] + $step}] }
+    R90     { set x [expr {[$box xMax] + $step}] }
+    R270    { set x [expr {[$box xMin] - 2 * $step}] }
+    default { set y [expr {[$box yMin] - 2 * $step}] }
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer

@@ -13,26 +13,33 @@ set core_margin_y         3.78
 
 # The tiles stand on the core's bottom edge. The band above them carries the
 # clock trunk, the reset, scan-enable and ready wires and their buffers to
-# the tiles' north pins and across to the east region.
+# the tiles' north pins and across to the east region. It takes at least
+# these rows, and more where the outline would pass the aspect limit.
 set south_strip_rows      0
 set north_band_rows       5
+set aspect_limit          3.3
 
-# Regions from west to east, widths in um. Each column takes the width of
-# its widest memory, its memories on its west edge. The channels between
-# the tiles carry only the straight wires between facing pins. The east
-# strip runs from the last tile to the halo of the fit sums.
-set render_width          400.0
-set middle_width          160.0
-set window_gap            63.97
+# Regions from west to east: the renderer, the coverage column, the middle
+# region, the line buffer column, the window strip, the tiles and the east
+# region. The renderer's zone, from the west edge to the line buffers, is
+# sized for its cells at this share of its core outside the coverage
+# memories and their halos, the share at which its middle region routed.
+# Each memory column takes the width of its widest memory. The fit sums
+# stand a halo from the last tile, whose pins beside them are unused. The
+# channels between the tiles carry only the straight wires between facing
+# pins.
+set render_utilization    0.60
+set middle_width          193.52
+set window_gap            88.0
 set tile_channel          4.80
-set east_strip            20.0
+set east_strip            0.0
 
 # Memories face each other in pairs across a channel of rows, which holds
-# the read registers at their DOUT pins. The fit sums stand turned upright
-# in pairs across channels of sites, the two pairs back to back.
+# the read registers at their DOUT pins. The fit sums stand turned in pairs
+# across channels of sites, the two pairs back to back.
 set sram_channel          79.38
-set sums_channel          60.0
-set sums_back             20.0
+set sums_channel          76.8
+set sums_back             10.0
 set turned_memories       {u_fit_sums.*}
 set sram_halo             10.0
 set pin_edge_halo         5.0
@@ -58,10 +65,8 @@ set east_pins {
 set edge_pin_layer        Metal3
 set edge_pin_size         {1.0 0.2}
 
-# Inputs at the tiles' pin pitch, the camera bits level with the camera
-# pins of the first tile
-set west_pin_pitch        1.68
-set west_pin_anchor       {s_cam_tdata w_cam_i*}
+# The camera inputs cross the coverage column in one group
+set camera_ports          {s_cam_tdata s_cam_tvalid s_cam_tlast s_cam_tuser}
 
 # Outputs are held close to the result bus of the last tile, at this pitch,
 # so that the output registers need no wires along the east edge.

@@ -59,33 +59,60 @@ foreach name {x y xx xy} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The height follows from the tile and the rows below and above it. The
-# width is the sum of the regions, each column as wide as its memories.
-set tile_width  [width_of [$block findInst u_tile0]]
-set tile_height [height_of [$block findInst u_tile0]]
-set tile_rows   [expr {round($tile_height / $row_height)}]
-set core_height [expr {($south_strip_rows + $tile_rows + $north_band_rows) * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
+# Area of the cells of the given units
+proc unit_area {units} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [lindex [split [$inst getName] .] 0] in $units} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
 
+set tile_width     [width_of [$block findInst u_tile0]]
+set tile_height    [height_of [$block findInst u_tile0]]
+set tile_rows      [expr {round($tile_height / $row_height)}]
 set coverage_width [width_of [lindex $coverage_pairs 0 0]]
+set coverage_block [expr {8 * ($coverage_width + 2 * $sram_halo) * ([height_of [lindex $coverage_pairs 0 0]] + 2 * $pin_edge_halo)}]
 set line_width     [tcl::mathfunc::max [width_of [lindex $lines 0]] [width_of $gain]]
-set sums_width     [width_of $sums(x)]
+set sums_height    [height_of $sums(x)]
+set render_cells   [unit_area [dict get $unit_zones render]]
 
-set coverage_x0 [expr {$core_margin_x + $render_width + $sram_halo}]
-set coverage_x1 [expr {$coverage_x0 + $coverage_width}]
-set line_x0     [expr {$coverage_x1 + $sram_halo + $middle_width + $sram_halo}]
-set line_x1     [expr {$line_x0 + $line_width}]
+# The renderer's region takes its cells at the set share of the zone's free
+# core, and the east region the turned fit sums. A taller core leaves the
+# renderer narrower, so the band grows row by row until the outline keeps
+# to the aspect limit.
+set band_rows $north_band_rows
+while {1} {
+  set core_height  [expr {($south_strip_rows + $tile_rows + $band_rows) * $row_height}]
+  set zone_width   [expr {($render_cells / $render_utilization + $coverage_block) / $core_height}]
+  set render_width [expr {$zone_width - $coverage_width - 3 * $sram_halo - $middle_width}]
 
-# Tiles and channels are whole numbers of sites from the die origin, so
-# that the tiles' north pins sit on the Metal4 tracks.
-set tile_x0  [on_sites [expr {$line_x1 + $window_gap}]]
-set tiles_x1 [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
-set east_x0  $tiles_x1
-set sums_x0  [expr {$east_x0 + $east_strip + $sram_halo}]
-set sums_height [height_of $sums(x)]
-set sums_x1  [expr {$sums_x0 + 4 * $sums_height + 2 * $sums_channel + $sums_back}]
-set die_width [on_sites [expr {$sums_x1 + $sram_halo + $core_margin_x}]]
-puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um"
+  # Memories, tiles and channels stand on whole numbers of sites from the
+  # die origin, so that the memories' supply pins meet the grid's vias on
+  # the manufacturing grid and the tiles' north pins sit on the Metal4
+  # tracks.
+  set coverage_x0 [on_sites [expr {$core_margin_x + $render_width + $sram_halo}]]
+  set coverage_x1 [expr {$coverage_x0 + $coverage_width}]
+  set line_x0     [on_sites [expr {$coverage_x1 + $sram_halo + $middle_width + $sram_halo}]]
+  set line_x1     [expr {$line_x0 + $line_width}]
+
+  set tile_x0   [on_sites [expr {$line_x1 + $window_gap}]]
+  set tiles_x1  [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
+  set east_x0   $tiles_x1
+  set sums_x0   [expr {$east_x0 + $east_strip + $sram_halo}]
+  set sums_x1   [expr {$sums_x0 + 4 * $sums_height + 2 * $sums_channel + $sums_back}]
+  set die_width [on_sites [expr {$sums_x1 + $sram_halo + $core_margin_x}]]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+  if {$die_width <= $aspect_limit * $die_height} {
+    break
+  }
+  incr band_rows
+}
+puts "floorplan: renderer region [format %.2f $render_width] um for [format %.0f $render_cells] um2 of cells"
+puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um, band of $band_rows rows"
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -109,6 +136,87 @@ for {set tile 0} {$tile < 4} {incr tile} {
 }
 set tiles_y1 [expr {$tile_y + $tile_height}]
 puts "floorplan: tiles from x [format %.2f $tile_x0] to [format %.2f $tiles_x1] um"
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+# A face-to-face pair: the lower macro mirrored so that its pins face up,
+# the upper one upright with its pins facing down, rows between them.
+# The pair's channel is kept for the wire channels below.
+proc place_pair {lower upper x channel_y channel} {
+  place_macro -macro_name [$lower getName] -orientation MX -exact \
+    -location [list $x [expr {$channel_y - [height_of $lower]}]]
+  place_macro -macro_name [$upper getName] -orientation R0 -exact \
+    -location [list $x [expr {$channel_y + $channel}]]
+  set width [tcl::mathfunc::min [width_of $lower] [width_of $upper]]
+  lappend ::pair_channels [list [lindex [split [$lower getName] .] 0] $x $channel_y [expr {$x + $width}]]
+}
+set pair_channels {}
+
+# Pairs stacked back to back from the core bottom up, channels on the row
+# grid. The height of the next one is returned.
+proc stack_up {pairs x y} {
+  foreach pair $pairs {
+    lassign $pair lower upper
+    set channel_y [expr {ceil(($y + [height_of $lower]) / $::row_height) * $::row_height}]
+    place_pair $lower $upper $x $channel_y $::sram_channel
+    set y [expr {$channel_y + $::sram_channel + [height_of $upper] + 2 * $::pin_edge_halo}]
+  }
+  return $y
+}
+
+# Pairs stacked back to back from the core top down
+proc stack_down {pairs x y} {
+  foreach pair [lreverse $pairs] {
+    lassign $pair lower upper
+    set channel_y [expr {floor(($y - [height_of $upper] - $::sram_channel) / $::row_height) * $::row_height}]
+    place_pair $lower $upper $x $channel_y $::sram_channel
+    set y [expr {$channel_y - [height_of $lower] - 2 * $::pin_edge_halo}]
+  }
+  return $y
+}
+
+# Coverage: one pair for each subrow, buffer 0 below buffer 1. The spare
+# height of the column goes into one gap below the last pair, through which
+# the renderer's nets cross between its cells on either side.
+set gap_y0 [stack_up [lrange $coverage_pairs 0 end-1] $coverage_x0 $core_bottom]
+set gap_y1 [stack_down [lrange $coverage_pairs end end] $coverage_x0 $core_top]
+puts "floorplan: coverage gap from y [format %.2f $gap_y0] to [format %.2f $gap_y1] um"
+
+# Line buffers in order, the last one paired with the gain table. The
+# window logic takes the height of the first tile's reference pins between
+# two line buffers that face it, a pair below them on the core bottom and
+# the gain table's pair at the core top.
+lassign $lines line0 line1 line2 line3 line4
+set y [expr {ceil([stack_up [list [list $line0 $line1]] $line_x0 $core_bottom] / $row_height) * $row_height}]
+place_macro -macro_name [$line2 getName] -orientation MX -exact -location [list $line_x0 $y]
+set window_y0 [expr {$y + [height_of $line2]}]
+
+set y [stack_down [list [list $line4 $gain]] $line_x0 $core_top]
+set y [expr {floor(($y - [height_of $line3]) / $row_height) * $row_height}]
+place_macro -macro_name [$line3 getName] -orientation R0 -exact -location [list $line_x0 $y]
+puts "floorplan: window logic from y [format %.2f $window_y0] to [format %.2f $y] um"
+
+# Fit sums turned upright with their tops level with the tiles', so that
+# the band continues over them into the east region. Each pin edge faces a
+# channel that opens south onto the logic beside the last tile's fit and
+# result pins: x faces y across one channel and xx faces xy across the
+# other, with y and xx back to back. Turned by 90 degrees a macro has its
+# pins on its east edge, by 270 degrees on its west edge.
+set sums_y0 [expr {floor(($tiles_y1 - $pin_edge_halo - [width_of $sums(x)]) / $row_height) * $row_height}]
+set x $sums_x0
+foreach {name orient gap} [list x R90 $sums_channel y R270 $sums_back xx R90 $sums_channel xy R270 0] {
+  place_macro -macro_name [$sums($name) getName] -orientation $orient -exact -location [list $x $sums_y0]
+  set x [expr {$x + $sums_height + $gap}]
+}
+
+# Every macro must have been found and placed
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "floorplan: macro [$inst getName] has no place"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -138,9 +246,6 @@ proc place_edge {bits x y0 pitch} {
   puts "floorplan: [llength $bits] pins from y [format %.2f $y0] at a pitch of [format %.2f $pitch] um"
 }
 
-# Inputs run at the tiles' pin pitch, the camera bits level with the first
-# tile's camera pins, so that the camera bus crosses the west region
-# straight. The pins before and after them follow at the same pitch.
 proc pin_span {inst pattern} {
   set ys {}
   foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
@@ -155,72 +260,50 @@ proc pin_span {inst pattern} {
   list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
 }
 
-set bits [edge_bits $west_pins]
-lassign $west_pin_anchor port tile_pins
-set first [lsearch -glob $bits "$port*"]
-set y0 [expr {[lindex [pin_span u_tile0 $tile_pins] 0] - $first * $west_pin_pitch}]
-if {$y0 < $core_bottom || $y0 + ([llength $bits] - 1) * $west_pin_pitch > $core_top} {
-  error "floorplan: the west pins leave the core"
-}
-place_edge $bits 0 $y0 $west_pin_pitch
-
 # Outputs are centred on the last tile's result pins
 lassign [pin_span u_tile3 e_res_o*] low high
 set bits [edge_bits $east_pins]
 set y0   [expr {max($core_bottom + $east_pin_pitch, ($low + $high) / 2 - ([llength $bits] - 1) * $east_pin_pitch / 2)}]
 place_edge $bits $die_width $y0 $east_pin_pitch
 
-# ----------------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------------
-
-# A face-to-face pair: the lower macro mirrored so that its pins face up,
-# the upper one upright with its pins facing down, rows between them.
-proc place_pair {lower upper x channel_y channel} {
-  place_macro -macro_name [$lower getName] -orientation MX -exact \
-    -location [list $x [expr {$channel_y - [height_of $lower]}]]
-  place_macro -macro_name [$upper getName] -orientation R0 -exact \
-    -location [list $x [expr {$channel_y + $channel}]]
-}
-
-# Pairs spread over the core height, channels on the row grid
-proc place_column {pairs x channel} {
-  set slot [expr {($::core_top - $::core_bottom) / [llength $pairs]}]
-  set index 0
-  foreach pair $pairs {
-    lassign $pair lower upper
-    set middle [expr {$::core_bottom + ($index + 0.5) * $slot}]
-    set channel_y [expr {round(($middle - $channel / 2) / $::row_height) * $::row_height}]
-    place_pair $lower $upper $x $channel_y $channel
-    incr index
+# Inputs cross the coverage column over the bodies of its memories, on
+# Metal5, because its channels carry the memories' own wires out of the
+# column. The camera bits cross over the memory nearest the first tile's
+# camera pins, at the widest pitch of whole tracks that keeps them within
+# its height, and the inputs before them follow just below. The inputs
+# after them cross over the next memory up at the same pitch.
+lassign [pin_span u_tile0 w_cam_i*] low high
+set camera_y [expr {($low + $high) / 2}]
+set bodies [lsort -real -index 0 [lmap inst [concat {*}$coverage_pairs] {
+  set box [$inst getBBox]
+  list [microns [$box yMin]] [microns [$box yMax]]
+}]]
+set crossing -1
+for {set index 0} {$index < [llength $bodies]} {incr index} {
+  lassign [lindex $bodies $index] y0 y1
+  if {$crossing < 0 || abs(($y0 + $y1) / 2 - $camera_y) < abs($middle - $camera_y)} {
+    set crossing $index
+    set middle [expr {($y0 + $y1) / 2}]
   }
 }
-
-# Coverage: one pair for each subrow, buffer 0 below buffer 1
-place_column $coverage_pairs $coverage_x0 $sram_channel
-
-# Line buffers in order, the last one paired with the gain table
-place_column [list [lrange $lines 0 1] [lrange $lines 2 3] [list [lindex $lines 4] $gain]] \
-  $line_x0 $sram_channel
-
-# Fit sums turned upright against the core top, each pin edge facing a
-# channel that opens south onto the logic beside the last tile's fit and
-# result pins: x faces y across one channel and xx faces xy across the
-# other, with y and xx back to back. Turned by 90 degrees a macro has its
-# pins on its east edge, by 270 degrees on its west edge.
-set sums_y0 [expr {floor(($core_top - [width_of $sums(x)]) / $row_height) * $row_height}]
-set x $sums_x0
-foreach {name orient gap} [list x R90 $sums_channel y R270 $sums_back xx R90 $sums_channel xy R270 0] {
-  place_macro -macro_name [$sums($name) getName] -orientation $orient -exact -location [list $x $sums_y0]
-  set x [expr {$x + $sums_height + $gap}]
+if {$crossing + 1 >= [llength $bodies]} {
+  error "floorplan: no coverage memory above the camera crossing"
 }
+lassign [lindex $bodies $crossing] camera_y0 camera_y1
+lassign [lindex $bodies [expr {$crossing + 1}]] after_y0 after_y1
 
-# Every macro must have been found and placed
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    error "floorplan: macro [$inst getName] has no place"
-  }
+set bits   [edge_bits $west_pins]
+set camera [edge_bits $camera_ports]
+set first  [lsearch -exact $bits [lindex $camera 0]]
+set last   [expr {$first + [llength $camera] - 1}]
+set after  [lrange $bits [expr {$last + 1}] end]
+set pitch  [expr {floor(($camera_y1 - $camera_y0 - 2 * $pin_edge_halo) / [llength $camera] / 0.42) * 0.42}]
+if {[llength $after] * $pitch > $after_y1 - $after_y0 - 2 * $pin_edge_halo} {
+  error "floorplan: the inputs after the camera bits do not fit over one memory"
 }
+set y0 [expr {($camera_y0 + $camera_y1) / 2 - ([llength $camera] - 1) * $pitch / 2 - $first * $pitch}]
+place_edge [lrange $bits 0 $last] 0 $y0 $pitch
+place_edge $after 0 [expr {$after_y0 + $pin_edge_halo + $pitch / 2}] $pitch
 
 # ----------------------------------------------------------------------------
 # Read registers
@@ -289,15 +372,16 @@ puts "floorplan: $region_count read strips"
 # Cells of the top's own glue follow most of their neighbours. The rows
 # beside the last tile belong to no zone, since global placement needs some
 # free rows for the cells of none, the fixed reset synchronizer among them.
-set zone_bounds(render) [list $core_margin_x [expr {$line_x0 - $sram_halo}]]
-set zone_bounds(lines)  [list [expr {$line_x0 - $sram_halo}] $tile_x0]
-set zone_bounds(east)   [list [expr {$east_x0 + 2 * $sram_halo}] [expr {$die_width - $core_margin_x}]]
+set sums_y1 [expr {$sums_y0 - $pin_edge_halo}]
+set zone_bounds(render) [list $core_margin_x [expr {$line_x0 - $sram_halo}] $core_bottom $core_top]
+set zone_bounds(lines)  [list [expr {$line_x0 - $sram_halo}] $tile_x0 $core_bottom $core_top]
+set zone_bounds(east)   [list [expr {$east_x0 + 2 * $sram_halo}] [expr {$die_width - $core_margin_x}] $core_bottom $sums_y1]
 foreach {zone units} $unit_zones {
-  lassign $zone_bounds($zone) x0 x1
+  lassign $zone_bounds($zone) x0 x1 y0 y1
   set region [odb::dbRegion_create $block "zone_$zone"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-                            [expr {round($x1 * $dbu)}] [expr {round($core_top * $dbu)}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set zone_group($zone) [odb::dbGroup_create $region "zone_$zone"]
   foreach unit $units {
     set zone_of($unit) $zone
@@ -407,18 +491,13 @@ if {$tile_y > $core_bottom} {
   soft_blockage $tile_x0 $core_bottom $tiles_x1 $tile_y
 }
 
-# Between its read strips a channel carries the memory wires out to its
-# ends, so global placement leaves it to them.
-foreach inst [$block getInsts] {
-  set unit [lindex [split [$inst getName] .] 0]
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$inst getOrient] ne "MX"
-      || $unit ni $wire_channels} {
-    continue
+# Between its read strips a pair's channel carries the memory wires out to
+# its ends, so global placement leaves it to them.
+foreach channel $pair_channels {
+  lassign $channel unit x0 y0 x1
+  if {$unit in $wire_channels} {
+    soft_blockage $x0 [expr {$y0 + $read_strip}] $x1 [expr {$y0 + $sram_channel - $read_strip}]
   }
-  set box [$inst getBBox]
-  set bottom [expr {[microns [$box yMax]] + $read_strip}]
-  set top    [expr {[microns [$box yMax]] + $sram_channel - $read_strip}]
-  soft_blockage [microns [$box xMin]] $bottom [microns [$box xMax]] $top
 }
 
 # ----------------------------------------------------------------------------
