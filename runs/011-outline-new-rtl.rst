@@ -46,7 +46,10 @@ between 28 and 149 gcells over (41 to 518 tracks), most of it where the
 renderer's nets cross the top coverage pair, so more room did not bring the
 overflow to zero. A run with the coverage column against the west edge and
 all the renderer east of it read 550 gcells over by 2,156 tracks, where the
-160 inputs had to cross the column. The overflow of F2 to F6 lies in the
+160 inputs had to cross the column. After F6, a run that held the engines
+and the reference input east of the column and the written-word flags west
+of it read 1,238 gcells over by 2,719 tracks, because the renderer's own
+logic between the two then crossed the column. The overflow of F2 to F6 lies in the
 renderer's zone, a few tracks in a few gcells that move from run to run.
 
 F6 is the kept layout. Its floorplan check and the flow gate read:
