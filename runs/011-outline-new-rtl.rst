@@ -40,11 +40,11 @@ and scan inputs over the memory above it. The engines held to their pairs
 (F3) piled up with the reference input at the top, and the aprons (F4)
 pushed cells into the middle region.
 
-Eight further runs gave the renderer's zone or its middle region 10 to 40
-um more width, the band growing with it to keep the aspect limit. They read
-between 28 and 149 gcells over (41 to 518 tracks), most of it where the
-renderer's nets cross the top coverage pair, so more room did not bring the
-overflow to zero. A run with the coverage column against the west edge and
+Eight further runs gave the renderer's zone up to 41 um more width, the
+band growing with it to keep the aspect limit, or moved 10 um into its
+middle region. They read between 25 and 149 gcells over (30 to 518
+tracks), most of it where the renderer's nets cross the top coverage pair,
+so more room did not bring the overflow to zero. A run with the coverage column against the west edge and
 all the renderer east of it read 550 gcells over by 2,156 tracks, where the
 160 inputs had to cross the column. After F6, a run that held the engines
 and the reference input east of the column and the written-word flags west
