@@ -50,9 +50,9 @@ The east region routed with 71 tracks over, against about 1,450 at the same
 place in run E0. The turned row is 55 um narrower than attempt 1's column
 and its halos, and the east logic now sits in one piece beside the tile
 pins. The west region at the tighter widths overflowed as attempt 1's first
-version did: 780 tracks in the middle region at the height of coverage
+version did: 802 tracks in the middle region at the height of coverage
 pairs 1 and 2, where engines 0 and 1 and the coverage reader hold 77% of
-the rows, and 762 in the window strip.
+the rows, and 778 in the window strip.
 
 The floorplan check found 22 fit-sum registers in the band above the last
 tile. Global placement had put them beside their macros in the north of the
