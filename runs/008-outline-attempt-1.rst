@@ -49,11 +49,11 @@ hold-buffer share          0.82%          0.40%
 =========================  =============  =============
 
 The ends no longer congest where the buses leave the tiles: the east region
-is clean apart from 160 tracks along the east edge beside the fit sums, and
+is clean apart from 161 tracks along the east edge beside the fit sums, and
 the camera bus no longer climbs the window strip. What is left sits in the
-middle region east of the coverage column (169 tracks), where the engines
+middle region east of the coverage column (170 tracks), where the engines
 of subrows 0 and 1 landed, and in the window strip at the height of the
-middle line-buffer pair (422 tracks), where the five line buffers' read
+middle line-buffer pair (427 tracks), where the five line buffers' read
 data meet the window multiplexers.
 
 The attempt taught that the outline is held by the aspect limit, not by the
