@@ -580,11 +580,12 @@ must be written within 244 cycles. The worst case uses a quarter of that.
 ---------
 
 Synthesis at the slow corner, with register names and polarity kept, gives
-the cell counts below for the signed-off build. The tile holds 23,051 cells,
+the cell counts below for the released build. The tile holds 23,051 cells,
 close to the estimate of 24,000, and ``LANES = 2`` was kept. The top holds
-35,529 cells of its own, against the estimate of 25,000, mostly because the
-renderer needs 2,048 written-word flags and a 16-record queue on each subrow
-engine. With four tiles the macro holds 127,733 cells before placement.
+39,330 cells of its own, against the estimate of 25,000, mostly because the
+renderer needs 2,048 written-word flags and four subrow engines that take
+two records a cycle, each with a write queue of 9 entries. With four tiles
+the macro holds 131,534 cells before placement.
 
 ====================  =====  ====================================================  ================
 unit                  level  function                                              cells
@@ -597,17 +598,17 @@ unit                  level  function                                           
 ``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       760
 ``rrc_tile_ports``    tile   bus registers and rotation                            696
 ``rrc_compare``       tile   difference and flags, per lane                        167 and 172
-``rrc_ref_in``        top    input register, skid buffer, record issue             1,018
-``rrc_render``        top    subrow engines and queues, written-word flags,        19,050
+``rrc_ref_in``        top    input register, skid buffer, record issue             1,013
+``rrc_render``        top    subrow engines and queues, written-word flags,        22,804
                              coverage buffers
-``rrc_cov_read``      top    coverage read, fill, popcount                         715
-``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,910
+``rrc_cov_read``      top    coverage read, fill, popcount                         711
+``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,929
                              table
-``rrc_cam_in``        top    camera input and frame acceptance                     277
-``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,899
-``rrc_fit_solve``     top    closed-form gain and offset                           6,316
-``rrc_res_out``       top    capture, output and ready registers                   219
-``rrc_top``           top    reset synchronizer and glue                           125
+``rrc_cam_in``        top    camera input and frame acceptance                     282
+``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,882
+``rrc_fit_solve``     top    closed-form gain and offset                           6,349
+``rrc_res_out``       top    capture, output and ready registers                   224
+``rrc_top``           top    reset synchronizer and glue                           136
 ====================  =====  ====================================================  ================
 
 6.7 Renderer
