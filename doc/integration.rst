@@ -14,9 +14,9 @@ specification, and its ports, registers and reset behaviour in the interface
 specification.
 
 The layout and timing figures of these notes come from the flow build of
-commit ``6c32e58``, whose views were written by ``make handoff`` and read back
+commit ``a8abe46``, whose views were written by ``make handoff`` and read back
 by ``make check-handoff``. It is called the hand-off build below. Figures from
-other runs name their run, whose record is in ``runs/``.
+other runs name their run, whose record is kept with the project's runs.
 
 2. Outline and pins
 ===================
@@ -24,11 +24,14 @@ other runs name their run, whose record is in ``runs/``.
 2.1 Outline
 -----------
 
-The outline of the hand-off build is a rectangle of 4,536.48 by 1,402.38 um
-(6.36 mm2, aspect 3.23), long west to east, with its origin at the lower left
+The outline of the hand-off build is a rectangle of 4,469.76 by 1,357.02 um
+(6.07 mm2, aspect 3.29), long west to east, with its origin at the lower left
 corner. The LEF ``SIZE`` equals the bounding box of the GDS top cell
-``rrc_top``. The outline is not final (section 11), so the sizes and pin
-positions in this section will change with the next build.
+``rrc_top``. The four tiles stand in one row from x = 1,824.96 um to
+3,734.40 um, 4.80 um apart. The renderer, the coverage and line-buffer
+memories and the window logic lie west of the row, and the four fit-sum
+memories, turned by 90 degrees, lie east of it. The outline misses the
+die-area goal (section 11).
 
 2.2 Pins
 --------
@@ -37,32 +40,38 @@ All inputs sit on the west edge and all outputs on the east edge, on Metal3,
 each pin 1.0 um deep and 0.2 um wide at the edge. The order on each edge is
 that of the port table of the interface specification, section 1.1, which is
 the order of the neighbours' pins, with bit 0 of a bus to the south. The
-positions of the hand-off build are listed below, from south to north.
+positions of the hand-off build, read from its LEF and the DEF of its
+final stage, are listed below from south to north.
 
 =====  ================  ====  =================  =====================
 edge   port              bits  neighbour          y of pin centres (um)
 =====  ================  ====  =================  =====================
-west   ``clk_px``        1     chip clock tree    7.98
-west   ``rst_n``         1     chip reset         16.38
-west   ``s_cam_tdata``   80    camera front end   24.78 to 688.38
-west   ``s_cam_tvalid``  1     camera front end   696.78
-west   ``s_cam_tlast``   1     camera front end   705.18
-west   ``s_cam_tuser``   1     camera front end   713.58
-west   ``s_ref_tdata``   64    pattern store      721.98 to 1,251.18
-west   ``s_ref_tvalid``  1     pattern store      1,259.58
-west   ``s_ref_tlast``   1     pattern store      1,267.98
-west   ``scan_en``       1     test controller    1,276.38
-west   ``scan_in``       8     test controller    1,284.78 to 1,343.58
-east   ``s_ref_tready``  1     pattern store      9.66
-east   ``m_res_tdata``   104   defect merge       21.42 to 1,232.70
-east   ``m_res_tvalid``  1     defect merge       1,244.46
-east   ``m_res_tlast``   1     defect merge       1,256.22
-east   ``m_res_tuser``   2     defect merge       1,267.98 to 1,279.74
-east   ``scan_out``      8     test controller    1,291.50 to 1,373.82
+west   ``clk_px``        1     chip clock tree    1,039.50
+west   ``rst_n``         1     chip reset         1,040.76
+west   ``s_cam_tdata``   80    camera front end   1,042.02 to 1,141.56
+west   ``s_cam_tvalid``  1     camera front end   1,142.82
+west   ``s_cam_tlast``   1     camera front end   1,144.08
+west   ``s_cam_tuser``   1     camera front end   1,145.34
+west   ``s_ref_tdata``   64    pattern store      1,237.74 to 1,317.12
+west   ``s_ref_tvalid``  1     pattern store      1,318.38
+west   ``s_ref_tlast``   1     pattern store      1,319.64
+west   ``scan_en``       1     test controller    1,320.90
+west   ``scan_in``       8     test controller    1,322.16 to 1,330.98
+east   ``s_ref_tready``  1     pattern store      257.04
+east   ``m_res_tdata``   104   defect merge       259.56 to 519.12
+east   ``m_res_tvalid``  1     defect merge       521.64
+east   ``m_res_tlast``   1     defect merge       524.16
+east   ``m_res_tuser``   2     defect merge       526.68 to 529.20
+east   ``scan_out``      8     test controller    531.72 to 549.36
 =====  ================  ====  =================  =====================
 
-The 160 west pins are spaced at 8.40 um and the 117 east pins at 11.76 um.
-The north and south edges carry no pins.
+The 160 west pins are spaced at 1.26 um in two groups, ``clk_px`` to
+``s_cam_tuser`` (86 pins) and ``s_ref_tdata`` to ``scan_in`` (74 pins), with
+92.40 um between ``s_cam_tuser`` and ``s_ref_tdata[0]``. Each group enters
+over the body of a coverage memory, which its wires cross on Metal5, and
+1.26 um is the largest pitch at which the camera bits fit over their memory
+(run 011). The 117 east pins are spaced at 2.52 um, near the height of the
+last tile's result bus. The north and south edges carry no pins.
 
 3. Layers and power
 ===================
@@ -95,17 +104,22 @@ of the kit's rules from the pin shapes.
 ---------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps of the macro's
-grid. They run east to west from x = 3.84 um to 4,532.64 um, 2.20 um wide, at
-a pitch of 75.60 um for each net, ``VSS`` and ``VDD`` alternating 37.80 um
+grid. They run east to west from x = 3.84 um to 4,465.92 um, 2.20 um wide,
+at a pitch of 75.60 um for each net, ``VSS`` and ``VDD`` alternating 37.80 um
 apart. The hand-off build has 18 ``VDD`` straps (centres at y = 55.18 to
-1,340.38 um) and 19 ``VSS`` straps (centres at y = 17.38 to 1,378.18 um). The
-chip joins them on TopMetal2, at their ends or along them.
+1,340.38 um) and 18 such ``VSS`` straps (centres at y = 17.38 to
+1,302.58 um). One more ``VSS`` strap, centred at y = 1,330.00 um, runs only
+at the east end, from x = 3,720.74 um to 4,465.92 um, and leaves 8.18 um of
+space below the northmost ``VDD`` strap. The chip joins the straps on
+TopMetal2, at their ends or along them.
 
 The static IR drop inside the macro is held within 3% of the supply per rail.
 Because the drops of the two levels add, 1% belongs to the tiles and 2% to
 the top's grid. The sign-off runs measured 0.29% in the tile (run 004) and
-0.26% at the top (run 006), each level fed over its own supply pins. The
-chip's own drop up to the TopMetal2 straps comes on top of these figures.
+0.26% at the top (run 006), each level fed over its own supply pins. Run 006
+measured the previous outline of 6.36 mm2, and the grid of the hand-off build
+has not been measured. The chip's own drop up to the TopMetal2 straps comes
+on top of these figures.
 
 4. Clock
 ========
@@ -118,16 +132,16 @@ in scan shift, with a setup uncertainty of 0.19 ns and a hold uncertainty of
 0.05 ns in both modes. The macro's own tree drives its registers, the SRAM
 clock pins and the clock pins of the four tiles. The insertion delay from the
 ``clk_px`` pin is given below for the hand-off build. The earliest and latest
-arrivals are the clock tree paths of the macro's Liberty views at a 0.1 ns
-transition on the pin, and the mean is the mean arrival at the macro's
-registers in the session that wrote each view.
+arrivals are the rising-edge clock tree paths of the macro's Liberty views
+at a 0.1 ns transition on the pin, and the mean is the mean arrival at the
+macro's registers in the session that wrote each view.
 
 =======  ==================  =================  ===============
 corner   earliest (ns)       latest (ns)        mean (ns)
 =======  ==================  =================  ===============
-slow     2.379               3.450              3.248
-typical  1.560               2.262              2.105
-fast     1.077               1.575              1.435
+slow     1.473               2.885              2.516
+typical  0.995               1.891              1.652
+fast     0.703               1.285              1.136
 =======  ==================  =================  ===============
 
 4.2 Port budgets
@@ -153,7 +167,7 @@ from the ``clk_px`` pin. The hand-off SDC files give them as plain numbers
 against ``clk_px``, which is how they read with an ideal clock. For the
 budgets to hold as given, the chip's tree must bring ``clk_px`` to the macro
 pin earlier than to the neighbouring registers by the mean arrival of
-section 4.1 (3.248 ns at the slow corner in the hand-off build). With the
+section 4.1 (2.516 ns at the slow corner in the hand-off build). With the
 chip's clock propagated, the Liberty arcs already run from the pin and
 include the insertion delay.
 
@@ -214,7 +228,8 @@ to 2 of the matching frame and read rows 0 and 1 in two passes of 256
 cycles. For the first frame after reset, or a frame that does not follow its
 predecessor back to back, it must therefore come at least about 540 cycles
 after the frame start record is taken. An earlier beat with ``s_cam_tuser``
-is dropped and can flag the frame late.
+is dropped. When a reference frame waits for its camera at that time, every
+result of the camera frame that follows is flagged late (section 7).
 
 7. Results and latency
 ======================
@@ -236,10 +251,10 @@ no defect information. The next frame starts clean.
 8. Power
 ========
 
-Power at the typical corner on the testbench's workload has not yet been
-measured on the hand-off build, because no sign-off report of that build
-exists. The last figure, 267.4 mW for the whole macro, is that of the top's
-sign-off run 006.
+Power at the typical corner on the testbench's workload has not been
+measured on the hand-off build, because no sign-off run of its layout has
+finished. The last figure, 267.4 mW for the whole macro, is that of the top's
+sign-off run 006 on the previous outline of 6.36 mm2.
 
 9. Test
 =======
@@ -251,23 +266,25 @@ The macro has full scan with 8 chains from ``scan_in`` on the west edge
 through the top's west region, the four tiles in order and the east region
 to ``scan_out`` on the east edge. The clock gates open while ``scan_en`` is
 high. The chain lengths of the hand-off build, traced from its final netlist
-by the project's scan check, are listed below. No chain inverts its data.
+by the project's scan check, are listed below. The top's own share, 1,187 to
+1,189 registers a chain, agrees with the floorplan check of the hand-off
+build. No chain inverts its data.
 
 =======  =========  ==========================
 chain    registers  of which in the four tiles
 =======  =========  ==========================
-0        2,619      1,348
-1        2,621      1,348
-2        2,619      1,348
-3        2,621      1,348
-4        2,620      1,348
-5        2,620      1,348
-6        2,620      1,348
-7        2,621      1,348
+0        2,535      1,348
+1        2,537      1,348
+2        2,536      1,348
+3        2,537      1,348
+4        2,537      1,348
+5        2,536      1,348
+6        2,537      1,348
+7        2,537      1,348
 =======  =========  ==========================
 
 Shift runs at 25 MHz (40 ns), so one load of the longest chain takes
-2,621 cycles, 104.84 us. ``scan_en`` and ``scan_in`` must arrive within
+2,537 cycles, 101.48 us. ``scan_en`` and ``scan_in`` must arrive within
 16 ns of the mean clock arrival in shift, and ``scan_out`` leaves the same
 share of the period to the chip. ``scan_en`` is held at 0 in functional
 operation, and its tree inside the macro is timed for one shift period, so
@@ -300,9 +317,12 @@ from a clean checkout it runs the whole flow first. It writes the file
 ``MANIFEST`` beside them, which gives for each view its source stage with the
 start of that stage's input hash, the commit, the corner and the size or
 cell count. ``make check-handoff`` reads the views back in fresh sessions
-and stops at the first mismatch: the LEF size against the GDS, the pin names
-and directions of the LEF, every Liberty view and the final netlist, and a
-one-instance wrapper timed on every Liberty view. The views are listed below.
+and stops at the first mismatch. It checks that every view of the manifest
+is present and every SDC file stands alone, the LEF size against the GDS,
+the pin names and directions of the LEF, every Liberty view and the final
+netlist, the supply pins and their layer, the clock insertion at each
+corner, and a one-instance wrapper timed on every Liberty view. On the
+hand-off build all 17 items passed. The views are listed below.
 
 ========================  ============================================================
 file                      content
@@ -346,18 +366,28 @@ corner. Sign-off extracts its own parasitics at each corner.
 
 The items below are open. Each names the build or run that shows it.
 
-The outline of the hand-off build covers 6,361,866 um2, over the die-area
-goal of 5,330,000 um2 in the locked limits of the top. The top's floorplan
-is being made smaller to meet it, so the outline, the pin positions and the
-figures that rest on the layout will change.
+The outline of the hand-off build covers 6,065,554 um2, 735,554 um2 (13.8%)
+over the die-area goal of 5,330,000 um2 in the locked limits of the top, and
+the goal is open. It is the smallest outline that routed and met timing in
+runs 008 to 011. The aspect limit of 3.3 caps the height for this width, the
+tile row takes 1,909.44 um of the width and the east region 735.36 um, and
+narrower renderer zones overflowed global routing where the renderer's nets
+cross the coverage column (run 011).
 
-The top's own logic starts at 36.7% of its free core area, not at the 62% of
-the specification, because the die height follows the tile row and the
-line-buffer and east regions are as wide as their two-port SRAMs (run 003).
+The top's own logic starts at 40.8% of its free core area, not at the 62% of
+the specification (932,446 um2 of cells in 2,282,770 um2, floorplan check of
+the hand-off build). The band above the tiles, the channels, the halos and
+the read strips count as free core but hold no logic, and the renderer's
+zone overflows global routing above about 60% of its rows (run 011).
 
-The top holds 35,483 cells of its own against the estimate of 25,000, mostly
-the renderer's 2,048 written-word flags and its record queues (synthesized
-netlist of the hand-off build).
+The top holds 39,330 cells of its own against the estimate of 25,000, the 18
+SRAMs and the four tile instances included. The renderer takes 22,804 of
+them, mostly for its 2,048 written-word flags and four subrow engines that
+each take two records a cycle and hold a write queue of 9 entries
+(synthesized netlist of the hand-off build). The final netlist of the
+hand-off build holds 49,969 cells in the top, fill and decap cells not
+counted, because the layout adds tie cells, the clock tree and the buffers
+of timing and slew repair.
 
 The tile's blur stage takes 5.34 ns from register to register after routing,
 over the plan's 5.2 ns for a placed stage. It meets the clock at every
@@ -369,19 +399,32 @@ which legal streams never exercise. Both conclusions rest on reasoning, not
 on a proof.
 
 The GDS holds no metal fill, and the top's DRC in run 006 ran without the
-kit's extra rules, so the density rules are unchecked. The SRAM timing views
-of the kit's fast corner are at -55 C against -40 C for the cells, and
-sign-off uses them as given.
+kit's extra rules, so the density rules are unchecked. DRC, LVS and the IR
+drop of the hand-off build's layout, with its turned memories, have not been
+run (run 011). The SRAM timing views of the kit's fast corner are at -55 C
+against -40 C for the cells, and sign-off uses them as given.
 
-A reference row whose records break the on-time condition of the
-specification, section 4.2, can render late, and its frame is then flagged
-from two rows earlier on (section 7). A row that puts more than 247 records
-or coverage-word writes on one subrow cannot meet the condition, whatever its
-timing, so 512 records a row are rendered in time only when they are spread
-over the subrows. The design flags such a frame and does not repair it, so
-the sender must keep to the condition.
+A reference row whose records break the deadlines of the specification,
+section 4.2, can render late, and its frame is then flagged from two rows
+earlier on (section 7). The design flags such a frame and does not repair
+it. Two bounds remain in the renderer. Each
+subrow engine writes its macro through a single port, one entry a cycle
+from the buffer's release, and with the camera steady the release comes 254
+edges before the buffer must be full. A subrow can therefore take at most
+254 entries, where an entry is a coverage word or the done mark of a subrow
+without records, and a row that needs more on one subrow is late whatever
+its timing. Records that share a word count once, so 512 records on one
+subrow, 16 in each of 32 words, can render in time. The front end runs ahead of the release only until
+its write queue of 9 entries and the record queues are full. A slot whose
+early records need more than 9 entries on one subrow holds back the records
+behind it, of that subrow and of the others, until the release, and they
+must then pass the front end at two a cycle at most. Such a slot can be late
+whatever its timing, even within the port bound, as the last two slots of
+the table in the specification, section 4.2, show.
 
-A beat with ``s_cam_tuser`` that is dropped while no reference frame waits
-for its camera flags nothing. This is the case after reset and after a camera
-frame has ended, until the reader takes the next frame start record
-(specification, section 4.5).
+A beat with ``s_cam_tuser`` that is dropped while a reference frame waits
+for its camera flags every result of that camera frame with
+``m_res_tuser[1]``, at every cycle offset of the drop (specification,
+section 4.1). A dropped beat flags nothing while no reference frame waits.
+This is the case after reset and after a camera frame has ended, until the
+reader takes the next frame start record (specification, section 4.5).
