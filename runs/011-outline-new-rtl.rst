@@ -93,6 +93,12 @@ passed both, with the tile timed by its abstract's views:
     PASS  slack        48 of 48 items passed, 201 s
     figures: period_ns=6.45 setup_slack_ns=0.423 hold_slack_ns=0.024306
 
+The placement, grid and macro checks of sign-off passed on it too, with
+the turned memories reaching the grid, and so did DRC (3 of 3 items,
+without the kit's extra rules and density, memories as black boxes). LVS
+passed 13 of 14 items; the fourteenth asks for the tile's own sign-off,
+which a run on this build alone does not have.
+
 The project's checks on the same layout passed: tile-to-tile setup +1.352
 ns slow and hold +0.200 ns fast across the 4.80 um channels, hold buffers
 0.19% of the top's cell area, and port-register skew 0.296 ns slow and
@@ -122,9 +128,9 @@ A taller, narrower tile does not pay. The outline is held by the aspect
 limit, so a tile of 360 rows (460.8 um wide) would shorten the row by 52 um
 but raise the die to 1,394.82 um, for 6.162 mm2.
 
-Not run: the whole sign-off of the kept top, IR drop, DRC and LVS with the
-turned memories, equivalence and the scan shift simulation on its netlist.
-The tile was not rebuilt: the kept top uses the signed-off tile's abstract.
+Not run: the whole sign-off of the kept top, IR drop, antennas, equivalence
+and the scan shift simulation on its netlist. The tile was not rebuilt: the
+kept top uses the signed-off tile's abstract.
 
 .. image:: images/011-top-groute.png
    :width: 640
