@@ -858,69 +858,186 @@ at 4.7 ns to leave room for wires.
 9.1 Outline and regions
 -----------------------
 
-The macro outline is 4,536.48 by 1,402.38 um (6.36 mm2, aspect 3.23), with
-core margins of 3.84 um at the sides and 3.78 um at the top and bottom. Its
-height follows from the tiles. A tile is 350 rows of 3.78 um, 1,323.00 um,
-and sits 34.02 um above the core bottom, with a north band of 37.80 um above
-it. The regions from west to east are listed below.
+The macro outline is 4,469.76 by 1,357.02 um (6.066 mm2, aspect 3.294), with
+core margins of 3.84 um at the sides and 3.78 um at the top and bottom. It is
+the layout of run F6 in the table of the Boirota-RRC runs, which also lists
+the attempts that led to it.
 
-====================  ====================  ====================================================
-region                x (um)                content
-====================  ====================  ====================================================
-west logic            3.84 to 393.44        camera input, reference input, renderer
-coverage column       403.44 to 820.08      8 coverage macros in four face-to-face pairs, one
-                                            pair a subrow, buffer 0 below buffer 1
-middle logic          830.08 to 1,013.60    coverage reader, popcount
-line-buffer column    1,023.60 to 1,726.43  pairs of line buffers 0 and 1, 2 and 3, and line
-                                            buffer 4 with the gain table, window registers
-tiles                 1,790.40 to 3,744.48  four tiles with 19.68 um channels
-east region           3,764.16 to 4,532.64  fit-sum macros (x with y, xx with xy), fit sums,
-                                            solver, output registers
-====================  ====================  ====================================================
+The height follows from the tiles and the aspect limit. A tile is 350 rows of
+3.78 um (1,323.00 um) and stands on the core bottom, and a band of at least 5
+rows above the tiles carries the top's trunks.
 
-The macros of a pair face each other across a channel of 21 rows (79.38 um),
-the lower one mirrored. Each pair is centred in an equal share of the core
-height. The read registers of each macro are held to a strip 20 um deep along
-its pin edge, because the read path leaves no time for a wire across the
-channel. Macro halos are 10 um at the sides and 5 um above and below.
+The width is the sum of the regions from west to east. Each memory column is
+as wide as its widest memory, and the tile row and the east region follow
+from their macros. The middle region and the window strip keep the widths at
+which they routed, 193.52 um and 88.00 um. The renderer's region alone is
+sized by query. Its zone, from the west edge to the line-buffer column, holds
+the reference input and the renderer, 564,039 um2 of cells at the floorplan.
+The zone is made wide enough to hold these cells at 60% of its core outside
+the coverage memories and their halos (449,844 um2), the share at which its
+middle region routed. The renderer's region is what the zone leaves after the
+coverage column, three halos and the middle region. A taller core therefore
+makes the renderer's region narrower, and the band grows one row at a time
+until the width is at most 3.3 times the height. This holds at 7 rows (26.46
+um), for a core of 357 rows (1,349.46 um). The outlines for each band height
+are listed below.
 
-The west logic region is 390 um wide rather than the plan's 250 um, because
-the renderer with its record queues and 2,048 written-word flags needs it:
-narrowed by 88 um, it placed at 75% and overflowed in global routing. The
-line-buffer and east regions are as wide as their 702.83 um two-port macros
-but hold only about 166,000 and 159,000 um2 of cells. The die height is set
-by the tile row, so the top's own logic starts at 36.7% of its free core
-area, not at the 62% that the requirements set (listed as open).
+=========  ======================  ===============  ======
+band rows  outline (um)            renderer region  aspect
+=========  ======================  ===============  ======
+5          4,476.00 x 1,349.46     395.62 um        3.317
+6          4,472.64 x 1,353.24     392.71 um        3.305
+7          4,469.76 x 1,357.02     389.81 um        3.294
+=========  ======================  ===============  ======
 
-The north band above the tiles and the strip below them carry only wires and
-repair buffers. The reset synchronizer is fixed in the band at the middle of
-the die, so that its buffered output reaches the top's registers and the four
-tiles' ``rst_n`` pins within half the die width. The band carries the clock trunk, the reset and scan-enable
-trees and the ready decision, which crosses from ``rrc_ref_in`` to the
-``s_ref_tready`` register at the east edge in one cycle. No top-level net
-crosses a tile, because the tile abstract blocks Metal1 to Metal5.
+The memory columns, the tiles and the die width are rounded up to whole sites
+(0.48 um) from the die origin. The memories' Metal4 supply pins then meet the
+grid's vias on the manufacturing grid, and the tiles' north pins sit on the
+Metal4 tracks. The regions from west to east are listed below.
+
+====================  ======================  ==================================================
+region                x (um)                  content
+====================  ======================  ==================================================
+renderer              3.84 to 393.68          reference input, renderer
+coverage column       403.68 to 820.32        8 coverage macros, renderer cells in the gap
+middle                830.32 to 1,023.92      renderer, camera input
+line-buffer column    1,033.92 to 1,736.75    5 line buffers, gain table, window logic between
+                                              line buffers 2 and 3, coverage reader
+window strip          1,736.75 to 1,824.96    window logic
+tile row              1,824.96 to 3,734.40    four tiles and three channels
+east                  3,734.40 to 4,465.92    4 fit-sum macros turned, fit sums, solver, output
+                                              registers
+====================  ======================  ==================================================
+
+Global placement holds each unit to a zone. The reference input and the
+renderer stay west of the line-buffer column (x up to 1,023.92 um), the
+coverage reader and the window logic between there and the first tile, and
+the fit sums, the solver and the output registers in the east region below
+the turned macros (x = 3,754.40 to 4,465.92 um, y up to 611.14 um). The top's
+other cells follow most of their neighbours.
+
+The 18 memories are placed as listed below. Positions are the lower left
+corners of the placed macros, and the coverage macros are given in subrow
+order.
+
+=================  ===================  ================================  ===========  =========
+memory             x (um)               y (um)                            orientation  pins face
+=================  ===================  ================================  ===========  =========
+coverage buffer 0  403.68               5.96, 334.82, 663.68, 1,034.12    MX           north
+coverage buffer 1  403.68               204.12, 532.98, 861.84, 1,232.28  R0           south
+line buffer 0      1,033.92             5.96                              MX           north
+line buffer 1      1,033.92             204.12                            R0           south
+line buffer 2      1,033.92             336.42                            MX           north
+line buffer 3      1,033.92             884.52                            R0           south
+line buffer 4      1,033.92             1,015.22                          MX           north
+gain table         1,033.92             1,213.38                          R0           south
+fit sums x, xx     3,744.40, 4,105.14   616.14                            R90          east
+fit sums y, xy     3,958.17, 4,318.91   616.14                            R270         west
+=================  ===================  ================================  ===========  =========
+
+The two coverage macros of a subrow face each other across a channel of 21
+rows (79.38 um), buffer 0 mirrored below buffer 1. The pairs of subrows 0 to
+2 are stacked from the core bottom and the pair of subrow 3 hangs from the
+core top. The spare height of the column forms one gap (y = 990.62 to
+1,024.12 um), through which the renderer's nets cross between its cells on
+either side.
+
+Line buffers 0 and 1 form a pair of the same kind on the core bottom, and
+line buffer 4 and the gain table another at the core top. Line buffer 2
+stands mirrored above the lower pair and line buffer 3 upright below the
+upper one. Both face the window logic between them (y = 455.20 to 884.52 um),
+which their read data reach without a channel. The window logic is level with
+most of the first tile's reference pins (y = 494.76 to 1,055.88 um).
+
+Turned by 90 degrees, a two-port macro is 136.97 um wide and 702.83 um tall.
+The four fit-sum macros stand side by side, the first one a halo east of the
+last tile, with their tops just below the tiles' tops, so that the band
+continues over them into the east region. The x macro faces the y macro
+across a channel of 76.80 um and the xx macro faces the xy macro across
+another, with y and xx back to back 10 um apart. Each channel carries the 170
+macro wires of its pair and opens south onto the east logic, which lies
+beside the last tile's fit and result pins.
+
+The read registers of each macro, with the tie cells of its unused pins, are
+held to a strip along its pin edge, because the read path leaves no time for
+a wire across the channel (section 8). The strip is 20 um deep on an upright
+macro and 30 um on a turned one, whose pin edge carries the 10 um side halo.
+In the coverage and line-buffer columns the middle of each pair's channel is
+kept free of cells for the memory wires that leave it at its ends. Macro
+halos are 10 um at the sides and 5 um above and below.
+
+The band above the tiles carries only wires and the buffers that repair puts
+there. It holds the clock trunk, the reset and scan-enable trees and the
+ready decision, which crosses from ``rrc_ref_in`` to the ``s_ref_tready``
+register at the east edge in one cycle. The reset synchronizer is fixed in
+the band's middle row at the middle of the die (x = 2,234.88 um, y = 1,341.90
+um), so that its buffered output reaches the top's registers and the four
+tiles' ``rst_n`` pins within half the die width. No top-level net crosses a
+tile, because the tile abstract blocks Metal1 to Metal5.
+
+The top's own logic starts at 40.8% of its free core area (932,446 um2 of
+cells in 2,282,770 um2), not at the 62% that the requirements set, which
+remains open. The band, the channels, the halos and the read strips count as
+free core but hold no logic, and the east region is only 29% full.
+
+The outline misses the die-area goal of 5,330,000 um2 by 13.8%. At the kept
+height the goal allows 3,927.7 um of width, 542 um less than the layout. The
+tile row takes 1,909.44 um, in which the top has only the band, and the east
+region takes 735.36 um for the four turned macros, their channels and halos.
+Stacked in two rows, two turned macros would need 1,405.66 um of core, more
+than a die of 5.33 mm2 can have within the aspect limit. Upright, as one
+column, they need 702.83 um of width, and the west regions would keep 1,283
+um. Those would have to hold the west's 820,000 um2 of cells at 93% of the
+core outside their memories, far above the share at which the renderer's zone
+routes. A taller tile does not help, because the aspect limit holds the
+outline. A tile of 360 rows (460.80 um wide) would shorten the row by 52 um
+but raise the die to 1,394.82 um, for 6.162 mm2.
 
 9.2 Tiles and channels
 ----------------------
 
-The tile height is fixed at 350 rows and its width follows from its cell
-area at 62% utilization, 473.76 um with the current netlist. Four tiles and
-three channels of 19.68 um (41 sites, the widest whole number of sites under
-the 20 um limit) span 1,954.08 um. Each tile-to-tile
-path runs from a register in one tile to a register in the next. Of the
-6.26 ns after setup uncertainty, 1.80 ns belong to the launching tile (clock
-to output and the wire to its east edge), 0.10 ns to the channel and 4.36 ns
-to the receiving tile, which holds the three-operand 25-bit add behind
-``w_fit_i`` (about 3.9 ns of logic).
+The tile height is fixed at 350 rows and its width follows from its cell area
+at 62% utilization, 473.76 um with the current netlist. The four tiles stand
+upright on the core bottom (y = 3.78 um), tile ``t`` west of tile ``t+1``,
+with three channels of 4.80 um (10 sites) between them. Every west pin of a
+tile sits at the height of its east partner and the four tiles share one
+abstract, so every east pin faces its partner in the next tile across one
+channel and its wire runs straight across on Metal3. The channels hold no
+rows and carry nothing but these wires, so they need no room for cells or for
+a jog, and 4.80 um keeps the row on whole sites well within the 20 um limit.
+
+Each tile-to-tile path runs from a register in one tile to a register in the
+next. Of the 6.26 ns after setup uncertainty, 1.80 ns belong to the launching
+tile (clock to output and the wire to its east edge), 0.10 ns to the channel
+and 4.36 ns to the receiving tile, which holds the three-operand 25-bit add
+behind ``w_fit_i`` (about 3.9 ns of logic).
 
 9.3 Pins
 --------
 
 The macro's inputs sit on the west edge and its outputs on the east edge,
-each in the order of the port table of the interface specification from
-south to north, on Metal3 (1.0 by 0.2 um). The 160 west pins are spread at
-8.40 um and the 117 east pins at 11.76 um, the largest multiples of the
-0.42 um track that fit the core height.
+each in the order of the port table of the interface specification from south
+to north, on Metal3 (1.0 um deep and 0.2 um wide). The north and south edges
+carry no pins. The pin groups are listed below.
+
+====  ==================================  ====  ==========  ======================
+edge  ports                               pins  pitch (um)  y (um)
+====  ==================================  ====  ==========  ======================
+west  ``clk_px`` to ``s_cam_tuser``       85    1.26        1,039.50 to 1,145.34
+west  ``s_ref_tdata`` to ``scan_in``      75    1.26        1,237.74 to 1,330.98
+east  ``s_ref_tready`` to ``scan_out``    117   2.52        257.04 to 549.36
+====  ==================================  ====  ==========  ======================
+
+The input wires cross the coverage column on Metal5 over the bodies of its
+macros, because the column's channels carry the macros' own wires out. The
+camera bits cross over the macro nearest the first tile's camera pins (y =
+1,057.56 to 1,195.32 um), which is buffer 0 of subrow 3. Their pitch is the
+widest whole number of 0.42 um tracks at which the 83 bits fit within that
+macro's height less its halos, and ``clk_px`` and ``rst_n`` follow just below
+them. The reference and scan inputs cross over the next macro up, buffer 1 of
+subrow 3, at the same pitch. The outputs are centred on the last tile's
+result pins (y = 313.32 to 493.08 um), so that the output registers need no
+wires along the east edge.
 
 A tile has 678 pin pairs on Metal3, each west pin at the height of its east
 partner, so one abstract serves all four tiles and the channel wires run
@@ -939,13 +1056,19 @@ level  signal layers     grid                                                 su
 =====  ================  ===================================================  ==========
 tile   Metal1 to Metal4  Metal1 rails, Metal4 and Metal5 straps 2.20 um wide  Metal5
                          at a 100 um pitch
-top    Metal1 to Metal5  TopMetal1 and TopMetal2 straps 2.20 um wide at a     TopMetal2
-                         75.60 um pitch, Metal5 straps at 20 um over each
-                         SRAM's Metal4 pins, TopMetal1 onto the tiles'
-                         Metal5 straps
+top    Metal1 to Metal5  Metal1 rails, TopMetal1 and TopMetal2 straps         TopMetal2
+                         2.20 um wide at a 75.60 um pitch, macro straps
+                         2.20 um wide at a 20 um pitch (Metal5 over upright
+                         memories, TopMetal1 over turned ones), TopMetal1
+                         onto the tiles' Metal5 straps
 =====  ================  ===================================================  ==========
 
 The tile needs the vertical Metal4 straps because its Metal1 rails and Metal5
-straps both run east to west. The static IR-drop limit of 3% per rail is
-split into 1% inside a tile and 2% at the top, since the drops of the two
-levels add. Both levels start at 62% utilization.
+straps both run east to west. At the top, the rails reach TopMetal1 through
+via stacks. TopMetal1 straps run north to south and TopMetal2 straps east to
+west. The Metal4 supply pins of an upright memory run north to south and the
+Metal5 straps of its macro grid cross them. On a turned memory the same pins
+run east to west, along Metal5, so its macro grid uses TopMetal1 straps,
+which cross them and join TopMetal2. The static IR-drop limit of 3% per rail
+is split into 1% inside a tile and 2% at the top, since the drops of the two
+levels add.
