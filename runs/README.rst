@@ -50,6 +50,12 @@ F3     71e3c39    top    global route    -1.762  -9.381   +0.066  254 / 763     
 F4     71e3c39    top    global route    -0.162  -2.473   +0.065  18 / 20        -     (6.066 mm2)   channel aprons: rejected
 F5     71e3c39    top    global route    +0.414  0        +0.062  9 / 9          -     (6.066 mm2)   other inputs over the next memory
 F6     71e3c39    top    slew repair     +0.448  0        +0.036  9 / 9          0     982,923       F5 at 8 threads, kept (run 011)
+012    a8abe46    tile   sign-off        +0.190  0        +0.065  1 / 1          0     413,493       clean build, tile SIGNOFF PASS
+012    a8abe46    top    sign-off        -0.021  -0.021   +0.029  4 / 4          0     981,939       clean build, one renderer path misses
+G      71d0813    top    slew repair     +0.212  0        +0.044  4 / 4          0     -             setup repair at 0.15 ns margin; sign-off
+                                                                                                   slack +0.174, hold +0.035
+013    71d0813    tile   sign-off        +0.190  0        +0.065  1 / 1          0     413,493       release, tile SIGNOFF PASS
+013    71d0813    top    sign-off        +0.174  0        +0.035  4 / 4          0     982,654       release, top SIGNOFF OPEN (outline goal)
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -70,6 +76,9 @@ The records of the runs are listed below.
   window logic.
 - ``011-outline-new-rtl.rst``: the third attempt on the redesigned renderer,
   kept, and the limit of the outline goal.
+- ``012-clean-signoff.rst``: the first clean sign-off run of the release
+  candidate, one setup miss at the top, and its repair.
+- ``013-release-signoff.rst``: the clean sign-off run of release 1.0.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
