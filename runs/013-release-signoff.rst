@@ -37,7 +37,7 @@ The top's verdict, with the failing items of the sign-off report:
 
 The rows of ``signoff/pending`` are the outline goal (6,065,554 um2 against
 5,330,000 um2) and the project's row for the top's starting utilization
-(40.9% against 62%). Both are described in runs 008 to 011.
+(40.8% against 62%). Both are described in runs 008 to 011.
 
 The main figures of run 012 and of this run are compared below.
 
