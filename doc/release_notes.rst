@@ -48,6 +48,12 @@ own checks             11 of 11 passed: floorplan (both levels), four-state
                        read-back
 =====================  ==========================================================
 
+The release bars of the sign-off command (``signoff run --release``) were
+run on each level on a build whose stage inputs equal those of run 013. The
+tile gave SIGNOFF PASS with 28 checks passed. The top gave SIGNOFF FAIL with
+30 checks passed and the outline goal failed, because the release bars admit
+no open row.
+
 3. Open items
 =============
 
