@@ -15,8 +15,11 @@ specification.
 
 The layout and timing figures of these notes come from the flow build of
 commit ``a8abe46``, whose views were written by ``make handoff`` and read back
-by ``make check-handoff``. It is called the hand-off build below. Figures from
-other runs name their run, whose record is kept with the project's runs.
+by ``make check-handoff``. It is called the hand-off build below. The release
+build of commit ``71d0813`` (run 013) differs from it only in the slew repair
+stage, which also repairs setup: its final netlist holds 50,029 cells in the
+top against 49,969, with the same outline, pins, grid and clock tree. Figures
+from other runs name their run, whose record is kept with the project's runs.
 
 2. Outline and pins
 ===================
@@ -115,11 +118,9 @@ TopMetal2, at their ends or along them.
 
 The static IR drop inside the macro is held within 3% of the supply per rail.
 Because the drops of the two levels add, 1% belongs to the tiles and 2% to
-the top's grid. The sign-off runs measured 0.29% in the tile (run 004) and
-0.26% at the top (run 006), each level fed over its own supply pins. Run 006
-measured the previous outline of 6.36 mm2, and the grid of the hand-off build
-has not been measured. The chip's own drop up to the TopMetal2 straps comes
-on top of these figures.
+the top's grid. The release sign-off run (run 013) measured 0.29% in the
+tile and 0.26% at the top, each level fed over its own supply pins. The
+chip's own drop up to the TopMetal2 straps comes on top of these figures.
 
 4. Clock
 ========
@@ -237,7 +238,7 @@ result of the camera frame that follows is flagged late (section 7).
 Every accepted camera beat gives one result beat 10 cycles later, the same
 on every lane, from the camera beat at the west port to its result at the
 east port. This is the testbench's workload figure ``latency_cycles`` in the
-top's sign-off run 006, and it is fixed by the pipeline of the
+top's release sign-off run 013, and it is fixed by the pipeline of the
 specification, section 6.3. ``m_res_tuser[0]`` marks the first result of a
 frame and ``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
 
@@ -251,10 +252,10 @@ no defect information. The next frame starts clean.
 8. Power
 ========
 
-Power at the typical corner on the testbench's workload has not been
-measured on the hand-off build, because no sign-off run of its layout has
-finished. The last figure, 267.4 mW for the whole macro, is that of the top's
-sign-off run 006 on the previous outline of 6.36 mm2.
+Power at the typical corner on the testbench's workload is 266.8 mW for the
+whole macro, each tile counted with the 27.6 mW of its own run (release
+sign-off run 013). Activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 9. Test
 =======
@@ -398,10 +399,8 @@ of the solver's gain-stage busy flag, and the gain table's collision hold,
 which legal streams never exercise. Both conclusions rest on reasoning, not
 on a proof.
 
-The GDS holds no metal fill, and the top's DRC in run 006 ran without the
-kit's extra rules, so the density rules are unchecked. DRC, LVS and the IR
-drop of the hand-off build's layout, with its turned memories, have not been
-run (run 011). The SRAM timing views of the kit's fast corner are at -55 C
+The GDS holds no metal fill, and the top's DRC in run 013 ran without the
+kit's extra rules, so the density rules are unchecked. The SRAM timing views of the kit's fast corner are at -55 C
 against -40 C for the cells, and sign-off uses them as given.
 
 A reference row whose records break the deadlines of the specification,
