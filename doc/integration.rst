@@ -18,7 +18,7 @@ commit ``a8abe46``, whose views were written by ``make handoff`` and read back
 by ``make check-handoff``. It is called the hand-off build below. The release
 build of commit ``71d0813`` (run 013) differs from it only in the slew repair
 stage, which also repairs setup: its final netlist holds 50,029 cells in the
-top against 49,969, with the same outline, pins, grid and clock tree. Figures
+top against 49,969, with the same outline, pins and grid. Figures
 from other runs name their run, whose record is kept with the project's runs.
 
 2. Outline and pins
