@@ -67,7 +67,8 @@
       "+test=gaps",
       "+test=tuser_drop",
       "+test=render_mix",
-      "+test=render_late"
+      "+test=render_late",
+      "+test=frame_seam"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,14 +12,15 @@ records a row was reviewed the same way, from the requirements and the
 specification, and added the cases N1 to N12. Each finding below names the
 failing case, the change made to the design, and the test or run that covers
 it. The status column says whether that test or run exists and passes. The
-bench runs, the assertions and the project's checks were run at the commit
-that last changed this table. B1 rests on the tile's passing sign-off runs
-(runs 002 and 004). B2 to B5 rest on the top's passing sign-off run (run 006)
-and the hold-buffer share of the project's tile-link check. The cases of N1
-to N3, N5 to N7 and N12 are parts of the bench runs ``render_mix`` and
-``render_late``, whose expected results come from the reference model and
-the rules of the specification, section 6.7. The case of N4 has not been
-written, so N4 stays open.
+bench runs and their assertions were run at the commit that last changed this
+table, and the project's checks at an earlier commit with the same RTL. B1
+rests on the tile's passing sign-off runs (runs 002 and 004). B2 to B5 rest on
+the top's passing sign-off run (run 006) and the hold-buffer share of the
+project's tile-link check. The cases of N1 to N3, N5 to N7 and N12 are parts
+of the bench runs ``render_mix`` and ``render_late``, whose expected results
+come from the reference model and the rules of the specification, section 6.7.
+The case of N4 is the bench run ``frame_seam``, whose offers and late frames
+come from the same model, run across the seam between two frames.
 
 2. Findings
 ===========
@@ -103,10 +104,12 @@ N2     serious   Configuration records between a frame's last   A configuration 
 N3     serious   A camera gap before row R-2 moves the stated   The deadline is the start of pass R, edge       Bench runs ``render_mix`` and ``render_late``: a    passes
                  deadline T(R-2)-18, while the reader starts    T(R-3)+238, and the release is at T(R-4)+240    gap of 100 cycles before row R-2, 512 records
                  pass R at T(R-3)+239.                          (specification 4.2).                            offered at the latest edge and one later.
-N4     serious   A heavy last row delays the next frame start   No change, because a late abort must never      Bench case still to be written: a heavy row H-1     open
-                 until the release of row 0's buffer, and a     flush records of the next frame. The merge      followed by a heavy row 0, camera frames back to
-                 heavy row 0 then misses the merged pass.       deadlines of rows 0 and 1 are stated            back.
-                                                                (specification 4.2).
+N4     serious   A heavy last row delays the next frame start   No change, because a late abort must never      Bench run ``frame_seam``: 512 records on row H-1    passes
+                 until the release of row 0's buffer, and a     flush records of the next frame. The merge      at its latest offer, then 499 records on row 0 or
+                 heavy row 0 then misses the merged pass.       deadlines of rows 0 and 1 are stated            512 on row 1 at their latest offers, camera frames
+                                                                (specification 4.2).                            back to back, merged and bit-exact. One edge
+                                                                                                                later, or with 512 records on row 0, the frame is
+                                                                                                                flagged. The next frame is bit-exact.
 N5     serious   128 records in 32 words on subrow 1, then 112  No change. Deeper queues only move the bound:   Bench run ``render_late``: the slot offered early   passes
                  boundary-crossing records on subrow 0, are     with 16 and 17 entries this slot is in time,    is late, as the rules predict.
                  late whatever their timing.                    and two more records on subrow 0 make it late

@@ -1142,6 +1142,139 @@ def case_render_late():
     return case
 
 
+# ============================================================================
+# Frame seams
+# ============================================================================
+SEAM_HEIGHT = 8
+
+
+def seam_release(row):
+    """Edge from T(H-3) of the frame before that samples the release of the buffer of row of the next frame."""
+    return ROW_BEATS * row - RELEASE_OFFSET
+
+
+def seam_margins(slots):
+    """Margins of the slots around a frame seam, run through the renderer together.
+
+    slots lists (row, beats, offer) in stream order. Row -1 is the last row
+    of the frame before, and rows 0 to 2 belong to the next frame. An offer
+    counts from the slot's release, and None sends the slot right behind
+    the one before it. The camera is steady, and rows H-3 and H-2 hold both
+    buffers at the start.
+    """
+    assert slots[0][2] is not None
+    offers = []
+    edge = -math.inf
+    for row, beats, offer in slots:
+        first = edge if offer is None else seam_release(row) + offer
+        for index, data in enumerate(beats):
+            edge = max(edge, first + index)
+            offers.append((edge, data, index == len(beats) - 1))
+    releases = {seam_release(row): (row + 1) % 2 for row, _, _ in slots}
+    renderer = model.Renderer(offers, releases, full=(True, True), frame=(1, SEAM_HEIGHT - 3))
+    renderer.unreleased = 2
+    renderer.run(offers[0][0] - 2, seam_release(slots[-1][0]) + 2 * model.WINDOW_EDGES)
+    assert len(renderer.completions) == len(slots), "seam slot never completes"
+    return {slots[index][0]: seam_release(slots[index][0]) + model.WINDOW_EDGES - completion
+            for index, _, completion in renderer.completions}
+
+
+def seam_latest_offer(slots, tested):
+    """Latest offer of the slot of row tested at which it is in time across the seam."""
+    position = [row for row, _, _ in slots].index(tested)
+
+    def margin(offer):
+        trial = list(slots)
+        trial[position] = (tested, slots[position][1], offer)
+        return seam_margins(trial)[tested]
+
+    low, high = -2 * model.WINDOW_EDGES, model.WINDOW_EDGES
+    assert margin(low) >= 0 and margin(high) < 0
+    while high - low > 1:
+        middle = (low + high) // 2
+        if margin(middle) >= 0:
+            low = middle
+        else:
+            high = middle
+    assert margin(low + 1) == -1
+    return low
+
+
+def case_frame_seam():
+    """Heavy last rows followed by heavy rows 0 and 1 of the next frame, camera frames back to back.
+
+    The last row of the frame before each seam carries 512 records on one
+    subrow at its latest offer, so the next frame start waits until about
+    the release of row 0's buffer. Row 0, cut to the most records that can
+    still be in time, and row 1 with 512 records are offered at their latest
+    edges across the seam, and one edge later in the late frames. The last
+    seam sends 512 records on row 0 as early as the sender can (review N4).
+    """
+    case = Case("frame_seam", 12)
+    layout = Layout(case.rng)
+    config = realistic_config()
+    setup, setup_gray = setup_frame(case, layout, 8, config)
+    case.add_camera(CameraFrame(setup, setup_gray), anchor=(setup, 2))
+
+    single = pack_beats(table_records("single"))
+    last_offer = latest_offer(single)
+    opening = pack_beats([model.frame_record(SEAM_HEIGHT)] + table_records("single"))
+    count = len(opening)
+    while seam_margins([(-1, single, last_offer), (0, opening[:count], None)])[0] < 0:
+        count -= 1
+    heaviest = opening[:count]
+
+    # An extra of None sends the tested slot right behind the one before it
+    def seam_frame(previous, tested=None, beats=None, extra=0, heavy_last=True):
+        camera = CameraFrame(None, None)
+        slots = light_slots(case, SEAM_HEIGHT)
+        # Row 0 light too, so that it merges behind a heavy last row
+        slots[0]["beats"] = slots[0]["beats"][:12]
+        if tested is not None:
+            slots[tested] = {"beats": beats}
+        late = False
+        if previous is not None:
+            seam = [(-1, single, last_offer)] + [(row, slots[row]["beats"], None) for row in range(3)]
+            if tested is not None and extra is not None:
+                offer = seam_latest_offer(seam, tested) + extra
+                seam[tested + 1] = (tested, beats, offer)
+                slots[tested] = offered_slot(previous, previous.rows + tested, beats, offer)
+            margins = seam_margins(seam)
+            late = tested is not None and margins[tested] < 0
+            assert late == (extra is None or extra > 0), margins
+            assert all(margin >= 0 for row, margin in margins.items() if row != tested or not late), margins
+            if extra:
+                assert margins[tested] == -extra, margins
+        if heavy_last:
+            slots[SEAM_HEIGHT - 1] = offered_slot(camera, SEAM_HEIGHT - 1, single, last_offer)
+
+        camera.reference = case.add_reference(ReferenceFrame(SEAM_HEIGHT, slots))
+        camera.gray = gray_image(frame_blur(slots, config), case.rng)
+        camera.rows = SEAM_HEIGHT
+        if late:
+            case.add_camera(CameraFrame(camera.reference, camera.gray, accepted=False))
+            camera.flagged = True
+        case.add_camera(camera)
+        return camera
+
+    # In time at the latest offers
+    camera = seam_frame(None)
+    camera = seam_frame(camera, 0, heaviest)
+    camera = seam_frame(camera, 1, single)
+
+    # One edge late, the passes do not merge. The back-to-back camera frame is
+    # then dropped, and the frame is flagged when its camera frame is sent again.
+    camera = seam_frame(camera, 0, heaviest, extra=1)
+    camera = seam_frame(camera)
+    camera = seam_frame(camera, 1, single, extra=1)
+    camera = seam_frame(camera)
+
+    # 512 records on row 0 are late however early they are sent
+    camera = seam_frame(camera, 0, opening, extra=None)
+    seam_frame(camera, heavy_last=False)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -1154,6 +1287,7 @@ CASES = {
     "tuser_drop": case_tuser_drop,
     "render_mix": case_render_mix,
     "render_late": case_render_late,
+    "frame_seam": case_frame_seam,
 }
 
 
