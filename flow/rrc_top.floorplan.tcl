@@ -500,6 +500,10 @@ foreach channel $pair_channels {
   }
 }
 
+# The coverage gap carries the renderer's nets across the column, and cells
+# in it took the tracks at its ends, so global placement leaves it to them.
+soft_blockage $coverage_x0 $gap_y0 $coverage_x1 $gap_y1
+
 # ----------------------------------------------------------------------------
 # Reset synchronizer
 # ----------------------------------------------------------------------------
