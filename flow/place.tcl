@@ -13,7 +13,7 @@ run_hook place
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density
+global_placement -density $place_density {*}$place_routability
 set block [ord::get_db_block]
 
 # Each segment names its x range, where its chains start and where they end
@@ -28,7 +28,7 @@ foreach segment $scan_segments {
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$place_routability
 
 # Regions that only steer global placement are dropped, so that repair and
 # clock buffers find rows beside the cells they serve.

@@ -57,6 +57,10 @@ set macro_grids         {}
 set signal_layers       Metal2-Metal4
 set clock_layers        Metal2-Metal4
 set place_density       0.68
+# Cells swell where routes would fill more than 90% of a gcell. At the
+# default aim of 100% the gcells beside the Metal4 straps in the blur lanes
+# stayed one track over.
+set place_routability   {-routability_driven -routability_target_rc_metric 0.9}
 set placement_regions   {}
 set setup_margin        0.0
 

@@ -119,6 +119,9 @@ set macro_grids {
 
 set signal_layers         Metal2-Metal5
 set place_density         0.66
+# Swollen cells overfilled the zones' narrow strips, the window strip
+# above all, so the top places without it.
+set place_routability     {}
 set placement_regions     {zone_render zone_lines zone_east}
 set setup_margin          0.0
 
