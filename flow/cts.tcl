@@ -15,7 +15,7 @@ run_hook cts
 
 # The Liberty fanout limit of 8 holds on the clock too
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size 8 -max_skew $clock_max_skew
+  -sink_clustering_size 8 -max_skew $clock_max_skew -apply_ndr $clock_ndr
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -79,6 +79,7 @@ set scan_segments {
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer   sg13g2_buf_16
 set clock_max_skew      0.15
+set clock_ndr           half
 set hold_margin         0.03
 set early_clock_masters {}
 

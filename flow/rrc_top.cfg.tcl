@@ -146,6 +146,11 @@ set scan_segments {
 set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer     sg13g2_buf_16
 set clock_max_skew        0.15
+
+# Wide-spaced clock nets take two tracks each. The tree builder gave 660 of
+# the top's clock nets the rule, and five of them crossed the last gcell
+# over capacity at a coverage channel's end. Only the root keeps it.
+set clock_ndr             root_only
 set hold_margin           0.03
 
 # Memory clock pins are tapped this far ahead of the registers
