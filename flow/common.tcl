@@ -97,26 +97,44 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage.limits.rpt
 }
 
-# Gcells over their adjusted capacity and the tracks by which their layers
-# are over, counted from a global route's congestion report. Each entry
-# gives the gcell's capacity and use summed over its layers, and the excess
-# of its layers apart as its congestion. The router writes no report for a
-# route without overflow, so the caller deletes an old one before it
-# routes.
-proc congestion_figures {file} {
-  if {![file exists $file]} {
-    return {0 0}
+# A full global route, timing-weighted on the level's share of nets, and
+# its gcells over their adjusted capacity with the tracks by which their
+# layers are over. Each entry of the congestion report gives the gcell's
+# capacity and use summed over its layers, and the excess of its layers
+# apart as its congestion. The router stores the entries as markers in the
+# database and writes the stored ones to the report of a later route that
+# has none, so they are cleared first. The count read from the report must
+# match the markers that the route stored.
+proc full_global_route {report} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete markers.rpt $report
+  global_route -congestion_report_file markers.rpt -critical_nets_percentage $::route_critical_nets
+
+  set stored 0
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    set stored [$category getMarkerCount]
   }
   set gcells 0
   set tracks 0
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {congestion:(\d+)} $line -> excess]} {
-      incr gcells
-      incr tracks $excess
+  if {[file exists markers.rpt]} {
+    file rename markers.rpt $report
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {congestion:(\d+)} $line -> excess]} {
+        incr gcells
+        incr tracks $excess
+      }
     }
+    close $stream
   }
-  close $stream
+  if {$gcells != $stored} {
+    error "global route: $stored congestion markers stored, $gcells read from $report"
+  }
   list $gcells $tracks
 }
 

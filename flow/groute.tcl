@@ -16,16 +16,8 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The figures are those of the full route. The router keeps the report's
-# name for the incremental route below, which rewrites it, so the full
-# route's report is copied first.
-file delete markers.rpt groute.congestion.rpt
-global_route -congestion_report_file markers.rpt
-if {[file exists markers.rpt]} {
-  file copy markers.rpt groute.congestion.rpt
-}
-set overflow [congestion_figures groute.congestion.rpt]
-puts "groute: [lindex $overflow 0] gcells over capacity by [lindex $overflow 1] tracks"
+set before [full_global_route groute.congestion.rpt]
+puts "groute: [lindex $before 0] gcells over capacity by [lindex $before 1] tracks"
 
 # Hold is repaired once more on routed wires, with the changed nets routed
 # again incrementally. The margin covers what extraction adds to the global
@@ -39,7 +31,12 @@ repair_timing -hold -hold_margin $route_hold_margin
 repair_design
 detailed_placement
 global_route -end_incremental
-file delete markers.rpt
+
+# The repaired design is routed again in full, and these routes are the
+# detailed router's guides. The incremental update left a few gcells over
+# that a full route spreads out.
+set after [full_global_route groute.repaired.congestion.rpt]
+puts "groute: [lindex $after 0] gcells over capacity after repair by [lindex $after 1] tracks"
 
 # ----------------------------------------------------------------------------
 # Checkpoint
@@ -50,7 +47,9 @@ save_stage groute
 estimate_parasitics -global_routing
 report_stage groute
 set report [open groute.overflow.rpt w]
-puts $report [format "%-24s %s" "overflow gcells" [lindex $overflow 0]]
-puts $report [format "%-24s %s" "overflow tracks" [lindex $overflow 1]]
-puts $report [format "%-24s %s" "hold buffer share" [format %.4f [hold_share]]]
+puts $report [format "%-32s %s" "overflow gcells" [lindex $before 0]]
+puts $report [format "%-32s %s" "overflow tracks" [lindex $before 1]]
+puts $report [format "%-32s %s" "overflow gcells after repair" [lindex $after 0]]
+puts $report [format "%-32s %s" "overflow tracks after repair" [lindex $after 1]]
+puts $report [format "%-32s %s" "hold buffer share" [format %.4f [hold_share]]]
 close $report

@@ -170,6 +170,11 @@ set early_clock_buffer    sg13g2_buf_4
 
 set route_hold_margin     0.03
 set route_setup_margin    0.0
+
+# The top's nets are routed without timing weights. On four placements
+# that left as many or fewer gcells over at the coverage column (3 for 4,
+# 2 for 6, 1 for 7, 6 for 6), and the top has room in setup at global route.
+set route_critical_nets   0
 set route_adjustments {
   Metal2 0.65
   Metal3 0.50
