@@ -10,8 +10,12 @@ Overflow is that of the full global route before any repair: from run E0
 on, the gcells over their capacity and the tracks by which their layers are
 over, as the global-route stage counts them from its congestion report;
 before E0, the router's own count of gcell edges, which takes each layer
-apart, with the same tracks. Area is the standard-cell area after routing,
-or the outline in brackets for runs that stopped at global route.
+apart, with the same tracks. From run H21 on, the stage routes the repaired
+design again in full for the detailed router, and the column gives the
+first route and then, after a comma, that route. Area is the standard-cell
+area after routing, or the outline in brackets for runs that stopped at
+global route. The H runs are variants of commit c63db8f, described in run
+014, with slack at global route unless they reached slew repair.
 
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 run    commit     level  stage reached   WNS     TNS      hold    overflow       DRC   area (um2)    decision
@@ -53,9 +57,36 @@ F6     71e3c39    top    slew repair     +0.448  0        +0.036  9 / 9         
 012    a8abe46    tile   sign-off        +0.190  0        +0.065  1 / 1          0     413,493       clean build, tile SIGNOFF PASS
 012    a8abe46    top    sign-off        -0.021  -0.021   +0.029  4 / 4          0     981,939       clean build, one renderer path misses
 G      71d0813    top    slew repair     +0.212  0        +0.044  4 / 4          0     -             setup repair at 0.15 ns margin; sign-off
-                                                                                                   slack +0.174, hold +0.035
+                                                                                                     slack +0.174, hold +0.035
 013    71d0813    tile   sign-off        +0.190  0        +0.065  1 / 1          0     413,493       release, tile SIGNOFF PASS
 013    71d0813    top    sign-off        +0.174  0        +0.035  4 / 4          0     982,654       release, top SIGNOFF OPEN (outline goal)
+H1     c63db8f    top    global route    +0.375  0        +0.051  19 / 22        -     (6.066 mm2)   placed for routes at 100%: rejected
+H2     c63db8f    top    global route    +0.160  0        +0.062  3 / 3          -     (6.066 mm2)   coverage gap free of cells: kept
+H3     c63db8f    tile   global route    +0.073  0        +0.062  1 / 1          -     -             cells beneath the straps at 50%
+H3     c63db8f    top    global route    -0.595  -4.110   +0.065  9 / 11         -     (6.066 mm2)   and beside the line column: rejected
+H4     c63db8f    top    global route    +0.179  0        +0.062  5 / 6          -     (6.066 mm2)   H3 without the line column's strip
+H5     c63db8f    top    global route    +0.218  0        +0.065  7 / 7          -     (6.066 mm2)   coverage read in the renderer zone
+H6     c63db8f    tile   global route    +0.106  0        +0.055  0 / 0          -     -             tile placed for routes at 90%: kept
+H7     c63db8f    top    global route    +0.361  0        +0.049  8 / 9          -     (6.066 mm2)   H2 on the H6 tile
+H8     c63db8f    top    global route    +0.333  0        +0.064  7 / 7          -     (6.066 mm2)   H5 on the H6 tile: not kept
+H9     c63db8f    top    global route    -3.730  -26.81   +0.047  2 / 2          -     (6.066 mm2)   middle region 14.4 um wider: rejected
+H10    c63db8f    top    global route    +0.441  0        +0.055  24 / 31        -     (6.066 mm2)   middle region 28.8 um wider: rejected
+H11    c63db8f    top    global route    +0.385  0        +0.022  344 / 580      -     (6.066 mm2)   top placed for routes at 90%: rejected
+H12    c63db8f    top    global route    +0.389  0        +0.062  17 / 18        -     (6.066 mm2)   H8 placed for routes at 90%: rejected
+H13    c63db8f    top    global route    -       -        -       stopped        -     (6.066 mm2)   swelled after the zones: rejected
+H14    c63db8f    top    global route    +0.273  0        +0.059  17 / 22        -     (6.066 mm2)   channel ends held to 60%: rejected
+H15    c63db8f    top    global route    +0.285  0        +0.065  6 / 6          -     (6.066 mm2)   release floorplan on the H6 tile
+H16    c63db8f    top    slew repair     +0.582  0        +0.027  1 / 2          0     -             H7 routed without timing weights: kept
+H17    c63db8f    top    global route    +0.123  0        +0.065  6 / 6          -     (6.066 mm2)   H15 routed without timing weights
+H18    c63db8f    top    global route    +0.345  0        +0.066  12 / 13        -     (6.066 mm2)   cell-free strip east of the coverage
+H19    c63db8f    top    slew repair     +0.651  0        +0.043  0 / 0          0     -             clock rule on the root net only: kept
+H20    c63db8f    top    global route    +0.477  0        +0.047  0 / 0          -     (6.066 mm2)   H19 routed with timing weights
+H21    c63db8f    tile   route           +0.233  0        +0.041  0 / 0, 0 / 0   0     -             full route after repair: kept
+H21    c63db8f    top    slew repair     +0.454  0        +0.064  1 / 1, 0 / 0   0     -             full route after repair: kept
+H22    c63db8f    top    slew repair     +0.605  0        +0.037  2 / 2, 2 / 2   0     -             H21 with timing weights: rejected
+015    3cbebaf    tile   sign-off        +0.192  0        +0.053  0 / 0, 0 / 0   0     410,220       clean build, tile SIGNOFF PASS
+015    3cbebaf    top    sign-off        +0.341  0        +0.055  1 / 1, 0 / 0   0     983,564       clean build, top SIGNOFF OPEN (outline
+                                                                                                     goal)
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -79,6 +110,10 @@ The records of the runs are listed below.
 - ``012-clean-signoff.rst``: the first clean sign-off run of the release
   candidate, one setup miss at the top, and its repair.
 - ``013-release-signoff.rst``: the clean sign-off run of release 1.0.
+- ``014-route-overflow.rst``: the causes of the global routes' overflow and
+  the runs that removed it at both levels.
+- ``015-clean-signoff.rst``: the clean sign-off run of the build with global
+  routes free of overflow.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
