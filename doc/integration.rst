@@ -13,13 +13,13 @@ once for each camera. Its function and timing rules are given in the
 specification, and its ports, registers and reset behaviour in the interface
 specification.
 
-The layout and timing figures of these notes come from the flow build of
-commit ``a8abe46``, whose views were written by ``make handoff`` and read back
-by ``make check-handoff``. It is called the hand-off build below. The release
-build of commit ``71d0813`` (run 013) differs from it only in the slew repair
-stage, which also repairs setup: its final netlist holds 50,029 cells in the
-top against 49,969, with the same outline, pins and grid. Figures
-from other runs name their run, whose record is kept with the project's runs.
+The layout and timing figures of these notes come from the build of commit
+``3cbebaf`` (run 015), whose views were written by ``make handoff`` and read
+back by ``make check-handoff`` in its ``make signoff`` run. It is called the
+hand-off build below. Its placement, clock tree and routing differ from
+those of release 1.0 (run 013), and its outline, pins, power grid and scan
+chains are the same. Figures from other runs name their run, whose record
+is kept with the project's runs.
 
 2. Outline and pins
 ===================
@@ -118,8 +118,8 @@ TopMetal2, at their ends or along them.
 
 The static IR drop inside the macro is held within 3% of the supply per rail.
 Because the drops of the two levels add, 1% belongs to the tiles and 2% to
-the top's grid. The release sign-off run (run 013) measured 0.29% in the
-tile and 0.26% at the top, each level fed over its own supply pins. The
+the top's grid. The sign-off run of the hand-off build (run 015) measured
+0.30% in the tile and 0.26% at the top, each level fed over its own supply pins. The
 chip's own drop up to the TopMetal2 straps comes on top of these figures.
 
 4. Clock
@@ -140,9 +140,9 @@ macro's registers in the session that wrote each view.
 =======  ==================  =================  ===============
 corner   earliest (ns)       latest (ns)        mean (ns)
 =======  ==================  =================  ===============
-slow     1.473               2.885              2.516
-typical  0.995               1.891              1.652
-fast     0.703               1.285              1.136
+slow     0.380               2.895              2.743
+typical  0.308               1.999              1.880
+fast     0.260               1.458              1.366
 =======  ==================  =================  ===============
 
 4.2 Port budgets
@@ -168,7 +168,7 @@ from the ``clk_px`` pin. The hand-off SDC files give them as plain numbers
 against ``clk_px``, which is how they read with an ideal clock. For the
 budgets to hold as given, the chip's tree must bring ``clk_px`` to the macro
 pin earlier than to the neighbouring registers by the mean arrival of
-section 4.1 (2.516 ns at the slow corner in the hand-off build). With the
+section 4.1 (2.743 ns at the slow corner in the hand-off build). With the
 chip's clock propagated, the Liberty arcs already run from the pin and
 include the insertion delay.
 
@@ -238,7 +238,7 @@ result of the camera frame that follows is flagged late (section 7).
 Every accepted camera beat gives one result beat 10 cycles later, the same
 on every lane, from the camera beat at the west port to its result at the
 east port. This is the testbench's workload figure ``latency_cycles`` in the
-top's release sign-off run 013, and it is fixed by the pipeline of the
+top's sign-off run 015, and it is fixed by the pipeline of the
 specification, section 6.3. ``m_res_tuser[0]`` marks the first result of a
 frame and ``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
 
@@ -252,9 +252,9 @@ no defect information. The next frame starts clean.
 8. Power
 ========
 
-Power at the typical corner on the testbench's workload is 266.8 mW for the
-whole macro, each tile counted with the 27.6 mW of its own run (release
-sign-off run 013). Activity comes from a simulation without cell delays, so
+Power at the typical corner on the testbench's workload is 266.0 mW for the
+whole macro, each tile counted with the 27.3 mW of its own run (sign-off
+run 015). Activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 9. Test
@@ -381,12 +381,12 @@ the hand-off build). The band above the tiles, the channels, the halos and
 the read strips count as free core but hold no logic, and the renderer's
 zone overflows global routing above about 60% of its rows (run 011).
 
-The top holds 39,330 cells of its own against the estimate of 25,000, the 18
-SRAMs and the four tile instances included. The renderer takes 22,804 of
+The top holds 39,300 cells of its own against the estimate of 25,000, the 18
+SRAMs and the four tile instances included. The renderer takes 22,824 of
 them, mostly for its 2,048 written-word flags and four subrow engines that
 each take two records a cycle and hold a write queue of 9 entries
 (synthesized netlist of the hand-off build). The final netlist of the
-hand-off build holds 49,969 cells in the top, fill and decap cells not
+hand-off build holds 49,935 cells in the top, fill and decap cells not
 counted, because the layout adds tie cells, the clock tree and the buffers
 of timing and slew repair.
 
@@ -399,7 +399,7 @@ of the solver's gain-stage busy flag, and the gain table's collision hold,
 which legal streams never exercise. Both conclusions rest on reasoning, not
 on a proof.
 
-The GDS holds no metal fill, and the top's DRC in run 013 ran without the
+The GDS holds no metal fill, and the top's DRC in run 015 ran without the
 kit's extra rules, so the density rules are unchecked. The SRAM timing views of the kit's fast corner are at -55 C
 against -40 C for the cells, and sign-off uses them as given.
 

@@ -77,3 +77,26 @@ adjusted capacity and the unchecked density rules are described there too.
   query. The outline fell from 6.362 to 6.066 mm2.
 - Global routing is a stage of its own, and the hand-off views are built and
   read back by make.
+
+5. Changes after release 1.0
+============================
+
+The build of commit ``3cbebaf`` (run 015) has the RTL of release 1.0 and
+the changes listed below. Its ``make signoff`` run gave SIGNOFF PASS at the
+tile and SIGNOFF OPEN at the top, with the outline goal as the only open
+item, and all 11 own checks passed. The hand-off views of that run keep the
+outline, pins, power grid and scan chains of release 1.0. The release bars
+were not run on it.
+
+- The bench run ``frame_seam`` covers review case N4: a heavy last row of
+  one frame and a heavy row 0 or 1 of the next, with the camera frames back
+  to back, at the latest offer and one edge after it.
+- The coverage gap is kept free of cells, the tile is placed for routes at
+  90% of each gcell, only the root net of the top's clock tree has the
+  wide-spacing rule, and the global-route stage routes the top without
+  timing weights and routes the repaired design again in full. The routes
+  that the detailed router takes have no gcell over capacity at either
+  level (run 014).
+- The top's setup slack at sign-off rose from +0.174 ns to +0.341 ns and
+  its port-register skew fell from 0.678 ns to 0.369 ns at the slow corner.
+  The memory clock taps are uneven, as the README lists.

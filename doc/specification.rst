@@ -837,10 +837,17 @@ output, or 5.39 to 5.60 ns with the 5% derate. Of the 6.26 ns that remain
 after setup uncertainty, the read register's setup takes about 0.33 ns, which
 leaves 0.33 to 0.54 ns for the wire from DOUT. Each SRAM clock pin is
 therefore taken from an early tap of the tree, about 0.5 ns ahead of the mean
-register arrival, which adds that time to each read path. In the routed top
-the 18 SRAM clocks lead the register mean by 0.555 to 0.663 ns. The top's
+register arrival, which adds that time to each read path. A tap moves up the
+tree only to a net with room under the fanout limit, so the leads vary with
+the tree. At the clock-tree stage of run 015 the 14 memories west of the
+tiles lead the register mean by 0.456 to 1.618 ns, and the four fit-sum
+memories by 0.04 ns, because no net above their first taps had room. Their
+read paths meet the clock without the lead. The top's
 clock nets route on Metal4 and Metal5, because on Metal2 and Metal3 they
-detoured around crowded gcells and skewed the gated branches. Scan chains are
+detoured around crowded gcells and skewed the gated branches. Only the root
+net of the top's tree has the wide-spacing rule, which takes two tracks a
+net, because wide-spaced nets filled the last vertical tracks beside the
+coverage column. Scan chains are
 reordered after the clock tree so that registers of one clock leaf follow
 each other, which keeps hold buffers off the shift paths. The early clock
 also covers most of the macros' input hold time (0.87 ns at the slow corner
@@ -940,7 +947,8 @@ rows (79.38 um), buffer 0 mirrored below buffer 1. The pairs of subrows 0 to
 2 are stacked from the core bottom and the pair of subrow 3 hangs from the
 core top. The spare height of the column forms one gap (y = 990.62 to
 1,024.12 um), through which the renderer's nets cross between its cells on
-either side.
+either side. The gap holds no cells, so that all of its tracks serve those
+nets.
 
 Line buffers 0 and 1 form a pair of the same kind on the core bottom, and
 line buffer 4 and the gain table another at the core top. Line buffer 2
