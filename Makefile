@@ -228,6 +228,7 @@ clean-top:
 include $(ROOT)/checks/checks.mk
 -include $(ROOT)/flow/targets.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/eco/eco.mk
 
 SIGNOFF_JOBS ?= 6
 
