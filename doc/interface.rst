@@ -100,6 +100,13 @@ cycles for every lane. There is no ready signal. Between beats
 ``m_res_tdata``, ``m_res_tlast`` and ``m_res_tuser`` hold the values of the
 last beat, and they carry no meaning while ``m_res_tvalid`` is low.
 
+A pixel is flagged bright when its difference is at or above the bright
+threshold, and dark when the negated difference is at or above the dark
+threshold (specification, section 3.3). Release 1.0 flagged only
+differences strictly above the threshold. A threshold of 0 now flags a
+difference of 0, and with both thresholds at 0 a zero difference carries
+both flags.
+
 ``m_res_tuser[1]`` is high on every result of a camera frame whose reference
 frame waited while a beat with ``s_cam_tuser`` was dropped (specification,
 section 4.1). After a late abort it is also high on the results of the rows

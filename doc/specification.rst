@@ -119,9 +119,36 @@ With the region's gain ``g`` (U7.9) and offset ``o`` (S11.4):
 
   ``diff = gray - pred``  (11-bit signed)
 
-  ``bright = diff > T_bright``, ``dark = -diff > T_dark``
+  ``bright = diff >= T_bright``, ``dark = -diff >= T_dark``
 
 ``>>>`` is an arithmetic shift, so rounding is half up for both signs.
+
+A difference that reaches its threshold is a defect. Release 1.0 flagged
+only differences strictly above the threshold (``diff > T_bright`` and
+``-diff > T_dark``). A threshold of 0 now flags a difference of 0, and with
+both thresholds at 0 a zero difference is flagged both bright and dark.
+
+The testbench run ``frames`` ends with five frames that check the rule on
+every pixel of a beat, which covers both lanes of every tile (section 6.1).
+The frames hold no spans. Their blur is 0 and every refresh keeps the
+initial pair, which predicts each pixel at the initial offset in gray
+levels. Both thresholds of a frame are equal and written by configuration.
+Each frame puts the differences one below, at and one above its threshold,
+for both flags, on every pixel position, as listed in the following table.
+
+=========  ==========  ==========================================
+threshold  prediction  differences
+=========  ==========  ==========================================
+0          512         -1, 0 and 1
+1          512         -2 to 2
+341        512         -342 to -340 and 340 to 342
+1023       0           1022 and 1023 (bright only)
+1023       1023        -1023 and -1022 (dark only)
+=========  ==========  ==========================================
+
+A difference of 1024 or -1024, one above a threshold of 1023, cannot be
+reached, because gray and the prediction both lie in 0 to 1023. These two
+points are not tested.
 
 3.4 Running sums
 ----------------
