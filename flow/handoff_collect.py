@@ -66,9 +66,18 @@ for view, name, corner, copies, source in views:
 # Manifest
 # ----------------------------------------------------------------------------
 
+# A sign-off run writes its figures into runs/ before it builds the views,
+# and no view is made from a run record, so changes there leave the commit
+# clean. Any other changed tracked file marks it dirty.
 commit = subprocess.run(
-    ["git", "-C", arguments.root, "describe", "--always", "--dirty", "--abbrev=12"],
+    ["git", "-C", arguments.root, "describe", "--always", "--abbrev=12"],
     capture_output=True, text=True, check=True).stdout.strip()
+changed = subprocess.run(
+    ["git", "-C", arguments.root, "status", "--porcelain", "--untracked-files=no", "--", ".", ":(exclude)runs"],
+    capture_output=True, text=True, check=True).stdout.split("\n")
+changed = [line[3:] for line in changed if line.strip()]
+if changed:
+    commit += "-dirty"
 
 instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
@@ -124,5 +133,7 @@ with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as manifest:
         f"\nThe kit has one extraction rule set ({os.path.basename(arguments.rules)}), so each level\n"
         "has one SPEF, extracted at its nominal values, which serves the slow, typical and\n"
         "fast corners alike.\n")
+    if changed:
+        manifest.write(f"\nChanged against the commit: {', '.join(changed)}.\n")
 
 print(f"handoff: {len(views)} views in {arguments.handoff}, commit {commit}")
