@@ -3,7 +3,6 @@
 # ============================================================================
 
 CHECKS_DIR    := $(ROOT)/checks
-CHECKS_BUILD  := $(BUILD)/checks
 FAULTS_DIR    := $(ROOT)/tests/faults
 CHECK_THREADS ?= 4
 CHECK_STAGE   ?= place
@@ -11,6 +10,43 @@ OPENROAD      ?= openroad
 STA           ?= sta
 
 include $(TOOLS_DIR)/checks_tools.mk
+
+# ----------------------------------------------------------------------------
+# Build under check
+# ----------------------------------------------------------------------------
+
+# CHECK_RELEASE=1.1 points the checks at the ECO build: the ECO'd tile, the
+# release 1.0 top database with the 1.1 tile, and the patched source copy.
+# The ECO variables come from eco.mk, which is read later, so these expand
+# when used.
+CHECK_RELEASE := 1.0
+
+ifeq ($(CHECK_RELEASE),1.1)
+CHECKS_BUILD      := $(BUILD)/checks-eco
+CHECK_TILE_DIR     = $(ECO_TILE_DIR)
+CHECK_TILE_VIEWS   = $(ECO_VIEWS)
+CHECK_TOP_SYNTH    = $(ECO_TOP_DIR)/synth
+CHECK_SOURCES      = $(ECO_SRC)
+else ifeq ($(CHECK_RELEASE),1.0)
+CHECKS_BUILD      := $(BUILD)/checks
+CHECK_TILE_DIR     = $(TILE_DIR)
+CHECK_TILE_VIEWS   = $(TILE_VIEWS)
+CHECK_TOP_SYNTH    = $(TOP_DIR)/synth
+CHECK_SOURCES      = $(ROOT)
+else
+$(error CHECK_RELEASE is 1.0 or 1.1, not $(CHECK_RELEASE))
+endif
+
+CHECK_RTL      = $(patsubst $(ROOT)/%,$(CHECK_SOURCES)/%,$(RTL))
+CHECK_TILE_RTL = $(patsubst $(ROOT)/%,$(CHECK_SOURCES)/%,$(TILE_RTL))
+
+# Folder of each level's layout
+CHECK_LEVEL_DIR_rrc_tile = $(CHECK_TILE_DIR)
+CHECK_LEVEL_DIR_rrc_top  = $(TOP_DIR)
+
+# Paths in messages are given from the build folder, and project files from
+# the project's root
+shown = $(patsubst $(ROOT)/%,%,$(patsubst $(BUILD)/%,%,$(1)))
 
 # Level of each short name
 CHECK_LEVEL_tile := rrc_tile
@@ -20,7 +56,7 @@ CHECK_LEVEL_top  := rrc_top
 CHECK_FILTER := grep -v -e '^\[INFO' -e '^OpenROAD ' -e '^Features included' -e 'licens'
 
 # $(call check_layout,LEVEL) runs the floorplan check on the layout in CHECK_DEF
-check_layout = env LEVEL=$(1) DEF=$(CHECK_DEF) CONFIG=$(ROOT)/flow/$(1).cfg.tcl \
+check_layout = env LEVEL=$(1) DEF=$(CHECK_DEF) CONFIG=$(ROOT)/flow/$(1).cfg.tcl BUILD=$(BUILD) ROOT=$(ROOT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/floorplan.tcl
 
@@ -75,11 +111,12 @@ xcheck_files = mkdir -p $(1) && printf '%s\n' $(2) $(CHECKS_DIR)/sg13g2_slgcp_1.
   $(CHECKS_DIR)/rrc_xcheck_tb.sv $(XCHECK_LIBRARY) > $(1)/files.f
 
 check-xcheck:
-	@$(call xcheck_files,$(CHECKS_BUILD)/xcheck,$(RTL))
+	@$(call xcheck_files,$(CHECKS_BUILD)/xcheck,$(CHECK_RTL))
+	@echo "check-xcheck: RTL from $(call shown,$(CHECK_SOURCES)/rtl)"
 	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck); status=$$?; \
 	  grep -E '^(ERROR|FATAL).*|^xcheck:' $(CHECKS_BUILD)/xcheck/xcheck.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(CHECKS_BUILD)/xcheck/xcheck.log; then \
-	    echo "check-xcheck: failed, see $(CHECKS_BUILD)/xcheck/xcheck.log"; exit 1; fi
+	    echo "check-xcheck: failed, see $(call shown,$(CHECKS_BUILD))/xcheck/xcheck.log"; exit 1; fi
 
 # A copy of the result register file without the reset of m_res_tuser must
 # fail on exactly that output.
@@ -103,15 +140,16 @@ check-xcheck-fault:
 # ----------------------------------------------------------------------------
 
 # The tile is timed from its own netlist, so its abstract views stay out
-# $(call check_timing,SCRIPT)
-check_timing = env BUILD=$(BUILD) SDC=$(ROOT)/constraints/rrc_top.sdc MODE=func \
+# $(call check_timing,SCRIPT,SDC)
+check_timing = env BUILD=$(BUILD) ROOT=$(ROOT) TILE_DIR=$(CHECK_TILE_DIR) TOP_DIR=$(TOP_DIR) \
+  REPORT_DIR=$(CHECKS_BUILD) SDC=$(2) MODE=func \
   LIBS_SLOW="$(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))" \
   LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \
   $(STA) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/$(1)
 
 check-port-skew check-tile-links check-flat-timing: check-%:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(call check_timing,$(subst -,_,$*).tcl) > $(CHECKS_BUILD)/$*.log 2>&1; \
+	@$(call check_timing,$(subst -,_,$*).tcl,$(ROOT)/constraints/rrc_top.sdc) > $(CHECKS_BUILD)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|info|Error)|passed,' $(CHECKS_BUILD)/$*.log; exit $$status
 
 .PHONY: check-port-skew check-tile-links check-flat-timing
@@ -121,10 +159,7 @@ check-port-skew check-tile-links check-flat-timing: check-%:
 check-flat-timing-fault:
 	@mkdir -p $(CHECKS_BUILD)
 	@python3 $(FAULTS_DIR)/flat_timing_damage.py $(ROOT)/constraints/rrc_top.sdc $(CHECKS_BUILD)/rrc_top_damaged.sdc
-	@env BUILD=$(BUILD) SDC=$(CHECKS_BUILD)/rrc_top_damaged.sdc MODE=func \
-	  LIBS_SLOW="$(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))" \
-	  LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \
-	  $(STA) -no_init -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_fault.log 2>&1; \
+	@$(call check_timing,flat_timing.tcl,$(CHECKS_BUILD)/rrc_top_damaged.sdc) > $(CHECKS_BUILD)/flat_timing_fault.log 2>&1; \
 	  status=$$?; grep -E '^FAIL  setup slow' $(CHECKS_BUILD)/flat_timing_fault.log; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL  setup slow' $(CHECKS_BUILD)/flat_timing_fault.log; then \
 	    echo "check-flat-timing-fault: failed as expected"; else echo "check-flat-timing-fault: the damaged constraints passed"; exit 1; fi

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load_timing.tcl
 
-set report_dir $::env(BUILD)/checks
+set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 # Worst slack of one check at one corner, read back from its report
@@ -15,10 +15,10 @@ proc corner_slack {kind corner} {
   set text [read [set channel [open $file]]]
   close $channel
   if {![regexp {(-?[0-9]+\.[0-9]+)\s+slack} $text -> slack]} {
-    result 0 "$kind $corner" "no slack in $file"
+    result 0 "$kind $corner" "no slack in [shown $file]"
     return
   }
-  result [expr {$slack >= 0}] "$kind $corner" "worst slack $slack ns, path in $file"
+  result [expr {$slack >= 0}] "$kind $corner" "worst slack $slack ns, path in [shown $file]"
 }
 
 # ----------------------------------------------------------------------------

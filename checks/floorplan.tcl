@@ -39,13 +39,23 @@ proc finish {} {
   exit [expr {$::failed > 0}]
 }
 
+# Build files are named from the build folder, project files from the root
+proc shown {path} {
+  foreach name {BUILD ROOT} {
+    if {[info exists ::env($name)] && [string first $::env($name)/ $path] == 0} {
+      return [string range $path [string length $::env($name)/] end]
+    }
+  }
+  return $path
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
 foreach name {DEF CONFIG TECH_LEF CELL_LEF} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    result 0 "input $name" "missing: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}]"
+    result 0 "input $name" "missing: [expr {[info exists ::env($name)] ? [shown $::env($name)] : {not set}}]"
     finish
   }
 }
@@ -53,14 +63,14 @@ foreach name {DEF CONFIG TECH_LEF CELL_LEF} {
 # Flow settings are read into a namespace of their own
 namespace eval flow {}
 namespace eval flow [list source $::env(CONFIG)]
-note "settings" $::env(CONFIG)
+note "settings" [shown $::env(CONFIG)]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : {}}]
 foreach lef $macro_lefs {
   if {![file exists $lef]} {
-    result 0 "input macro LEF" "missing: $lef"
+    result 0 "input macro LEF" "missing: [shown $lef]"
     finish
   }
   read_lef $lef
@@ -71,7 +81,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-note "layout" "$def ([$block getName], [llength [$block getInsts]] instances)"
+note "layout" "[shown $def] ([$block getName], [llength [$block getInsts]] instances)"
 note "views" "[llength $macro_lefs] macro LEFs besides the technology and cells"
 
 if {[$block getName] ne $level} {

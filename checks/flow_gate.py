@@ -85,6 +85,10 @@ def read_facts(paths):
 def check_level(gate, short, level_dir, facts_dir, modes):
     prefix = f"flow-{short}"
 
+    # Paths are given from the build folder that holds the level
+    def shown(path):
+        return os.path.relpath(path, os.path.dirname(os.path.abspath(level_dir)))
+
     # The last routed stage: the slew repair where the level has one
     stage = "eco" if os.path.exists(os.path.join(level_dir, "eco", "eco.slack.rpt")) else "route"
     route = os.path.join(level_dir, stage)
@@ -97,14 +101,14 @@ def check_level(gate, short, level_dir, facts_dir, modes):
         slack = {}
     for key, side in (("setup", "max"), ("hold", "min")):
         if side not in slack:
-            gate.result(f"{prefix}-{key}", False, f"no {key} slack in {slack_file}")
+            gate.result(f"{prefix}-{key}", False, f"no {key} slack in {shown(slack_file)}")
         else:
             gate.result(f"{prefix}-{key}", slack[side] >= 0, f"worst slack {slack[side]:.3f} ns")
 
     # Router violations
     drc_file = os.path.join(route, f"{stage}.drc.rpt")
     if not os.path.exists(drc_file):
-        gate.result(f"{prefix}-drc", False, f"{drc_file} is missing")
+        gate.result(f"{prefix}-drc", False, f"{shown(drc_file)} is missing")
     else:
         violations = sum(1 for line in open(drc_file) if line.startswith("violation type"))
         gate.result(f"{prefix}-drc", violations == 0, f"{violations} router violations")
@@ -114,7 +118,7 @@ def check_level(gate, short, level_dir, facts_dir, modes):
     missing = [path for _, path in paths if not os.path.exists(path)]
     if missing:
         for name in FACTS:
-            gate.result(f"{prefix}-{name}", False, f"{' '.join(missing)} is missing")
+            gate.result(f"{prefix}-{name}", False, f"{' '.join(shown(path) for path in missing)} is missing")
         return
     facts = read_facts(paths)
     for name in FACTS:

@@ -6,6 +6,8 @@
 # short of routed netlists with parasitics at both levels fails the check.
 set build     $::env(BUILD)
 set stages    {eco route cts place}
+set level_dir(rrc_tile) $::env(TILE_DIR)
+set level_dir(rrc_top)  $::env(TOP_DIR)
 set complete  1
 set passed    0
 set failed    0
@@ -29,9 +31,19 @@ proc finish {} {
   exit [expr {$::failed > 0}]
 }
 
+# Build files are named from the build folder, project files from the root
+proc shown {path} {
+  foreach base [list $::build $::env(ROOT)] {
+    if {[string first $base/ $path] == 0} {
+      return [string range $path [string length $base/] end]
+    }
+  }
+  return $path
+}
+
 proc level_stage {level} {
   foreach stage $::stages {
-    if {[file exists $::build/$level/$stage/$stage.v]} {
+    if {[file exists $::level_dir($level)/$stage/$stage.v]} {
       return $stage
     }
   }
@@ -48,7 +60,7 @@ define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env(LIBS_[string toupper $corner]) {
     if {![file exists $library]} {
-      result 0 "input library" "missing: $library"
+      result 0 "input library" "missing: [shown $library]"
       finish
     }
     read_liberty -corner $corner $library
@@ -62,16 +74,16 @@ foreach corner {slow fast} {
 foreach level {rrc_tile rrc_top} {
   set stage [level_stage $level]
   if {$stage eq ""} {
-    result 0 "input $level" "no netlist under $build/$level"
+    result 0 "input $level" "no netlist under [shown $level_dir($level)]"
     finish
   }
-  set netlist($level) $build/$level/$stage/$stage.v
-  set spef($level)    $build/$level/$stage/$stage.spef
+  set netlist($level) $level_dir($level)/$stage/$stage.v
+  set spef($level)    $level_dir($level)/$stage/$stage.spef
   read_verilog $netlist($level)
-  note "netlist $level" $netlist($level)
+  note "netlist $level" [shown $netlist($level)]
   if {$stage ni {eco route}} {
     set complete 0
-    note "not read" "$build/$level/route/route.v (missing)"
+    note "not read" "[shown $level_dir($level)/route/route.v] (missing)"
   }
 }
 link_design rrc_top
@@ -82,7 +94,7 @@ note "tiles" "[llength $tiles] instances linked to the tile netlist"
 foreach level {rrc_tile rrc_top} {
   if {![file exists $spef($level)]} {
     set complete 0
-    note "not read" "$spef($level) (missing), wires of $level are ideal"
+    note "not read" "[shown $spef($level)] (missing), wires of $level are ideal"
     continue
   }
   if {$level eq "rrc_top"} {
@@ -92,7 +104,7 @@ foreach level {rrc_tile rrc_top} {
       read_spef -path $tile $spef($level)
     }
   }
-  note "parasitics $level" $spef($level)
+  note "parasitics $level" [shown $spef($level)]
 }
 
 # ----------------------------------------------------------------------------
@@ -103,7 +115,7 @@ foreach level {rrc_tile rrc_top} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-note "constraints" $::env(SDC)
+note "constraints" [shown $::env(SDC)]
 
 result $complete "routed inputs" \
   [expr {$complete ? "netlists and parasitics of both levels" : "figures below rest on unrouted or unextracted levels"}]

@@ -19,6 +19,17 @@ SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-po
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
                   check-equiv-top check-handoff
 
+# The own checks of the ECO build are the same targets pointed at it. The
+# floorplan checks stay with release 1.0, because the ECO keeps both
+# floorplans and the ECO'd tile has no placed stage.
+ECO_CHECKS := check-xcheck check-equiv-tile check-equiv-top check-scan-tile check-scan-top \
+              check-tile-links check-flat-timing check-port-skew
+
+$(ECO_CHECKS:%=%-eco): %-eco:
+	@$(MAKE) --no-print-directory $* CHECK_RELEASE=1.1 RELEASE=1.1
+
+.PHONY: $(ECO_CHECKS:%=%-eco)
+
 # $(call signoff_item,NAME,COMMAND) runs one item and adds its summary line.
 # A dry run (make -n) still runs the lines that call make, so there the
 # item is the bare command and the sub-make only prints.
@@ -130,23 +141,31 @@ EQUIV_LIBS_rrc_top      := $(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))
 EQUIV_BOX_PINS_rrc_tile :=
 EQUIV_BOX_PINS_rrc_top  := rrc_tile.scan_in rrc_tile.scan_out
 
+# Reference sources and synthesis steps of each level
+EQUIV_RTL_rrc_tile   = $(CHECK_TILE_RTL)
+EQUIV_RTL_rrc_top    = $(CHECK_RTL)
+EQUIV_HINTS_rrc_tile = $(CHECK_TILE_DIR)/synth/stages
+EQUIV_HINTS_rrc_top  = $(CHECK_TOP_SYNTH)/stages
+
 # The last netlist of a level
-last_netlist = $(BUILD)/$(1)/$(FINAL_STAGE_$(1))/$(FINAL_STAGE_$(1)).v
+last_netlist = $(CHECK_LEVEL_DIR_$(1))/$(FINAL_STAGE_$(1))/$(FINAL_STAGE_$(1)).v
 
 # $(call equiv_proof,NAME,LEVEL,NETLIST) proves the netlist equal to the
 # RTL of the level in build/checks/equiv/NAME, whose path is resolved first
 define equiv_proof
 dir=$$(readlink -m $(CHECKS_BUILD))/equiv/$(1); rm -rf $$dir; mkdir -p $$dir/in; \
-  test -f $(3) || { echo "$(1): no netlist $(3)"; exit 1; }; \
-  cp -r $(BUILD)/$(2)/synth/stages $$dir/in/stages && \
+  test -f $(3) || { echo "$(1): no netlist $(call shown,$(3))"; exit 1; }; \
+  echo "$(1): RTL from $(call shown,$(dir $(firstword $(EQUIV_RTL_$(2))))), steps from $(call shown,$(EQUIV_HINTS_$(2)))"; \
+  cp -r $(EQUIV_HINTS_$(2)) $$dir/in/stages && \
   $(call equiv_reference,$(2),$$dir) > $$dir/reference.log 2>&1 || \
     { tail -n 5 $$dir/reference.log; echo "$(1): no reference"; exit 1; }; \
   $(call equiv_job,$(2),$$dir,$(3)) || exit 1; \
   start=$$(date +%s); (cd $$dir && $(EQUIV_RUN)) > $$dir/proof.out 2>&1; status=$$?; \
   grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$dir/proof.out | tail -1; \
   if [ $$status -ne 0 ]; then \
-    echo "$(1): $(3) not proved after $$(( $$(date +%s) - start )) s, see $$dir/proof.out"; exit 1; fi; \
-  echo "$(1): PASS, $(3) equal to the RTL in $$(( $$(date +%s) - start )) s"
+    echo "$(1): $(call shown,$(3)) not proved after $$(( $$(date +%s) - start )) s, see $(call shown,$(CHECKS_BUILD))/equiv/$(1)/proof.out"; \
+    exit 1; fi; \
+  echo "$(1): PASS, $(call shown,$(3)) equal to the RTL in $$(( $$(date +%s) - start )) s"
 endef
 
 check-equiv: check-equiv-tile check-equiv-top
@@ -185,10 +204,10 @@ $(SCAN_MODELS): $(CELL_LIB_SLOW)
 	@mkdir -p $(dir $@)
 	@$(YOSYS) -q -p "read_liberty -ignore_miss_func $(CELL_LIB_SLOW); write_verilog -noattr $@" > $@.log 2>&1
 
-SCAN_NETLIST_rrc_tile := $(TILE_DIR)/route/route.v
+SCAN_NETLIST_rrc_tile  = $(CHECK_TILE_DIR)/route/route.v
 SCAN_NETLIST_rrc_top  := $(TOP_DIR)/eco/eco.v
 SCAN_TILE_rrc_tile    :=
-SCAN_TILE_rrc_top     := $(TILE_DIR)/route/route.v
+SCAN_TILE_rrc_top      = $(CHECK_TILE_DIR)/route/route.v
 SCAN_LIBRARY_rrc_tile :=
 SCAN_LIBRARY_rrc_top  := $(XCHECK_LIBRARY)
 
@@ -205,11 +224,12 @@ check-scan: check-scan-tile check-scan-top
 check-scan-tile check-scan-top: check-scan-%: $(SCAN_MODELS)
 	@dir=$(SCAN_DIR)/$*; mkdir -p $$dir; rm -f $$dir/chains.args; \
 	  $(call scan_trace,$(CHECK_LEVEL_$*),$(SCAN_NETLIST_$(CHECK_LEVEL_$*)),$$dir) || exit 1; \
+	  echo "check-scan-$*: $(call shown,$(SCAN_NETLIST_$(CHECK_LEVEL_$*)) $(SCAN_TILE_$(CHECK_LEVEL_$*)))"; \
 	  $(call scan_files,$$dir,$(CHECK_LEVEL_$*),$(SCAN_NETLIST_$(CHECK_LEVEL_$*))); \
 	  $(call scan_sim,$$dir,$(CHECK_LEVEL_$*)); status=$$?; \
 	  grep -E '^scan:|^(ERROR|FATAL)' $$dir/scan.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^scan: PASS' $$dir/scan.log; then \
-	    echo "check-scan-$*: failed, see $$dir/scan.log"; exit 1; fi
+	    echo "check-scan-$*: failed, see $(call shown,$(SCAN_DIR))/$*/scan.log"; exit 1; fi
 
 # A copy of the tile netlist with chain 3 cut in the middle must fail the
 # trace, and the bench with the intact lengths must fail on that chain alone.
