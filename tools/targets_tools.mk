@@ -12,7 +12,7 @@ EQUIV_WALL_S ?= 1800
 # from the RTL of the level, without the scan outputs
 equiv_reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
   $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out --threads $(CHECK_THREADS) \
-  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(RTL_$(1))
+  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(EQUIV_RTL_$(1))
 
 # $(call equiv_job,LEVEL,DIR,NETLIST) copies the netlist without the scan
 # outputs and writes the job file
