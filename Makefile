@@ -240,7 +240,7 @@ ci-bench:
 
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault
+    check-scan-fault flow-gate-fault handoff-1.0 check-handoff-1.0 check-handoff-fault-1.0
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench

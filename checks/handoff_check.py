@@ -13,6 +13,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--work", required=True)
+parser.add_argument("--build", required=True, help="build folder, from which paths are given")
 parser.add_argument("--level", action="append", required=True)
 parser.add_argument("--lef", action="append", default=[], help="LEVEL=PATH in place of the folder's LEF")
 parser.add_argument("--gds", required=True)
@@ -56,6 +57,11 @@ def view(name):
     return os.path.join(arguments.handoff, name)
 
 
+def shown(path):
+    relative = os.path.relpath(os.path.abspath(path), os.path.abspath(arguments.build))
+    return path if relative.startswith("..") else relative
+
+
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
@@ -64,7 +70,7 @@ def read_lef(path, level):
     text = open(path).read()
     macro = re.search(rf"^MACRO\s+{level}\b(.*?)^END\s+{level}\b", text, re.M | re.S)
     if not macro:
-        fail("lef", f"{path} has no macro {level}")
+        fail("lef", f"{shown(path)} has no macro {level}")
     body = macro.group(1)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
     origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body, re.M)
@@ -111,7 +117,7 @@ def read_liberty(path, level):
     library = liberty_groups(open(path).read())["children"][0]
     cells = [group for group in library["children"] if group["kind"] == "cell" and group["name"] == level]
     if not cells:
-        fail("liberty", f"{path} has no cell {level}")
+        fail("liberty", f"{shown(path)} has no cell {level}")
     pins = {}
     supplies = set()
     clock = None
@@ -125,7 +131,7 @@ def read_liberty(path, level):
         elif group["kind"] == "bus":
             bits = [child for child in group["children"] if child["kind"] == "pin"]
             if not bits:
-                fail("liberty", f"{path}: bus {group['name']} lists no pins")
+                fail("liberty", f"{shown(path)}: bus {group['name']} lists no pins")
             for bit in bits:
                 pins[bit["name"]] = bit["attributes"].get("direction", group["attributes"].get("direction", ""))
     return {"library": library, "pins": pins, "supplies": supplies, "clock": clock}
@@ -135,7 +141,7 @@ def read_ports(path, level):
     text = open(path).read()
     module = re.search(rf"^module\s+{level}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        fail("netlist", f"{path} has no module {level}")
+        fail("netlist", f"{shown(path)} has no module {level}")
     order = [name.strip().lstrip("\\") for name in module.group(1).split(",")]
     declared = {}
     for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\?\S+)\s*;", module.group(2), re.M):
@@ -148,7 +154,7 @@ def read_ports(path, level):
             declared[name] = [(f"{name}[{bit}]", direction) for bit in range(int(high), int(low) + step, step)]
     missing = [name for name in order if name not in declared]
     if missing:
-        fail("netlist", f"{path}: ports without a direction: {', '.join(missing[:5])}")
+        fail("netlist", f"{shown(path)}: ports without a direction: {', '.join(missing[:5])}")
     return order, declared
 
 
@@ -185,7 +191,8 @@ def insertion_delays(liberty, level, corner):
 
 manifest = view("MANIFEST")
 if not os.path.isfile(manifest):
-    fail("files", f"no manifest {manifest}")
+    fail("files", f"no manifest {shown(manifest)}")
+print(f"info  {'views':<18} {shown(arguments.handoff)}: {open(manifest).readline().strip()}")
 names = re.findall(r"\s(rrc_\w+\.(?:gds|lef|lib|v|spef|sdc))\s", open(manifest).read())
 empty = [name for name in names if not os.path.isfile(view(name)) or os.path.getsize(view(name)) == 0]
 if not names or empty:
@@ -317,13 +324,13 @@ for level in arguments.level:
         paths = len(re.findall(r"slack \((?:MET|VIOLATED)\)", text))
         if status != 0 or errors or len(found) != 1 or paths < 2:
             fail("timing", f"{level} {corner} {mode}: exit {status}, {paths} reported paths, "
-                           f"{(errors or ['no error line'])[0][:200]}, see {log}")
+                           f"{(errors or ['no error line'])[0][:200]}, see {shown(log)}")
         try:
             setup, hold = (float(value) for value in found[0])
         except ValueError:
-            fail("timing", f"{level} {corner} {mode}: slack {found[0]}, see {log}")
+            fail("timing", f"{level} {corner} {mode}: slack {found[0]}, see {shown(log)}")
         if not all(math.isfinite(value) and abs(value) < 1e3 for value in (setup, hold)):
-            fail("timing", f"{level} {corner} {mode}: slack {setup} and {hold} ns, see {log}")
+            fail("timing", f"{level} {corner} {mode}: slack {setup} and {hold} ns, see {shown(log)}")
         ok("timing", f"{level} {corner} {mode}: wrapper setup {setup:+.3f} ns, hold {hold:+.3f} ns")
 
 print(f"check-handoff: {passed} passed, 0 failed")

@@ -2,6 +2,7 @@
 # handoff_damage.py : copy of a LEF abstract without one pin
 # ============================================================================
 
+import os
 import re
 import sys
 
@@ -11,7 +12,7 @@ text = open(source).read()
 block = re.compile(rf"^\s*PIN\s+{re.escape(pin)}\s*$.*?^\s*END\s+{re.escape(pin)}\s*$\n", re.M | re.S)
 damaged, count = block.subn("", text)
 if count != 1:
-    raise SystemExit(f"handoff_damage: pin {pin} found {count} times in {source}")
+    raise SystemExit(f"handoff_damage: pin {pin} found {count} times in {os.path.basename(source)}")
 
 open(target, "w").write(damaged)
-print(f"handoff_damage: {target} without pin {pin}")
+print(f"handoff_damage: copy of {os.path.basename(source)} without pin {pin}")

@@ -2,9 +2,33 @@
 # handoff.mk : hand-off views of both levels and their read-back check
 # ============================================================================
 
-HANDOFF_DIR     := $(BUILD)/handoff
+# make handoff builds the views of release 1.1, the ECO build, into
+# build/handoff. make handoff RELEASE=1.0, or make handoff-1.0, builds those
+# of release 1.0 into build/handoff-1.0. The read-back check follows RELEASE
+# in the same way.
+RELEASE := 1.1
+
+ifeq ($(RELEASE),1.1)
+HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_CHECKS_DIR := $(BUILD)/checks-eco
+HANDOFF_TILE       := rrc_tile-eco
+HANDOFF_TOP_LAYOUT := rrc_top-eco
+HANDOFF_TOP_SYNTH  := rrc_top-eco
+HANDOFF_AFTER      := eco
+else ifeq ($(RELEASE),1.0)
+HANDOFF_DIR        := $(BUILD)/handoff-1.0
+HANDOFF_CHECKS_DIR := $(BUILD)/checks
+HANDOFF_TILE       := rrc_tile
+HANDOFF_TOP_LAYOUT := rrc_top
+HANDOFF_TOP_SYNTH  := rrc_top
+HANDOFF_AFTER      := final-top abstract-tile final-tile
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_FROM    := $(FINAL_FROM_top)
+HANDOFF_VIEWS   := $(BUILD)/$(HANDOFF_TILE)/abstract
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS ?= 4
@@ -15,18 +39,21 @@ LAYOUT_PYTHON   ?= $(PYTHON_EXE)
 # Views
 # ----------------------------------------------------------------------------
 
-handoff-flow: final-top abstract-tile final-tile
+handoff-flow: $(HANDOFF_AFTER)
 
-# One session for each corner, the LEF from the slow one
+# One session for each corner, the LEF from the slow one. The top's database
+# is that of release 1.0 in both releases, read with the tile views of the
+# release.
 HANDOFF_TIMING := $(HANDOFF_CORNERS:%=handoff-timing-%)
 
 $(HANDOFF_TIMING): handoff-timing-%: handoff-flow
 	@mkdir -p $(HANDOFF_DIR)
 	@$(RUN_STAGE) $(HANDOFF_LOGS)/rrc_top_$* $(LAYOUT_INPUTS) $(ROOT)/flow/handoff_views.tcl \
-	  $(ROOT)/flow/rrc_top.cfg.tcl $(ROOT)/constraints/rrc_top.sdc $(LEVEL_INPUTS_rrc_top) \
+	  $(ROOT)/flow/rrc_top.cfg.tcl $(ROOT)/constraints/rrc_top.sdc $(subst $(TILE_VIEWS),$(HANDOFF_VIEWS),$(LEVEL_INPUTS_rrc_top)) \
 	  $(TOP_DIR)/$(HANDOFF_FROM)/inputs.sha256 -- \
-	  $(call layout_env,rrc_top) CORNER=$* TIMING_VIEW=1 HANDOFF_FROM=$(HANDOFF_FROM) \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) $(ROOT)/flow/handoff_views.tcl
+	  $(subst $(TILE_VIEWS),$(HANDOFF_VIEWS),$(call layout_env,rrc_top)) CORNER=$* TIMING_VIEW=1 \
+	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(PNR_RUN) $(ROOT)/flow/handoff_views.tcl
 	@test -s $(HANDOFF_DIR)/rrc_top_$*.lib || { echo "handoff: rrc_top_$*.lib missing, remove $(HANDOFF_LOGS)/rrc_top_$*"; exit 1; }
 
 # Constraints of both levels and modes without the sign-off helper
@@ -38,19 +65,24 @@ handoff-sdc:
 
 handoff: $(HANDOFF_TIMING) handoff-sdc
 	@$(PYTHON) $(ROOT)/flow/handoff_collect.py --build $(BUILD) --handoff $(HANDOFF_DIR) --root $(ROOT) \
-	  --top-from $(HANDOFF_FROM) --tile-from $(FINAL_FROM_tile) --rules $(PLATFORM)/rcx_patterns.rules
+	  --release $(RELEASE) --top-from $(HANDOFF_FROM) --tile $(HANDOFF_TILE) --tile-from $(FINAL_FROM_tile) \
+	  --top-layout $(HANDOFF_TOP_LAYOUT) --top-synth $(HANDOFF_TOP_SYNTH) --rules $(PLATFORM)/rcx_patterns.rules
 
-.PHONY: handoff handoff-flow handoff-sdc $(HANDOFF_TIMING)
+# Release 1.0 by name
+handoff-1.0 check-handoff-1.0 check-handoff-fault-1.0: %-1.0:
+	@$(MAKE) --no-print-directory $* RELEASE=1.0
+
+.PHONY: handoff handoff-flow handoff-sdc $(HANDOFF_TIMING) handoff-1.0 check-handoff-1.0 check-handoff-fault-1.0
 
 # ----------------------------------------------------------------------------
 # Read-back check
 # ----------------------------------------------------------------------------
 
-HANDOFF_CHECK := $(CHECKS_BUILD)/handoff
-HANDOFF_FAULT := $(CHECKS_BUILD)/handoff_fault
+HANDOFF_CHECK := $(HANDOFF_CHECKS_DIR)/handoff
+HANDOFF_FAULT := $(HANDOFF_CHECKS_DIR)/handoff_fault
 
 # $(call handoff_check,WORK,OPTIONS) reads the views back in fresh sessions
-handoff_check = $(PYTHON) $(CHECKS_DIR)/handoff_check.py --handoff $(HANDOFF_DIR) --work $(1) \
+handoff_check = $(PYTHON) $(CHECKS_DIR)/handoff_check.py --handoff $(HANDOFF_DIR) --work $(1) --build $(BUILD) \
   --level rrc_top --level rrc_tile --gds $(HANDOFF_DIR)/rrc_top.gds \
   --layout-python "$(LAYOUT_PYTHON)" --timer "$(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit" \
   --tech-lef $(TECH_LEF) --cell-lib slow=$(CELL_LIB_SLOW) --cell-lib typ=$(CELL_LIB_TYP) \

@@ -12,15 +12,20 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True)
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--root", required=True)
+parser.add_argument("--release", required=True)
 parser.add_argument("--top-from", required=True)
+parser.add_argument("--tile", required=True, help="folder of the tile level in the build")
 parser.add_argument("--tile-from", required=True)
+parser.add_argument("--top-layout", required=True, help="level folder of the top's GDS")
+parser.add_argument("--top-synth", required=True, help="level folder of the top's synthesized netlist")
 parser.add_argument("--rules", required=True)
 arguments = parser.parse_args()
 
 top_stage = arguments.top_from
 tile_stage = arguments.tile_from
 top = f"rrc_top/{top_stage}"
-tile = f"rrc_tile/{tile_stage}"
+tile = f"{arguments.tile}/{tile_stage}"
+abstract = f"{arguments.tile}/abstract"
 corners = "slow typ fast"
 
 # ----------------------------------------------------------------------------
@@ -29,24 +34,27 @@ corners = "slow typ fast"
 
 # Each view as (view, file, corner, copies, source). A view with copies is
 # the concatenation of those build files. The others were written by the
-# sessions of the hand-off target from the named source.
+# sessions of the hand-off target from the named source, the top's timing
+# with the tile views of the release.
+top_views = f"{top} + {abstract}"
 views = [
-    ("top layout",          "rrc_top.gds",        "-",     ["rrc_top/final/final.gds"], None),
+    ("top layout",          "rrc_top.gds",        "-",     [f"{arguments.top_layout}/final/final.gds"], None),
     ("top abstract",        "rrc_top.lef",        "-",     [], top),
-    ("top timing",          "rrc_top_slow.lib",   "slow",  [], top),
-    ("top timing",          "rrc_top_typ.lib",    "typ",   [], top),
-    ("top timing",          "rrc_top_fast.lib",   "fast",  [], top),
+    ("top timing",          "rrc_top_slow.lib",   "slow",  [], top_views),
+    ("top timing",          "rrc_top_typ.lib",    "typ",   [], top_views),
+    ("top timing",          "rrc_top_fast.lib",   "fast",  [], top_views),
     ("top netlist, final",  "rrc_top_final.v",    "-",     [f"{tile}/{tile_stage}.v", f"{top}/{top_stage}.v"], None),
-    ("top netlist, synth",  "rrc_top_synth.v",    "-",     ["rrc_tile/synth/netlist.v", "rrc_top/synth/netlist.v"], None),
+    ("top netlist, synth",  "rrc_top_synth.v",    "-",
+     [f"{arguments.tile}/synth/netlist.v", f"{arguments.top_synth}/synth/netlist.v"], None),
     ("top parasitics",      "rrc_top.spef",       corners, [f"{top}/{top_stage}.spef"], None),
     ("top constraints",     "rrc_top_func.sdc",   "-",     [], "constraints/rrc_top.sdc, MODE=func"),
     ("top constraints",     "rrc_top_shift.sdc",  "-",     [], "constraints/rrc_top.sdc, MODE=shift"),
-    ("tile abstract",       "rrc_tile.lef",       "-",     ["rrc_tile/abstract/rrc_tile.lef"], None),
-    ("tile timing",         "rrc_tile_slow.lib",  "slow",  ["rrc_tile/abstract/rrc_tile_slow.lib"], None),
-    ("tile timing",         "rrc_tile_typ.lib",   "typ",   ["rrc_tile/abstract/rrc_tile_typ.lib"], None),
-    ("tile timing",         "rrc_tile_fast.lib",  "fast",  ["rrc_tile/abstract/rrc_tile_fast.lib"], None),
+    ("tile abstract",       "rrc_tile.lef",       "-",     [f"{abstract}/rrc_tile.lef"], None),
+    ("tile timing",         "rrc_tile_slow.lib",  "slow",  [f"{abstract}/rrc_tile_slow.lib"], None),
+    ("tile timing",         "rrc_tile_typ.lib",   "typ",   [f"{abstract}/rrc_tile_typ.lib"], None),
+    ("tile timing",         "rrc_tile_fast.lib",  "fast",  [f"{abstract}/rrc_tile_fast.lib"], None),
     ("tile netlist, final", "rrc_tile_final.v",   "-",     [f"{tile}/{tile_stage}.v"], None),
-    ("tile netlist, synth", "rrc_tile_synth.v",   "-",     ["rrc_tile/synth/netlist.v"], None),
+    ("tile netlist, synth", "rrc_tile_synth.v",   "-",     [f"{arguments.tile}/synth/netlist.v"], None),
     ("tile parasitics",     "rrc_tile.spef",      corners, [f"{tile}/{tile_stage}.spef"], None),
     ("tile constraints",    "rrc_tile_func.sdc",  "-",     [], "constraints/rrc_tile.sdc, MODE=func"),
     ("tile constraints",    "rrc_tile_shift.sdc", "-",     [], "constraints/rrc_tile.sdc, MODE=shift"),
@@ -115,18 +123,19 @@ def size(name):
 def stage(path):
     parts = path.split("/")
     stamp = os.path.join(arguments.build, *parts[:2], "inputs.sha256")
-    if parts[0] not in ("rrc_top", "rrc_tile") or not os.path.isfile(stamp):
+    if not parts[0].startswith(("rrc_top", "rrc_tile")) or not os.path.isfile(stamp):
         return path
     return f"{path} ({open(stamp).read().strip()[:8]})"
 
 
 rows = [("view", "file", "source", "commit", "corner", "size")]
 for view, name, corner, copies, source in views:
-    label = stage(source) if source else " + ".join(stage(path) for path in copies)
+    label = " + ".join(stage(path) for path in (source.split(" + ") if source else copies))
     rows.append((view, name, label, commit, corner, size(name)))
 
 widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
 with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as manifest:
+    manifest.write(f"Boirota-RRC release {arguments.release}, hand-off views of commit {commit}\n\n")
     for row in rows:
         manifest.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
     manifest.write(
@@ -136,4 +145,4 @@ with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as manifest:
     if changed:
         manifest.write(f"\nChanged against the commit: {', '.join(changed)}.\n")
 
-print(f"handoff: {len(views)} views in {arguments.handoff}, commit {commit}")
+print(f"handoff: release {arguments.release}, {len(views)} views in {arguments.handoff}, commit {commit}")

@@ -17,13 +17,13 @@ YOSYS       ?= yosys
 SIGNOFF_LOGS   := $(SIGNOFF_DIR)/logs
 SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-port-skew \
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
-                  check-equiv-top check-handoff
+                  check-equiv-top check-handoff-1.0
 
 # The own checks of the ECO build are the same targets pointed at it. The
 # floorplan checks stay with release 1.0, because the ECO keeps both
 # floorplans and the ECO'd tile has no placed stage.
 ECO_CHECKS := check-xcheck check-equiv-tile check-equiv-top check-scan-tile check-scan-top \
-              check-tile-links check-flat-timing check-port-skew
+              check-tile-links check-flat-timing check-port-skew check-handoff
 
 $(ECO_CHECKS:%=%-eco): %-eco:
 	@$(MAKE) --no-print-directory $* CHECK_RELEASE=1.1 RELEASE=1.1
