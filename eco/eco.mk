@@ -28,7 +28,9 @@ eco-rtl:
 # Tile
 # ----------------------------------------------------------------------------
 
-RTL_rrc_tile-eco := $(ECO_TILE_RTL)
+ECO_TOP_RTL       := $(patsubst $(ROOT)/%,$(ECO_SRC)/%,$(RTL))
+ECO_TOP_LIBS_SLOW := $(subst $(TILE_VIEWS)/,$(ECO_VIEWS)/,$(LIBS_SLOW_rrc_top))
+ECO_TOP_LAYOUTS   := $(subst $(TILE_DIR)/final/,$(ECO_TILE_DIR)/final/,$(LAYOUTS_rrc_top))
 
 define eco_tile_rules
 synth-tile-eco: eco-rtl
@@ -36,10 +38,61 @@ synth-tile-eco: eco-rtl
 	  $(TOOLS_DIR)/tools.mk -- $(subst $(BUILD)/rrc_tile/synth,$(ECO_TILE_DIR)/synth,$(subst \
 	  RTL_FILES="$(RTL_rrc_tile)",RTL_FILES="$(ECO_TILE_RTL)",$(call synth_env,rrc_tile))) $(SYNTH_RUN)
 	@$(call count_units,$(ECO_TILE_DIR)/synth/netlist.v,$(ECO_TILE_DIR)/synth/units.rpt)
+
+eco-route-tile: route-tile synth-tile-eco
+	@$$(RUN_STAGE) $(ECO_TILE_DIR)/route $(LAYOUT_INPUTS) $(ROOT)/flow/rrc_tile.cfg.tcl \
+	  $(ROOT)/flow/eco_tile.tcl $(ROOT)/flow/eco_patch.py $(ROOT)/constraints/rrc_tile.sdc \
+	  $(TILE_DIR)/route/inputs.sha256 $(ECO_TILE_DIR)/synth/inputs.sha256 -- $(SHELL) -c \
+	  '$(PYTHON) $(ROOT)/flow/eco_patch.py --lib $(CELL_LIB_SLOW) --old $(TILE_DIR)/synth/netlist.v \
+	     --new $(ECO_TILE_DIR)/synth/netlist.v --root $(BUILD) --tcl patch.tcl --report eco.diff.rpt && \
+	   $(call layout_env,rrc_tile) ECO_PATCH=patch.tcl $(PNR_RUN) $(ROOT)/flow/eco_tile.tcl'
+
+# Each corner's timing view in a session of its own, as for release 1.0.
+# The abstract must equal the 1.0 one, pins, size and obstructions.
+eco-abstract-tile: eco-route-tile abstract-tile
+	@$$(RUN_STAGE) $(ECO_VIEWS) $(LAYOUT_INPUTS) $(ROOT)/flow/abstract.tcl $(ROOT)/flow/rrc_tile.cfg.tcl \
+	  $(ROOT)/flow/lef_compare.py $(ROOT)/constraints/rrc_tile.sdc $(ECO_TILE_DIR)/route/inputs.sha256 \
+	  $(TILE_VIEWS)/inputs.sha256 -- $(SHELL) -c 'for corner in slow typ fast; do \
+	    $(call layout_env,rrc_tile) LEVEL_DIR=$(ECO_TILE_DIR) CORNER=$$$$corner TIMING_VIEW=1 \
+	    ABSTRACT_FROM=route $(PNR_RUN) $(ROOT)/flow/abstract.tcl || exit 1; done && \
+	    $(PYTHON) $(ROOT)/flow/lef_compare.py $(TILE_VIEWS)/rrc_tile.lef rrc_tile.lef | tee lef_compare.rpt'
+
+eco-final-tile: eco-route-tile
+	@$$(RUN_STAGE) $(ECO_TILE_DIR)/final $(ECO_TILE_DIR)/route/inputs.sha256 $(ROOT)/flow/gds.py \
+	  $(LAYOUTS_rrc_tile) -- $(SHELL) -c 'cp $(ECO_TILE_DIR)/route/route.def final.def && \
+	  env LYT=$(LAYER_TECH) LEFS="$(TECH_LEF) $(CELL_LEF)" LAYOUTS="$(LAYOUTS_rrc_tile)" \
+	  DEF=final.def GDS=final.gds $(PYTHON) $(ROOT)/flow/gds.py'
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top is synthesized again from the patched sources with the 1.1 tile
+# views, as the reference of its equivalence. The top keeps its 1.0 netlist:
+# synthesis is timing-driven, so the new tile views alone give it another
+# structure, and sign-off proves the two equal.
+synth-top-eco: eco-rtl eco-abstract-tile
+	@$$(RUN_STAGE) $(ECO_TOP_DIR)/synth $(ECO_TOP_RTL) $(ROOT)/constraints/rrc_top.sdc $(TOOLS_DIR)/synth.tcl \
+	  $(TOOLS_DIR)/tools.mk $(ECO_VIEWS)/inputs.sha256 -- $(subst $(BUILD)/rrc_top/synth,$(ECO_TOP_DIR)/synth, \
+	  $(subst RTL_FILES="$(RTL_rrc_top)",RTL_FILES="$(ECO_TOP_RTL)", \
+	  $(subst LIBS_SLOW="$(LIBS_SLOW_rrc_top)",LIBS_SLOW="$(ECO_TOP_LIBS_SLOW)",$(call synth_env,rrc_top)))) \
+	  $(SYNTH_RUN)
+	@$(call count_units,$(ECO_TOP_DIR)/synth/netlist.v,$(ECO_TOP_DIR)/synth/units.rpt)
+
+# The top's 1.0 layout, merged with the 1.1 tile
+
+eco-final-top: final-top eco-final-tile eco-abstract-tile
+	@$$(RUN_STAGE) $(ECO_TOP_DIR)/final $(TOP_DIR)/final/inputs.sha256 $(ECO_TILE_DIR)/final/inputs.sha256 \
+	  $(ROOT)/flow/gds.py -- $(SHELL) -c 'cp $(TOP_DIR)/final/final.def final.def && \
+	  env LYT=$(LAYER_TECH) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(ECO_VIEWS)/rrc_tile.lef" \
+	  LAYOUTS="$(ECO_TOP_LAYOUTS)" DEF=final.def GDS=final.gds $(PYTHON) $(ROOT)/flow/gds.py'
 endef
 
 $(eval $(eco_tile_rules))
 
-.PHONY: eco-rtl synth-tile-eco
+# The ECO build: tile and top
+eco: eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
+
+.PHONY: eco eco-rtl synth-tile-eco eco-route-tile eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
 
 include $(ROOT)/eco/bench.mk
