@@ -13,7 +13,8 @@ YOSYS       ?= yosys
 # ----------------------------------------------------------------------------
 
 # Every item runs even when an earlier one fails, except that nothing is
-# judged without a complete build. Logs go to build/signoff/logs.
+# judged without a complete build. Release 1.0 is signed off first, then the
+# ECO build of release 1.1. Logs go to build/signoff/logs.
 SIGNOFF_LOGS   := $(SIGNOFF_DIR)/logs
 SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-port-skew \
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
@@ -42,14 +43,24 @@ define signoff_item
 start=$$(date +%s); \
 if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
 last=$$(grep -E '^SIGNOFF |passed, .*failed|: PASS|: failed' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
-printf '%-4s  %-20s %5d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$last" >> $(SIGNOFF_LOGS)/summary.txt; \
+printf '%-4s  %-22s %5d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$last" >> $(SIGNOFF_LOGS)/summary.txt; \
 echo "$(1): $$result"
 endef
+endif
+
+# Items of the ECO build are run only after a complete ECO build
+ifneq ($(DRY_RUN),)
+signoff_eco_item = $(2)
+else
+signoff_eco_item = if grep -q '^pass  eco ' $(SIGNOFF_LOGS)/summary.txt; then $(call signoff_item,$(1),$(2)); fi
 endif
 
 # A release run writes its figures into runs/signoff.csv, which later runs
 # are compared with. SIGNOFF_RECORD= leaves the file as committed.
 SIGNOFF_RECORD ?= --record
+
+# $(call signoff_level,CONFIG) is the sign-off command of one configuration
+signoff_level = signoff run signoff/$(1).toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/$(1)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -57,9 +68,18 @@ signoff:
 	@$(call signoff_item,build,$(MAKE) --no-print-directory all)
 	@if grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt; then \
 	  tail -n 20 $(SIGNOFF_LOGS)/build.log; echo "signoff: the build failed, nothing was judged"; exit 1; fi
-	@$(call signoff_item,signoff-tile,signoff run signoff/rrc_tile.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/rrc_tile)
-	@$(call signoff_item,signoff-top,signoff run signoff/rrc_top.toml -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/rrc_top)
+
+	@$(call signoff_item,signoff-tile,$(call signoff_level,rrc_tile))
+	@$(call signoff_item,signoff-top,$(call signoff_level,rrc_top))
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_item,$(check),$(MAKE) --no-print-directory $(check));)
+
+	@$(call signoff_item,eco,$(MAKE) --no-print-directory eco)
+	@if grep -q '^FAIL  eco ' $(SIGNOFF_LOGS)/summary.txt; then \
+	  tail -n 20 $(SIGNOFF_LOGS)/eco.log; echo "signoff: the ECO build failed, release 1.1 was not judged"; fi
+	@$(call signoff_eco_item,signoff-tile-eco,$(call signoff_level,rrc_tile-eco))
+	@$(call signoff_eco_item,signoff-top-eco,$(call signoff_level,rrc_top-eco))
+	@$(foreach check,$(ECO_CHECKS),$(call signoff_eco_item,$(check)-eco,$(MAKE) --no-print-directory $(check)-eco);)
+
 	@echo
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@passed=$$(grep -c '^pass' $(SIGNOFF_LOGS)/summary.txt); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary.txt); \
