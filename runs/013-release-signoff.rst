@@ -23,8 +23,8 @@ listed below.
     pass  check-flat-timing      130 s  5 passed, 0 failed
     pass  check-scan-tile          3 s  scan: PASS
     pass  check-scan-top          19 s  scan: PASS
-    pass  check-equiv-tile        36 s  check-equiv-tile: PASS, /work/rel013/build/rrc_tile/route/route.v equal to the RTL in 35 s
-    pass  check-equiv-top         15 s  check-equiv-top: PASS, /work/rel013/build/rrc_top/eco/eco.v equal to the RTL in 13 s
+    pass  check-equiv-tile        36 s  check-equiv-tile: PASS, rrc_tile/route/route.v equal to the RTL in 35 s
+    pass  check-equiv-top         15 s  check-equiv-top: PASS, rrc_top/eco/eco.v equal to the RTL in 13 s
     pass  check-handoff           46 s  check-handoff: 17 passed, 0 failed
 
 The top's verdict, with the failing items of the sign-off report:

@@ -23,8 +23,8 @@ is listed below.
     pass  check-flat-timing      134 s  5 passed, 0 failed
     pass  check-scan-tile          4 s  scan: PASS
     pass  check-scan-top          18 s  scan: PASS
-    pass  check-equiv-tile        12 s  check-equiv-tile: PASS, /work/rel015/build/rrc_tile/route/route.v equal to the RTL in 11 s
-    pass  check-equiv-top         11 s  check-equiv-top: PASS, /work/rel015/build/rrc_top/eco/eco.v equal to the RTL in 9 s
+    pass  check-equiv-tile        12 s  check-equiv-tile: PASS, rrc_tile/route/route.v equal to the RTL in 11 s
+    pass  check-equiv-top         11 s  check-equiv-top: PASS, rrc_top/eco/eco.v equal to the RTL in 9 s
     pass  check-handoff           47 s  check-handoff: 17 passed, 0 failed
     14 passed, 0 failed
 
@@ -85,8 +85,8 @@ The tile links and the flat timing across both levels read:
     pass  hold fast                  worst slack 0.128 ns over 6 links, from u_tile0/u_ports.res_data[63]$_DFF_P_/Q to u_tile1/u_ports.res_data[37]$_DFF_P_/D
     pass  hold buffers rrc_tile      0.33% of 412447 um2 (187 cells, 1357 um2, limit 2%)
     pass  hold buffers rrc_top       0.20% of 2217642 um2 (369 cells, 4333 um2, limit 2%)
-    pass  setup slow                 worst slack 0.615 ns, path in /work/rel015/build/checks/flat_timing_setup_slow.rpt
-    pass  hold fast                  worst slack 0.321 ns, path in /work/rel015/build/checks/flat_timing_hold_fast.rpt
+    pass  setup slow                 worst slack 0.615 ns, path in checks/flat_timing_setup_slow.rpt
+    pass  hold fast                  worst slack 0.321 ns, path in checks/flat_timing_hold_fast.rpt
 
 The memory clock taps came out uneven in this build. The clock-tree stage
 aims each memory's clock 0.5 ns ahead of the registers' mean and moves a
