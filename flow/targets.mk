@@ -207,7 +207,22 @@ check-equiv-fault:
 	    { echo "check-equiv-fault: the proof failed for another reason"; exit 1; }; \
 	  echo "check-equiv-fault: failed as expected"
 
-.PHONY: check-equiv check-equiv-tile check-equiv-top check-equiv-fault
+# The release 1.0 tile netlist must be found unequal to the patched RTL,
+# which shows that the proofs of the ECO build read the patched copy.
+check-equiv-fault-eco: CHECKS_BUILD := $(BUILD)/checks-eco
+check-equiv-fault-eco: CHECK_SOURCES = $(ECO_SRC)
+check-equiv-fault-eco: CHECK_TILE_DIR = $(ECO_TILE_DIR)
+check-equiv-fault-eco:
+	@mkdir -p $(CHECKS_BUILD)
+	@log=$(CHECKS_BUILD)/equiv_fault.log; \
+	  if ( $(call equiv_proof,check-equiv-fault-eco,rrc_tile,$(TILE_DIR)/route/route.v) ) > $$log 2>&1; then \
+	    cat $$log; echo "check-equiv-fault-eco: the release 1.0 netlist was proved"; exit 1; fi; \
+	  cat $$log; \
+	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$log || \
+	    { echo "check-equiv-fault-eco: the proof failed for another reason"; exit 1; }; \
+	  echo "check-equiv-fault-eco: failed as expected"
+
+.PHONY: check-equiv check-equiv-tile check-equiv-top check-equiv-fault check-equiv-fault-eco
 
 # ----------------------------------------------------------------------------
 # Scan shift
