@@ -238,9 +238,13 @@ ci-bench:
 	signoff run signoff/rrc_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_tile.ci
 	signoff run signoff/rrc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
 
+# Release 1.0, then the ECO build of release 1.1, whose hand-off views are
+# the ones built and damaged
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault handoff-1.0 check-handoff-1.0 check-handoff-fault-1.0
+    check-scan-fault flow-gate-fault check-handoff-1.0 eco eco-bench check-equiv-tile-eco \
+    check-equiv-top-eco check-equiv-fault-eco check-xcheck-eco check-scan-tile-eco check-scan-top-eco \
+    handoff check-handoff check-handoff-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
