@@ -34,7 +34,7 @@ corner. The LEF ``SIZE`` equals the bounding box of the GDS top cell
 3,734.40 um, 4.80 um apart. The renderer, the coverage and line-buffer
 memories and the window logic lie west of the row, and the four fit-sum
 memories, turned by 90 degrees, lie east of it. The outline misses the
-die-area goal (section 11).
+die-area goal (section 12).
 
 2.2 Pins
 --------
@@ -362,7 +362,88 @@ the rules' nominal values, and the same file serves the slow, typical and
 fast corners. The timing views were written with these parasitics at every
 corner. Sign-off extracts its own parasitics at each corner.
 
-11. Limitations
+11. Fill and density
+====================
+
+11.1 Content of the macro
+-------------------------
+
+The macro carries no density fill. Its GDS holds no shape on the filler
+datatype of any layer (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2) and no fill blockage. The gaps in the cell rows are closed with
+the kit's filler cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, which
+the flow places after routing (96,160 of them in the top's own rows of the
+hand-off build, the tiles not counted). These are ordinary standard cells,
+and their drawn Activ, GatPoly and Metal1 count toward density like those of
+any other cell.
+
+The kit's density rule deck (KLayout, density rules only) was run on the GDS
+of the hand-off build as if the macro were a whole chip. No sign-off run
+checks density. The results are given in the following table, where a
+window is 800 by 800 um and the windows step by 400 um, 33 of them over the
+outline.
+
+=========  ================  ============  =============================  =============
+layer      over the outline  global rule   windows under the window rule  lowest window
+=========  ================  ============  =============================  =============
+Activ      within the rule   35% to 55%    none (25% to 65%)              33.3%
+GatPoly    within the rule   at least 15%  (no window rule)               19.8%
+Metal1     30.0%             35% to 60%    none (25% to 75%)              25.1%
+Metal2     15.9%             35% to 60%    32                             10.3%
+Metal3     21.8%             35% to 60%    26                             15.5%
+Metal4     18.3%             35% to 60%    26                             12.2%
+Metal5     7.0%              35% to 60%    33                             2.9%
+TopMetal1  6.7%              25% to 70%    (no window rule)               5.5%
+TopMetal2  5.9%              25% to 70%    (no window rule)               5.7%
+=========  ================  ============  =============================  =============
+
+Every metal is below its global minimum, and Metal2 to Metal5 are below the
+window minimum of 25% in most windows. TopMetal2 holds nothing but the
+supply straps, 2.20 um wide at a pitch of 37.80 um. The lowest windows were
+read with KLayout from the same GDS, and they agree with the deck where the
+deck reports a window. The release 1.1 GDS was not measured. Its ECO
+changes cells inside the tiles only.
+
+11.2 Fill and checks at the chip
+--------------------------------
+
+The density rules are those of the chip, so the chip must fill and check
+them over the placed macro. The rules are the following, from the kit's
+layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
+
+===================  ====================  ==========================================
+rules                layers                bound
+===================  ====================  ==========================================
+AFil.g, AFil.g1      Activ                 35% to 55% over the chip
+AFil.g2, AFil.g3     Activ                 25% to 65% in every 800 um window
+GFil.g               GatPoly               at least 15% over the chip
+M1.j to M5.k         Metal1 to Metal5      35% to 60% over the chip
+M1Fil.h to M5Fil.k   Metal1 to Metal5      25% to 75% in every 800 um window, fill
+                                           included
+TM1.c, TM1.d         TopMetal1             25% to 70% over the chip
+TM2.c, TM2.d         TopMetal2             25% to 70% over the chip
+===================  ====================  ==========================================
+
+The macro's abstract blocks Metal1 to TopMetal1 over the whole outline
+(section 3.1), so a fill step that reads the abstract puts no fill on these
+layers over the macro. An 800 um window fits wholly inside the outline at
+many places, and there the macro's own density fails the window rules of
+Metal2 to Metal5 (section 11.1). The chip must therefore add Metal2 to
+Metal5 fill inside the outline on the merged GDS, with the macro's shapes
+present and at the filler spacings of the kit's rules, and bring every
+layer of the table to its global bound over the chip as a whole. TopMetal2
+fill may also be placed between the supply straps, where the abstract
+leaves the layer free. The density deck must then be run on the chip's
+merged GDS with the macro in it. Activ, GatPoly and Metal1 already meet
+their window rules inside the macro.
+
+Note that the timing views and the sign-off of the macro were made without
+fill. Fill inside the outline adds coupling capacitance to the macro's
+wires, which the hand-off parasitics do not contain, so the chip must
+extract the macro with its fill, or keep the fill at a distance from the
+macro's signal wires that its extraction shows to be negligible.
+
+12. Limitations
 ===============
 
 The items below are open. Each names the build or run that shows it.
@@ -399,9 +480,10 @@ of the solver's gain-stage busy flag, and the gain table's collision hold,
 which legal streams never exercise. Both conclusions rest on reasoning, not
 on a proof.
 
-The GDS holds no metal fill, and the top's DRC in run 015 ran without the
-kit's extra rules, so the density rules are unchecked. The SRAM timing views of the kit's fast corner are at -55 C
-against -40 C for the cells, and sign-off uses them as given.
+The macro carries no fill, and its metal densities are below the kit's
+bounds (section 11). The top's DRC in run 015 ran without the kit's extra
+rules. The SRAM timing views of the kit's fast corner are at -55 C against
+-40 C for the cells, and sign-off uses them as given.
 
 A reference row whose records break the deadlines of the specification,
 section 4.2, can render late, and its frame is then flagged from two rows
