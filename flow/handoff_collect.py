@@ -145,4 +145,5 @@ with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as manifest:
     if changed:
         manifest.write(f"\nChanged against the commit: {', '.join(changed)}.\n")
 
-print(f"handoff: release {arguments.release}, {len(views)} views in {arguments.handoff}, commit {commit}")
+folder = os.path.relpath(os.path.abspath(arguments.handoff), os.path.abspath(arguments.build))
+print(f"handoff: release {arguments.release}, {len(views)} views in {folder}, commit {commit}")
