@@ -96,3 +96,20 @@ eco: eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
 .PHONY: eco eco-rtl synth-tile-eco eco-route-tile eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
 
 include $(ROOT)/eco/bench.mk
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The patch's window in the routed tile, before and after the ECO
+ECO_IMAGE_AREA ?= 395 275 470 430
+
+eco-images: eco-route-tile
+	@for def in $(TILE_DIR)/route/route.def $(ECO_TILE_DIR)/route/route.def; do \
+	  png=$$(dirname $$def)/eco_window.png; \
+	  env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="" DEF=$$def \
+	    IMAGE=$$png IMAGE_WIDTH=1000 IMAGE_AREA="$(ECO_IMAGE_AREA)" $(VIEW_RUN) $(ROOT)/flow/image.tcl \
+	    > $${png%.png}.log 2>&1 && test -f $$png && echo "$$png" || { echo "$$png failed"; exit 1; }; \
+	done
+
+.PHONY: eco-images

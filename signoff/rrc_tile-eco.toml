@@ -15,6 +15,40 @@ synth = "$build/rrc_tile-eco/synth/netlist.v"
 def   = "$build/rrc_tile-eco/final/final.def"
 gds   = "$build/rrc_tile-eco/final/final.gds"
 
+# The ECO changes the routed release 1.0 tile in place. It removes the
+# gates of the old flags and the fill where the new gates stand, so the
+# placement is judged by the goal on moved cells.
+[frozen]
+start  = "$build/rrc_tile/route/route.def"
+keep   = ["pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the routed release 1.0 tile"
+
+# Targets of the ECO, from the synthesized difference (runs/016): 138 gates
+# of the new cones in, the 87 gates of the old cones that reach no other
+# register out, no cell moved or resized. Nets: 138 new and 87 removed gate
+# outputs and the 42 register outputs that feed the new cones, 267 in all,
+# with a fifth more (53) for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max    = 138
+
+[[goal]]
+figure = "cells_removed"
+min    = 87
+max    = 87
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 320
+
 # Modes
 [[mode]]
 name = "func"

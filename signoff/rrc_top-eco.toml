@@ -16,6 +16,35 @@ synth = "$build/rrc_top-eco/synth/netlist.v"
 def   = "$build/rrc_top/final/final.def"
 gds   = "$build/rrc_top-eco/final/final.gds"
 
+# The top keeps its whole release 1.0 layout, and is timed and merged with
+# the release 1.1 tile
+[frozen]
+start  = "$build/rrc_top/final/final.def"
+keep   = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
+          "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 changes the tile alone"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
 # Modes
 [[mode]]
 name = "func"
