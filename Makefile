@@ -242,7 +242,7 @@ ci-bench:
 # the ones built and damaged
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault check-handoff-1.0 eco eco-bench check-equiv-tile-eco \
+    check-scan-fault flow-gate-fault check-handoff-1.0 eco eco-bench eco-bench-fault eco-lef-fault check-equiv-tile-eco \
     check-equiv-top-eco check-equiv-fault-eco check-xcheck-eco check-scan-tile-eco check-scan-top-eco \
     handoff check-handoff check-handoff-fault
 	@echo "ci: $(words $^) passed, 0 failed"

@@ -91,7 +91,7 @@ endef
 $(eval $(eco_tile_rules))
 
 # The ECO build: tile and top
-eco: eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
+eco: eco-src eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
 
 .PHONY: eco eco-rtl synth-tile-eco eco-route-tile eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
 
@@ -113,3 +113,24 @@ eco-images: eco-route-tile
 	done
 
 .PHONY: eco-images
+
+# ----------------------------------------------------------------------------
+# Failing case of the abstract comparison
+# ----------------------------------------------------------------------------
+
+# A copy of the 1.1 abstract with the clock pin moved must fail on that pin
+ECO_LEF_FAULT := $(ECO_DIR)/lef_fault
+
+eco-lef-fault: eco-abstract-tile
+	@rm -rf $(ECO_LEF_FAULT) && mkdir -p $(ECO_LEF_FAULT)
+	@$(PYTHON) $(ROOT)/tests/faults/lef_damage.py $(ECO_VIEWS)/rrc_tile.lef $(ECO_LEF_FAULT)/rrc_tile.lef clk_px
+	@if $(PYTHON) $(ROOT)/flow/lef_compare.py $(TILE_VIEWS)/rrc_tile.lef $(ECO_LEF_FAULT)/rrc_tile.lef \
+	    > $(ECO_LEF_FAULT)/compare.log 2>&1; then \
+	    echo "eco-lef-fault: the damaged abstract passed"; exit 1; fi; \
+	  grep '^FAIL' $(ECO_LEF_FAULT)/compare.log; \
+	  grep -q '^FAIL  rrc_tile pin clk_px: shapes differ' $(ECO_LEF_FAULT)/compare.log && \
+	  [ $$(grep -c '^FAIL' $(ECO_LEF_FAULT)/compare.log) -eq 1 ] || \
+	    { echo "eco-lef-fault: the comparison failed for another reason"; exit 1; }; \
+	  echo "eco-lef-fault: failed as expected"
+
+.PHONY: eco-lef-fault
