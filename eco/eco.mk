@@ -79,21 +79,34 @@ synth-top-eco: eco-rtl eco-abstract-tile
 	  $(SYNTH_RUN)
 	@$(call count_units,$(ECO_TOP_DIR)/synth/netlist.v,$(ECO_TOP_DIR)/synth/units.rpt)
 
-# The top's 1.0 layout, merged with the 1.1 tile
-
+# The top's 1.0 database, written out with the 1.1 tile views and merged
+# with the 1.1 tile
 eco-final-top: final-top eco-final-tile eco-abstract-tile
 	@$$(RUN_STAGE) $(ECO_TOP_DIR)/final $(TOP_DIR)/final/inputs.sha256 $(ECO_TILE_DIR)/final/inputs.sha256 \
-	  $(ROOT)/flow/gds.py -- $(SHELL) -c 'cp $(TOP_DIR)/final/final.def final.def && \
+	  $(ECO_VIEWS)/inputs.sha256 $(LAYOUT_INPUTS) $(ROOT)/flow/rrc_top.cfg.tcl $(ROOT)/flow/eco_top.tcl \
+	  $(ROOT)/constraints/rrc_top.sdc $(ROOT)/flow/gds.py -- $(SHELL) -c '$(subst $(TILE_VIEWS)/,$(ECO_VIEWS)/, \
+	  $(call layout_env,rrc_top)) TOP_STAGE=$(FINAL_FROM_top) $(PNR_RUN) $(ROOT)/flow/eco_top.tcl && \
 	  env LYT=$(LAYER_TECH) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(ECO_VIEWS)/rrc_tile.lef" \
 	  LAYOUTS="$(ECO_TOP_LAYOUTS)" DEF=final.def GDS=final.gds $(PYTHON) $(ROOT)/flow/gds.py'
 endef
 
 $(eval $(eco_tile_rules))
 
-# The ECO build: tile and top
-eco: eco-src eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
+# Start databases of the ECO's sign-off: the routed 1.0 layouts
+ECO_START := $(ECO_DIR)/start
 
-.PHONY: eco eco-rtl synth-tile-eco eco-route-tile eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
+eco-start: route-tile final-top
+	@$(RUN_STAGE) $(ECO_START) $(ROOT)/flow/start_db.tcl $(TILE_DIR)/route/inputs.sha256 \
+	  $(TOP_DIR)/final/inputs.sha256 -- $(SHELL) -c ' \
+	  env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="" DEF=$(TILE_DIR)/route/route.def \
+	    DB=rrc_tile.odb $(VIEW_RUN) $(ROOT)/flow/start_db.tcl && \
+	  env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_rrc_top)" \
+	    DEF=$(TOP_DIR)/final/final.def DB=rrc_top.odb $(VIEW_RUN) $(ROOT)/flow/start_db.tcl'
+
+# The ECO build: tile and top
+eco: eco-src eco-abstract-tile eco-final-tile synth-top-eco eco-final-top eco-start
+
+.PHONY: eco eco-start eco-rtl synth-tile-eco eco-route-tile eco-abstract-tile eco-final-tile synth-top-eco eco-final-top
 
 include $(ROOT)/eco/bench.mk
 

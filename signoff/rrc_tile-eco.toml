@@ -17,9 +17,11 @@ gds   = "$build/rrc_tile-eco/final/final.gds"
 
 # The ECO changes the routed release 1.0 tile in place. It removes the
 # gates of the old flags and the fill where the new gates stand, so the
-# placement is judged by the goal on moved cells.
+# placement is judged by the goal on moved cells. The start is the routed
+# 1.0 tile, read from its DEF into a database that the sign-off command
+# reads (make eco-start).
 [frozen]
-start  = "$build/rrc_tile/route/route.def"
+start  = "$build/eco/start/rrc_tile.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.1 is a functional ECO on the routed release 1.0 tile"
 

@@ -13,13 +13,14 @@ eco_design = "rrc_top"
 
 [files]
 synth = "$build/rrc_top-eco/synth/netlist.v"
-def   = "$build/rrc_top/final/final.def"
+def   = "$build/rrc_top-eco/final/final.def"
 gds   = "$build/rrc_top-eco/final/final.gds"
 
 # The top keeps its whole release 1.0 layout, and is timed and merged with
-# the release 1.1 tile
+# the release 1.1 tile. The start is the routed 1.0 top, read from its DEF
+# into a database that the sign-off command reads (make eco-start).
 [frozen]
-start  = "$build/rrc_top/final/final.def"
+start  = "$build/eco/start/rrc_top.odb"
 keep   = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
           "TopMetal1", "TopVia2", "TopMetal2"]
