@@ -121,7 +121,7 @@ eco-images: eco-route-tile
 	@for def in $(TILE_DIR)/route/route.def $(ECO_TILE_DIR)/route/route.def; do \
 	  png=$$(dirname $$def)/eco_window.png; \
 	  env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="" DEF=$$def \
-	    IMAGE=$$png IMAGE_WIDTH=1000 IMAGE_AREA="$(ECO_IMAGE_AREA)" $(VIEW_RUN) $(ROOT)/flow/image.tcl \
+	    IMAGE=$$png IMAGE_WIDTH=500 IMAGE_AREA="$(ECO_IMAGE_AREA)" $(VIEW_RUN) $(ROOT)/flow/image.tcl \
 	    > $${png%.png}.log 2>&1 && test -f $$png && echo "$$png" || { echo "$$png failed"; exit 1; }; \
 	done
 

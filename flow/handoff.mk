@@ -5,7 +5,9 @@
 # make handoff builds the views of release 1.1, the ECO build, into
 # build/handoff. make handoff RELEASE=1.0, or make handoff-1.0, builds those
 # of release 1.0 into build/handoff-1.0. The read-back check follows RELEASE
-# in the same way.
+# in the same way. Release 1.1 keeps the top's 1.0 netlist, so its
+# synthesized top is 1.0's; the top's synthesis of the ECO build is only the
+# reference of its equivalence.
 RELEASE := 1.1
 
 ifeq ($(RELEASE),1.1)
@@ -13,7 +15,7 @@ HANDOFF_DIR        := $(BUILD)/handoff
 HANDOFF_CHECKS_DIR := $(BUILD)/checks-eco
 HANDOFF_TILE       := rrc_tile-eco
 HANDOFF_TOP_LAYOUT := rrc_top-eco
-HANDOFF_TOP_SYNTH  := rrc_top-eco
+HANDOFF_TOP_SYNTH  := rrc_top
 HANDOFF_AFTER      := eco
 else ifeq ($(RELEASE),1.0)
 HANDOFF_DIR        := $(BUILD)/handoff-1.0
