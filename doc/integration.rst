@@ -21,6 +21,19 @@ those of release 1.0 (run 013), and its outline, pins, power grid and scan
 chains are the same. Figures from other runs name their run, whose record
 is kept with the project's runs.
 
+Release 1.1 flags a difference at its threshold as a defect (interface
+specification, section 2.3). It was made as an ECO on the routed tile of
+the hand-off build: 138 cells added and 87 removed inside the tile, no cell
+moved, and the top's layout unchanged (run 016). Its views are built by
+``make handoff`` and those of release 1.0 by ``make handoff RELEASE=1.0``.
+The 1.1 tile abstract equals 1.0's in size, pins, pin shapes and
+obstructions; the antenna areas of ``e_res_o[0]``, ``[27]``, ``[38]`` and
+``[51]`` changed, because the ECO's router moved their wires inside the
+tile. In run 016 the 1.1 build met setup by 0.192 ns (tile) and 0.341 ns
+(top) and hold by 0.053 ns and 0.055 ns, with 266.2 mW at the typical
+corner and an IR drop of 0.30% (tile) and 0.26% (top). The other figures
+below are those of the hand-off build.
+
 2. Outline and pins
 ===================
 
@@ -313,8 +326,13 @@ every other ``*_BIST_*`` pin         0        unused while the test port is off
 10. Hand-off views
 ==================
 
-``make handoff`` builds the views into ``build/handoff`` after the flow, so
-from a clean checkout it runs the whole flow first. It writes the file
+``make handoff`` builds the release 1.1 views into ``build/handoff`` after
+the flow and the ECO, so from a clean checkout it runs the whole flow first;
+``make handoff RELEASE=1.0`` builds the release 1.0 views into
+``build/handoff-1.0``. In release 1.1 the tile's views are those of the
+ECO'd tile, and the macro's GDS and Liberty views are built with them; the
+macro's abstract, netlists, parasitics and constraints are those of its 1.0
+layout, which release 1.1 keeps. It writes the file
 ``MANIFEST`` beside them, which gives for each view its source stage with the
 start of that stage's input hash, the commit, the corner and the size or
 cell count. ``make check-handoff`` reads the views back in fresh sessions
@@ -340,7 +358,7 @@ file                      content
 ``rrc_top_func.sdc``      constraints in operation
 ``rrc_top_shift.sdc``     constraints in scan shift
 ``rrc_tile.lef``          tile abstract, Metal1 to Metal5 blocked except pins
-``rrc_tile_slow.lib``     tile timing at 1.08 V, 125 C, as the top was built with
+``rrc_tile_slow.lib``     tile timing at 1.08 V, 125 C, as the top was signed off with
 ``rrc_tile_typ.lib``      tile timing at 1.20 V, 25 C, likewise
 ``rrc_tile_fast.lib``     tile timing at 1.32 V, -40 C, likewise
 ``rrc_tile_final.v``      routed tile netlist

@@ -100,3 +100,71 @@ were not run on it.
 - The top's setup slack at sign-off rose from +0.174 ns to +0.341 ns and
   its port-register skew fell from 0.678 ns to 0.369 ns at the slow corner.
   The memory clock taps are uneven, as the README lists.
+
+6. Release 1.1
+==============
+
+Release 1.1 changes one rule: a pixel is flagged bright when its difference
+is at or above the bright threshold, and dark when the negated difference
+is at or above the dark threshold (specification, section 3.3; interface
+specification, section 2.3). Release 1.0 flagged only differences strictly
+above. A threshold of 0 now flags a zero difference, both bright and dark
+when both thresholds are 0. Nothing else changes, bit for bit.
+
+The change was made as an ECO on the routed release 1.0 databases, and the
+1.0 RTL, bench, model and flow are unchanged: ``make`` still builds release
+1.0. The release contains the following.
+
+=====================  =========================================================
+part                   content
+=====================  =========================================================
+patches                ``eco/``: the comparator (``>`` to ``>=``), the model and
+                       case generator (the same rule, and five threshold frames
+                       in the run ``frames``), and the bench's case folder
+ECO stage              synthesis of the patched tile, the functional difference
+                       of the two netlists (4 register inputs), the patch on the
+                       routed tile (138 cells added, 87 removed, none resized
+                       or moved), incremental routing, the tile's views at
+                       three corners, the abstract compared with 1.0's
+top                    the 1.0 layout, timed and merged with the 1.1 tile
+sign-off               ``signoff/rrc_tile-eco.toml`` and ``rrc_top-eco.toml``,
+                       each with a frozen table on the 1.0 layout and the
+                       ECO's targets as goals
+records                run 016, ``runs/signoff.csv`` with both releases' rows
+=====================  =========================================================
+
+The release was judged by ``make signoff`` from a clean checkout of commit
+``46299c6`` (run 016), which built and signed off release 1.0 and then the
+ECO build:
+
+=====================  ==========================================================
+item                   verdict
+=====================  ==========================================================
+release 1.0, tile      SIGNOFF PASS
+release 1.0, top       SIGNOFF OPEN, the outline goal open
+release 1.1, tile      SIGNOFF PASS, frozen pins, pin order, outline and clock
+                       tree, goals met: 138 cells added, 87 removed, 0 moved,
+                       0 resized, 305 nets rerouted (at most 320)
+release 1.1, top       SIGNOFF OPEN, the outline goal open; frozen: 0 changes on
+                       every layer, netlist, placement, clock tree and pins.
+                       The run gave SIGNOFF FAIL on that goal alone, as the
+                       pending list named it for ``rrc_top`` only; with the
+                       row for ``rrc_top-eco`` (commit ``38cf107``) the same
+                       sign-off on the same build gave SIGNOFF OPEN
+own checks             11 of 11 on release 1.0; 9 of 9 on the ECO build:
+                       equivalence (both levels), scan shift (both levels),
+                       four-state reset, tile links, flat timing, port skew,
+                       hand-off read-back
+release bars           ``signoff run --release`` on the 1.1 build of run 016:
+                       tile SIGNOFF PASS (30 checks passed); top SIGNOFF FAIL
+                       with 31 checks passed and the outline goal failed, as
+                       the release bars admit no open row
+=====================  ==========================================================
+
+The hand-off views of release 1.1 are built by ``make handoff``; those of
+release 1.0 by ``make handoff RELEASE=1.0``. The tile's abstract is equal
+to 1.0's in size, pins and obstructions; the antenna areas of four output
+pins changed, as the README lists. The hand-off manifest now names a clean
+commit when only run records changed, and run records quote paths from the
+build folder. The integration notes state that the macro carries no fill,
+and what the chip must fill and check over it (section 11).

@@ -15,7 +15,9 @@ design again in full for the detailed router, and the column gives the
 first route and then, after a comma, that route. Area is the standard-cell
 area after routing, or the outline in brackets for runs that stopped at
 global route. The H runs are variants of commit c63db8f, described in run
-014, with slack at global route unless they reached slew repair.
+014, with slack at global route unless they reached slew repair. The K runs are
+variants of the ECO stage of commit e5dde19, described in run 016, with
+the router's violations at the end.
 
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 run    commit     level  stage reached   WNS     TNS      hold    overflow       DRC   area (um2)    decision
@@ -87,6 +89,12 @@ H22    c63db8f    top    slew repair     +0.605  0        +0.037  2 / 2, 2 / 2  
 015    3cbebaf    tile   sign-off        +0.192  0        +0.053  0 / 0, 0 / 0   0     410,220       clean build, tile SIGNOFF PASS
 015    3cbebaf    top    sign-off        +0.341  0        +0.055  1 / 1, 0 / 0   0     983,564       clean build, top SIGNOFF OPEN (outline
                                                                                                      goal)
+K1     e5dde19    tile   ECO route       -       -        -       -              98    -             other nets held as special wires:
+                                                                                                     rejected
+K2     e5dde19    tile   ECO route       -       -        -       -              34    -             port and clock nets held: rejected
+016    46299c6    tile   sign-off        +0.192  0        +0.053  0 / 0, 0 / 0   0     410,753       release 1.1 ECO, tile SIGNOFF PASS
+016    46299c6    top    sign-off        +0.341  0        +0.055  1 / 1, 0 / 0   0     983,564       release 1.1, 1.0 top kept, top
+                                                                                                     SIGNOFF OPEN (outline goal)
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -114,6 +122,8 @@ The records of the runs are listed below.
   the runs that removed it at both levels.
 - ``015-clean-signoff.rst``: the clean sign-off run of the build with global
   routes free of overflow.
+- ``016-release-1.1.rst``: release 1.1, the flag ECO on the routed tile,
+  its attempts and the clean sign-off run of both releases.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
