@@ -151,8 +151,10 @@ def predict(gain, offset, blur):
 
 def compare(gray, prediction, bright_threshold, dark_threshold):
     difference = np.asarray(gray, dtype=np.int64) - prediction
-    bright = difference > bright_threshold
-    dark = -difference > dark_threshold
+    # A difference at its threshold is a defect. Release 1.0 flagged only
+    # differences strictly above it.
+    bright = difference >= bright_threshold
+    dark = -difference >= dark_threshold
     return difference, bright, dark
 
 

@@ -302,8 +302,11 @@ module rrc_tb;
   // Case files
   // ---------------------------------------------------------------------------
   task automatic load_case();
+    string folder;
     string prefix;
-    prefix = {"tests/cases/", test_name};
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    prefix = {folder, "/", test_name};
     $readmemh({prefix, "_meta.hex"}, meta_mem);
     $readmemh({prefix, "_ref.hex"}, ref_mem);
     $readmemh({prefix, "_row.hex"}, row_mem);
