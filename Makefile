@@ -228,7 +228,6 @@ clean-top:
 include $(ROOT)/checks/checks.mk
 -include $(ROOT)/flow/targets.mk
 include $(ROOT)/flow/handoff.mk
-include $(ROOT)/eco/eco.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -238,13 +237,9 @@ ci-bench:
 	signoff run signoff/rrc_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_tile.ci
 	signoff run signoff/rrc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
 
-# Release 1.0, then the ECO build of release 1.1, whose hand-off views are
-# the ones built and damaged
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault check-handoff-1.0 eco eco-bench eco-bench-fault eco-lef-fault check-equiv-tile-eco \
-    check-equiv-top-eco check-equiv-fault-eco check-xcheck-eco check-scan-tile-eco check-scan-top-eco \
-    handoff check-handoff check-handoff-fault
+    check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench

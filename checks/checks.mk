@@ -15,32 +15,11 @@ include $(TOOLS_DIR)/checks_tools.mk
 # Build under check
 # ----------------------------------------------------------------------------
 
-# CHECK_RELEASE=1.1 points the checks at the ECO build: the ECO'd tile, the
-# release 1.0 top database with the 1.1 tile, and the patched source copy.
-# The ECO variables come from eco.mk, which is read later, so these expand
-# when used.
-CHECK_RELEASE := 1.0
-
-ifeq ($(CHECK_RELEASE),1.1)
-CHECKS_BUILD      := $(BUILD)/checks-eco
-CHECK_TILE_DIR     = $(ECO_TILE_DIR)
-CHECK_TOP_SYNTH    = $(ECO_TOP_DIR)/synth
-CHECK_SOURCES      = $(ECO_SRC)
-else ifeq ($(CHECK_RELEASE),1.0)
-CHECKS_BUILD      := $(BUILD)/checks
-CHECK_TILE_DIR     = $(TILE_DIR)
-CHECK_TOP_SYNTH    = $(TOP_DIR)/synth
-CHECK_SOURCES      = $(ROOT)
-else
-$(error CHECK_RELEASE is 1.0 or 1.1, not $(CHECK_RELEASE))
-endif
-
-CHECK_RTL      = $(patsubst $(ROOT)/%,$(CHECK_SOURCES)/%,$(RTL))
-CHECK_TILE_RTL = $(patsubst $(ROOT)/%,$(CHECK_SOURCES)/%,$(TILE_RTL))
+CHECKS_BUILD := $(BUILD)/checks
 
 # Folder of each level's layout
-CHECK_LEVEL_DIR_rrc_tile = $(CHECK_TILE_DIR)
-CHECK_LEVEL_DIR_rrc_top  = $(TOP_DIR)
+CHECK_LEVEL_DIR_rrc_tile := $(TILE_DIR)
+CHECK_LEVEL_DIR_rrc_top  := $(TOP_DIR)
 
 # Paths in messages are given from the build folder, and project files from
 # the project's root
@@ -109,8 +88,7 @@ xcheck_files = mkdir -p $(1) && printf '%s\n' $(2) $(CHECKS_DIR)/sg13g2_slgcp_1.
   $(CHECKS_DIR)/rrc_xcheck_tb.sv $(XCHECK_LIBRARY) > $(1)/files.f
 
 check-xcheck:
-	@$(call xcheck_files,$(CHECKS_BUILD)/xcheck,$(CHECK_RTL))
-	@echo "check-xcheck: RTL from $(call shown,$(CHECK_SOURCES)/rtl)"
+	@$(call xcheck_files,$(CHECKS_BUILD)/xcheck,$(RTL))
 	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck); status=$$?; \
 	  grep -E '^(ERROR|FATAL).*|^xcheck:' $(CHECKS_BUILD)/xcheck/xcheck.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(CHECKS_BUILD)/xcheck/xcheck.log; then \
@@ -139,7 +117,7 @@ check-xcheck-fault:
 
 # The tile is timed from its own netlist, so its abstract views stay out
 # $(call check_timing,SCRIPT,SDC)
-check_timing = env BUILD=$(BUILD) ROOT=$(ROOT) TILE_DIR=$(CHECK_TILE_DIR) TOP_DIR=$(TOP_DIR) \
+check_timing = env BUILD=$(BUILD) ROOT=$(ROOT) TILE_DIR=$(TILE_DIR) TOP_DIR=$(TOP_DIR) \
   REPORT_DIR=$(CHECKS_BUILD) SDC=$(2) MODE=func \
   LIBS_SLOW="$(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))" \
   LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \

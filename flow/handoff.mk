@@ -2,58 +2,33 @@
 # handoff.mk : hand-off views of both levels and their read-back check
 # ============================================================================
 
-# make handoff builds the views of release 1.1, the ECO build, into
-# build/handoff. make handoff RELEASE=1.0, or make handoff-1.0, builds those
-# of release 1.0 into build/handoff-1.0. The read-back check follows RELEASE
-# in the same way. Release 1.1 keeps the top's 1.0 netlist, so its
-# synthesized top is 1.0's; the top's synthesis of the ECO build is only the
-# reference of its equivalence.
-RELEASE := 1.1
-
-ifeq ($(RELEASE),1.1)
-HANDOFF_DIR        := $(BUILD)/handoff
-HANDOFF_CHECKS_DIR := $(BUILD)/checks-eco
-HANDOFF_TILE       := rrc_tile-eco
-HANDOFF_TOP_LAYOUT := rrc_top-eco
-HANDOFF_TOP_SYNTH  := rrc_top
-HANDOFF_AFTER      := eco
-else ifeq ($(RELEASE),1.0)
-HANDOFF_DIR        := $(BUILD)/handoff-1.0
-HANDOFF_CHECKS_DIR := $(BUILD)/checks
-HANDOFF_TILE       := rrc_tile
-HANDOFF_TOP_LAYOUT := rrc_top
-HANDOFF_TOP_SYNTH  := rrc_top
-HANDOFF_AFTER      := final-top abstract-tile final-tile
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
-
+HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_FROM    := $(FINAL_FROM_top)
-HANDOFF_VIEWS   := $(BUILD)/$(HANDOFF_TILE)/abstract
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS ?= 4
 TCLSH           ?= tclsh
 LAYOUT_PYTHON   ?= $(PYTHON_EXE)
 
+# Release named in the manifest, set at a release commit
+HANDOFF_RELEASE ?= 2.0-dev
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-handoff-flow: $(HANDOFF_AFTER)
+handoff-flow: final-top abstract-tile final-tile
 
-# One session for each corner, the LEF from the slow one. The top's database
-# is that of release 1.0 in both releases, read with the tile views of the
-# release.
+# One session for each corner, the LEF from the slow one
 HANDOFF_TIMING := $(HANDOFF_CORNERS:%=handoff-timing-%)
 
 $(HANDOFF_TIMING): handoff-timing-%: handoff-flow
 	@mkdir -p $(HANDOFF_DIR)
 	@$(RUN_STAGE) $(HANDOFF_LOGS)/rrc_top_$* $(LAYOUT_INPUTS) $(ROOT)/flow/handoff_views.tcl \
-	  $(ROOT)/flow/rrc_top.cfg.tcl $(ROOT)/constraints/rrc_top.sdc $(subst $(TILE_VIEWS),$(HANDOFF_VIEWS),$(LEVEL_INPUTS_rrc_top)) \
+	  $(ROOT)/flow/rrc_top.cfg.tcl $(ROOT)/constraints/rrc_top.sdc $(LEVEL_INPUTS_rrc_top) \
 	  $(TOP_DIR)/$(HANDOFF_FROM)/inputs.sha256 -- \
-	  $(subst $(TILE_VIEWS),$(HANDOFF_VIEWS),$(call layout_env,rrc_top)) CORNER=$* TIMING_VIEW=1 \
+	  $(call layout_env,rrc_top) CORNER=$* TIMING_VIEW=1 \
 	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR_RUN) $(ROOT)/flow/handoff_views.tcl
 	@test -s $(HANDOFF_DIR)/rrc_top_$*.lib || { echo "handoff: rrc_top_$*.lib missing, remove $(HANDOFF_LOGS)/rrc_top_$*"; exit 1; }
@@ -67,21 +42,17 @@ handoff-sdc:
 
 handoff: $(HANDOFF_TIMING) handoff-sdc
 	@$(PYTHON) $(ROOT)/flow/handoff_collect.py --build $(BUILD) --handoff $(HANDOFF_DIR) --root $(ROOT) \
-	  --release $(RELEASE) --top-from $(HANDOFF_FROM) --tile $(HANDOFF_TILE) --tile-from $(FINAL_FROM_tile) \
-	  --top-layout $(HANDOFF_TOP_LAYOUT) --top-synth $(HANDOFF_TOP_SYNTH) --rules $(PLATFORM)/rcx_patterns.rules
+	  --release $(HANDOFF_RELEASE) --top-from $(HANDOFF_FROM) --tile rrc_tile --tile-from $(FINAL_FROM_tile) \
+	  --top-layout rrc_top --top-synth rrc_top --rules $(PLATFORM)/rcx_patterns.rules
 
-# Release 1.0 by name
-handoff-1.0 check-handoff-1.0 check-handoff-fault-1.0: %-1.0:
-	@$(MAKE) --no-print-directory $* RELEASE=1.0
-
-.PHONY: handoff handoff-flow handoff-sdc $(HANDOFF_TIMING) handoff-1.0 check-handoff-1.0 check-handoff-fault-1.0
+.PHONY: handoff handoff-flow handoff-sdc $(HANDOFF_TIMING)
 
 # ----------------------------------------------------------------------------
 # Read-back check
 # ----------------------------------------------------------------------------
 
-HANDOFF_CHECK := $(HANDOFF_CHECKS_DIR)/handoff
-HANDOFF_FAULT := $(HANDOFF_CHECKS_DIR)/handoff_fault
+HANDOFF_CHECK := $(CHECKS_BUILD)/handoff
+HANDOFF_FAULT := $(CHECKS_BUILD)/handoff_fault
 
 # $(call handoff_check,WORK,OPTIONS) reads the views back in fresh sessions
 handoff_check = $(PYTHON) $(CHECKS_DIR)/handoff_check.py --handoff $(HANDOFF_DIR) --work $(1) --build $(BUILD) \

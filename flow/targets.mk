@@ -13,23 +13,11 @@ YOSYS       ?= yosys
 # ----------------------------------------------------------------------------
 
 # Every item runs even when an earlier one fails, except that nothing is
-# judged without a complete build. Release 1.0 is signed off first, then the
-# ECO build of release 1.1. Logs go to build/signoff/logs.
+# judged without a complete build. Logs go to build/signoff/logs.
 SIGNOFF_LOGS   := $(SIGNOFF_DIR)/logs
 SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-port-skew \
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
-                  check-equiv-top check-handoff-1.0
-
-# The own checks of the ECO build are the same targets pointed at it. The
-# floorplan checks stay with release 1.0, because the ECO keeps both
-# floorplans and the ECO'd tile has no placed stage.
-ECO_CHECKS := check-xcheck check-equiv-tile check-equiv-top check-scan-tile check-scan-top \
-              check-tile-links check-flat-timing check-port-skew check-handoff
-
-$(ECO_CHECKS:%=%-eco): %-eco:
-	@$(MAKE) --no-print-directory $* CHECK_RELEASE=1.1 RELEASE=1.1
-
-.PHONY: $(ECO_CHECKS:%=%-eco)
+                  check-equiv-top check-handoff
 
 # $(call signoff_item,NAME,COMMAND) runs one item and adds its summary line.
 # A dry run (make -n) still runs the lines that call make, so there the
@@ -46,13 +34,6 @@ last=$$(grep -E '^SIGNOFF |passed, .*failed|: PASS|: failed' $(SIGNOFF_LOGS)/$(1
 printf '%-4s  %-22s %5d s  %s\n' $$result $(1) $$(( $$(date +%s) - start )) "$$last" >> $(SIGNOFF_LOGS)/summary.txt; \
 echo "$(1): $$result"
 endef
-endif
-
-# Items of the ECO build are run only after a complete ECO build
-ifneq ($(DRY_RUN),)
-signoff_eco_item = $(2)
-else
-signoff_eco_item = if grep -q '^pass  eco ' $(SIGNOFF_LOGS)/summary.txt; then $(call signoff_item,$(1),$(2)); fi
 endif
 
 # A release run writes its figures into runs/signoff.csv, which later runs
@@ -72,13 +53,6 @@ signoff:
 	@$(call signoff_item,signoff-tile,$(call signoff_level,rrc_tile))
 	@$(call signoff_item,signoff-top,$(call signoff_level,rrc_top))
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_item,$(check),$(MAKE) --no-print-directory $(check));)
-
-	@$(call signoff_item,eco,$(MAKE) --no-print-directory eco)
-	@if grep -q '^FAIL  eco ' $(SIGNOFF_LOGS)/summary.txt; then \
-	  tail -n 20 $(SIGNOFF_LOGS)/eco.log; echo "signoff: the ECO build failed, release 1.1 was not judged"; fi
-	@$(call signoff_eco_item,signoff-tile-eco,$(call signoff_level,rrc_tile-eco))
-	@$(call signoff_eco_item,signoff-top-eco,$(call signoff_level,rrc_top-eco))
-	@$(foreach check,$(ECO_CHECKS),$(call signoff_eco_item,$(check)-eco,$(MAKE) --no-print-directory $(check)-eco);)
 
 	@echo
 	@cat $(SIGNOFF_LOGS)/summary.txt
@@ -162,10 +136,10 @@ EQUIV_BOX_PINS_rrc_tile :=
 EQUIV_BOX_PINS_rrc_top  := rrc_tile.scan_in rrc_tile.scan_out
 
 # Reference sources and synthesis steps of each level
-EQUIV_RTL_rrc_tile   = $(CHECK_TILE_RTL)
-EQUIV_RTL_rrc_top    = $(CHECK_RTL)
-EQUIV_HINTS_rrc_tile = $(CHECK_TILE_DIR)/synth/stages
-EQUIV_HINTS_rrc_top  = $(CHECK_TOP_SYNTH)/stages
+EQUIV_RTL_rrc_tile   := $(TILE_RTL)
+EQUIV_RTL_rrc_top    := $(RTL)
+EQUIV_HINTS_rrc_tile := $(TILE_DIR)/synth/stages
+EQUIV_HINTS_rrc_top  := $(TOP_DIR)/synth/stages
 
 # The last netlist of a level
 last_netlist = $(CHECK_LEVEL_DIR_$(1))/$(FINAL_STAGE_$(1))/$(FINAL_STAGE_$(1)).v
@@ -207,22 +181,7 @@ check-equiv-fault:
 	    { echo "check-equiv-fault: the proof failed for another reason"; exit 1; }; \
 	  echo "check-equiv-fault: failed as expected"
 
-# The release 1.0 tile netlist must be found unequal to the patched RTL,
-# which shows that the proofs of the ECO build read the patched copy.
-check-equiv-fault-eco: CHECKS_BUILD := $(BUILD)/checks-eco
-check-equiv-fault-eco: CHECK_SOURCES = $(ECO_SRC)
-check-equiv-fault-eco: CHECK_TILE_DIR = $(ECO_TILE_DIR)
-check-equiv-fault-eco:
-	@mkdir -p $(CHECKS_BUILD)
-	@log=$(CHECKS_BUILD)/equiv_fault.log; \
-	  if ( $(call equiv_proof,check-equiv-fault-eco,rrc_tile,$(TILE_DIR)/route/route.v) ) > $$log 2>&1; then \
-	    cat $$log; echo "check-equiv-fault-eco: the release 1.0 netlist was proved"; exit 1; fi; \
-	  cat $$log; \
-	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$log || \
-	    { echo "check-equiv-fault-eco: the proof failed for another reason"; exit 1; }; \
-	  echo "check-equiv-fault-eco: failed as expected"
-
-.PHONY: check-equiv check-equiv-tile check-equiv-top check-equiv-fault check-equiv-fault-eco
+.PHONY: check-equiv check-equiv-tile check-equiv-top check-equiv-fault
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -239,10 +198,10 @@ $(SCAN_MODELS): $(CELL_LIB_SLOW)
 	@mkdir -p $(dir $@)
 	@$(YOSYS) -q -p "read_liberty -ignore_miss_func $(CELL_LIB_SLOW); write_verilog -noattr $@" > $@.log 2>&1
 
-SCAN_NETLIST_rrc_tile  = $(CHECK_TILE_DIR)/route/route.v
+SCAN_NETLIST_rrc_tile := $(TILE_DIR)/route/route.v
 SCAN_NETLIST_rrc_top  := $(TOP_DIR)/eco/eco.v
 SCAN_TILE_rrc_tile    :=
-SCAN_TILE_rrc_top      = $(CHECK_TILE_DIR)/route/route.v
+SCAN_TILE_rrc_top     := $(TILE_DIR)/route/route.v
 SCAN_LIBRARY_rrc_tile :=
 SCAN_LIBRARY_rrc_top  := $(XCHECK_LIBRARY)
 
