@@ -50,6 +50,10 @@ def read_pending(path):
         if not line or line.startswith("#"):
             continue
         key, _, reason = line.partition(" ")
+        # Rows of the sign-off command are left to it. A bare * there would
+        # otherwise open every item of the gate.
+        if not key.startswith("flow-"):
+            continue
         rows[key] = reason.strip()
     return rows
 
@@ -134,7 +138,7 @@ def main():
     parser.add_argument("levels", nargs="+", help="SHORT=LEVEL_DIR, such as top=build/rrc_top")
     parser.add_argument("--facts", required=True, help="folder of the layout fact reports")
     parser.add_argument("--modes", default="func shift")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     options = parser.parse_args()
 
     gate = Gate(read_pending(options.pending))

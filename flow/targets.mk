@@ -5,7 +5,7 @@
 include $(TOOLS_DIR)/targets_tools.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff
-PENDING     := $(ROOT)/signoff/pending
+PENDING     := $(ROOT)/tb/pending
 YOSYS       ?= yosys
 
 # ----------------------------------------------------------------------------
