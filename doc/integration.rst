@@ -24,8 +24,9 @@ is kept with the project's runs.
 Release 1.1 flags a difference at its threshold as a defect (interface
 specification, section 2.3). It was made as an ECO on the routed tile of
 the hand-off build: 138 cells added and 87 removed inside the tile, no cell
-moved, and the top's layout unchanged (run 016). Its views are built by
-``make handoff`` and those of release 1.0 by ``make handoff RELEASE=1.0``.
+moved, and the top's layout unchanged (run 016). The views of each release
+are built from its release commit, as the README describes. The project's
+sources now hold the 1.1 rule, and a layout built from them has no ECO.
 The 1.1 tile abstract equals 1.0's in size, pins, pin shapes and
 obstructions; the antenna areas of ``e_res_o[0]``, ``[27]``, ``[38]`` and
 ``[51]`` changed, because the ECO's router moved their wires inside the
@@ -326,13 +327,13 @@ every other ``*_BIST_*`` pin         0        unused while the test port is off
 10. Hand-off views
 ==================
 
-``make handoff`` builds the release 1.1 views into ``build/handoff`` after
-the flow and the ECO, so from a clean checkout it runs the whole flow first;
-``make handoff RELEASE=1.0`` builds the release 1.0 views into
-``build/handoff-1.0``. In release 1.1 the tile's views are those of the
-ECO'd tile, and the macro's GDS and Liberty views are built with them; the
-macro's abstract, netlists, parasitics and constraints are those of its 1.0
-layout, which release 1.1 keeps. It writes the file
+``make handoff`` builds the views into ``build/handoff`` after the flow, so
+from a clean checkout it runs the whole flow first. The views of releases
+1.0 and 1.1 are built from their release commits. In release 1.1 the tile's
+views are those of the ECO'd tile, and the macro's GDS and Liberty views
+are built with them; the macro's abstract, netlists, parasitics and
+constraints are those of its 1.0 layout, which release 1.1 keeps.
+``make handoff`` writes the file
 ``MANIFEST`` beside them, which gives for each view its source stage with the
 start of that stage's input hash, the commit, the corner and the size or
 cell count. ``make check-handoff`` reads the views back in fresh sessions

@@ -57,8 +57,8 @@ no open row.
 3. Open items
 =============
 
-The open items are listed in the README with their causes. The rows that
-sign-off reads stand in ``signoff/pending``: the outline goal (6,065,553
+The open items are listed in the README with their causes. At this release
+the rows that sign-off reads stood in ``signoff/pending``: the outline goal (6,065,553
 um2 against 5,330,000 um2) and the top's starting utilization (40.8%
 against 62%). The renderer's port bound, review case N4 without a bench
 case, the two surviving control mutants, the global-route gcells over the
@@ -112,8 +112,9 @@ above. A threshold of 0 now flags a zero difference, both bright and dark
 when both thresholds are 0. Nothing else changes, bit for bit.
 
 The change was made as an ECO on the routed release 1.0 databases, and the
-1.0 RTL, bench, model and flow are unchanged: ``make`` still builds release
-1.0. The release contains the following.
+1.0 RTL, bench, model and flow were left unchanged at the release commit,
+where ``make`` still builds release 1.0. The release contains the
+following.
 
 =====================  =========================================================
 part                   content
@@ -161,10 +162,24 @@ release bars           ``signoff run --release`` on the 1.1 build of run 016:
                        the release bars admit no open row
 =====================  ==========================================================
 
-The hand-off views of release 1.1 are built by ``make handoff``; those of
-release 1.0 by ``make handoff RELEASE=1.0``. The tile's abstract is equal
-to 1.0's in size, pins and obstructions; the antenna areas of four output
-pins changed, as the README lists. The hand-off manifest now names a clean
-commit when only run records changed, and run records quote paths from the
-build folder. The integration notes state that the macro carries no fill,
-and what the chip must fill and check over it (section 11).
+At the release commit the hand-off views of release 1.1 are built by
+``make handoff``, and those of release 1.0 by ``make handoff RELEASE=1.0``.
+The tile's abstract is equal to 1.0's in size, pins and obstructions; the
+antenna areas of four output pins changed, as the README lists. The
+hand-off manifest now names a clean commit when only run records changed,
+and run records quote paths from the build folder. The integration notes
+state that the macro carries no fill, and what the chip must fill and check
+over it (section 11).
+
+7. Sources after release 1.1
+============================
+
+After release 1.1 its patches were folded into the sources: the
+comparator's rule in the RTL, the model, the case generator with the
+threshold frames, and the testbench with its case folder. The cases were
+generated again and equal the locked copies. The ECO build, its sign-off
+configurations and its checks were removed, so ``make signoff``, ``make
+handoff`` and ``make check-handoff`` work on one build of the sources. The
+open items that the sign-off command reads stand in ``tb/pending``. With
+the folded sources the testbench's 12 runs pass at both levels. No layout
+has been built from them yet.
