@@ -58,9 +58,9 @@ no open row.
 =============
 
 The open items are listed in the README with their causes. At this release
-the rows that sign-off reads stood in ``signoff/pending``: the outline goal (6,065,553
-um2 against 5,330,000 um2) and the top's starting utilization (40.8%
-against 62%). The renderer's port bound, review case N4 without a bench
+the rows that sign-off read stood in ``signoff/pending``: the outline goal
+(6,065,553 um2 against 5,330,000 um2) and the top's starting utilization
+(40.8% against 62%). The renderer's port bound, review case N4 without a bench
 case, the two surviving control mutants, the global-route gcells over the
 adjusted capacity and the unchecked density rules are described there too.
 
