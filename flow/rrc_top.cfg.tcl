@@ -23,14 +23,15 @@ set aspect_limit          3.3
 # region, the line buffer column, the window strip, the tiles and the east
 # region. The renderer's zone, from the west edge to the line buffers, is
 # sized for its cells at this share of its core outside the coverage
-# memories and their halos, the share at which its middle region routed.
-# Each memory column takes the width of its widest memory. The fit sums
+# memories and their halos. With the written-word flags beside the coverage
+# reader the zone routed at 55%, and the window strip needs 110 um for the
+# wires that run along the line buffers' east ends. Each memory column takes the width of its widest memory. The fit sums
 # stand a halo from the last tile, whose pins beside them are unused. The
 # channels between the tiles carry only the straight wires between facing
 # pins.
-set render_utilization    0.60
+set render_utilization    0.55
 set middle_width          193.52
-set window_gap            88.0
+set window_gap            110.0
 set tile_channel          4.80
 set east_strip            0.0
 
@@ -47,10 +48,12 @@ set read_strip            20.0
 
 # Units by the zone that holds them in global placement: the renderer up
 # to the line buffer column, the line buffers' units from there to the
-# tiles, and the east region
+# tiles, and the east region. The written-word flags join the coverage
+# reader, which reads them, since the line-buffer column has room that the
+# window logic leaves free.
 set unit_zones {
   render {u_ref_in u_render}
-  lines  {u_cov_read u_window}
+  lines  {u_cov_read u_window u_render.u_flags}
   east   {u_fit_sums u_fit_solve u_res_out}
 }
 set wire_channels         {u_render u_window}

@@ -59,12 +59,29 @@ foreach name {x y xx xy} {
 # Outline
 # ----------------------------------------------------------------------------
 
+# The unit of a cell is the deepest name of unit_zones that holds it: a
+# unit's sub-unit may stand in a zone of its own.
+proc unit_of {name} {
+  set parts [split [string map {\\ {}} $name] .]
+  for {set depth [expr {min(2, [llength $parts] - 1)}]} {$depth > 0} {incr depth -1} {
+    set unit [join [lrange $parts 0 [expr {$depth - 1}]] .]
+    if {$unit in $::zoned_units} {
+      return $unit
+    }
+  }
+  return ""
+}
+set zoned_units {}
+foreach {zone units} $unit_zones {
+  lappend zoned_units {*}$units
+}
+
 # Area of the cells of the given units
 proc unit_area {units} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [lindex [split [$inst getName] .] 0] in $units} {
+    if {![$master isBlock] && [unit_of [$inst getName]] in $units} {
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
@@ -402,8 +419,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [reset_sync_cell $inst]} {
     continue
   }
-  set unit [lindex [split [$inst getName] .] 0]
-  if {[info exists zone_of($unit)]} {
+  set unit [unit_of [$inst getName]]
+  if {$unit ne ""} {
     $zone_group($zone_of($unit)) addInst $inst
   } else {
     lappend free $inst
