@@ -126,6 +126,8 @@ synth-$(2): $(SYNTH_AFTER_$(2))
 	@$(RUN_STAGE) $(BUILD)/$(1)/synth $(RTL_$(1)) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl \
 	  $(TOOLS_DIR)/tools.mk $(LEVEL_INPUTS_$(1)) -- $(call synth_env,$(1)) $(SYNTH_RUN)
 	@$(call count_units,$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/synth/units.rpt)
+	@$(PYTHON) $(ROOT)/flow/unit_area.py $(BUILD)/$(1)/synth/netlist.v --liberty $(CELL_LIB_SLOW) \
+	  --depth 2 > $(BUILD)/$(1)/synth/area.rpt
 
 floorplan-$(2): synth-$(2)
 	@$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v \
