@@ -13,6 +13,22 @@ run_hook place
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
+# Units whose cells pack too densely for their own wires keep free sites
+# beside each cell
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach unit $padded_units {
+    if {[string first "$unit." $name] == 0} {
+      lappend padded [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left $padding_sites -right $padding_sites
+}
+
 global_placement -density $place_density {*}$place_routability
 set block [ord::get_db_block]
 

@@ -62,6 +62,8 @@ set place_density       0.68
 # stayed one track over.
 set place_routability   {-routability_driven -routability_target_rc_metric 0.9}
 set placement_regions   {}
+set padded_units        {}
+set padding_sites       0
 set setup_margin        0.0
 
 # Chains cross the tile from scan_in to scan_out

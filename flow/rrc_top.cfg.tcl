@@ -126,6 +126,11 @@ set place_density         0.66
 # above all, so the top places without it.
 set place_routability     {}
 set placement_regions     {zone_render zone_lines zone_east}
+
+# The written-word flags packed into the strip beside the line buffers'
+# east ends, and their read and clear wires overflowed it
+set padded_units          {u_render.u_flags}
+set padding_sites         1
 set setup_margin          0.0
 
 # Clock nets keep to the two upper layers, where global routing finds the
