@@ -122,10 +122,23 @@ module rrc_window
   assign cover_address = entry.word;
 
   // --------------------------------------------------------------------------
-  // Entry delay matching the coverage read
+  // Step queue and credit
   // --------------------------------------------------------------------------
-  logic  [3:0] delay_valid;
-  step_t       delay_step [4];
+  // A step enters the queue when it is issued to the coverage read, and its
+  // coverage word is pushed when it returns, four cycles later.
+  logic [3:0]        delay_valid;
+  logic              head_valid;
+  logic [2:0]        head_index;
+  step_t             head;
+  logic              pop;
+  logic              credit_room;
+  logic [3:0]        credit;
+  logic [2:0]        outstanding;
+  logic [2:0]        step1_index;
+  logic [2:0]        step2_index;
+  logic [2:0]        step3_index;
+  logic [WORD_W-1:0] step1_word;
+  logic [WORD_W-1:0] step3_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,40 +148,26 @@ module rrc_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    delay_step[0] <= entry;
-    delay_step[1] <= delay_step[0];
-    delay_step[2] <= delay_step[1];
-    delay_step[3] <= delay_step[2];
-  end
-
-  // --------------------------------------------------------------------------
-  // Step queue and credit
-  // --------------------------------------------------------------------------
-  logic                     head_valid;
-  logic [STEP_W+WORD_W-1:0] head_data;
-  step_t                    head;
-  logic [WORD_W-1:0]        head_word;
-  logic                     pop;
-  logic                     credit_room;
-  logic [3:0]               credit;
-  logic [2:0]               outstanding;
-
   rrc_window_queue #(
-    .WIDTH (STEP_W + WORD_W)
+    .STEP_W (STEP_W),
+    .WORD_W (WORD_W)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (delay_valid[3]),
-    .push_data  ({delay_step[3], cover_word}),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_data  (head_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .enter       (entry_valid),
+    .enter_step  (entry),
+    .push        (delay_valid[3]),
+    .push_word   (cover_word),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_index  (head_index),
+    .head_step   (head),
+    .store_index (step1_index),
+    .store_word  (step1_word),
+    .shift_index (step3_index),
+    .shift_word  (step3_word)
   );
-
-  assign head      = head_data[STEP_W+WORD_W-1:WORD_W];
-  assign head_word = head_data[WORD_W-1:0];
 
   // A beat accepted in this cycle frees its credit at once
   assign credit_room = (credit != 4'(REF_AHEAD)) | camera_accept;
@@ -217,7 +216,6 @@ module rrc_window
   // --------------------------------------------------------------------------
   logic              step1_valid;
   step_t             step1;
-  logic [WORD_W-1:0] step1_word;
   logic              step1_last;
   logic [7:0]        step1_region;
   logic [LINES-1:0]  line_read;
@@ -241,12 +239,13 @@ module rrc_window
   // an entry that reads nothing or starts the next pass at word 0
   always_ff @(posedge clk) begin
     if (pop) begin
-      step1        <= head;
-      step1_word   <= head_word;
-      step1_last   <= ~head.read | (head.word == 8'd0);
-      step1_region <= (~head.read | (head.word == 8'd0)) ? 8'd255 : head.word - 8'd1;
+      step1       <= head;
+      step1_index <= head_index;
     end
   end
+
+  assign step1_last   = ~step1.read | (step1.word == 8'd0);
+  assign step1_region = step1_last ? 8'd255 : step1.word - 8'd1;
 
   always_comb begin
     for (int j = 0; j < LINES; j++) begin
@@ -330,8 +329,6 @@ module rrc_window
   logic              step3_valid;
   stage_t            step2;
   stage_t            step3;
-  logic [WORD_W-1:0] step2_word;
-  logic [WORD_W-1:0] step3_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,9 +349,9 @@ module rrc_window
     step2.issue     <= step1.issue;
     step2.first     <= step1.first;
     step2.late      <= step1.late;
-    step2_word      <= step1_word;
+    step2_index     <= step1_index;
     step3           <= step2;
-    step3_word      <= step2_word;
+    step3_index     <= step2_index;
   end
 
   // --------------------------------------------------------------------------
