@@ -250,7 +250,7 @@ module rrc_fit_solve
   // ---------------------------------------------------------------------------
   // Keep decision
   // ---------------------------------------------------------------------------
-  logic [ACC_W-1:0]   n_sxx;
+  logic [ACC_W-2:0]   n_sxx;
   logic [KEEP_W-1:0]  keep_margin;
   logic               keep;
   logic               n_sxx_clk;
@@ -266,8 +266,9 @@ module rrc_fit_solve
     .gated_clk (n_sxx_clk)
   );
 
+  // N*Sxx is below 2^43, so its sign bit is not kept
   always_ff @(posedge n_sxx_clk) begin
-    n_sxx <= den_acc;
+    n_sxx <= den_acc[ACC_W-2:0];
   end
 
   // Keep when 16*den <= N*Sxx
@@ -401,13 +402,11 @@ module rrc_fit_solve
   );
 
   // ---------------------------------------------------------------------------
-  // Sign fix-up and update register
+  // Sign fix-up and update bus
   // ---------------------------------------------------------------------------
   logic                 offset_done;
   logic [OFFSET_W-1:0]  offset;
   logic                 update_valid;
-  logic [UPD_W-2:0]     update_data;
-  logic                 update_clk;
 
   assign offset_done = offset_busy & (offset_step == OFFSET_OUTPUT);
 
@@ -427,21 +426,11 @@ module rrc_fit_solve
     end
   end
 
-  rrc_clock_gate u_gate_update (
-    .clk       (clk),
-    .enable    (offset_done & offset_update),
-    .scan_en   (scan_en),
-    .gated_clk (update_clk)
-  );
-
-  always_ff @(posedge update_clk) begin
-    update_data[UPD_PARITY]                <= offset_parity;
-    update_data[UPD_REG_LSB +: 8]          <= offset_region;
-    update_data[UPD_GAIN_LSB +: GAIN_W]    <= offset_gain;
-    update_data[UPD_OFFS_LSB +: OFFSET_W]  <= offset;
-  end
-
-  assign update_bus = {update_valid, update_data};
+  // The update data comes straight from the offset stage, which holds it
+  // from the last division step until the next handoff, at least five
+  // cycles after update_valid. The gain table takes the data only in the
+  // cycle of update_valid and, for a held update, in the two cycles after.
+  assign update_bus = {update_valid, offset_parity, offset_region, offset_gain, offset};
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -450,6 +439,7 @@ module rrc_fit_solve
     if (rst_n) begin
       refresh_not_dropped : assert (!(refresh_valid && hold_valid && !start));
       offset_stage_free   : assert (!(handoff && offset_busy && !offset_done));
+      update_data_held    : assert (!(handoff && (update_valid || $past(update_valid) || $past(update_valid, 2))));
     end
   end
 
