@@ -148,38 +148,21 @@ module rrc_gain_table
   // --------------------------------------------------------------------------
   // Table write with one cycle of hold
   // --------------------------------------------------------------------------
-  // An update that meets a read of its own address waits one cycle in the
-  // hold register. Its parity is checked again when it is written, because
-  // a frame start in between makes it stale.
+  // An update that meets a read of its own address waits one cycle. Its
+  // parity is checked again when it is written, because a frame start in
+  // between makes it stale. The solver holds the update data on the bus for
+  // at least five cycles after its valid, so a held update is taken again
+  // from the input register and only its valid is kept.
   logic              update_taken;
   logic              hold_valid;
-  logic              hold_parity;
-  logic [7:0]        hold_region;
-  logic [PAIR_W-1:0] hold_pair;
   logic              write_request;
-  logic              write_parity;
-  logic [7:0]        write_region;
-  logic [PAIR_W-1:0] write_pair;
   logic              write_collides;
   logic              write_enable;
 
-  assign update_taken = update_valid & (update_parity == window_parity);
+  assign update_taken  = update_valid & (update_parity == window_parity);
+  assign write_request = hold_valid ? (update_parity == window_parity) : update_taken;
 
-  always_comb begin
-    if (hold_valid) begin
-      write_request = hold_parity == window_parity;
-      write_parity  = hold_parity;
-      write_region  = hold_region;
-      write_pair    = hold_pair;
-    end else begin
-      write_request = update_taken;
-      write_parity  = update_parity;
-      write_region  = update_region;
-      write_pair    = update_pair;
-    end
-  end
-
-  assign write_collides = write_request & read_enable & (write_region == read_region);
+  assign write_collides = write_request & read_enable & (update_region == read_region);
   assign write_enable   = write_request & ~write_collides;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,17 +171,9 @@ module rrc_gain_table
     end else begin
       hold_valid <= write_collides;
 
-      table_port_rule : assert (!(write_enable && read_enable && write_region == read_region));
-      update_in_time  : assert (!(read_enable && write_request && write_region == read_region));
+      table_port_rule : assert (!(write_enable && read_enable && update_region == read_region));
+      update_in_time  : assert (!(read_enable && write_request && update_region == read_region));
       single_hold     : assert (!(hold_valid && update_taken));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_collides) begin
-      hold_parity <= write_parity;
-      hold_region <= write_region;
-      hold_pair   <= write_pair;
     end
   end
 
@@ -213,7 +188,7 @@ module rrc_gain_table
     end else if (frame_load) begin
       initial_flag <= '1;
     end else if (write_enable) begin
-      initial_flag[write_region] <= 1'b0;
+      initial_flag[update_region] <= 1'b0;
     end
   end
 
@@ -227,8 +202,8 @@ module rrc_gain_table
   rrc_sram_2p_256x32 u_table (
     .clk           (clk),
     .write_enable  (write_enable),
-    .write_address (write_region),
-    .write_data    (write_pair),
+    .write_address (update_region),
+    .write_data    (update_pair),
     .read_enable   (read_enable),
     .read_address  (read_region),
     .read_data     (table_pair)
