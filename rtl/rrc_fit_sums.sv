@@ -74,7 +74,6 @@ module rrc_fit_sums
   logic [3:0]      next_row_phase;
   logic [N_W-1:0]  next_count_n;
   logic            next_parity;
-  logic            refresh_pick;
 
   assign region    = in_first ? 8'd0 : beat_count;
   assign row_start = (region == 8'd0);
@@ -96,7 +95,6 @@ module rrc_fit_sums
     end
   end
 
-  assign refresh_pick = (region[3:0] == next_row_phase);
 
   // Parity resets to 1, so the first frame after reset carries parity 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,15 +119,12 @@ module rrc_fit_sums
   logic                 read_enable;
   logic                 read_valid;
   logic                 align_valid;
-  logic                 read_first_row;
   logic                 align_first_row;
   logic                 read_pick;
   logic                 align_pick;
-  logic                 read_parity;
   logic                 align_parity;
   logic [7:0]           read_region;
   logic [7:0]           align_region;
-  logic [N_W-1:0]       read_n;
   logic [N_W-1:0]       align_n;
   logic [FIT_X_W-1:0]   read_cx;
   logic [FIT_Y_W-1:0]   read_cy;
@@ -163,12 +158,10 @@ module rrc_fit_sums
     .gated_clk (read_clk)
   );
 
+  // The row and frame state of the read stage is the state register itself,
+  // which takes the same values on the same beats
   always_ff @(posedge read_clk) begin
-    read_first_row <= next_first_row;
-    read_pick      <= refresh_pick;
-    read_parity    <= next_parity;
     read_region    <= region;
-    read_n         <= next_count_n;
     read_cx        <= in_cx;
     read_cy        <= in_cy;
     read_cxx       <= in_cxx;
@@ -182,12 +175,14 @@ module rrc_fit_sums
     .gated_clk (align_clk)
   );
 
+  assign read_pick = read_region[3:0] == row_phase;
+
   always_ff @(posedge align_clk) begin
-    align_first_row <= read_first_row;
+    align_first_row <= first_row;
     align_pick      <= read_pick;
-    align_parity    <= read_parity;
+    align_parity    <= parity;
     align_region    <= read_region;
-    align_n         <= read_n;
+    align_n         <= count_n;
     align_cx        <= read_cx;
     align_cy        <= read_cy;
     align_cxx       <= read_cxx;
