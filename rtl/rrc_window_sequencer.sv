@@ -96,10 +96,10 @@ module rrc_window_sequencer
   logic              start_second;
   logic              start_abort;
 
-  // Kind of the following pass and the row count it starts with, both
-  // registered. Their inputs change only when a pass starts, at least 255
-  // cycles before the next pass can start. rows_left is H - R and goes
-  // negative in the last pass, H + 1.
+  // Kind of the following pass, registered. Its inputs change only when a
+  // pass starts, at least 255 cycles before the next pass can start. The
+  // row counts feed only the row count register and are not registered.
+  // rows_left is H - R and goes negative in the last pass, H + 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_more <= 1'b0;
@@ -107,18 +107,17 @@ module rrc_window_sequencer
       second       <= 1'b0;
       body         <= 1'b0;
       at_height    <= 1'b0;
-      left_down    <= '0;
-      left_next    <= '0;
     end else begin
       current_more <= current_valid & ~rows_left[PASS_W-1];
       early        <= pass_low <= 2'd1;
       second       <= pass_low == 2'd1;
       body         <= (pass_low >= 2'd2) & ~rows_left[PASS_W-1] & (rows_left >= PASS_W'(2));
       at_height    <= rows_left == PASS_W'(1);
-      left_down    <= rows_left - 1'b1;
-      left_next    <= PASS_W'(next_height) - (next_second ? PASS_W'(2) : PASS_W'(1));
     end
   end
+
+  assign left_down = rows_left - 1'b1;
+  assign left_next = PASS_W'(next_height) - (next_second ? PASS_W'(2) : PASS_W'(1));
 
   assign full_now = buffer_full[buffer_pointer];
   assign slot_up  = (pass_slot == 3'd4) ? 3'd0 : pass_slot + 3'd1;
