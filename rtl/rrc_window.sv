@@ -376,8 +376,8 @@ module rrc_window
 
   logic              shift_enable;
   logic              shift_clk;
+  logic              tail_clear;
   logic [WORD_W-1:0] row_word [WIN_ROWS];
-  logic [EDGE_W-1:0] row_tail [WIN_ROWS];
 
   assign shift_enable = step3_valid & step3.read;
 
@@ -389,13 +389,9 @@ module rrc_window
   );
 
   always_ff @(posedge shift_clk) begin
+    tail_clear <= step3.row_start;
     for (int i = 0; i < WIN_ROWS; i++) begin
       row_word[i] <= new_row[i];
-      if (step3.row_start) begin
-        row_tail[i] <= '0;
-      end else begin
-        row_tail[i] <= row_word[i][WORD_W-1 -: EDGE_W];
-      end
     end
   end
 
@@ -410,9 +406,13 @@ module rrc_window
   logic                 ref_first;
   logic                 ref_late;
 
+  // The tail of a window is the last two columns of the word before it,
+  // which the previous window carried. Every read of a window pass after
+  // word 0 issues a window, and word 0 clears the tail.
   always_comb begin
     for (int i = 0; i < WIN_ROWS; i++) begin
-      window[(i*WIN_COLS)*COV_W +: EDGE_W]       = row_tail[i];
+      window[(i*WIN_COLS)*COV_W +: EDGE_W]       = tail_clear ? '0 :
+        payload[(i*WIN_COLS + 2)*COV_W + WORD_W - EDGE_W +: EDGE_W];
       window[(i*WIN_COLS + 2)*COV_W +: WORD_W]   = row_word[i];
       window[(i*WIN_COLS + 10)*COV_W +: EDGE_W]  = step3.last ? '0 : new_row[i][EDGE_W-1:0];
     end
