@@ -66,7 +66,6 @@ module rrc_window
   typedef struct packed {
     logic       read;
     logic       row_start;
-    logic       last;
     logic [2:0] slot;
     logic [4:0] rows;
     logic       issue;
@@ -343,7 +342,6 @@ module rrc_window
   always_ff @(posedge clk) begin
     step2.read      <= step1.read;
     step2.row_start <= step1.word == 8'd0;
-    step2.last      <= step1_last;
     step2.slot      <= step1.slot;
     step2.rows      <= step1.rows;
     step2.issue     <= step1.issue;
@@ -398,6 +396,7 @@ module rrc_window
   // --------------------------------------------------------------------------
   // Reference bus register
   // --------------------------------------------------------------------------
+  logic                 step3_last;
   logic                 issue_enable;
   logic                 issue_clk;
   logic [REF_WIN_W-1:0] window;
@@ -414,10 +413,11 @@ module rrc_window
       window[(i*WIN_COLS)*COV_W +: EDGE_W]       = tail_clear ? '0 :
         payload[(i*WIN_COLS + 2)*COV_W + WORD_W - EDGE_W +: EDGE_W];
       window[(i*WIN_COLS + 2)*COV_W +: WORD_W]   = row_word[i];
-      window[(i*WIN_COLS + 10)*COV_W +: EDGE_W]  = step3.last ? '0 : new_row[i][EDGE_W-1:0];
+      window[(i*WIN_COLS + 10)*COV_W +: EDGE_W]  = step3_last ? '0 : new_row[i][EDGE_W-1:0];
     end
   end
 
+  assign step3_last   = ~step3.read | step3.row_start;
   assign issue_enable = step3_valid & step3.issue;
 
   rrc_clock_gate u_gate_issue (
