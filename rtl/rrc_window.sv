@@ -52,26 +52,29 @@ module rrc_window
 
   typedef struct packed {
     logic       read;
-    logic       store;
     logic [7:0] word;
-    logic [2:0] slot;
-    logic [4:0] rows;
+    logic       pass;
     logic       issue;
-    logic       first;
     logic       late;
   } step_t;
 
-  localparam int STEP_W = 21;
+  localparam int STEP_W = 12;
 
   typedef struct packed {
     logic       read;
     logic       row_start;
-    logic [2:0] slot;
-    logic [4:0] rows;
+    logic       pass;
     logic       issue;
     logic       first;
     logic       late;
   } stage_t;
+
+  typedef struct packed {
+    logic       store;
+    logic [2:0] slot;
+    logic [4:0] rows;
+    logic       first;
+  } pass_t;
 
   // Distance from the newest line buffer to line buffer j, 1 to 4 for the
   // rows R-4 to R-1 of the pass
@@ -89,7 +92,9 @@ module rrc_window
   // --------------------------------------------------------------------------
   logic  entry_ready;
   logic  entry_valid;
+  logic  entry_store;
   step_t entry;
+  pass_t pass_now;
 
   rrc_window_sequencer u_sequencer (
     .clk               (clk),
@@ -107,18 +112,49 @@ module rrc_window
     .entry_ready       (entry_ready),
     .entry_valid       (entry_valid),
     .entry_read        (entry.read),
-    .entry_store       (entry.store),
+    .entry_store       (entry_store),
     .entry_buffer      (cover_buffer),
     .entry_word        (entry.word),
-    .entry_slot        (entry.slot),
-    .entry_rows        (entry.rows),
     .entry_issue       (entry.issue),
-    .entry_first       (entry.first),
-    .entry_late        (entry.late)
+    .entry_late        (entry.late),
+    .pass_store        (pass_now.store),
+    .pass_slot         (pass_now.slot),
+    .pass_rows         (pass_now.rows),
+    .pass_first        (pass_now.first)
   );
 
-  assign cover_request = entry_valid & entry.store;
+  assign cover_request = entry_valid & entry_store;
   assign cover_address = entry.word;
+
+  // --------------------------------------------------------------------------
+  // Pass of each step
+  // --------------------------------------------------------------------------
+  // A step carries a pass bit instead of the store flag, slot, rows and first
+  // flag of its pass, which are looked up in the sequencer's pass registers
+  // or in a copy of them for the pass before. A pass takes at least 256
+  // steps and at most nine are in flight, so no step can be two passes old.
+  // The first step of a pass reads word 0, and its fields are those of the
+  // pass it starts.
+  logic  entry_start;
+  logic  pass_toggle;
+  pass_t pass_before;
+
+  assign entry_start = entry.read & (entry.word == 8'd0);
+  assign entry.pass  = pass_toggle ^ entry_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_toggle <= 1'b0;
+    end else if (entry_valid && entry_start) begin
+      pass_toggle <= ~pass_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid && entry_start) begin
+      pass_before <= pass_now;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Step queue and credit
@@ -191,13 +227,17 @@ module rrc_window
   // Camera pairing
   // --------------------------------------------------------------------------
   logic [3:0] prime_count;
+  logic       head_first;
+
+  assign head_first = head.read & (head.word == 8'd1)
+                    & ((head.pass == pass_toggle) ? pass_now.first : pass_before.first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prime_count   <= '0;
       camera_primed <= 1'b0;
     end else begin
-      if (pop && head.issue && head.first) begin
+      if (pop && head.issue && head_first) begin
         prime_count <= 4'(PRIME_DELAY);
       end else if (prime_count != 4'd0) begin
         prime_count <= prime_count - 4'd1;
@@ -215,6 +255,8 @@ module rrc_window
   // --------------------------------------------------------------------------
   logic              step1_valid;
   step_t             step1;
+  pass_t             step1_pass;
+  logic              step1_first;
   logic              step1_last;
   logic [7:0]        step1_region;
   logic [LINES-1:0]  line_read;
@@ -243,19 +285,21 @@ module rrc_window
     end
   end
 
+  assign step1_pass   = (step1.pass == pass_toggle) ? pass_now : pass_before;
+  assign step1_first  = step1.read & (step1.word == 8'd1) & step1_pass.first;
   assign step1_last   = ~step1.read | (step1.word == 8'd0);
   assign step1_region = step1_last ? 8'd255 : step1.word - 8'd1;
 
   always_comb begin
     for (int j = 0; j < LINES; j++) begin
-      line_distance[j]  = slot_distance(3'(j), step1.slot);
+      line_distance[j]  = slot_distance(3'(j), step1_pass.slot);
       line_row_valid[j] = 1'b0;
       for (int i = 0; i < WIN_ROWS - 1; i++) begin
         if (line_distance[j] == 3'(i + 1)) begin
-          line_row_valid[j] = step1.rows[i];
+          line_row_valid[j] = step1_pass.rows[i];
         end
       end
-      line_write[j] = step1_valid & step1.read & step1.store & (line_distance[j] == 3'd0);
+      line_write[j] = step1_valid & step1.read & step1_pass.store & (line_distance[j] == 3'd0);
       line_read[j]  = step1_valid & step1.read & line_row_valid[j];
     end
   end
@@ -316,7 +360,7 @@ module rrc_window
     .update_bus  (update_bus),
     .read_enable (step1_valid & step1.issue),
     .read_region (step1_region),
-    .frame_start (step1.first),
+    .frame_start (step1_first),
     .gain        (table_gain),
     .offset      (table_offset)
   );
@@ -328,6 +372,7 @@ module rrc_window
   logic              step3_valid;
   stage_t            step2;
   stage_t            step3;
+  pass_t             step3_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,10 +387,9 @@ module rrc_window
   always_ff @(posedge clk) begin
     step2.read      <= step1.read;
     step2.row_start <= step1.word == 8'd0;
-    step2.slot      <= step1.slot;
-    step2.rows      <= step1.rows;
+    step2.pass      <= step1.pass;
     step2.issue     <= step1.issue;
-    step2.first     <= step1.first;
+    step2.first     <= step1_first;
     step2.late      <= step1.late;
     step2_index     <= step1_index;
     step3           <= step2;
@@ -360,16 +404,18 @@ module rrc_window
   // frame, and rows after a late abort, read as zero.
   logic [WORD_W-1:0] new_row [WIN_ROWS];
 
+  assign step3_pass = (step3.pass == pass_toggle) ? pass_now : pass_before;
+
   always_comb begin
     for (int i = 0; i < WIN_ROWS - 1; i++) begin
       new_row[i] = '0;
       for (int j = 0; j < LINES; j++) begin
-        if (step3.rows[i] && slot_distance(3'(j), step3.slot) == 3'(i + 1)) begin
+        if (step3_pass.rows[i] && slot_distance(3'(j), step3_pass.slot) == 3'(i + 1)) begin
           new_row[i] = line_data[j][WORD_W-1:0];
         end
       end
     end
-    new_row[WIN_ROWS-1] = step3.rows[WIN_ROWS-1] ? step3_word : '0;
+    new_row[WIN_ROWS-1] = step3_pass.rows[WIN_ROWS-1] ? step3_word : '0;
   end
 
   logic              shift_enable;

@@ -29,11 +29,14 @@ module rrc_window_sequencer
   output logic                entry_store,
   output logic                entry_buffer,
   output logic [7:0]          entry_word,
-  output logic [2:0]          entry_slot,
-  output logic [4:0]          entry_rows,
   output logic                entry_issue,
-  output logic                entry_first,
-  output logic                entry_late
+  output logic                entry_late,
+
+  // Pass in progress, from its first entry on
+  output logic                pass_store,
+  output logic [2:0]          pass_slot,
+  output logic [4:0]          pass_rows,
+  output logic                pass_first
 );
 
   localparam int PASS_W = HEIGHT_W + 1;
@@ -47,11 +50,7 @@ module rrc_window_sequencer
   logic [1:0]          pass_low;
   logic [PASS_W-1:0]   rows_left;
   logic                pass_windows;
-  logic                pass_store;
   logic                pass_buffer;
-  logic [2:0]          pass_slot;
-  logic [4:0]          pass_rows;
-  logic                pass_first;
 
   // Current frame
   logic                current_valid;
@@ -199,10 +198,7 @@ module rrc_window_sequencer
   assign entry_word   = normal ? pass_word[7:0] : 8'd0;
   assign entry_store  = normal ? pass_store : start & start_store;
   assign entry_buffer = normal ? pass_buffer : buffer_pointer;
-  assign entry_slot   = normal ? pass_slot : start_slot;
-  assign entry_rows   = normal ? pass_rows : start_rows;
   assign entry_issue  = (normal & pass_windows) | closing;
-  assign entry_first  = normal & pass_first & (pass_word == 9'd1);
   assign entry_late   = current_abort;
 
   // --------------------------------------------------------------------------
