@@ -10,6 +10,8 @@ module rrc_divider #(
   input  logic                   scan_en,
   input  logic                   load,
   input  logic                   step,
+  input  logic                   finish,
+  input  logic [QUOTIENT_W-1:0]  finish_quotient,
   input  logic [DIVISOR_W-1:0]   dividend_high,
   input  logic [QUOTIENT_W-1:0]  dividend_low,
   input  logic [DIVISOR_W-1:0]   divisor,
@@ -80,7 +82,8 @@ module rrc_divider #(
   logic [DIVISOR_W-1:0]   next_remainder;
   logic                   work_clk;
 
-  // A saturated quotient is loaded as all ones and then held
+  // A saturated quotient is loaded as all ones and then held. A finished
+  // quotient can be replaced by its final form for the output.
   assign advance = step & ~saturated;
 
   always_comb begin
@@ -90,6 +93,9 @@ module rrc_divider #(
     end else if (advance) begin
       next_remainder = step_remainder;
       next_quotient  = {quotient[QUOTIENT_W-3:0], digit};
+    end else if (finish) begin
+      next_remainder = remainder;
+      next_quotient  = finish_quotient;
     end else begin
       next_remainder = remainder;
       next_quotient  = quotient;
@@ -98,7 +104,7 @@ module rrc_divider #(
 
   rrc_clock_gate u_gate_work (
     .clk       (clk),
-    .enable    (load | advance),
+    .enable    (load | advance | finish),
     .scan_en   (scan_en),
     .gated_clk (work_clk)
   );

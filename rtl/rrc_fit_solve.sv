@@ -301,15 +301,17 @@ module rrc_fit_solve
     .DIVISOR_W  (DEN_W),
     .QUOTIENT_W (16)
   ) u_gain_divider (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .load          (gain_load),
-    .step          (gain_busy & (gain_step > STEP_LOAD) & (gain_step <= STEP_LAST_DIV)),
-    .dividend_high (gain_high),
-    .dividend_low  (gain_low),
-    .divisor       (den_acc[DEN_W-1:0]),
-    .quotient      (gain_quotient),
-    .next_quotient (gain_next_quotient)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .load            (gain_load),
+    .step            (gain_busy & (gain_step > STEP_LOAD) & (gain_step <= STEP_LAST_DIV)),
+    .finish          (1'b0),
+    .finish_quotient ('0),
+    .dividend_high   (gain_high),
+    .dividend_low    (gain_low),
+    .divisor         (den_acc[DEN_W-1:0]),
+    .quotient        (gain_quotient),
+    .next_quotient   (gain_next_quotient)
   );
 
   // ---------------------------------------------------------------------------
@@ -331,6 +333,8 @@ module rrc_fit_solve
   logic                      offset_clk;
   logic                      sign_clk;
   logic [15:0]               offset_quotient;
+  logic                      offset_done;
+  logic [OFFSET_W-1:0]       offset;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [OFFSET_DIFF_W-1:0]  offset_diff_neg;
@@ -390,22 +394,22 @@ module rrc_fit_solve
     .DIVISOR_W  (N_W),
     .QUOTIENT_W (16)
   ) u_offset_divider (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .load          (offset_load),
-    .step          (offset_busy & (offset_step != 4'd0) & (offset_step <= OFFSET_LAST_DIV)),
-    .dividend_high (N_W'(offset_scaled[SCALE_W-1:16])),
-    .dividend_low  (offset_scaled[15:0]),
-    .divisor       (offset_n),
-    .quotient      (offset_quotient),
-    .next_quotient (offset_next_quotient)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .load            (offset_load),
+    .step            (offset_busy & (offset_step != 4'd0) & (offset_step <= OFFSET_LAST_DIV)),
+    .finish          (offset_done & offset_update),
+    .finish_quotient (offset),
+    .dividend_high   (N_W'(offset_scaled[SCALE_W-1:16])),
+    .dividend_low    (offset_scaled[15:0]),
+    .divisor         (offset_n),
+    .quotient        (offset_quotient),
+    .next_quotient   (offset_next_quotient)
   );
 
   // ---------------------------------------------------------------------------
   // Sign fix-up and update bus
   // ---------------------------------------------------------------------------
-  logic                 offset_done;
-  logic [OFFSET_W-1:0]  offset;
   logic                 update_valid;
 
   assign offset_done = offset_busy & (offset_step == OFFSET_OUTPUT);
@@ -426,11 +430,12 @@ module rrc_fit_solve
     end
   end
 
-  // The update data comes straight from the offset stage, which holds it
-  // from the last division step until the next handoff, at least five
-  // cycles after update_valid. The gain table takes the data only in the
+  // The update data comes straight from the offset stage registers, with
+  // the saturated offset written back into the divider's quotient register
+  // in the output step. They hold until the next handoff, at least five
+  // cycles after update_valid, and the gain table takes the data only in the
   // cycle of update_valid and, for a held update, in the two cycles after.
-  assign update_bus = {update_valid, offset_parity, offset_region, offset_gain, offset};
+  assign update_bus = {update_valid, offset_parity, offset_region, offset_gain, offset_quotient};
 
   // ---------------------------------------------------------------------------
   // Checks
