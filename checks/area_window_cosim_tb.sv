@@ -35,6 +35,7 @@ module area_window_cosim_tb;
   logic [7:0]                 old_refresh_region;
   logic                       old_refresh_parity;
   logic [UPD_W-1:0]           old_update_bus;
+  logic [UPD_W-1:0]           old_update_west;
   logic [1:0]                 old_buffer_release;
   logic                       old_late_abort;
   logic                       old_frame_take;
@@ -70,7 +71,7 @@ module area_window_cosim_tb;
     .camera_accept (camera_accept), .camera_start (camera_start),
     .camera_tuser_drop (camera_tuser_drop), .camera_primed (old_camera_primed),
     .camera_height (old_camera_height), .camera_late (old_camera_late),
-    .cfg_bus (cfg_bus), .update_bus (old_update_bus), .ref_bus (old_ref_bus)
+    .cfg_bus (cfg_bus), .update_bus (old_update_west), .ref_bus (old_ref_bus)
   );
 
   // --------------------------------------------------------------------------
@@ -85,6 +86,7 @@ module area_window_cosim_tb;
   logic [7:0]                 new_refresh_region;
   logic                       new_refresh_parity;
   logic [UPD_W-1:0]           new_update_bus;
+  logic [UPD_W-1:0]           new_update_west;
   logic [1:0]                 new_buffer_release;
   logic                       new_late_abort;
   logic                       new_frame_take;
@@ -120,8 +122,33 @@ module area_window_cosim_tb;
     .camera_accept (camera_accept), .camera_start (camera_start),
     .camera_tuser_drop (camera_tuser_drop), .camera_primed (new_camera_primed),
     .camera_height (new_camera_height), .camera_late (new_camera_late),
-    .cfg_bus (cfg_bus), .update_bus (new_update_bus), .ref_bus (new_ref_bus)
+    .cfg_bus (cfg_bus), .update_bus (new_update_west), .ref_bus (new_ref_bus)
   );
+
+  // --------------------------------------------------------------------------
+  // Update bus through the four tiles
+  // --------------------------------------------------------------------------
+  logic [UPD_W-1:0] old_update_chain [TILES];
+  logic [UPD_W-1:0] new_update_chain [TILES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < TILES; k++) begin
+        old_update_chain[k][UPD_VALID] <= 1'b0;
+        new_update_chain[k][UPD_VALID] <= 1'b0;
+      end
+    end else begin
+      old_update_chain[0] <= old_update_bus;
+      new_update_chain[0] <= new_update_bus;
+      for (int k = 1; k < TILES; k++) begin
+        old_update_chain[k] <= old_update_chain[k-1];
+        new_update_chain[k] <= new_update_chain[k-1];
+      end
+    end
+  end
+
+  assign old_update_west = old_update_chain[TILES-1];
+  assign new_update_west = new_update_chain[TILES-1];
 
   // --------------------------------------------------------------------------
   // Random inputs
