@@ -78,19 +78,19 @@ module rrc_render_queue #(
   // ---------------------------------------------------------------------------
   // Pointers
   // ---------------------------------------------------------------------------
+  // The write index is the read index advanced by the count
+  assign write_index = read_index + count[INDEX_W-1:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      read_index <= '0;
+      count      <= '0;
     end else if (flush) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      read_index <= '0;
+      count      <= '0;
     end else begin
-      write_index <= write_index + INDEX_W'(push_count);
-      read_index  <= read_index + INDEX_W'(pop_count);
-      count       <= count + (INDEX_W + 1)'(push_count) - (INDEX_W + 1)'(pop_count);
+      read_index <= read_index + INDEX_W'(pop_count);
+      count      <= count + (INDEX_W + 1)'(push_count) - (INDEX_W + 1)'(pop_count);
     end
   end
 
