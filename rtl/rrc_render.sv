@@ -57,7 +57,6 @@ module rrc_render
   // Slot acceptance
   // ---------------------------------------------------------------------------
   logic [HEIGHT_W-1:0] slots_left;
-  logic                write_pointer;
   logic [5:0]          rows_pending;
   logic [5:0]          rows_unreleased;
 
@@ -95,17 +94,16 @@ module rrc_render
   assign accept     = record_valid && record_ready;
   assign close_slot = accept && in_slot && record_last;
 
+  // The slot's buffer is not held here. Each engine follows the slots by
+  // their done entries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slots_left    <= '0;
-      write_pointer <= 1'b0;
+      slots_left <= '0;
     end else if (late_abort) begin
-      slots_left    <= '0;
-      write_pointer <= 1'b0;
+      slots_left <= '0;
     end else if (accept && in_slot) begin
       if (record_last) begin
-        slots_left    <= (opens_frame ? new_height : slots_left) - HEIGHT_W'(1);
-        write_pointer <= !write_pointer;
+        slots_left <= (opens_frame ? new_height : slots_left) - HEIGHT_W'(1);
       end else if (opens_frame) begin
         slots_left <= new_height;
       end
@@ -221,9 +219,9 @@ module rrc_render
   // ---------------------------------------------------------------------------
   // Subrow engines
   // ---------------------------------------------------------------------------
-  // Write queue entry (write, done, buffer, address, data), and the queue
-  // behind each engine's head register
-  localparam int WRITE_W       = 43;
+  // Write queue entry (write, done, address, data), and the queue behind
+  // each engine's head register
+  localparam int WRITE_W       = 42;
   localparam int WRITE_INDEX_W = 3;
 
   logic [3:0]       write_valid;
@@ -232,6 +230,7 @@ module rrc_render
   logic [3:0][31:0] write_data;
   logic [3:0]       done_valid;
   logic [3:0]       done_buffer;
+  logic [1:0][3:0]  done_seen;
 
   for (genvar s = 0; s < 4; s++) begin : g_engine
     logic [1:0]             mine;
@@ -273,12 +272,11 @@ module rrc_render
       .scan_en           (scan_en),
       .late_abort        (late_abort),
       .push_count        (push_count),
-      .push_buffer       (write_pointer),
       .push_first        (push_first),
       .push_second       (push_second),
       .push_room         (engine_room[s]),
       .buffer_ready      (buffer_ready),
-      .buffer_release    (release_now),
+      .finished          ({done_seen[1][s], done_seen[0][s]}),
       .queue_push_count  (queue_push_count),
       .queue_push_first  (queue_push_first),
       .queue_push_second (queue_push_second),
@@ -316,8 +314,6 @@ module rrc_render
   // ---------------------------------------------------------------------------
   // Buffer state
   // ---------------------------------------------------------------------------
-  logic [1:0][3:0] done_seen;
-
   for (genvar b = 0; b < 2; b++) begin : g_state
     logic [3:0] done_now;
 

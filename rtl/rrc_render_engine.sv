@@ -14,13 +14,12 @@ module rrc_render_engine
   input  logic                        late_abort,
 
   input  logic [1:0]                  push_count,
-  input  logic                        push_buffer,
   input  logic [2*QX_W+1:0]           push_first,
   input  logic [2*QX_W+1:0]           push_second,
   output logic                        push_room,
 
   input  logic [1:0]                  buffer_ready,
-  input  logic [1:0]                  buffer_release,
+  input  logic [1:0]                  finished,
 
   output logic [1:0]                  queue_push_count,
   output logic [WRITE_W-1:0]          queue_push_first,
@@ -45,10 +44,12 @@ module rrc_render_engine
   // ---------------------------------------------------------------------------
   // An item is a span with its columns, or a bare slot end (span low). The
   // slot end rides on the last item of the subrow in the slot's last beat.
+  // Items and entries carry no buffer, because the slots alternate between
+  // the buffers and every slot ends in one done entry. The head register
+  // alone keeps the buffer, which it toggles as a done entry leaves.
   typedef struct packed {
     logic            span;
     logic            slot_end;
-    logic            buffer;
     logic [QX_W-1:0] start;
     logic [QX_W-1:0] last;
   } item_t;
@@ -59,8 +60,8 @@ module rrc_render_engine
   logic [RECORD_INDEX_W:0] queue_count;
   logic [1:0]              take_count;
 
-  assign item_in[0] = {push_first[2*QX_W+1:2*QX_W], push_buffer, push_first[2*QX_W-1:0]};
-  assign item_in[1] = {push_second[2*QX_W+1:2*QX_W], push_buffer, push_second[2*QX_W-1:0]};
+  assign item_in[0] = push_first;
+  assign item_in[1] = push_second;
 
   rrc_render_queue #(
     .INDEX_W (RECORD_INDEX_W),
@@ -146,7 +147,6 @@ module rrc_render_engine
   logic [QX_W-1:0] open_start;
   logic [QX_W-1:0] open_end;
   logic [QX_W:0]   open_after;
-  logic            slot_buffer;
 
   logic            span_a;
   logic            span_b;
@@ -237,10 +237,9 @@ module rrc_render_engine
   );
 
   always_ff @(posedge open_clk) begin
-    open_start  <= final_start;
-    open_end    <= final_end;
-    open_after  <= final_after;
-    slot_buffer <= dispatch_a.buffer;
+    open_start <= final_start;
+    open_end   <= final_end;
+    open_after <= final_after;
   end
 
   // ---------------------------------------------------------------------------
@@ -263,7 +262,6 @@ module rrc_render_engine
   logic   word_load;
   logic   word_shift;
   logic   word_second;
-  logic   word_buffer;
   piece_t word_a;
   piece_t word_b;
   piece_t load_a;
@@ -322,9 +320,8 @@ module rrc_render_engine
   );
 
   always_ff @(posedge word_clk) begin
-    word_a      <= word_load ? load_a : word_b;
-    word_b      <= load_b;
-    word_buffer <= word_load ? (flush_pending ? slot_buffer : dispatch_a.buffer) : word_buffer;
+    word_a <= word_load ? load_a : word_b;
+    word_b <= load_b;
   end
 
   // ---------------------------------------------------------------------------
@@ -336,7 +333,6 @@ module rrc_render_engine
   typedef struct packed {
     logic        write;
     logic        done;
-    logic        buffer;
     logic [7:0]  address;
     logic [31:0] data;
   } entry_t;
@@ -444,13 +440,13 @@ module rrc_render_engine
     entry_t start_a_entry;
     entry_t after_a_entry;
     entry_t start_b_entry;
-    pending_entry = '{write: pending.valid, done: word_a.slot_end, buffer: word_buffer,
+    pending_entry = '{write: pending.valid, done: word_a.slot_end,
                       address: pending.address, data: pending.bits};
-    start_a_entry = '{write: 1'b1, done: 1'b0, buffer: word_buffer,
+    start_a_entry = '{write: 1'b1, done: 1'b0,
                       address: start_a.address, data: start_a.bits};
-    after_a_entry = '{write: 1'b1, done: word_b.slot_end, buffer: word_buffer,
+    after_a_entry = '{write: 1'b1, done: word_b.slot_end,
                       address: after_a.address, data: after_a.bits};
-    start_b_entry = '{write: 1'b1, done: 1'b0, buffer: word_buffer,
+    start_b_entry = '{write: 1'b1, done: 1'b0,
                       address: start_b.address, data: start_b.bits};
 
     entry_out[0] = pending_entry;
@@ -514,7 +510,7 @@ module rrc_render_engine
   logic       head_from_queue;
   logic       head_from_stage;
   logic       write_pop;
-  logic [1:0] finished;
+  logic       head_buffer;
 
   // The queue behind the head register is instantiated beside the engine
   // in the renderer, which keeps the repeated engine module small.
@@ -550,33 +546,31 @@ module rrc_render_engine
     head <= head_from_queue ? queue_head : entry_out[0];
   end
 
-  assign write_pop = head_valid && buffer_ready[head.buffer] && !finished[head.buffer];
+  assign write_pop = head_valid && buffer_ready[head_buffer] && !finished[head_buffer];
 
-  for (genvar b = 0; b < 2; b++) begin : g_owner
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        finished[b] <= 1'b0;
-      end else if (late_abort || buffer_release[b]) begin
-        finished[b] <= 1'b0;
-      end else if (write_pop && head.done && head.buffer == 1'(b)) begin
-        finished[b] <= 1'b1;
-      end
+  // Slots restart in buffer 0 after a late abort
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_buffer <= 1'b0;
+    end else if (late_abort) begin
+      head_buffer <= 1'b0;
+    end else if (write_pop && head.done) begin
+      head_buffer <= !head_buffer;
     end
   end
 
   assign write_valid   = write_pop && head.write;
-  assign write_buffer  = head.buffer;
+  assign write_buffer  = head_buffer;
   assign write_address = head.address;
   assign write_data    = head.data;
   assign done_valid    = write_pop && head.done;
-  assign done_buffer   = head.buffer;
+  assign done_buffer   = head_buffer;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       word_stage_fits : assert (!word_advance || late_abort || entry_count <= 2'd2);
       head_first      : assert (late_abort || head_valid || queue_fill == '0);
       pair_in_slot    : assert (!dispatch_valid || !dispatch_second || !dispatch_a.slot_end);
-      pair_one_buffer : assert (!dispatch_valid || !dispatch_second || dispatch_a.buffer == dispatch_b.buffer);
     end
   end
 
