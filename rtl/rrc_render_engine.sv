@@ -151,7 +151,6 @@ module rrc_render_engine
   logic            span_a;
   logic            span_b;
   logic [QX_W:0]   a_after;
-  logic [QX_W:0]   b_after;
   logic            extend_a;
   logic            a_grows;
   logic            close_a;
@@ -169,16 +168,15 @@ module rrc_render_engine
   logic            final_valid;
   logic [QX_W-1:0] final_start;
   logic [QX_W-1:0] final_end;
-  logic [QX_W:0]   final_after;
   logic            slot_ends;
 
-  assign span_a   = dispatch_a.span;
-  assign span_b   = dispatch_second && dispatch_b.span;
-  assign a_after  = {1'b0, dispatch_a.last} + 1'b1;
-  assign b_after  = {1'b0, dispatch_b.last} + 1'b1;
-  assign extend_a = span_a && open_valid && {1'b0, dispatch_a.start} <= open_after;
-  assign a_grows  = dispatch_a.last > open_end;
-  assign close_a  = span_a && open_valid && !extend_a;
+  assign span_a     = dispatch_a.span;
+  assign span_b     = dispatch_second && dispatch_b.span;
+  assign open_after = {1'b0, open_end} + 1'b1;
+  assign a_after    = {1'b0, dispatch_a.last} + 1'b1;
+  assign extend_a   = span_a && open_valid && {1'b0, dispatch_a.start} <= open_after;
+  assign a_grows    = dispatch_a.last > open_end;
+  assign close_a    = span_a && open_valid && !extend_a;
 
   // Open interval after span A
   assign middle_valid   = open_valid || span_a;
@@ -199,13 +197,11 @@ module rrc_render_engine
     final_valid = middle_valid || span_b;
     final_start = middle_start;
     final_end   = middle_end;
-    final_after = middle_is_open ? open_after : a_after;
     if (span_b && !extend_b) begin
       final_start = dispatch_b.start;
     end
     if (span_b && (!extend_b || b_grows)) begin
-      final_end   = dispatch_b.last;
-      final_after = b_after;
+      final_end = dispatch_b.last;
     end
   end
 
@@ -239,7 +235,6 @@ module rrc_render_engine
   always_ff @(posedge open_clk) begin
     open_start <= final_start;
     open_end   <= final_end;
-    open_after <= final_after;
   end
 
   // ---------------------------------------------------------------------------
