@@ -31,12 +31,14 @@ module rrc_ref_in
   localparam int SKID_DEPTH = 5;
 
   // ---------------------------------------------------------------------------
-  // Port input register
+  // Port input
   // ---------------------------------------------------------------------------
-  logic        port_ready;
-  logic        input_valid;
-  logic [63:0] input_data;
-  logic        input_last;
+  // A transferred beat is written straight into its skid entry, one edge
+  // ahead of its count, so the entry stands in for the port input register.
+  // The entry is free by then, because the ready decision keeps room for
+  // every beat that the port may still deliver.
+  logic port_ready;
+  logic input_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,20 +50,24 @@ module rrc_ref_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    input_data <= s_ref_tdata;
-    input_last <= s_ref_tlast;
-  end
-
   // ---------------------------------------------------------------------------
   // Skid buffer
   // ---------------------------------------------------------------------------
   logic [64:0] skid_entry [SKID_DEPTH];
   logic [2:0]  write_index;
+  logic [2:0]  port_index;
   logic [2:0]  read_index;
   logic [2:0]  skid_count;
   logic        skid_pop;
   logic [3:0]  committed;
+
+  // Entry of a beat on the port
+  always_comb begin
+    port_index = write_index;
+    if (input_valid) begin
+      port_index = (write_index == 3'(SKID_DEPTH - 1)) ? '0 : write_index + 3'd1;
+    end
+  end
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
     logic        entry_clk;
@@ -69,13 +75,13 @@ module rrc_ref_in
 
     rrc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (input_valid && write_index == 3'(i)),
+      .enable    (s_ref_tvalid && port_ready && port_index == 3'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {input_last, input_data};
+      entry <= {s_ref_tlast, s_ref_tdata};
     end
 
     assign skid_entry[i] = entry;
