@@ -32,10 +32,12 @@ module rrc_render_flags (
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar s = 0; s < 4; s++) begin : g_subrow
       logic hit;
-      logic [GROUP_WORDS-1:0] select;
+      logic [GROUP_WORDS-1:0] keep;
 
-      assign hit    = set_valid[s] && set_buffer[s] == 1'(b);
-      assign select = GROUP_WORDS'(1) << set_address[s][4:0];
+      // The keep lines repeat the hit, which the group clocks already hold.
+      // Formed per buffer they take one gate per flag in synthesis.
+      assign hit  = set_valid[s] && set_buffer[s] == 1'(b);
+      assign keep = hit ? ~(GROUP_WORDS'(1) << set_address[s][4:0]) : '1;
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_group
         logic                   group_clk;
@@ -49,7 +51,7 @@ module rrc_render_flags (
         );
 
         always_ff @(posedge group_clk) begin
-          group <= {GROUP_WORDS{clear[b]}} | (group & ~select);
+          group <= {GROUP_WORDS{clear[b]}} | (group & keep);
         end
 
         assign unwritten[b][s][g*GROUP_WORDS +: GROUP_WORDS] = group;
