@@ -5,7 +5,7 @@
 module rrc_render_engine
   import rrc_pkg::*;
 #(
-  parameter int WRITE_W       = 43,
+  parameter int WRITE_W       = 42,
   parameter int WRITE_INDEX_W = 3
 ) (
   input  logic                        clk,
