@@ -78,9 +78,10 @@ A reference beat is transferred at a rising edge at which ``s_ref_tvalid``
 and ``s_ref_tready`` are both high. ``s_ref_tready`` comes from a register
 at the east edge and may fall while ``s_ref_tvalid`` is high. The sender may
 hold ``s_ref_tvalid`` high or drop it between beats. Transferred beats are
-taken in order, none lost and none repeated. A skid buffer of 5 beats
-behind the input register absorbs the beats that arrive before a ready
-decision reaches the port, so the stream sustains one beat a cycle.
+taken in order, none lost and none repeated. A skid buffer of 5 beats,
+into which each transferred beat is written at its edge, absorbs the beats
+that arrive before a ready decision reaches the port, so the stream
+sustains one beat a cycle.
 
 Without a stall, a beat transferred at edge ``T`` reaches the renderer at
 edge ``T + 3``. A configuration record of that beat is on the configuration

@@ -641,10 +641,10 @@ unit                  level  function                                           
 6.7 Renderer
 ------------
 
-This section is the design of the renderer. ``rrc_ref_in`` registers the
-reference port and issues one beat a cycle, and ``rrc_render`` splits each
-beat among four subrow engines (``rrc_render_engine``), one for each subrow
-and its two coverage macros. An engine merges its spans into intervals, turns
+This section is the design of the renderer. ``rrc_ref_in`` writes the
+reference port's beats into a skid buffer and issues one beat a cycle, and
+``rrc_render`` splits each beat among four subrow engines
+(``rrc_render_engine``), one for each subrow and its two coverage macros. An engine merges its spans into intervals, turns
 the intervals into coverage words and writes the words into the buffer of
 the slot. Its front end runs ahead of the buffer's release, and only its
 write queue waits for the buffer. The stages of one engine are listed below.
@@ -693,11 +693,11 @@ rule  timing
       ``s_ref_tready`` are high in cycle ``n``. ``s_ref_tready`` in cycle
       ``n + 1`` is the ready decision of cycle ``n``, and the decision of cycle
       ``n + 1`` is set when fewer than 5 of the following are counted in cycle
-      ``n``: the beats in the skid buffer, a beat in the input register,
-      ``s_ref_tready`` and the decision. The transferred beat is in the input
-      register in cycle ``n + 1`` and in the skid buffer from edge ``n + 2``.
-      The issue register loads the oldest beat of the skid buffer at edge
-      ``n + 1`` when in cycle ``n`` it was empty or its beat was accepted. A
+      ``n``: the beats in the skid buffer, a beat transferred at edge ``n``,
+      ``s_ref_tready`` and the decision. The transferred beat is written into
+      its skid entry at edge ``n + 1`` and counts among the beats in the skid
+      buffer from edge ``n + 2``. The issue register loads the oldest beat of
+      the skid buffer at edge ``n + 1`` when in cycle ``n`` it was empty or its beat was accepted. A
       beat with two live configuration records loads twice, one record each
       time, and leaves the skid buffer with the second.
 2     The renderer accepts the beat of the issue register in cycle ``n``
@@ -777,9 +777,9 @@ the first three in every simulation.
 - A late abort is signalled for one cycle. At the following edge it clears
   every queue and stage, the open interval, the pending word, the done marks
   sent, the full flags and the written-word flags of both buffers, the count
-  of rows left in the frame, the slot's buffer pointer (back to buffer 0, as
-  in the reader), the counts of rows accepted and not complete or not
-  released, and the open frame of rule 9. No beat is accepted in the cycle
+  of rows left in the frame, each engine's buffer of the next entry (back to
+  buffer 0, as in the reader), the counts of rows accepted and not
+  complete or not released, and the open frame of rule 9. No beat is accepted in the cycle
   of the abort. No engine holds a record of the next frame, because a frame
   start record waits until every accepted row is complete.
 
