@@ -644,8 +644,9 @@ unit                  level  function                                           
 This section is the design of the renderer. ``rrc_ref_in`` writes the
 reference port's beats into a skid buffer and issues one beat a cycle, and
 ``rrc_render`` splits each beat among four subrow engines
-(``rrc_render_engine``), one for each subrow and its two coverage macros. An engine merges its spans into intervals, turns
-the intervals into coverage words and writes the words into the buffer of
+(``rrc_render_engine``), one for each subrow and its two coverage macros.
+An engine merges its spans into intervals, turns the intervals into coverage
+words and writes the words into the buffer of
 the slot. Its front end runs ahead of the buffer's release, and only its
 write queue waits for the buffer. The stages of one engine are listed below.
 The oldest entry of the write queue sits in a head register that drives the
@@ -697,9 +698,9 @@ rule  timing
       ``s_ref_tready`` and the decision. The transferred beat is written into
       its skid entry at edge ``n + 1`` and counts among the beats in the skid
       buffer from edge ``n + 2``. The issue register loads the oldest beat of
-      the skid buffer at edge ``n + 1`` when in cycle ``n`` it was empty or its beat was accepted. A
-      beat with two live configuration records loads twice, one record each
-      time, and leaves the skid buffer with the second.
+      the skid buffer at edge ``n + 1`` when in cycle ``n`` it was empty or
+      its beat was accepted. A beat with two live configuration records loads
+      twice, one record each time, and leaves the skid buffer with the second.
 2     The renderer accepts the beat of the issue register in cycle ``n``
       unless a late abort is signalled in cycle ``n``, the beat holds a
       configuration record that rule 9 holds back, or the beat belongs to a
