@@ -39,6 +39,9 @@ set east_strip            0.0
 # the read registers at their DOUT pins. The fit sums stand turned in pairs
 # across channels of sites, the two pairs back to back.
 set sram_channel          79.38
+# The camera bus to the first tile crosses the east end of the gain table's
+# channel, which was one or two tracks short at 21 rows
+set gain_channel          94.50
 set sums_channel          76.8
 set sums_back             10.0
 set turned_memories       {u_fit_sums.*}

@@ -167,28 +167,34 @@ proc place_pair {lower upper x channel_y channel} {
   place_macro -macro_name [$upper getName] -orientation R0 -exact \
     -location [list $x [expr {$channel_y + $channel}]]
   set width [tcl::mathfunc::min [width_of $lower] [width_of $upper]]
-  lappend ::pair_channels [list [lindex [split [$lower getName] .] 0] $x $channel_y [expr {$x + $width}]]
+  lappend ::pair_channels [list [lindex [split [$lower getName] .] 0] $x $channel_y [expr {$x + $width}] $channel]
 }
 set pair_channels {}
 
 # Pairs stacked back to back from the core bottom up, channels on the row
 # grid. The height of the next one is returned.
-proc stack_up {pairs x y} {
+proc stack_up {pairs x y {channel {}}} {
+  if {$channel eq {}} {
+    set channel $::sram_channel
+  }
   foreach pair $pairs {
     lassign $pair lower upper
     set channel_y [expr {ceil(($y + [height_of $lower]) / $::row_height) * $::row_height}]
-    place_pair $lower $upper $x $channel_y $::sram_channel
-    set y [expr {$channel_y + $::sram_channel + [height_of $upper] + 2 * $::pin_edge_halo}]
+    place_pair $lower $upper $x $channel_y $channel
+    set y [expr {$channel_y + $channel + [height_of $upper] + 2 * $::pin_edge_halo}]
   }
   return $y
 }
 
 # Pairs stacked back to back from the core top down
-proc stack_down {pairs x y} {
+proc stack_down {pairs x y {channel {}}} {
+  if {$channel eq {}} {
+    set channel $::sram_channel
+  }
   foreach pair [lreverse $pairs] {
     lassign $pair lower upper
-    set channel_y [expr {floor(($y - [height_of $upper] - $::sram_channel) / $::row_height) * $::row_height}]
-    place_pair $lower $upper $x $channel_y $::sram_channel
+    set channel_y [expr {floor(($y - [height_of $upper] - $channel) / $::row_height) * $::row_height}]
+    place_pair $lower $upper $x $channel_y $channel
     set y [expr {$channel_y - [height_of $lower] - 2 * $::pin_edge_halo}]
   }
   return $y
@@ -210,7 +216,7 @@ set y [expr {ceil([stack_up [list [list $line0 $line1]] $line_x0 $core_bottom] /
 place_macro -macro_name [$line2 getName] -orientation MX -exact -location [list $line_x0 $y]
 set window_y0 [expr {$y + [height_of $line2]}]
 
-set y [stack_down [list [list $line4 $gain]] $line_x0 $core_top]
+set y [stack_down [list [list $line4 $gain]] $line_x0 $core_top $gain_channel]
 set y [expr {floor(($y - [height_of $line3]) / $row_height) * $row_height}]
 place_macro -macro_name [$line3 getName] -orientation R0 -exact -location [list $line_x0 $y]
 puts "floorplan: window logic from y [format %.2f $window_y0] to [format %.2f $y] um"
@@ -511,9 +517,9 @@ if {$tile_y > $core_bottom} {
 # Between its read strips a pair's channel carries the memory wires out to
 # its ends, so global placement leaves it to them.
 foreach channel $pair_channels {
-  lassign $channel unit x0 y0 x1
+  lassign $channel unit x0 y0 x1 height
   if {$unit in $wire_channels} {
-    soft_blockage $x0 [expr {$y0 + $read_strip}] $x1 [expr {$y0 + $sram_channel - $read_strip}]
+    soft_blockage $x0 [expr {$y0 + $read_strip}] $x1 [expr {$y0 + $height - $read_strip}]
   }
 }
 
