@@ -1108,3 +1108,53 @@ run east to west, along Metal5, so its macro grid uses TopMetal1 straps,
 which cross them and join TopMetal2. The static IR-drop limit of 3% per rail
 is split into 1% inside a tile and 2% at the top, since the drops of the two
 levels add.
+
+9.5 Area budget
+---------------
+
+The die-area goal is 5,330,000 um2 at an aspect of 2.7 to 3.3. The budget
+keeps the height of release 1.1's tiles. Tiles of 350 rows and the band of
+5 rows give a core of 355 rows (1,341.90 um) and a die of 1,349.46 um, and
+the coverage column needs that height for its four pairs and the gap through
+which the renderer's nets cross it. A shorter tile is wider at the same
+area, and the outline would leave the aspect limit before it gained. At this
+height the goal allows a die of 3,949.44 um (aspect 2.927).
+
+The regions that the memories set keep their widths, which are listed
+below. They leave 1,742.28 um for the four tiles and the renderer's region.
+
+=====================================  ===========  =========================================
+region                                 width (um)   set by
+=====================================  ===========  =========================================
+west, without the renderer's region    1,457.40     core margin, coverage column and halos,
+                                                    middle region, line-buffer column and
+                                                    halos, window strip
+east                                   735.36       four turned fit-sum macros, their two
+                                                    channels, halos and core margin
+tile channels                          14.40        three channels of 4.80 um
+four tiles and the renderer's region   1,742.28     what the goal leaves
+=====================================  ===========  =========================================
+
+A tile's width is its cell area at the floorplan over 62% of its core
+height (1,315.44 um), rounded up to whole sites, plus its core margins of
+7.68 um. The renderer's region is what the renderer's zone leaves after the
+coverage column, three halos and the middle region, with the zone's cells
+at 55% of its core outside the coverage memories (449,844 um2). With the
+zone's cell area ``C`` at the floorplan its width is ``C / 738.05 um -
+304.94 um``. The cells of release 1.1 on the present floorplan give 474.24
+um a tile (380,349 um2) and 192.36 um for the renderer (367,026 um2), 2,089.32
+um in all and 347.04 um over. The same share taken off both closes the gap
+at 14.65%. The budget of each region is listed below. The line-buffer zone
+and the east region are not in the width, and keep at most their 1.1 area.
+
+=========================================  ===================  ===================
+region                                     cells at the         budget (um2)
+                                           floorplan, 1.1 (um2)
+=========================================  ===================  ===================
+tile                                       380,349              324,614
+renderer's zone (reference input,          367,026              313,243
+renderer without the written-word flags)
+=========================================  ===================  ===================
+
+Each unit of the tile and of the renderer's zone gets the same share of its
+synthesized area, and every other unit keeps at most its 1.1 area.
