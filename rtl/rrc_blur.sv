@@ -23,10 +23,27 @@ module rrc_blur
   localparam int ACC_W      = PRODUCT_W + 5;
   localparam int ROUND_BITS = 6;
   localparam int BLUR_MAX   = 2**BLUR_W - 1;
+  localparam int MULTIPLE_W = COEF_W + 2;
 
   // --------------------------------------------------------------------------
   // Row sums
   // --------------------------------------------------------------------------
+  // Each product is the sum of two radix-4 digit multiples of the
+  // coefficient. Coverage 16 is the only legal value with bit 4 set, so it
+  // takes the high digit 4 and leaves the low digit 0. Values 17 to 31 give
+  // other products than a full multiplier. The triple depends on the kernel
+  // alone, so synthesis shares it between the lanes of a tile.
+  function automatic logic [MULTIPLE_W-1:0] multiple(input logic [COEF_W-1:0] coefficient,
+                                                     input logic [MULTIPLE_W-1:0] triple,
+                                                     input logic [1:0] digit);
+    case (digit)
+      2'd0:    return '0;
+      2'd1:    return MULTIPLE_W'(coefficient);
+      2'd2:    return MULTIPLE_W'({coefficient, 1'b0});
+      default: return triple;
+    endcase
+  endfunction
+
   logic                 rows_clk;
   logic [ROW_SUM_W-1:0] row_sum_next [TAPS];
   logic [ROW_SUM_W-1:0] row_sum      [TAPS];
@@ -35,8 +52,20 @@ module rrc_blur
     for (int row = 0; row < TAPS; row++) begin
       row_sum_next[row] = '0;
       for (int column = 0; column < TAPS; column++) begin
-        row_sum_next[row] += ROW_SUM_W'(kernel[(row*TAPS + column)*COEF_W +: COEF_W]
-                                        * window[(row*TAPS + column)*COV_W +: COV_W]);
+        logic [COEF_W-1:0]     coefficient;
+        logic [COV_W-1:0]      coverage;
+        logic [MULTIPLE_W-1:0] triple;
+        logic [MULTIPLE_W-1:0] low_part;
+        logic [MULTIPLE_W-1:0] high_part;
+
+        coefficient = kernel[(row*TAPS + column)*COEF_W +: COEF_W];
+        coverage    = window[(row*TAPS + column)*COV_W +: COV_W];
+        triple      = MULTIPLE_W'(coefficient) + MULTIPLE_W'({coefficient, 1'b0});
+
+        low_part  = multiple(coefficient, triple, coverage[1:0]);
+        high_part = coverage[4] ? {coefficient, 2'b00} : multiple(coefficient, triple, coverage[3:2]);
+
+        row_sum_next[row] += ROW_SUM_W'(low_part) + ROW_SUM_W'({high_part, 2'b00});
       end
     end
   end
