@@ -6,7 +6,8 @@ AREA_CHECKS    := $(BUILD)/checks/area
 YOSYS          ?= yosys
 ABC            ?= yosys-abc
 BLUR_REFERENCE ?= a0211c4
-BLUR_WRAPPER ?= $(CHECKS_DIR)/blur_legal.sv
+BLUR_WRAPPER   ?= $(CHECKS_DIR)/blur_legal.sv
+BLUR_CANDIDATE ?= $(ROOT)/rtl/rrc_blur.sv
 
 # ----------------------------------------------------------------------------
 # Blur
@@ -28,7 +29,7 @@ blur_prove = $(ABC) -c "read_aiger $(1)/miter.aig; strash; iprove" > $(1)/prove.
 
 check-blur-equiv:
 	@rm -rf $(AREA_CHECKS)/blur
-	@$(call blur_miter,$(AREA_CHECKS)/blur,$(ROOT)/rtl/rrc_blur.sv) || \
+	@$(call blur_miter,$(AREA_CHECKS)/blur,$(BLUR_CANDIDATE)) || \
 	  { echo "blur equivalence: miter not built, see $(call shown,$(AREA_CHECKS)/blur)"; exit 1; }
 	@$(call blur_prove,$(AREA_CHECKS)/blur) || \
 	  { echo "blur equivalence: prover failed, see $(call shown,$(AREA_CHECKS)/blur/prove.log)"; exit 1; }
