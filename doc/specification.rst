@@ -577,6 +577,14 @@ the reference bus by edge ``e - 4``. With the credit in use, the window of beat
 register. The first beat of a frame can enter 7 cycles after the frame's
 first window, which leaves 3 cycles of margin.
 
+The credit also bounds each tile's prediction FIFO. A window reaches the
+FIFO 6 + ``t`` edges after it is issued, and the beat that pops it enters
+the camera input register at least one edge after its acceptance and pops
+3 + ``t`` edges later, so the windows in the FIFO were issued ahead of
+beats that have not popped it, at most ``REF_AHEAD = 12`` of them. The FIFO
+has 13 entries, one spare, and an RTL assertion checks that it never
+overflows.
+
 6.5 Refresh pipeline
 --------------------
 
@@ -619,7 +627,7 @@ unit                  level  function                                           
 ====================  =====  ====================================================  ================
 ``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   7,124 and 7,135
 ``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,621
-``rrc_ref_fifo``      tile   prediction FIFO, 16 entries of 43 bits                1,010
+``rrc_ref_fifo``      tile   prediction FIFO, 13 entries of 43 bits                1,010
 ``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   729 and 733
 ``rrc_tile``          tile   window stage, tag registers, clock gates              1,904
 ``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       760

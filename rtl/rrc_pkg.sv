@@ -14,9 +14,10 @@ package rrc_pkg;
   localparam int REGIONS    = ROW_BEATS;
   localparam int SCAN_CHAINS = 8;
 
-  // Reference side runs at most REF_AHEAD windows ahead of the camera beats
+  // Reference side runs at most REF_AHEAD windows ahead of the camera beats,
+  // which bounds each tile's prediction FIFO to REF_AHEAD entries
   localparam int REF_AHEAD  = 12;
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 13;
 
   // ---------------------------------------------------------------------------
   // Number formats
