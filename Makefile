@@ -230,6 +230,9 @@ clean-top:
 include $(ROOT)/checks/checks.mk
 -include $(ROOT)/flow/targets.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/checks/area.mk
+include $(ROOT)/checks/area_window.mk
+include $(ROOT)/checks/area_render.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -241,7 +244,9 @@ ci-bench:
 
 ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault
+    check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
+    check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
+    area-render-cosim area-render-cosim-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench

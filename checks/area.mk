@@ -21,7 +21,7 @@ blur_miter = mkdir -p $(1) && \
   grep -q '^module rrc_blur_reference$$' $(1)/reference.sv && \
   env CELL_LIB=$(CELL_LIB_SLOW) PACKAGE=$(PACKAGE) CLOCK_GATE=$(ROOT)/rtl/rrc_clock_gate.sv \
     REFERENCE=$(1)/reference.sv CANDIDATE=$(2) WRAPPER=$(BLUR_WRAPPER) OUTPUT_DIR=$(1) \
-    $(YOSYS) -m slang -q -l $(1)/miter.log -c $(CHECKS_DIR)/blur_equiv.tcl > $(1)/miter.out 2>&1 && \
+    $(YOSYS) -q -l $(1)/miter.log -c $(CHECKS_DIR)/blur_equiv.tcl > $(1)/miter.out 2>&1 && \
   test "$$(grep -c '^output' $(1)/miter.map)" = 1
 
 # $(call blur_prove,DIR) leaves the verdict of the miter in DIR/prove.log
