@@ -233,6 +233,7 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/checks/area.mk
 include $(ROOT)/checks/area_window.mk
 include $(ROOT)/checks/area_render.mk
+include $(ROOT)/checks/assertions.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -246,7 +247,7 @@ ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-t
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
     check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
     check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
-    area-render-cosim area-render-cosim-fault
+    area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
