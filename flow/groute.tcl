@@ -36,7 +36,54 @@ global_route -end_incremental
 # detailed router's guides. The incremental update left a few gcells over
 # that a full route spreads out.
 set after [full_global_route groute.repaired.congestion.rpt]
+set repaired $after
 puts "groute: [lindex $after 0] gcells over capacity after repair by [lindex $after 1] tracks"
+
+# Gcells still over are relieved where repair crowded them: the cells in
+# each one and its neighbours get a free site on each side, detailed
+# placement spreads them, and the design is routed again in full.
+set block [ord::get_db_block]
+for {set round 1} {$round <= $route_relief_rounds && [lindex $after 0] > 0} {incr round} {
+  set boxes {}
+  set stream [open groute.repaired.congestion.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      set size [expr {$x1 - $x0}]
+      lappend boxes [lmap value [list [expr {$x0 - $size}] [expr {$y0 - $size}] \
+                                      [expr {$x1 + $size}] [expr {$y1 + $size}]] {
+        expr {round($value * [$block getDbUnitsPerMicron])}
+      }]
+    }
+  }
+  close $stream
+  if {![llength $boxes]} {
+    error "groute: [lindex $after 0] gcells over, none read from groute.repaired.congestion.rpt"
+  }
+  set crowded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach bounds $boxes {
+      lassign $bounds x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend crowded [$inst getName]
+        break
+      }
+    }
+  }
+  if {![llength $crowded]} {
+    error "groute: no movable cell in the [llength $boxes] gcells over"
+  }
+  set_placement_padding -instances [get_cells $crowded] -left 1 -right 1
+  detailed_placement
+  set after [full_global_route groute.repaired.congestion.rpt]
+  puts "groute: relief round $round padded [llength $crowded] cells in [llength $boxes] gcells,\
+        [lindex $after 0] gcells over by [lindex $after 1] tracks"
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint
@@ -49,7 +96,10 @@ report_stage groute
 set report [open groute.overflow.rpt w]
 puts $report [format "%-32s %s" "overflow gcells" [lindex $before 0]]
 puts $report [format "%-32s %s" "overflow tracks" [lindex $before 1]]
+puts $report [format "%-32s %s" "overflow gcells repaired" [lindex $repaired 0]]
+puts $report [format "%-32s %s" "overflow tracks repaired" [lindex $repaired 1]]
 puts $report [format "%-32s %s" "overflow gcells after repair" [lindex $after 0]]
 puts $report [format "%-32s %s" "overflow tracks after repair" [lindex $after 1]]
+puts $report [format "%-32s %s" "relief rounds" [expr {$round - 1}]]
 puts $report [format "%-32s %s" "hold buffer share" [format %.4f [hold_share]]]
 close $report

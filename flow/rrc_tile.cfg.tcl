@@ -95,6 +95,7 @@ set route_hold_margin   0.03
 # which cost the blur stage 0.043 ns against the flow's own extraction.
 set route_setup_margin  0.06
 set route_critical_nets 10
+set route_relief_rounds 2
 set route_adjustments {
   Metal2 0.65
   Metal3 0.15

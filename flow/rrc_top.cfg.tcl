@@ -186,10 +186,16 @@ set route_setup_margin    0.0
 # that left as many or fewer gcells over at the coverage column (3 for 4,
 # 2 for 6, 1 for 7, 6 for 6), and the top has room in setup at global route.
 set route_critical_nets   0
+set route_relief_rounds   2
+
+# The vertical layers keep less reserve than in release 1.1 (0.65 on
+# Metal2, 0.15 on Metal4). On the release 2.0 netlist the gcells left over
+# were one track short on them beside the coverage column and the flags,
+# and detailed routing finished clean on every such placement.
 set route_adjustments {
-  Metal2 0.65
+  Metal2 0.55
   Metal3 0.50
-  Metal4 0.15
+  Metal4 0.10
   Metal5 0.15
 }
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
