@@ -615,36 +615,45 @@ must be written within 244 cycles. The worst case uses a quarter of that.
 ---------
 
 Synthesis at the slow corner, with register names and polarity kept, gives
-the cell counts below for the released build. The tile holds 23,051 cells,
-close to the estimate of 24,000, and ``LANES = 2`` was kept. The top holds
-39,330 cells of its own, against the estimate of 25,000, mostly because the
+the cell counts below for release 2.0. The tile holds 19,985 cells, below
+the estimate of 24,000, and ``LANES = 2`` was kept. The top holds 36,848
+cells of its own, against the estimate of 25,000, mostly because the
 renderer needs 2,048 written-word flags and four subrow engines that take
 two records a cycle, each with a write queue of 9 entries. With four tiles
-the macro holds 131,534 cells before placement.
+the macro holds 116,788 cells before placement. Section 9.5 compares each
+unit's area with release 1.1 and with its budget.
 
 ====================  =====  ====================================================  ================
 unit                  level  function                                              cells
 ====================  =====  ====================================================  ================
-``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   7,124 and 7,135
-``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,621
-``rrc_ref_fifo``      tile   prediction FIFO, 13 entries of 43 bits                1,010
-``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   729 and 733
-``rrc_tile``          tile   window stage, tag registers, clock gates              1,904
-``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       760
-``rrc_tile_ports``    tile   bus registers and rotation                            696
-``rrc_compare``       tile   difference and flags, per lane                        167 and 172
-``rrc_ref_in``        top    input register, skid buffer, record issue             1,013
-``rrc_render``        top    subrow engines and queues, written-word flags,        22,804
+``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   5,242 and 5,228
+``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,535
+``rrc_ref_fifo``      tile   prediction FIFO, 13 entries of 43 bits                856
+``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   756 and 763
+``rrc_tile``          tile   window stage, tag registers, clock gates, the         2,808
+                             coefficient triples of the blur
+``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       761
+``rrc_tile_ports``    tile   bus registers and rotation                            748
+``rrc_compare``       tile   difference and flags, per lane                        145 and 143
+``rrc_ref_in``        top    skid buffer, record issue                             945
+``rrc_render``        top    subrow engines and queues, written-word flags,        21,155
                              coverage buffers
-``rrc_cov_read``      top    coverage read, fill, popcount                         711
-``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,929
+``rrc_cov_read``      top    coverage read, fill, popcount                         695
+``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,385
                              table
-``rrc_cam_in``        top    camera input and frame acceptance                     282
-``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,882
-``rrc_fit_solve``     top    closed-form gain and offset                           6,349
+``rrc_cam_in``        top    camera input and frame acceptance                     278
+``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,832
+``rrc_fit_solve``     top    closed-form gain and offset                           6,210
 ``rrc_res_out``       top    capture, output and ready registers                   224
-``rrc_top``           top    reset synchronizer and glue                           136
+``rrc_top``           top    reset synchronizer and glue                           124
 ====================  =====  ====================================================  ================
+
+The blur forms each product from two radix-4 digits of the coverage. Each
+digit selects 0, 1, 2 or 3 times the coefficient, and the triples depend on
+the kernel alone, so both lanes share them. Coverage 16 is the only legal
+value with bit 4 set and takes the high digit 4. Values from 17 to 31 give
+other products than a multiplier would, and never reach the blur (section
+3.1).
 
 6.7 Renderer
 ------------
@@ -1165,4 +1174,53 @@ renderer without the written-word flags)
 =========================================  ===================  ===================
 
 Each unit of the tile and of the renderer's zone gets the same share of its
-synthesized area, and every other unit keeps at most its 1.1 area.
+synthesized area, and every other unit keeps at most its 1.1 area. The
+table below gives each unit's area after synthesis at the slow corner, in
+release 1.1, its budget and in release 2.0. The renderer's row holds its
+engines, queues and coverage buffers, and the written-word flags stand in a
+row of their own, because they sit in the line-buffer zone.
+
+=============================  =====  =========  =========  =========  ======
+unit                           level  1.1 (um2)  budget     2.0 (um2)  change
+                                                 (um2)
+=============================  =====  =========  =========  =========  ======
+``rrc_blur``, lane 0           tile   74,721     63,771     55,363     -25.9%
+``rrc_blur``, lane 1           tile   74,990     64,001     55,281     -26.3%
+``rrc_ref_fifo``               tile   37,244     31,786     30,663     -17.7%
+``rrc_fit_products``           tile   33,459     28,556     33,034     -1.3%
+``rrc_tile_config``            tile   32,936     28,110     32,970     +0.1%
+``rrc_tile_ports``             tile   30,669     26,175     30,656     0.0%
+``rrc_tile``                   tile   24,549     20,952     32,361     +31.8%
+``rrc_predict``, lanes 0, 1    tile   15,988     13,645     16,377     +2.4%
+``rrc_compare``, lanes 0, 1    tile   4,331      3,696      3,857      -10.9%
+tile                           tile   328,887    280,692    290,562    -11.7%
+``rrc_render``                 top    261,142    222,874    251,970    -3.5%
+``rrc_ref_in``                 top    29,036     24,781     25,883     -10.9%
+``rrc_render_flags``           top    157,593    157,593    155,406    -1.4%
+``rrc_window``                 top    132,026    132,026    112,733    -14.6%
+``rrc_fit_solve``              top    87,810     87,810     85,090     -3.1%
+``rrc_fit_sums``               top    38,974     38,974     37,818     -3.0%
+``rrc_cov_read``               top    11,197     11,197     11,297     +0.9%
+``rrc_res_out``                top    10,774     10,774     10,774     0.0%
+``rrc_cam_in``                 top    10,059     10,059     10,055     0.0%
+``rrc_top``                    top    1,021      1,021      1,029      +0.8%
+top                            top    739,632    697,109    702,055    -5.1%
+=============================  =====  =========  =========  =========  ======
+
+The tile's own logic grew because the coefficient triples of both blurs
+are formed there. Release 2.0 meets the budget of the tile's largest units,
+the blurs and the FIFO, but not the tile's total, and takes 3.5% off the
+renderer against 14.65%. At the floorplan the tile holds 340,750 um2 of
+cells (budget 324,614 um2) and the renderer's zone 351,320 um2 (budget
+313,243 um2). The four tiles and the renderer's region then need 1,874.12
+um, 131.84 um more than the goal leaves, and the outline is 4,081.44 by
+1,349.46 um (5,507,711 um2), 3.3% over the goal.
+
+Registers bound what remains. They are 163,000 um2 of the tile's cells at
+the floorplan (2,567 scan registers of 63.5 um2), among them the kernel's
+shadow and active copies, the bus registers and the FIFO, and 222,000 um2 of
+the renderer's zone (3,494), among them the record queues, the dispatch
+registers and the write queues, whose depths decide when a row is late
+(section 6.7). A scan register has no smaller form in the library. With
+these registers kept, the goal would need the tile's other cells to fall by
+another 9% and those of the renderer's zone by another 29%.
