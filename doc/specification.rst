@@ -910,63 +910,57 @@ at 4.7 ns to leave room for wires.
 9.1 Outline and regions
 -----------------------
 
-The macro outline is 4,469.76 by 1,357.02 um (6.066 mm2, aspect 3.294), with
+The macro outline is 4,081.44 by 1,349.46 um (5.508 mm2, aspect 3.024), with
 core margins of 3.84 um at the sides and 3.78 um at the top and bottom. It is
-the layout of run F6 in the table of the Boirota-RRC runs, which also lists
-the attempts that led to it.
+the layout of release 2.0, recorded in run 017 of the Boirota-RRC runs.
 
-The height follows from the tiles and the aspect limit. A tile is 350 rows of
-3.78 um (1,323.00 um) and stands on the core bottom, and a band of at least 5
-rows above the tiles carries the top's trunks.
+The height follows from the tiles. A tile is 350 rows of 3.78 um (1,323.00
+um) and stands on the core bottom, and a band of 5 rows above the tiles
+carries the top's trunks, for a core of 355 rows (1,341.90 um).
 
 The width is the sum of the regions from west to east. Each memory column is
 as wide as its widest memory, and the tile row and the east region follow
 from their macros. The middle region and the window strip keep the widths at
-which they routed, 193.52 um and 88.00 um. The renderer's region alone is
+which they routed, 193.52 um and 110.00 um. The renderer's region alone is
 sized by query. Its zone, from the west edge to the line-buffer column, holds
-the reference input and the renderer, 564,039 um2 of cells at the floorplan.
-The zone is made wide enough to hold these cells at 60% of its core outside
-the coverage memories and their halos (449,844 um2), the share at which its
-middle region routed. The renderer's region is what the zone leaves after the
-coverage column, three halos and the middle region. A taller core therefore
-makes the renderer's region narrower, and the band grows one row at a time
-until the width is at most 3.3 times the height. This holds at 7 rows (26.46
-um), for a core of 357 rows (1,349.46 um). The outlines for each band height
-are listed below.
-
-=========  ======================  ===============  ======
-band rows  outline (um)            renderer region  aspect
-=========  ======================  ===============  ======
-5          4,476.00 x 1,349.46     395.62 um        3.317
-6          4,472.64 x 1,353.24     392.71 um        3.305
-7          4,469.76 x 1,357.02     389.81 um        3.294
-=========  ======================  ===============  ======
-
-The memory columns, the tiles and the die width are rounded up to whole sites
-(0.48 um) from the die origin. The memories' Metal4 supply pins then meet the
-grid's vias on the manufacturing grid, and the tiles' north pins sit on the
-Metal4 tracks. The regions from west to east are listed below.
+the reference input and the renderer without its written-word flags,
+351,320 um2 of cells at the floorplan. The zone is made wide enough to hold
+these cells at 55% of its core outside the coverage memories and their halos
+(449,844 um2). The renderer's region is what the zone leaves after the
+coverage column, three halos and the middle region. The band grows one row
+at a time until the width is at most 3.3 times the height, which holds at
+its least height. The coverage column stands on whole sites, and the
+memories, tiles and die width are rounded up to whole sites (0.48 um) from
+the die origin. The memories' Metal4 supply pins then meet the grid's vias
+on the manufacturing grid, and the tiles' north pins sit on the Metal4
+tracks. The regions from west to east are listed below.
 
 ====================  ======================  ==================================================
 region                x (um)                  content
 ====================  ======================  ==================================================
-renderer              3.84 to 393.68          reference input, renderer
-coverage column       403.68 to 820.32        8 coverage macros, renderer cells in the gap
-middle                830.32 to 1,023.92      renderer, camera input
-line-buffer column    1,033.92 to 1,736.75    5 line buffers, gain table, window logic between
-                                              line buffers 2 and 3, coverage reader
-window strip          1,736.75 to 1,824.96    window logic
-tile row              1,824.96 to 3,734.40    four tiles and three channels
-east                  3,734.40 to 4,465.92    4 fit-sum macros turned, fit sums, solver, output
+renderer              3.84 to 175.28          reference input, renderer
+coverage column       185.28 to 601.92        8 coverage macros, renderer cells in the gap
+middle                611.92 to 805.52        renderer, camera input
+line-buffer column    815.52 to 1,518.35      5 line buffers, gain table, window logic between
+                                              line buffers 2 and 3, coverage reader,
+                                              written-word flags
+window strip          1,518.35 to 1,628.64    window logic, written-word flags
+tile row              1,628.64 to 3,346.08    four tiles and three channels
+east                  3,346.08 to 4,077.60    4 fit-sum macros turned, fit sums, solver, output
                                               registers
 ====================  ======================  ==================================================
 
 Global placement holds each unit to a zone. The reference input and the
-renderer stay west of the line-buffer column (x up to 1,023.92 um), the
-coverage reader and the window logic between there and the first tile, and
-the fit sums, the solver and the output registers in the east region below
-the turned macros (x = 3,754.40 to 4,465.92 um, y up to 611.14 um). The top's
-other cells follow most of their neighbours.
+renderer stay west of the line-buffer column (x up to 805.52 um). The
+coverage reader, the window logic and the renderer's written-word flags lie
+between there and the first tile. The flags are read by the coverage reader,
+and the line-buffer column has room that the window logic leaves free, so
+they are placed there instead of widening the renderer's region by their
+190,000 um2. Each flag cell keeps a free site on either side, because packed
+into the strip beside the line buffers' east ends their own wires overflowed
+it. The fit sums, the solver and the output registers stay in the east
+region below the turned macros (x = 3,366.08 to 4,077.60 um, y up to 611.14
+um). The top's other cells follow most of their neighbours.
 
 The 18 memories are placed as listed below. Positions are the lower left
 corners of the placed macros, and the coverage macros are given in subrow
@@ -975,32 +969,34 @@ order.
 =================  ===================  ================================  ===========  =========
 memory             x (um)               y (um)                            orientation  pins face
 =================  ===================  ================================  ===========  =========
-coverage buffer 0  403.68               5.96, 334.82, 663.68, 1,034.12    MX           north
-coverage buffer 1  403.68               204.12, 532.98, 861.84, 1,232.28  R0           south
-line buffer 0      1,033.92             5.96                              MX           north
-line buffer 1      1,033.92             204.12                            R0           south
-line buffer 2      1,033.92             336.42                            MX           north
-line buffer 3      1,033.92             884.52                            R0           south
-line buffer 4      1,033.92             1,015.22                          MX           north
-gain table         1,033.92             1,213.38                          R0           south
-fit sums x, xx     3,744.40, 4,105.14   616.14                            R90          east
-fit sums y, xy     3,958.17, 4,318.91   616.14                            R270         west
+coverage buffer 0  185.28               5.96, 334.82, 663.68, 1,026.56    MX           north
+coverage buffer 1  185.28               204.12, 532.98, 861.84, 1,224.72  R0           south
+line buffer 0      815.52               5.96                              MX           north
+line buffer 1      815.52               204.12                            R0           south
+line buffer 2      815.52               336.42                            MX           north
+line buffer 3      815.52               861.84                            R0           south
+line buffer 4      815.52               992.54                            MX           north
+gain table         815.52               1,205.82                          R0           south
+fit sums x, xx     3,356.08, 3,716.82   616.14                            R90          east
+fit sums y, xy     3,569.85, 3,930.59   616.14                            R270         west
 =================  ===================  ================================  ===========  =========
 
 The two coverage macros of a subrow face each other across a channel of 21
 rows (79.38 um), buffer 0 mirrored below buffer 1. The pairs of subrows 0 to
 2 are stacked from the core bottom and the pair of subrow 3 hangs from the
 core top. The spare height of the column forms one gap (y = 990.62 to
-1,024.12 um), through which the renderer's nets cross between its cells on
+1,016.56 um), through which the renderer's nets cross between its cells on
 either side. The gap holds no cells, so that all of its tracks serve those
 nets.
 
 Line buffers 0 and 1 form a pair of the same kind on the core bottom, and
-line buffer 4 and the gain table another at the core top. Line buffer 2
-stands mirrored above the lower pair and line buffer 3 upright below the
-upper one. Both face the window logic between them (y = 455.20 to 884.52 um),
-which their read data reach without a channel. The window logic is level with
-most of the first tile's reference pins (y = 494.76 to 1,055.88 um).
+line buffer 4 and the gain table another at the core top, across a channel of
+25 rows (94.50 um). The camera bus to the first tile and the gain table's
+write data leave the east end of that channel together, and at 21 rows its
+gcells there were one or two tracks short. Line buffer 2 stands mirrored above
+the lower pair and line buffer 3 upright below the upper one. Both face the
+window logic between them (y = 455.20 to 861.84 um), which their read data
+reach without a channel.
 
 Turned by 90 degrees, a two-port macro is 136.97 um wide and 702.83 um tall.
 The four fit-sum macros stand side by side, the first one a halo east of the
@@ -1023,34 +1019,24 @@ The band above the tiles carries only wires and the buffers that repair puts
 there. It holds the clock trunk, the reset and scan-enable trees and the
 ready decision, which crosses from ``rrc_ref_in`` to the ``s_ref_tready``
 register at the east edge in one cycle. The reset synchronizer is fixed in
-the band's middle row at the middle of the die (x = 2,234.88 um, y = 1,341.90
+the band's middle row at the middle of the die (x = 2,040.48 um, y = 1,334.34
 um), so that its buffered output reaches the top's registers and the four
 tiles' ``rst_n`` pins within half the die width. No top-level net crosses a
 tile, because the tile abstract blocks Metal1 to Metal5.
 
-The top's own logic starts at 40.8% of its free core area (932,446 um2 of
-cells in 2,282,770 um2), not at the 62% that the requirements set, which
+The top's own logic starts at 44.8% of its free core area (887,238 um2 of
+cells in 1,981,966 um2), not at the 62% that the requirements set, which
 remains open. The band, the channels, the halos and the read strips count as
-free core but hold no logic, and the east region is only 29% full.
-
-The outline misses the die-area goal of 5,330,000 um2 by 13.8%. At the kept
-height the goal allows 3,927.7 um of width, 542 um less than the layout. The
-tile row takes 1,909.44 um, in which the top has only the band, and the east
-region takes 735.36 um for the four turned macros, their channels and halos.
-Stacked in two rows, two turned macros would need 1,405.66 um of core, more
-than a die of 5.33 mm2 can have within the aspect limit. Upright, as one
-column, they need 702.83 um of width, and the west regions would keep 1,283
-um. Those would have to hold the west's 820,000 um2 of cells at 93% of the
-core outside their memories, far above the share at which the renderer's zone
-routes. A taller tile does not help, because the aspect limit holds the
-outline. A tile of 360 rows (460.80 um wide) would shorten the row by 52 um
-but raise the die to 1,394.82 um, for 6.162 mm2.
+free core but hold no logic, and the east region holds 167,000 um2 of cells
+in about 600,000 um2 of core outside its macros (28%). The outline misses
+the die-area goal of 5,330,000 um2 by 3.3%. Section 9.5 gives the budget
+that the goal sets and what limits the outline.
 
 9.2 Tiles and channels
 ----------------------
 
 The tile height is fixed at 350 rows and its width follows from its cell area
-at 62% utilization, 473.76 um with the current netlist. The four tiles stand
+at 62% utilization, 425.76 um with the current netlist. The four tiles stand
 upright on the core bottom (y = 3.78 um), tile ``t`` west of tile ``t+1``,
 with three channels of 4.80 um (10 sites) between them. Every west pin of a
 tile sits at the height of its east partner and the four tiles share one
@@ -1076,8 +1062,8 @@ carry no pins. The pin groups are listed below.
 ====  ==================================  ====  ==========  ======================
 edge  ports                               pins  pitch (um)  y (um)
 ====  ==================================  ====  ==========  ======================
-west  ``clk_px`` to ``s_cam_tuser``       85    1.26        1,039.50 to 1,145.34
-west  ``s_ref_tdata`` to ``scan_in``      75    1.26        1,237.74 to 1,330.98
+west  ``clk_px`` to ``s_cam_tuser``       85    1.26        1,031.94 to 1,137.78
+west  ``s_ref_tdata`` to ``scan_in``      75    1.26        1,230.18 to 1,323.42
 east  ``s_ref_tready`` to ``scan_out``    117   2.52        257.04 to 549.36
 ====  ==================================  ====  ==========  ======================
 
