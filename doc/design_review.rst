@@ -9,18 +9,20 @@ The plan of the block was reviewed before design work, from the requirements
 and the plan alone, by working concrete cases through it. A second reading of
 the plan later added the cases R1 to R6. The redesign of the renderer for 512
 records a row was reviewed the same way, from the requirements and the
-specification, and added the cases N1 to N12. Each finding below names the
-failing case, the change made to the design, and the test or run that covers
-it. The status column says whether that test or run exists and passes. The
-bench runs and their assertions were run at the commit that last changed this
-table, and the project's checks at an earlier commit with the same RTL. B1
-rests on the tile's passing sign-off runs (runs 002 and 004). B2 to B5 rest on
-the top's passing sign-off run (run 006) and the hold-buffer share of the
-project's tile-link check. The cases of N1 to N3, N5 to N7 and N12 are parts
-of the bench runs ``render_mix`` and ``render_late``, whose expected results
-come from the reference model and the rules of the specification, section 6.7.
-The case of N4 is the bench run ``frame_seam``, whose offers and late frames
-come from the same model, run across the seam between two frames.
+specification, and added the cases N1 to N12. The area recovery of release 2.0
+was reviewed against release 1.1 and added the cases A1 to A14 (section 3).
+Each finding below names the failing case, the change made to the design, and
+the test or run that covers it. The status column says whether that test or
+run exists and passes. For section 2, the bench runs and their assertions were
+run at the commit that last changed its tables, and the project's checks at an
+earlier commit with the same RTL. B1 rests on the tile's passing sign-off runs
+(runs 002 and 004). B2 to B5 rest on the top's passing sign-off run (run 006)
+and the hold-buffer share of the project's tile-link check. The cases of N1 to
+N3, N5 to N7 and N12 are parts of the bench runs ``render_mix`` and
+``render_late``, whose expected results come from the reference model and the
+rules of the specification, section 6.7. The case of N4 is the bench run
+``frame_seam``, whose offers and late frames come from the same model, run
+across the seam between two frames.
 
 2. Findings
 ===========
@@ -136,4 +138,117 @@ N11    minor     The register count of the depth table leaves   The depth table 
                  out the stages.                                registers and area of each choice.
 N12    minor     The depth table cites case L1 without its      Case L1 is a row of the table in specification  Bench runs ``render_mix`` and ``render_late``:      passes
                  mix.                                           4.2.                                            case L1 at the latest offer and one edge later.
+=====  ========  =============================================  ==============================================  ==================================================  ========
+
+3. Release 2.0 area review
+==========================
+
+Release 2.0 recovers area with the function of release 1.1 held bit for
+bit. Each change to the RTL since release 1.1 (commit ``a0211c4``) was
+worked through with a concrete case, step by step, against the
+specification, sections 6.4 to 6.7. None of the cases showed a fault, so
+each has the severity none and needs no fix. The comparator's
+rule for a difference at its threshold, folded in from release 1.1 after
+that commit, is not part of this review.
+
+The covering checks compare the present RTL with release 1.1 or with its
+own rules. ``check-blur-equiv`` proves the blur equal to that of release 1.1
+for coverage 0 to 16. ``area-window-cosim`` and ``area-render-cosim`` run
+the window, fit and renderer units beside their release 1.1 sources on
+random stimulus and compare every output in every cycle. ``check-assertions``
+runs the 12 bench runs with the RTL's assertions evaluated. These four
+checks, their damaged copies and ``check-port-skew`` on the routed top of
+release 2.0 were run at the commit before this table was added and passed.
+The sign-off bench and its mutants were not run for this review.
+
+The cases of the release 2.0 review are listed in the following table.
+
+=====  ========  =============================================  ==============================================  ==================================================  ========
+id     severity  case                                           fix or reason for none                          covering test or run                                status
+=====  ========  =============================================  ==============================================  ==================================================  ========
+A1     none      Coverage 16 at all 25 taps and every           None needed. The products equal those of        ``check-blur-equiv``, proof for coverage 0 to 16,   passes
+                 coefficient at 4095. Each product takes the    release 1.1 for coverage 0 to 16, and coverage  and its damaged copy refused. RTL assertion
+                 high digit 4 and no low digit, 16 times 4095,  above 16 never reaches the blur (specification  ``coverage_range`` in the 12 bench runs of
+                 or 65,520, as in release 1.1, and the row      3.1, 6.6).                                      ``check-assertions``.
+                 sums and total fit their widths. The blur
+                 saturates at 2047 in both.
+A2     none      The camera stalls with the credit at 12, so    None needed. The credit bounds the FIFO to      RTL assertion ``no_overflow`` in the 12 bench runs  passes
+                 the FIFO of tile 3 fills to 12 entries. In     REF_AHEAD = 12 entries (specification 6.4),     of ``check-assertions``. With 11 entries every run
+                 tile t a window enters the FIFO 9 + t edges    and the 13th entry is spare.                    stops on it (``check-assertions-fault``), so the
+                 after its credit is taken, and a beat pops it                                                  runs reach 12.
+                 2 + t edges after returning a credit, so the
+                 FIFO never holds more windows than the credit
+                 and a 13th entry never forms.
+A3     none      All six queue slots outstanding. The head      None needed. A slot is entered only when no     ``area-window-cosim``, three seeds of               passes
+                 step pops at edge n, a new step enters its     popped step needs it, so its word outlives      2,000,000 cycles, every output compared in every
+                 slot at n + 1 and its word is written at       stage 3 by two edges.                           cycle. A copy whose stage 1 reads the head slot
+                 n + 5. Stage 3 reads the popped step's word                                                    fails it.
+                 for the last time at n + 3.
+A4     none      The closing entry of a window pass starts the  None needed. A pass takes at least 256 entries  ``area-window-cosim``, 471 to 477 frames and 241    passes
+                 next pass while steps of the old pass wait in  and at most nine steps are in flight, so no     to 260 late aborts a seed.
+                 the queue and stages. They find their store    step is two passes old.
+                 flag, slot and rows in the copy of the
+                 previous pass. A closing entry that starts
+                 nothing keeps the old pass bit, and its slot
+                 and rows are unused because it reads nothing.
+A5     none      Pass 2 of a frame follows two passes that      None needed. Every read of a window pass after  ``area-window-cosim``, reference bus compared in    passes
+                 read without issuing, so the last payload is   word 0 issues a window. The last-window flag    every cycle.
+                 an old window. Word 0 of pass 2 sets the tail  decodes the read and row start flags that
+                 clear, and window 0 has a zero tail. From      release 1.1 registered.
+                 word 2 on, and for the closing window, the
+                 tail comes from the middle word of the
+                 previous window.
+A6     none      A frame start taken in pass H, then pass       None needed. The registered counts lagged       ``area-window-cosim``, back-to-back and separate    passes
+                 H + 1 and the promoted start of the next       their inputs by one cycle, and the inputs hold  frames and late aborts.
+                 frame. The row counts decoded at each start    for a whole pass.
+                 equal the registered ones, because their
+                 inputs last changed at the start before, at
+                 least 256 entries earlier.
+A7     none      Fit beats in consecutive cycles. The state     None needed. The state register loads on the    ``area-window-cosim``, refresh outputs compared in  passes
+                 register takes the row state of beat k at      same beats as the read stage did.               every cycle.
+                 edge n, and the align stage samples it at
+                 n + 1 before beat k + 1 changes it, as the
+                 read stage register did.
+A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``area-window-cosim``, 61 to 85 held updates a      passes
+                 is held one cycle, then written from the       at the next handoff, so it holds in the cycle   seed, update data compared in the cycle of its
+                 input register, which then carries the         of ``update_valid`` and at least five after     valid and the two after. RTL assertion
+                 solver's data of one cycle later. The next     (specification 6.5).                            ``update_data_held`` in the 12 bench runs, which
+                 update reaches the table at least 16 cycles                                                    hold no update.
+                 later.
+A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 61,140 to 61,304 updates a   passes
+                 The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
+                 register, and the bus shows it with the        so no handoff falls in an update.               bench runs.
+                 region, gain and parity of the offset stage
+                 from ``update_valid`` to the next handoff.
+                 N*Sxx is below 2^43 and loses only its sign
+                 bit, which is zero.
+A10    none      A record queue of 4 items full, with a count   None needed. Both queue depths are powers of    ``area-render-cosim``, four seeds of                passes
+                 of 4. The derived write index is the read      two, so the count fixes the write index.        5,000,000 cycles, every output compared in every
+                 index plus 0 modulo 4, where the registered                                                    cycle.
+                 index stood. A late abort clears the read
+                 index and count, so the write index returns
+                 to 0.
+A11    none      Late abort with writes held. An engine has     None needed. Every slot ends in one done entry  ``area-render-cosim``, 3,180 to 3,292 late aborts   passes
+                 sent its done mark for buffer 0 and waits      per engine, so the k-th slot after reset or an  with writes held a seed. A copy that keeps the
+                 with the next slot's entries for buffer 1,     abort goes to buffer k modulo 2 in both         buffer through an abort fails it.
+                 which is full. The abort clears its head       designs.
+                 register, queues and done marks and returns
+                 its buffer to 0, as release 1.1 did with the
+                 slot pointer.
+A12    none      Span B ends at column 8191 and extends the     None needed. The registered value always        ``area-render-cosim``, 111,037 to 116,495 span      passes
+                 open interval. The column after it is 8192 in  equalled the end plus one.                      merges a seed.
+                 14 bits, as the register held.
+A13    none      A beat transferred while the skid buffer       None needed. On the routed top the port         ``area-render-cosim``, skid buffer full in 779,001  passes
+                 holds four. The ready decision keeps the       registers stay within 0.606 ns of each other    to 865,396 cycles a seed. RTL assertion
+                 beats in the buffer and in flight, the ready   at the slow corner, against 0.7 ns, the latest  ``skid_not_full`` in the 12 bench runs.
+                 and the decision at five or fewer, so with     a skid entry at 3.395 ns.                       ``check-port-skew`` on the routed top.
+                 the ready high the beat goes to the fifth
+                 entry, which is free. ``s_ref_tdata`` now
+                 lands in five gated skid entries, which
+                 become port registers.
+A14    none      A clear of buffer 0 in the cycle in which      None needed. The keep lines differ from those   ``area-render-cosim``, 97,415 to 99,703             passes
+                 engine 1 writes buffer 0 and engine 2 writes   of release 1.1 only in groups whose clock is    written-flag reads a seed.
+                 buffer 1. The clear wins in buffer 0, and      closed.
+                 buffer 1 loses one flag. A group opened by a
+                 clear alone keeps every flag.
 =====  ========  =============================================  ==============================================  ==================================================  ========
