@@ -12,10 +12,87 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and capacitance is repaired with a margin that covers the difference.
 set eco_slew_margin 15
 set eco_cap_margin  15
+set eco_port_buffer       sg13g2_buf_4
+set eco_port_buffer_reach 300.0
+set eco_diode             sg13g2_antennanp
+set eco_diode_offset      12.0
 
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 remove_fillers
 global_route -start_incremental
+
+# An input port's buffer of the smallest size can carry a bus across the
+# west region, and sign-off read 300.3 fF on one against its limit of 300.
+# Port buffers whose loads lie farther than the reach are resized.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set resized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] ne "sg13g2_buf_1"} {
+      continue
+    }
+    set origin [$buffer getLocation]
+    set reach 0
+    foreach output [$buffer getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        lassign [$load getAvgXY] found x y
+        if {$found} {
+          set reach [expr {max($reach, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
+        }
+      }
+    }
+    if {$reach > $eco_port_buffer_reach * $dbu} {
+      $buffer swapMaster [[ord::get_db] findMaster $eco_port_buffer]
+      incr resized
+    }
+  }
+}
+puts "eco: $resized input port buffers resized"
+
+# The tile abstract carries no gate area on its inputs, so the router
+# cannot see an antenna that a long top-level wire builds on a tile's input
+# gate, and sign-off found one at a ratio of 338 against 200. Every tile
+# input driven by a top-level cell gets a diode beside its pin.
+set diodes 0
+set diode_master [[ord::get_db] findMaster $eco_diode]
+foreach tile [$block getInsts] {
+  if {![[$tile getMaster] isBlock] || [string match RM_IHPSG13* [[$tile getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]
+        || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_[incr diodes]"]
+    $diode setLocation [expr {$x - round($eco_diode_offset * $dbu)}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+puts "eco: $diodes diodes beside tile inputs"
+global_connect
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # The same capacitance takes about 0.1 ns from a renderer path of several
