@@ -14,26 +14,27 @@ specification, and its ports, registers and reset behaviour in the interface
 specification.
 
 The layout and timing figures of these notes come from the build of commit
-``3cbebaf`` (run 015), whose views were written by ``make handoff`` and read
+``13dc8ef`` (run 017), whose views were written by ``make handoff`` and read
 back by ``make check-handoff`` in its ``make signoff`` run. It is called the
-hand-off build below. Its placement, clock tree and routing differ from
-those of release 1.0 (run 013), and its outline, pins, power grid and scan
-chains are the same. Figures from other runs name their run, whose record
-is kept with the project's runs.
+hand-off build below, and it is the build of release 2.0. Figures from other
+runs name their run, whose record is kept with the project's runs. The
+tile's sign-off of the hand-off build passed. The top's failed on one
+electrical and one antenna item besides the open outline goal (section 12).
 
-Release 1.1 flags a difference at its threshold as a defect (interface
-specification, section 2.3). It was made as an ECO on the routed tile of
-the hand-off build: 138 cells added and 87 removed inside the tile, no cell
-moved, and the top's layout unchanged (run 016). The views of each release
-are built from its release commit, as the README describes. The project's
-sources now hold the 1.1 rule, and a layout built from them has no ECO.
-The 1.1 tile abstract equals 1.0's in size, pins, pin shapes and
-obstructions; the antenna areas of ``e_res_o[0]``, ``[27]``, ``[38]`` and
-``[51]`` changed, because the ECO's router moved their wires inside the
-tile. In run 016 the 1.1 build met setup by 0.192 ns (tile) and 0.341 ns
-(top) and hold by 0.053 ns and 0.055 ns, with 266.2 mW at the typical
-corner and an IR drop of 0.30% (tile) and 0.26% (top). The other figures
-below are those of the hand-off build.
+Release 2.0 recovers area. Its function equals that of release 1.1 bit for
+bit, including the 1.1 rule that flags a difference at its threshold as a
+defect (interface specification, section 2.3). The testbench and its cases
+are the same locked files as in release 1.1, and the lock check of both
+sign-off runs found none of the 75 locked files missing or changed. The
+release run also proved the reworked blur equal to release 1.1's for every
+coverage from 0 to 16. For the chip, the outline shrinks from 4,469.76 by
+1,357.02 um (6.07 mm2) in release 1.1 to 4,081.44 by 1,349.46 um (5.51 mm2),
+so the abstract changes with it: its size, its blockages and the supply
+straps, which now end at x = 4,077.60 um. The west pins lie 7.56 um lower
+than in release 1.1, and the east pins keep their heights on the new east
+edge. The port list, pin order, pitches, layers and pin shapes are
+unchanged. The tile is 425.76 um wide instead of 473.76 um, so its abstract
+changes as well.
 
 2. Outline and pins
 ===================
@@ -41,14 +42,26 @@ below are those of the hand-off build.
 2.1 Outline
 -----------
 
-The outline of the hand-off build is a rectangle of 4,469.76 by 1,357.02 um
-(6.07 mm2, aspect 3.29), long west to east, with its origin at the lower left
+The outline of the hand-off build is a rectangle of 4,081.44 by 1,349.46 um
+(5.51 mm2, aspect 3.02), long west to east, with its origin at the lower left
 corner. The LEF ``SIZE`` equals the bounding box of the GDS top cell
-``rrc_top``. The four tiles stand in one row from x = 1,824.96 um to
-3,734.40 um, 4.80 um apart. The renderer, the coverage and line-buffer
-memories and the window logic lie west of the row, and the four fit-sum
-memories, turned by 90 degrees, lie east of it. The outline misses the
-die-area goal (section 12).
+``rrc_top``. The renderer, the coverage and line-buffer memories and the
+window logic lie west of the tile row, and the four fit-sum memories, turned
+by 90 degrees, lie east of it. The outline misses the die-area goal
+(section 12).
+
+The four tiles stand in one row from x = 1,628.64 um to 3,346.08 um, 4.80 um
+apart, with their lower edges at y = 3.78 um. Their positions in the DEF of
+the final stage are listed below.
+
+===========  =================  =================
+tile         west edge x (um)   east edge x (um)
+===========  =================  =================
+``u_tile0``  1,628.64           2,054.40
+``u_tile1``  2,059.20           2,484.96
+``u_tile2``  2,489.76           2,915.52
+``u_tile3``  2,920.32           3,346.08
+===========  =================  =================
 
 2.2 Pins
 --------
@@ -63,17 +76,17 @@ final stage, are listed below from south to north.
 =====  ================  ====  =================  =====================
 edge   port              bits  neighbour          y of pin centres (um)
 =====  ================  ====  =================  =====================
-west   ``clk_px``        1     chip clock tree    1,039.50
-west   ``rst_n``         1     chip reset         1,040.76
-west   ``s_cam_tdata``   80    camera front end   1,042.02 to 1,141.56
-west   ``s_cam_tvalid``  1     camera front end   1,142.82
-west   ``s_cam_tlast``   1     camera front end   1,144.08
-west   ``s_cam_tuser``   1     camera front end   1,145.34
-west   ``s_ref_tdata``   64    pattern store      1,237.74 to 1,317.12
-west   ``s_ref_tvalid``  1     pattern store      1,318.38
-west   ``s_ref_tlast``   1     pattern store      1,319.64
-west   ``scan_en``       1     test controller    1,320.90
-west   ``scan_in``       8     test controller    1,322.16 to 1,330.98
+west   ``clk_px``        1     chip clock tree    1,031.94
+west   ``rst_n``         1     chip reset         1,033.20
+west   ``s_cam_tdata``   80    camera front end   1,034.46 to 1,134.00
+west   ``s_cam_tvalid``  1     camera front end   1,135.26
+west   ``s_cam_tlast``   1     camera front end   1,136.52
+west   ``s_cam_tuser``   1     camera front end   1,137.78
+west   ``s_ref_tdata``   64    pattern store      1,230.18 to 1,309.56
+west   ``s_ref_tvalid``  1     pattern store      1,310.82
+west   ``s_ref_tlast``   1     pattern store      1,312.08
+west   ``scan_en``       1     test controller    1,313.34
+west   ``scan_in``       8     test controller    1,314.60 to 1,323.42
 east   ``s_ref_tready``  1     pattern store      257.04
 east   ``m_res_tdata``   104   defect merge       259.56 to 519.12
 east   ``m_res_tvalid``  1     defect merge       521.64
@@ -83,12 +96,14 @@ east   ``scan_out``      8     test controller    531.72 to 549.36
 =====  ================  ====  =================  =====================
 
 The 160 west pins are spaced at 1.26 um in two groups, ``clk_px`` to
-``s_cam_tuser`` (86 pins) and ``s_ref_tdata`` to ``scan_in`` (74 pins), with
+``s_cam_tuser`` (85 pins) and ``s_ref_tdata`` to ``scan_in`` (75 pins), with
 92.40 um between ``s_cam_tuser`` and ``s_ref_tdata[0]``. Each group enters
 over the body of a coverage memory, which its wires cross on Metal5, and
 1.26 um is the largest pitch at which the camera bits fit over their memory
 (run 011). The 117 east pins are spaced at 2.52 um, near the height of the
-last tile's result bus. The north and south edges carry no pins.
+last tile's result bus. The west pins lie 7.56 um lower than in release 1.1
+and the east pins at the same heights. The north and south edges carry no
+pins.
 
 3. Layers and power
 ===================
@@ -121,20 +136,22 @@ of the kit's rules from the pin shapes.
 ---------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps of the macro's
-grid. They run east to west from x = 3.84 um to 4,465.92 um, 2.20 um wide,
-at a pitch of 75.60 um for each net, ``VSS`` and ``VDD`` alternating 37.80 um
-apart. The hand-off build has 18 ``VDD`` straps (centres at y = 55.18 to
-1,340.38 um) and 18 such ``VSS`` straps (centres at y = 17.38 to
-1,302.58 um). One more ``VSS`` strap, centred at y = 1,330.00 um, runs only
-at the east end, from x = 3,720.74 um to 4,465.92 um, and leaves 8.18 um of
+grid. They run east to west from x = 3.84 um to 4,077.60 um, 2.20 um wide,
+at a pitch of 75.60 um for each net, ``VSS`` and ``VDD`` alternating 37.80
+um apart. The hand-off build has 18 ``VDD`` straps (centres at y = 55.18 to
+1,340.38 um) and 18 such ``VSS`` straps (centres at y = 17.38 to 1,302.58
+um), as the LEF of the hand-off views gives them and the DEF of the final
+stage agrees. One more ``VSS`` strap, centred at y = 1,334.00 um, runs only
+at the east end, from x = 3,342.74 um to 4,077.60 um, and leaves 4.18 um of
 space below the northmost ``VDD`` strap. The chip joins the straps on
 TopMetal2, at their ends or along them.
 
-The static IR drop inside the macro is held within 3% of the supply per rail.
-Because the drops of the two levels add, 1% belongs to the tiles and 2% to
-the top's grid. The sign-off run of the hand-off build (run 015) measured
-0.30% in the tile and 0.26% at the top, each level fed over its own supply pins. The
-chip's own drop up to the TopMetal2 straps comes on top of these figures.
+The static IR drop inside the macro is held within 3% of the supply per
+rail. Because the drops of the two levels add, 1% belongs to the tiles and
+2% to the top's grid. The sign-off runs of the hand-off build (run 017)
+measured 0.20% in the tile (2.39 mV) and 0.27% at the top (3.22 mV, on
+``VDD``), each level fed over its own supply pins. The chip's own drop up to
+the TopMetal2 straps comes on top of these figures.
 
 4. Clock
 ========
@@ -145,18 +162,19 @@ chip's own drop up to the TopMetal2 straps comes on top of these figures.
 ``clk_px`` is the only clock. It runs at 6.45 ns in operation and at 40 ns
 in scan shift, with a setup uncertainty of 0.19 ns and a hold uncertainty of
 0.05 ns in both modes. The macro's own tree drives its registers, the SRAM
-clock pins and the clock pins of the four tiles. The insertion delay from the
-``clk_px`` pin is given below for the hand-off build. The earliest and latest
-arrivals are the rising-edge clock tree paths of the macro's Liberty views
-at a 0.1 ns transition on the pin, and the mean is the mean arrival at the
-macro's registers in the session that wrote each view.
+clock pins and the clock pins of the four tiles. The insertion delay from
+the ``clk_px`` pin is given below for the hand-off build, as its hand-off
+check read it back (run 017). The earliest and latest arrivals are the
+rising-edge clock tree paths of the macro's Liberty views at a 0.1 ns
+transition on the pin, and the mean is the mean arrival at the macro's
+registers in the session that wrote each view.
 
 =======  ==================  =================  ===============
 corner   earliest (ns)       latest (ns)        mean (ns)
 =======  ==================  =================  ===============
-slow     0.380               2.895              2.743
-typical  0.308               1.999              1.880
-fast     0.260               1.458              1.366
+slow     1.624               3.246              2.806
+typical  1.094               2.129              1.831
+fast     0.773               1.454              1.249
 =======  ==================  =================  ===============
 
 4.2 Port budgets
@@ -182,7 +200,7 @@ from the ``clk_px`` pin. The hand-off SDC files give them as plain numbers
 against ``clk_px``, which is how they read with an ideal clock. For the
 budgets to hold as given, the chip's tree must bring ``clk_px`` to the macro
 pin earlier than to the neighbouring registers by the mean arrival of
-section 4.1 (2.743 ns at the slow corner in the hand-off build). With the
+section 4.1 (2.806 ns at the slow corner in the hand-off build). With the
 chip's clock propagated, the Liberty arcs already run from the pin and
 include the insertion delay.
 
@@ -252,7 +270,7 @@ result of the camera frame that follows is flagged late (section 7).
 Every accepted camera beat gives one result beat 10 cycles later, the same
 on every lane, from the camera beat at the west port to its result at the
 east port. This is the testbench's workload figure ``latency_cycles`` in the
-top's sign-off run 015, and it is fixed by the pipeline of the
+top's sign-off run 017, and it is fixed by the pipeline of the
 specification, section 6.3. ``m_res_tuser[0]`` marks the first result of a
 frame and ``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
 
@@ -266,10 +284,14 @@ no defect information. The next frame starts clean.
 8. Power
 ========
 
-Power at the typical corner on the testbench's workload is 266.0 mW for the
-whole macro, each tile counted with the 27.3 mW of its own run (sign-off
-run 015). Activity comes from a simulation without cell delays, so
-glitch power is left out.
+Power at the typical corner on the testbench's workload is 254.3 mW for the
+whole macro (top's sign-off report of run 017). The top's sign-off sums the
+top's own cells and the 18 SRAMs from the top's workload simulation, and
+counts each of the four tiles with the 25.47 mW that the tile's own sign-off
+run of the same build measured on its testbench's workload. The report
+counts 191.30 mW for macros, which are the four tiles (101.88 mW) and the 18
+SRAMs (89.42 mW by difference). Activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 9. Test
 =======
@@ -281,25 +303,25 @@ The macro has full scan with 8 chains from ``scan_in`` on the west edge
 through the top's west region, the four tiles in order and the east region
 to ``scan_out`` on the east edge. The clock gates open while ``scan_en`` is
 high. The chain lengths of the hand-off build, traced from its final netlist
-by the project's scan check, are listed below. The top's own share, 1,187 to
-1,189 registers a chain, agrees with the floorplan check of the hand-off
+by the project's scan check, are listed below. The top's own share, 1,106 to
+1,108 registers a chain, agrees with the floorplan check of the hand-off
 build. No chain inverts its data.
 
 =======  =========  ==========================
 chain    registers  of which in the four tiles
 =======  =========  ==========================
-0        2,535      1,348
-1        2,537      1,348
-2        2,536      1,348
-3        2,537      1,348
-4        2,537      1,348
-5        2,536      1,348
-6        2,537      1,348
-7        2,537      1,348
+0        2,386      1,280
+1        2,392      1,284
+2        2,390      1,284
+3        2,392      1,284
+4        2,391      1,284
+5        2,391      1,284
+6        2,391      1,284
+7        2,392      1,284
 =======  =========  ==========================
 
 Shift runs at 25 MHz (40 ns), so one load of the longest chain takes
-2,537 cycles, 101.48 us. ``scan_en`` and ``scan_in`` must arrive within
+2,392 cycles, 95.68 us. ``scan_en`` and ``scan_in`` must arrive within
 16 ns of the mean clock arrival in shift, and ``scan_out`` leaves the same
 share of the period to the chip. ``scan_en`` is held at 0 in functional
 operation, and its tree inside the macro is timed for one shift period, so
@@ -328,12 +350,7 @@ every other ``*_BIST_*`` pin         0        unused while the test port is off
 ==================
 
 ``make handoff`` builds the views into ``build/handoff`` after the flow, so
-from a clean checkout it runs the whole flow first. The views of releases
-1.0 and 1.1 are built from their release commits. In release 1.1 the tile's
-views are those of the ECO'd tile, and the macro's GDS and Liberty views
-are built with them; the macro's abstract, netlists, parasitics and
-constraints are those of its 1.0 layout, which release 1.1 keeps.
-``make handoff`` writes the file
+from a clean checkout it runs the whole flow first. It writes the file
 ``MANIFEST`` beside them, which gives for each view its source stage with the
 start of that stage's input hash, the commit, the corner and the size or
 cell count. ``make check-handoff`` reads the views back in fresh sessions
@@ -342,7 +359,7 @@ is present and every SDC file stands alone, the LEF size against the GDS,
 the pin names and directions of the LEF, every Liberty view and the final
 netlist, the supply pins and their layer, the clock insertion at each
 corner, and a one-instance wrapper timed on every Liberty view. On the
-hand-off build all 17 items passed. The views are listed below.
+hand-off build all 17 items passed (run 017). The views are listed below.
 
 ========================  ============================================================
 file                      content
@@ -391,16 +408,18 @@ The macro carries no density fill. Its GDS holds no shape on the filler
 datatype of any layer (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2) and no fill blockage. The gaps in the cell rows are closed with
 the kit's filler cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, which
-the flow places after routing (96,160 of them in the top's own rows of the
-hand-off build, the tiles not counted). These are ordinary standard cells,
-and their drawn Activ, GatPoly and Metal1 count toward density like those of
-any other cell.
+the flow places after routing (79,615 of them in the top's own rows of the
+DEF of the hand-off build's final stage, the tiles not counted). These are
+ordinary standard cells, and their drawn Activ, GatPoly and Metal1 count
+toward density like those of any other cell.
 
-The kit's density rule deck (KLayout, density rules only) was run on the GDS
-of the hand-off build as if the macro were a whole chip. No sign-off run
-checks density. The results are given in the following table, where a
-window is 800 by 800 um and the windows step by 400 um, 33 of them over the
-outline.
+No sign-off run checks density. The kit's density rule deck (KLayout,
+density rules only) was run on the GDS of the release 1.0 hand-off build
+(run 015) as if the macro were a whole chip. The release 2.0 GDS was not
+measured, because the deck had not finished after 15 minutes on it (4
+threads, stopped in the Metal2 window rule). The table below therefore
+holds the release 1.0 results, where a window is 800 by 800 um and the
+windows step by 400 um, 33 of them over the 1.0 outline.
 
 =========  ================  ============  =============================  =============
 layer      over the outline  global rule   windows under the window rule  lowest window
@@ -416,12 +435,11 @@ TopMetal1  6.7%              25% to 70%    (no window rule)               5.5%
 TopMetal2  5.9%              25% to 70%    (no window rule)               5.7%
 =========  ================  ============  =============================  =============
 
-Every metal is below its global minimum, and Metal2 to Metal5 are below the
-window minimum of 25% in most windows. TopMetal2 holds nothing but the
-supply straps, 2.20 um wide at a pitch of 37.80 um. The lowest windows were
-read with KLayout from the same GDS, and they agree with the deck where the
-deck reports a window. The release 1.1 GDS was not measured. Its ECO
-changes cells inside the tiles only.
+In release 1.0 every metal is below its global minimum, and Metal2 to
+Metal5 are below the window minimum of 25% in most windows. TopMetal2 holds
+nothing but the supply straps, 2.20 um wide at a pitch of 37.80 um. The
+lowest windows were read with KLayout from the same GDS, and they agree with
+the deck where the deck reports a window.
 
 11.2 Fill and checks at the chip
 --------------------------------
@@ -446,15 +464,15 @@ TM2.c, TM2.d         TopMetal2             25% to 70% over the chip
 The macro's abstract blocks Metal1 to TopMetal1 over the whole outline
 (section 3.1), so a fill step that reads the abstract puts no fill on these
 layers over the macro. An 800 um window fits wholly inside the outline at
-many places, and there the macro's own density fails the window rules of
-Metal2 to Metal5 (section 11.1). The chip must therefore add Metal2 to
-Metal5 fill inside the outline on the merged GDS, with the macro's shapes
-present and at the filler spacings of the kit's rules, and bring every
-layer of the table to its global bound over the chip as a whole. TopMetal2
-fill may also be placed between the supply straps, where the abstract
-leaves the layer free. The density deck must then be run on the chip's
-merged GDS with the macro in it. Activ, GatPoly and Metal1 already meet
-their window rules inside the macro.
+many places, and there the macro's own density of release 1.0 fails the
+window rules of Metal2 to Metal5 (section 11.1). The chip must therefore add
+Metal2 to Metal5 fill inside the outline on the merged GDS, with the macro's
+shapes present and at the filler spacings of the kit's rules, and bring
+every layer of the table to its global bound over the chip as a whole.
+TopMetal2 fill may also be placed between the supply straps, where the
+abstract leaves the layer free. The density deck must then be run on the
+chip's merged GDS with the macro in it. In release 1.0, Activ, GatPoly and
+Metal1 already met their window rules inside the macro.
 
 Note that the timing views and the sign-off of the macro were made without
 fill. Fill inside the outline adds coupling capacitance to the macro's
@@ -467,42 +485,97 @@ macro's signal wires that its extraction shows to be negligible.
 
 The items below are open. Each names the build or run that shows it.
 
-The outline of the hand-off build covers 6,065,554 um2, 735,554 um2 (13.8%)
-over the die-area goal of 5,330,000 um2 in the locked limits of the top, and
-the goal is open. It is the smallest outline that routed and met timing in
-runs 008 to 011. The aspect limit of 3.3 caps the height for this width, the
-tile row takes 1,909.44 um of the width and the east region 735.36 um, and
-narrower renderer zones overflowed global routing where the renderer's nets
-cross the coverage column (run 011).
+The top's sign-off of the hand-off build (run 017) ended in SIGNOFF FAIL,
+with 27 checks passed. Besides the open outline goal, two checks failed on
+one item each, as listed below. The tile's sign-off passed.
 
-The top's own logic starts at 40.8% of its free core area, not at the 62% of
-the specification (932,446 um2 of cells in 2,282,770 um2, floorplan check of
+==========  ====================================================  ==============  ==========
+check       item                                                  measured        limit
+==========  ====================================================  ==============  ==========
+electrical  load on ``input18242/X`` at the slow corner, in both  300.3 fF        300 fF
+            modes (268.5 fF at the typical corner)
+antenna     cumulative area ratio of net ``_0439_`` on Metal3,    337.66          200.00
+            at the pin ``u_tile0/w_cam_i[37]``
+==========  ====================================================  ==============  ==========
+
+Of the project's 13 checks in the same run, 12 passed. The equivalence check
+of the tile's routed netlist against the RTL ended inconclusive after 423 s,
+so that level's routed netlist is not proved equal to the RTL in run 017.
+The sign-off's own comparison of each routed netlist with its synthesized
+netlist passed at both levels, and the top's routed netlist was proved equal
+to the RTL.
+
+The outline of the hand-off build covers 5,507,740 um2, 177,740 um2 (3.3%)
+over the die-area goal of 5,330,000 um2 in the locked limits of the top, and
+the goal is open. It is the smallest outline that routed and met timing
+among the layouts of run 017. The tile row takes 1,717.44 um of the width
+and the east region, whose width the four turned fit-sum memories set,
+735.36 um. A narrower renderer's region (outline 4,047.36 um wide) left 11
+gcells over after repair (run 017). The area budget of the specification,
+section 9.5, needs the cells of the tile and of the renderer's zone 14.65%
+below release 1.1, and the recovery reached 10.4% and 4.3% at the floorplan
+(goal note of the top's sign-off report, run 017).
+
+The top's own logic starts at 44.8% of its free core area, not at the 62% of
+the specification (887,238 um2 of cells in 1,981,966 um2, floorplan check of
 the hand-off build). The band above the tiles, the channels, the halos and
 the read strips count as free core but hold no logic, and the renderer's
 zone overflows global routing above about 60% of its rows (run 011).
 
-The top holds 39,300 cells of its own against the estimate of 25,000, the 18
-SRAMs and the four tile instances included. The renderer takes 22,824 of
-them, mostly for its 2,048 written-word flags and four subrow engines that
-each take two records a cycle and hold a write queue of 9 entries
-(synthesized netlist of the hand-off build). The final netlist of the
-hand-off build holds 49,935 cells in the top, fill and decap cells not
-counted, because the layout adds tie cells, the clock tree and the buffers
-of timing and slew repair.
+After synthesis the top holds 36,848 cells of its own against the estimate
+of 25,000, the 18 SRAMs and the four tile instances not counted. The
+renderer takes 21,155 of them, mostly for its 2,048 written-word flags and
+four subrow engines that each take two records a cycle and hold a write
+queue of 9 entries (unit area report of the top's synthesis in the hand-off
+build). The final netlist of the hand-off build holds 47,412 cells in the
+top, the SRAMs and tile instances counted and fill cells not (manifest of
+the hand-off views), because the layout adds tie cells, the clock tree and
+the buffers of timing and slew repair.
 
-The tile's blur stage takes 5.34 ns from register to register after routing,
-over the plan's 5.2 ns for a placed stage. It meets the clock at every
-corner (run 004).
+Run 004 measured the tile's blur stage of release 1.0 at 5.34 ns from
+register to register after routing, over the plan's 5.2 ns for a placed
+stage. The blur of release 2.0 forms its products in another way, and its
+stage delay was not measured again. The tile meets the clock at every
+corner in its sign-off (run 017).
 
-Two mutants survive in control logic and no test reaches them: a lost reset
-of the solver's gain-stage busy flag, and the gain table's collision hold,
-which legal streams never exercise. Both conclusions rest on reasoning, not
-on a proof.
+The port-register skew of the hand-off build is 0.606 ns at the slow corner
+and 0.243 ns at the fast corner, against the limit of 0.7 ns (port-skew
+check of run 017). Release 1.1 had 0.369 ns and 0.193 ns (run 016). The
+reference input now writes each transferred beat straight into its skid
+entries, so these entries are port registers, and the latest of them
+(``u_ref_in.g_entry[0].entry[45]``, 3.395 ns) is clocked 0.606 ns after the
+earliest tile port register (``u_tile3/u_ports.ref_data[56]``, 2.788 ns).
+The margin to the limit is 0.094 ns.
 
-The macro carries no fill, and its metal densities are below the kit's
-bounds (section 11). The top's DRC in run 015 ran without the kit's extra
-rules. The SRAM timing views of the kit's fast corner are at -55 C against
--40 C for the cells, and sign-off uses them as given.
+Mutants survive in the sign-off runs of the hand-off build, as listed below
+from the mutants check of each report. The testbench detects none of them.
+The top catches all 30 of its mutants and 16 of its 20 control mutants (80%,
+at least 70% required), and the tile 29 of 30 (96.7%) and 18 of 20 (90%).
+
+=====  ======  =======  =====================================================================
+level  mutant  kind     change
+=====  ======  =======  =====================================================================
+top    95      control  the solver's gain-stage busy flag ``u_fit_solve.gain_busy`` is never
+                        reset
+top    100     control  the store condition of ``u_window.line_write`` held at 1
+top    102     control  the gain table's collision hold ``write_collides`` never asserted
+                        (read enable held at 0 in its term)
+top    108     control  the window sequencer's ``pass_first`` is never reset
+tile   24      all      ``u_ports.cam_last`` inverted
+tile   99      control  ``rows_valid`` is never reset
+tile   104     control  ``beat_valid`` held at 1 in the logic of ``u_config.threshold_load``
+=====  ======  =======  =====================================================================
+
+Mutants 95 and 102 are the two survivors of the earlier releases under
+other numbers. No test reaches them, and legal streams never exercise the
+collision hold. Both conclusions rest on reasoning, not on a proof. The
+other five have not been analysed for these notes.
+
+The macro carries no fill. The metal densities of release 1.0 are below the
+kit's bounds, and those of release 2.0 were not measured (section 11). The
+top's DRC in run 017 ran without the kit's extra rules. The SRAM timing
+views of the kit's fast corner are at -55 C against -40 C for the cells, and
+sign-off uses them as given.
 
 A reference row whose records break the deadlines of the specification,
 section 4.2, can render late, and its frame is then flagged from two rows
