@@ -50,7 +50,16 @@ module rrc_ref_fifo
     assign entries[entry] = value;
   end
 
-  assign head = entries[read_pointer];
+  // A pointer past the last entry never occurs, and reads entry 0, so that
+  // the read is defined for every pointer value.
+  always_comb begin
+    head = entries[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_W'(entry)) begin
+        head = entries[entry];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Pointers
