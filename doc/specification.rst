@@ -615,37 +615,37 @@ must be written within 244 cycles. The worst case uses a quarter of that.
 ---------
 
 Synthesis at the slow corner, with register names and polarity kept, gives
-the cell counts below for release 2.0. The tile holds 19,985 cells, below
-the estimate of 24,000, and ``LANES = 2`` was kept. The top holds 36,848
+the cell counts below for release 2.0. The tile holds 19,952 cells, below
+the estimate of 24,000, and ``LANES = 2`` was kept. The top holds 36,998
 cells of its own, against the estimate of 25,000, mostly because the
 renderer needs 2,048 written-word flags and four subrow engines that take
 two records a cycle, each with a write queue of 9 entries. With four tiles
-the macro holds 116,788 cells before placement. Section 9.5 compares each
+the macro holds 116,806 cells before placement. Section 9.5 compares each
 unit's area with release 1.1 and with its budget.
 
 ====================  =====  ====================================================  ================
 unit                  level  function                                              cells
 ====================  =====  ====================================================  ================
-``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   5,242 and 5,228
-``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,535
-``rrc_ref_fifo``      tile   prediction FIFO, 13 entries of 43 bits                856
-``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   756 and 763
-``rrc_tile``          tile   window stage, tag registers, clock gates, the         2,808
+``rrc_blur``          tile   25-tap multiply tree, round, saturate, one per lane   5,239 and 5,219
+``rrc_fit_products``  tile   blur squared, blur times gray, adds onto the fit bus  2,580
+``rrc_ref_fifo``      tile   prediction FIFO, 13 entries of 43 bits                852
+``rrc_predict``       tile   gain times blur plus offset, round, clamp, per lane   755 and 747
+``rrc_tile``          tile   window stage, tag registers, clock gates, the         2,764
                              coefficient triples of the blur
 ``rrc_tile_config``   tile   kernel and thresholds, shadow and active copies       761
-``rrc_tile_ports``    tile   bus registers and rotation                            748
-``rrc_compare``       tile   difference and flags, per lane                        145 and 143
-``rrc_ref_in``        top    skid buffer, record issue                             945
-``rrc_render``        top    subrow engines and queues, written-word flags,        21,155
+``rrc_tile_ports``    tile   bus registers and rotation                            745
+``rrc_compare``       tile   difference and flags, per lane                        146 and 144
+``rrc_ref_in``        top    skid buffer, record issue                             944
+``rrc_render``        top    subrow engines and queues, written-word flags,        21,265
                              coverage buffers
-``rrc_cov_read``      top    coverage read, fill, popcount                         695
-``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,385
+``rrc_cov_read``      top    coverage read, fill, popcount                         717
+``rrc_window``        top    pass sequencer, queue, line buffers, credit, gain     5,405
                              table
-``rrc_cam_in``        top    camera input and frame acceptance                     278
-``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,832
-``rrc_fit_solve``     top    closed-form gain and offset                           6,210
+``rrc_cam_in``        top    camera input and frame acceptance                     281
+``rrc_fit_sums``      top    decayed sums and their macro wrappers                 1,819
+``rrc_fit_solve``     top    closed-form gain and offset                           6,221
 ``rrc_res_out``       top    capture, output and ready registers                   224
-``rrc_top``           top    reset synchronizer and glue                           124
+``rrc_top``           top    reset synchronizer and glue                           122
 ====================  =====  ====================================================  ================
 
 The blur forms each product from two radix-4 digits of the coverage. Each
@@ -910,7 +910,7 @@ at 4.7 ns to leave room for wires.
 9.1 Outline and regions
 -----------------------
 
-The macro outline is 4,081.44 by 1,349.46 um (5.508 mm2, aspect 3.024), with
+The macro outline is 4,082.40 by 1,349.46 um (5.509 mm2, aspect 3.025), with
 core margins of 3.84 um at the sides and 3.78 um at the top and bottom. It is
 the layout of release 2.0, recorded in run 017 of the Boirota-RRC runs.
 
@@ -924,7 +924,7 @@ from their macros. The middle region and the window strip keep the widths at
 which they routed, 193.52 um and 110.00 um. The renderer's region alone is
 sized by query. Its zone, from the west edge to the line-buffer column, holds
 the reference input and the renderer without its written-word flags,
-351,320 um2 of cells at the floorplan. The zone is made wide enough to hold
+352,175 um2 of cells at the floorplan. The zone is made wide enough to hold
 these cells at 55% of its core outside the coverage memories and their halos
 (449,844 um2). The renderer's region is what the zone leaves after the
 coverage column, three halos and the middle region. The band grows one row
@@ -938,20 +938,20 @@ tracks. The regions from west to east are listed below.
 ====================  ======================  ==================================================
 region                x (um)                  content
 ====================  ======================  ==================================================
-renderer              3.84 to 175.28          reference input, renderer
-coverage column       185.28 to 601.92        8 coverage macros, renderer cells in the gap
-middle                611.92 to 805.52        renderer, camera input
-line-buffer column    815.52 to 1,518.35      5 line buffers, gain table, window logic between
+renderer              3.84 to 176.24          reference input, renderer
+coverage column       186.24 to 602.88        8 coverage macros, renderer cells in the gap
+middle                612.88 to 806.48        renderer, camera input
+line-buffer column    816.48 to 1,519.31      5 line buffers, gain table, window logic between
                                               line buffers 2 and 3, coverage reader,
                                               written-word flags
-window strip          1,518.35 to 1,628.64    window logic, written-word flags
-tile row              1,628.64 to 3,346.08    four tiles and three channels
-east                  3,346.08 to 4,077.60    4 fit-sum macros turned, fit sums, solver, output
+window strip          1,519.31 to 1,629.60    window logic, written-word flags
+tile row              1,629.60 to 3,347.04    four tiles and three channels
+east                  3,347.04 to 4,078.56    4 fit-sum macros turned, fit sums, solver, output
                                               registers
 ====================  ======================  ==================================================
 
 Global placement holds each unit to a zone. The reference input and the
-renderer stay west of the line-buffer column (x up to 805.52 um). The
+renderer stay west of the line-buffer column (x up to 806.48 um). The
 coverage reader, the window logic and the renderer's written-word flags lie
 between there and the first tile. The flags are read by the coverage reader,
 and the line-buffer column has room that the window logic leaves free, so
@@ -959,7 +959,7 @@ they are placed there instead of widening the renderer's region by their
 190,000 um2. Each flag cell keeps a free site on either side, because packed
 into the strip beside the line buffers' east ends their own wires overflowed
 it. The fit sums, the solver and the output registers stay in the east
-region below the turned macros (x = 3,366.08 to 4,077.60 um, y up to 611.14
+region below the turned macros (x = 3,367.04 to 4,078.56 um, y up to 611.14
 um). The top's other cells follow most of their neighbours.
 
 The 18 memories are placed as listed below. Positions are the lower left
@@ -969,16 +969,16 @@ order.
 =================  ===================  ================================  ===========  =========
 memory             x (um)               y (um)                            orientation  pins face
 =================  ===================  ================================  ===========  =========
-coverage buffer 0  185.28               5.96, 334.82, 663.68, 1,026.56    MX           north
-coverage buffer 1  185.28               204.12, 532.98, 861.84, 1,224.72  R0           south
-line buffer 0      815.52               5.96                              MX           north
-line buffer 1      815.52               204.12                            R0           south
-line buffer 2      815.52               336.42                            MX           north
-line buffer 3      815.52               861.84                            R0           south
-line buffer 4      815.52               992.54                            MX           north
-gain table         815.52               1,205.82                          R0           south
-fit sums x, xx     3,356.08, 3,716.82   616.14                            R90          east
-fit sums y, xy     3,569.85, 3,930.59   616.14                            R270         west
+coverage buffer 0  186.24               5.96, 334.82, 663.68, 1,026.56    MX           north
+coverage buffer 1  186.24               204.12, 532.98, 861.84, 1,224.72  R0           south
+line buffer 0      816.48               5.96                              MX           north
+line buffer 1      816.48               204.12                            R0           south
+line buffer 2      816.48               336.42                            MX           north
+line buffer 3      816.48               861.84                            R0           south
+line buffer 4      816.48               992.54                            MX           north
+gain table         816.48               1,205.82                          R0           south
+fit sums x, xx     3,357.04, 3,717.78   616.14                            R90          east
+fit sums y, xy     3,570.81, 3,931.55   616.14                            R270         west
 =================  ===================  ================================  ===========  =========
 
 The two coverage macros of a subrow face each other across a channel of 21
@@ -1019,17 +1019,17 @@ The band above the tiles carries only wires and the buffers that repair puts
 there. It holds the clock trunk, the reset and scan-enable trees and the
 ready decision, which crosses from ``rrc_ref_in`` to the ``s_ref_tready``
 register at the east edge in one cycle. The reset synchronizer is fixed in
-the band's middle row at the middle of the die (x = 2,040.48 um, y = 1,334.34
+the band's middle row at the middle of the die (x = 2,040.96 um, y = 1,334.34
 um), so that its buffered output reaches the top's registers and the four
 tiles' ``rst_n`` pins within half the die width. No top-level net crosses a
 tile, because the tile abstract blocks Metal1 to Metal5.
 
-The top's own logic starts at 44.8% of its free core area (887,238 um2 of
-cells in 1,981,966 um2), not at the 62% that the requirements set, which
+The top's own logic starts at 44.7% of its free core area (887,071 um2 of
+cells in 1,983,254 um2), not at the 62% that the requirements set, which
 remains open. The band, the channels, the halos and the read strips count as
-free core but hold no logic, and the east region holds 167,000 um2 of cells
-in about 600,000 um2 of core outside its macros (28%). The outline misses
-the die-area goal of 5,330,000 um2 by 3.3%. Section 9.5 gives the budget
+free core but hold no logic, and the east region holds 168,000 um2 of cells
+in about 597,000 um2 of core outside its macros (28%). The outline misses
+the die-area goal of 5,330,000 um2 by 3.4%. Section 9.5 gives the budget
 that the goal sets and what limits the outline.
 
 9.2 Tiles and channels
@@ -1170,37 +1170,37 @@ row of their own, because they sit in the line-buffer zone.
 unit                           level  1.1 (um2)  budget     2.0 (um2)  change
                                                  (um2)
 =============================  =====  =========  =========  =========  ======
-``rrc_blur``, lane 0           tile   74,721     63,771     55,363     -25.9%
-``rrc_blur``, lane 1           tile   74,990     64,001     55,281     -26.3%
-``rrc_ref_fifo``               tile   37,244     31,786     30,663     -17.7%
-``rrc_fit_products``           tile   33,459     28,556     33,034     -1.3%
-``rrc_tile_config``            tile   32,936     28,110     32,970     +0.1%
-``rrc_tile_ports``             tile   30,669     26,175     30,656     0.0%
-``rrc_tile``                   tile   24,549     20,952     32,361     +31.8%
-``rrc_predict``, lanes 0, 1    tile   15,988     13,645     16,377     +2.4%
-``rrc_compare``, lanes 0, 1    tile   4,331      3,696      3,857      -10.9%
-tile                           tile   328,887    280,692    290,562    -11.7%
-``rrc_render``                 top    261,142    222,874    251,970    -3.5%
-``rrc_ref_in``                 top    29,036     24,781     25,883     -10.9%
-``rrc_render_flags``           top    157,593    157,593    155,406    -1.4%
-``rrc_window``                 top    132,026    132,026    112,733    -14.6%
-``rrc_fit_solve``              top    87,810     87,810     85,090     -3.1%
-``rrc_fit_sums``               top    38,974     38,974     37,818     -3.0%
-``rrc_cov_read``               top    11,197     11,197     11,297     +0.9%
+``rrc_blur``, lane 0           tile   74,721     63,771     55,360     -25.9%
+``rrc_blur``, lane 1           tile   74,990     64,001     55,144     -26.5%
+``rrc_ref_fifo``               tile   37,244     31,786     30,643     -17.7%
+``rrc_fit_products``           tile   33,459     28,556     33,164     -0.9%
+``rrc_tile_config``            tile   32,936     28,110     32,975     +0.1%
+``rrc_tile_ports``             tile   30,669     26,175     30,640     -0.1%
+``rrc_tile``                   tile   24,549     20,952     32,216     +31.2%
+``rrc_predict``, lanes 0, 1    tile   15,988     13,645     16,265     +1.7%
+``rrc_compare``, lanes 0, 1    tile   4,331      3,696      3,918      -9.5%
+tile                           tile   328,887    280,692    290,325    -11.7%
+``rrc_render``                 top    261,142    222,874    252,143    -3.4%
+``rrc_ref_in``                 top    29,036     24,781     25,877     -10.9%
+``rrc_render_flags``           top    157,593    157,593    155,555    -1.3%
+``rrc_window``                 top    132,026    132,026    112,706    -14.6%
+``rrc_fit_solve``              top    87,810     87,810     85,099     -3.1%
+``rrc_fit_sums``               top    38,974     38,974     37,649     -3.4%
+``rrc_cov_read``               top    11,197     11,197     11,315     +1.1%
 ``rrc_res_out``                top    10,774     10,774     10,774     0.0%
-``rrc_cam_in``                 top    10,059     10,059     10,055     0.0%
-``rrc_top``                    top    1,021      1,021      1,029      +0.8%
-top                            top    739,632    697,109    702,055    -5.1%
+``rrc_cam_in``                 top    10,059     10,059     10,082     +0.2%
+``rrc_top``                    top    1,021      1,021      1,070      +4.8%
+top                            top    739,632    697,109    702,270    -5.1%
 =============================  =====  =========  =========  =========  ======
 
 The tile's own logic grew because the coefficient triples of both blurs
 are formed there. Release 2.0 meets the budget of the tile's largest units,
-the blurs and the FIFO, but not the tile's total, and takes 3.5% off the
-renderer against 14.65%. At the floorplan the tile holds 340,750 um2 of
-cells (budget 324,614 um2) and the renderer's zone 351,320 um2 (budget
-313,243 um2). The four tiles and the renderer's region then need 1,874.12
-um, 131.84 um more than the goal leaves, and the outline is 4,081.44 by
-1,349.46 um (5,507,711 um2), 3.3% over the goal.
+the blurs and the FIFO, but not the tile's total, and takes 3.4% off the
+renderer against 14.65%. At the floorplan the tile holds 340,585 um2 of
+cells (budget 324,614 um2) and the renderer's zone 352,175 um2 (budget
+313,243 um2). The four tiles and the renderer's region then need 1,875.28
+um, 133.00 um more than the goal leaves, and the outline is 4,082.40 by
+1,349.46 um (5,509,036 um2), 3.4% over the goal.
 
 Registers bound what remains. They are 163,000 um2 of the tile's cells at
 the floorplan (2,567 scan registers of 63.5 um2), among them the kernel's
@@ -1209,4 +1209,4 @@ the renderer's zone (3,494), among them the record queues, the dispatch
 registers and the write queues, whose depths decide when a row is late
 (section 6.7). A scan register has no smaller form in the library. With
 these registers kept, the goal would need the tile's other cells to fall by
-another 9% and those of the renderer's zone by another 29%.
+another 9% and those of the renderer's zone by another 30%.
