@@ -14,12 +14,15 @@ specification, and its ports, registers and reset behaviour in the interface
 specification.
 
 The layout and timing figures of these notes come from the build of commit
-``13dc8ef`` (run 017), whose views were written by ``make handoff`` and read
+``8163d85`` (run 017), whose views were written by ``make handoff`` and read
 back by ``make check-handoff`` in its ``make signoff`` run. It is called the
 hand-off build below, and it is the build of release 2.0. Figures from other
 runs name their run, whose record is kept with the project's runs. The
-tile's sign-off of the hand-off build passed. The top's failed on one
-electrical and one antenna item besides the open outline goal (section 12).
+tile's sign-off of the hand-off build passed. The top's passed 29 checks and
+ended open, because the outline misses the die-area goal (section 12). The
+first release run, at commit ``13dc8ef``, failed on one antenna and one
+capacitance at the top and on the tile's equivalence check, which commits
+``eaf269d`` and ``8163d85`` fixed.
 
 Release 2.0 recovers area. Its function equals that of release 1.1 bit for
 bit, including the 1.1 rule that flags a difference at its threshold as a
@@ -28,9 +31,9 @@ are the same locked files as in release 1.1, and the lock check of both
 sign-off runs found none of the 75 locked files missing or changed. The
 release run also proved the reworked blur equal to release 1.1's for every
 coverage from 0 to 16. For the chip, the outline shrinks from 4,469.76 by
-1,357.02 um (6.07 mm2) in release 1.1 to 4,081.44 by 1,349.46 um (5.51 mm2),
+1,357.02 um (6.07 mm2) in release 1.1 to 4,082.40 by 1,349.46 um (5.51 mm2),
 so the abstract changes with it: its size, its blockages and the supply
-straps, which now end at x = 4,077.60 um. The west pins lie 7.56 um lower
+straps, which now end at x = 4,078.56 um. The west pins lie 7.56 um lower
 than in release 1.1, and the east pins keep their heights on the new east
 edge. The port list, pin order, pitches, layers and pin shapes are
 unchanged. The tile is 425.76 um wide instead of 473.76 um, so its abstract
@@ -42,25 +45,25 @@ changes as well.
 2.1 Outline
 -----------
 
-The outline of the hand-off build is a rectangle of 4,081.44 by 1,349.46 um
-(5.51 mm2, aspect 3.02), long west to east, with its origin at the lower left
+The outline of the hand-off build is a rectangle of 4,082.40 by 1,349.46 um
+(5.51 mm2, aspect 3.03), long west to east, with its origin at the lower left
 corner. The LEF ``SIZE`` equals the bounding box of the GDS top cell
 ``rrc_top``. The renderer, the coverage and line-buffer memories and the
 window logic lie west of the tile row, and the four fit-sum memories, turned
 by 90 degrees, lie east of it. The outline misses the die-area goal
 (section 12).
 
-The four tiles stand in one row from x = 1,628.64 um to 3,346.08 um, 4.80 um
+The four tiles stand in one row from x = 1,629.60 um to 3,347.04 um, 4.80 um
 apart, with their lower edges at y = 3.78 um. Their positions in the DEF of
 the final stage are listed below.
 
 ===========  =================  =================
 tile         west edge x (um)   east edge x (um)
 ===========  =================  =================
-``u_tile0``  1,628.64           2,054.40
-``u_tile1``  2,059.20           2,484.96
-``u_tile2``  2,489.76           2,915.52
-``u_tile3``  2,920.32           3,346.08
+``u_tile0``  1,629.60           2,055.36
+``u_tile1``  2,060.16           2,485.92
+``u_tile2``  2,490.72           2,916.48
+``u_tile3``  2,921.28           3,347.04
 ===========  =================  =================
 
 2.2 Pins
@@ -136,22 +139,22 @@ of the kit's rules from the pin shapes.
 ---------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps of the macro's
-grid. They run east to west from x = 3.84 um to 4,077.60 um, 2.20 um wide,
+grid. They run east to west from x = 3.84 um to 4,078.56 um, 2.20 um wide,
 at a pitch of 75.60 um for each net, ``VSS`` and ``VDD`` alternating 37.80
 um apart. The hand-off build has 18 ``VDD`` straps (centres at y = 55.18 to
 1,340.38 um) and 18 such ``VSS`` straps (centres at y = 17.38 to 1,302.58
 um), as the LEF of the hand-off views gives them and the DEF of the final
 stage agrees. One more ``VSS`` strap, centred at y = 1,334.00 um, runs only
-at the east end, from x = 3,342.74 um to 4,077.60 um, and leaves 4.18 um of
+at the east end, from x = 3,342.74 um to 4,078.56 um, and leaves 4.18 um of
 space below the northmost ``VDD`` strap. The chip joins the straps on
 TopMetal2, at their ends or along them.
 
 The static IR drop inside the macro is held within 3% of the supply per
 rail. Because the drops of the two levels add, 1% belongs to the tiles and
 2% to the top's grid. The sign-off runs of the hand-off build (run 017)
-measured 0.20% in the tile (2.39 mV) and 0.27% at the top (3.22 mV, on
-``VDD``), each level fed over its own supply pins. The chip's own drop up to
-the TopMetal2 straps comes on top of these figures.
+measured 0.31% in the tile (3.77 mV, on ``VSS``) and 0.26% at the top
+(3.08 mV, on ``VDD``), each level fed over its own supply pins. The chip's
+own drop up to the TopMetal2 straps comes on top of these figures.
 
 4. Clock
 ========
@@ -172,9 +175,9 @@ registers in the session that wrote each view.
 =======  ==================  =================  ===============
 corner   earliest (ns)       latest (ns)        mean (ns)
 =======  ==================  =================  ===============
-slow     1.624               3.246              2.806
-typical  1.094               2.129              1.831
-fast     0.773               1.454              1.249
+slow     1.548               2.519              2.234
+typical  1.054               1.686              1.485
+fast     0.742               1.196              1.041
 =======  ==================  =================  ===============
 
 4.2 Port budgets
@@ -200,7 +203,7 @@ from the ``clk_px`` pin. The hand-off SDC files give them as plain numbers
 against ``clk_px``, which is how they read with an ideal clock. For the
 budgets to hold as given, the chip's tree must bring ``clk_px`` to the macro
 pin earlier than to the neighbouring registers by the mean arrival of
-section 4.1 (2.806 ns at the slow corner in the hand-off build). With the
+section 4.1 (2.234 ns at the slow corner in the hand-off build). With the
 chip's clock propagated, the Liberty arcs already run from the pin and
 include the insertion delay.
 
@@ -284,12 +287,12 @@ no defect information. The next frame starts clean.
 8. Power
 ========
 
-Power at the typical corner on the testbench's workload is 254.3 mW for the
+Power at the typical corner on the testbench's workload is 255.4 mW for the
 whole macro (top's sign-off report of run 017). The top's sign-off sums the
 top's own cells and the 18 SRAMs from the top's workload simulation, and
-counts each of the four tiles with the 25.47 mW that the tile's own sign-off
+counts each of the four tiles with the 25.88 mW that the tile's own sign-off
 run of the same build measured on its testbench's workload. The report
-counts 191.30 mW for macros, which are the four tiles (101.88 mW) and the 18
+counts 192.95 mW for macros, which are the four tiles (103.53 mW) and the 18
 SRAMs (89.42 mW by difference). Activity comes from a simulation without
 cell delays, so glitch power is left out.
 
@@ -408,18 +411,19 @@ The macro carries no density fill. Its GDS holds no shape on the filler
 datatype of any layer (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2) and no fill blockage. The gaps in the cell rows are closed with
 the kit's filler cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, which
-the flow places after routing (79,615 of them in the top's own rows of the
+the flow places after routing (78,450 of them in the top's own rows of the
 DEF of the hand-off build's final stage, the tiles not counted). These are
 ordinary standard cells, and their drawn Activ, GatPoly and Metal1 count
 toward density like those of any other cell.
 
 No sign-off run checks density. The kit's density rule deck (KLayout,
 density rules only) was run on the GDS of the release 1.0 hand-off build
-(run 015) as if the macro were a whole chip. The release 2.0 GDS was not
-measured, because the deck had not finished after 15 minutes on it (4
-threads, stopped in the Metal2 window rule). The table below therefore
-holds the release 1.0 results, where a window is 800 by 800 um and the
-windows step by 400 um, 33 of them over the 1.0 outline.
+(run 015) as if the macro were a whole chip. The GDS of the hand-off build
+was not measured. On the GDS of the earlier release 2.0 build (commit
+``13dc8ef``) the deck had not finished after 15 minutes (4 threads, stopped
+in the Metal2 window rule). The table below therefore holds the release 1.0
+results, where a window is 800 by 800 um and the windows step by 400 um, 33
+of them over the 1.0 outline.
 
 =========  ================  ============  =============================  =============
 layer      over the outline  global rule   windows under the window rule  lowest window
@@ -485,49 +489,38 @@ macro's signal wires that its extraction shows to be negligible.
 
 The items below are open. Each names the build or run that shows it.
 
-The top's sign-off of the hand-off build (run 017) ended in SIGNOFF FAIL,
-with 27 checks passed. Besides the open outline goal, two checks failed on
-one item each, as listed below. The tile's sign-off passed.
+The top's sign-off of the hand-off build (run 017) ended in SIGNOFF OPEN,
+so the macro is not signed off. All 29 of its checks that apply passed,
+and the goals check stayed open on the die area alone, as described below.
+The tile's sign-off passed.
 
-==========  ====================================================  ==============  ==========
-check       item                                                  measured        limit
-==========  ====================================================  ==============  ==========
-electrical  load on ``input18242/X`` at the slow corner, in both  300.3 fF        300 fF
-            modes (268.5 fF at the typical corner)
-antenna     cumulative area ratio of net ``_0439_`` on Metal3,    337.66          200.00
-            at the pin ``u_tile0/w_cam_i[37]``
-==========  ====================================================  ==============  ==========
+All 13 of the project's checks in the same run passed. Among them, the
+routed netlist of each level was proved equal to the RTL, the tile's in 23 s
+and the top's in 15 s.
 
-Of the project's 13 checks in the same run, 12 passed. The equivalence check
-of the tile's routed netlist against the RTL ended inconclusive after 423 s,
-so that level's routed netlist is not proved equal to the RTL in run 017.
-The sign-off's own comparison of each routed netlist with its synthesized
-netlist passed at both levels, and the top's routed netlist was proved equal
-to the RTL.
-
-The outline of the hand-off build covers 5,507,740 um2, 177,740 um2 (3.3%)
+The outline of the hand-off build covers 5,509,036 um2, 179,036 um2 (3.4%)
 over the die-area goal of 5,330,000 um2 in the locked limits of the top, and
-the goal is open. It is the smallest outline that routed and met timing
-among the layouts of run 017. The tile row takes 1,717.44 um of the width
-and the east region, whose width the four turned fit-sum memories set,
-735.36 um. A narrower renderer's region (outline 4,047.36 um wide) left 11
+the goal is open. Its width follows from the cells of the renderer's zone
+at the floorplan (specification, section 9.5). The tile row takes 1,717.44
+um of the width and the east region, whose width the four turned fit-sum
+memories set, 735.36 um. A narrower renderer's region (outline 4,047.36 um wide) left 11
 gcells over after repair (run 017). The area budget of the specification,
 section 9.5, needs the cells of the tile and of the renderer's zone 14.65%
-below release 1.1, and the recovery reached 10.4% and 4.3% at the floorplan
-(goal note of the top's sign-off report, run 017).
+below release 1.1, and the recovery reached 10.5% and 4.0% at the floorplan
+of the hand-off build (specification, section 9.5).
 
-The top's own logic starts at 44.8% of its free core area, not at the 62% of
-the specification (887,238 um2 of cells in 1,981,966 um2, floorplan check of
+The top's own logic starts at 44.7% of its free core area, not at the 62% of
+the specification (887,071 um2 of cells in 1,983,254 um2, floorplan check of
 the hand-off build). The band above the tiles, the channels, the halos and
 the read strips count as free core but hold no logic, and the renderer's
 zone overflows global routing above about 60% of its rows (run 011).
 
-After synthesis the top holds 36,848 cells of its own against the estimate
+After synthesis the top holds 36,998 cells of its own against the estimate
 of 25,000, the 18 SRAMs and the four tile instances not counted. The
-renderer takes 21,155 of them, mostly for its 2,048 written-word flags and
+renderer takes 21,265 of them, mostly for its 2,048 written-word flags and
 four subrow engines that each take two records a cycle and hold a write
 queue of 9 entries (unit area report of the top's synthesis in the hand-off
-build). The final netlist of the hand-off build holds 47,412 cells in the
+build). The final netlist of the hand-off build holds 48,167 cells in the
 top, the SRAMs and tile instances counted and fill cells not (manifest of
 the hand-off views), because the layout adds tie cells, the clock tree and
 the buffers of timing and slew repair.
@@ -536,19 +529,18 @@ Run 004 measured the tile's blur stage of release 1.0 at 5.34 ns from
 register to register after routing, over the plan's 5.2 ns for a placed
 stage. The blur of release 2.0 forms its products in another way, and its
 stage delay was not measured again. The tile meets the clock at every
-corner in its sign-off (run 017).
+corner in its sign-off of the hand-off build.
 
-The port-register skew of the hand-off build is 0.606 ns at the slow corner
-and 0.243 ns at the fast corner, against the limit of 0.7 ns (port-skew
-check of run 017). Release 1.1 had 0.369 ns and 0.193 ns (run 016). The
-reference input now writes each transferred beat straight into its skid
-entries, so these entries are port registers, and the latest of them
-(``u_ref_in.g_entry[0].entry[45]``, 3.395 ns) is clocked 0.606 ns after the
-earliest tile port register (``u_tile3/u_ports.ref_data[56]``, 2.788 ns).
-The margin to the limit is 0.094 ns.
+The port-register skew of the hand-off build is 0.493 ns at the slow corner
+and 0.237 ns at the fast corner, against the limit of 0.7 ns (port-skew
+check of run 017). Release 1.1 had 0.369 ns and 0.193 ns (run 016). At the
+slow corner the latest port register is a camera input register
+(``u_cam_in.input_data[67]``, 2.679 ns), clocked 0.493 ns after the
+earliest, a tile port register (``u_tile2/u_ports.ref_data[61]``, 2.186 ns).
+The margin to the limit is 0.207 ns.
 
 Mutants survive in the sign-off runs of the hand-off build, as listed below
-from the mutants check of each report. The testbench detects none of them.
+from the mutants notes of each report. The testbench detects none of them.
 The top catches all 30 of its mutants and 16 of its 20 control mutants (80%,
 at least 70% required), and the tile 29 of 30 (96.7%) and 18 of 20 (90%).
 
@@ -561,7 +553,7 @@ top    100     control  the store condition of ``u_window.line_write`` held at 1
 top    102     control  the gain table's collision hold ``write_collides`` never asserted
                         (read enable held at 0 in its term)
 top    108     control  the window sequencer's ``pass_first`` is never reset
-tile   24      all      ``u_ports.cam_last`` inverted
+tile   25      all      ``u_ports.cam_last`` inverted
 tile   99      control  ``rows_valid`` is never reset
 tile   104     control  ``beat_valid`` held at 1 in the logic of ``u_config.threshold_load``
 =====  ======  =======  =====================================================================
@@ -573,9 +565,9 @@ other five have not been analysed for these notes.
 
 The macro carries no fill. The metal densities of release 1.0 are below the
 kit's bounds, and those of release 2.0 were not measured (section 11). The
-top's DRC in run 017 ran without the kit's extra rules. The SRAM timing
-views of the kit's fast corner are at -55 C against -40 C for the cells, and
-sign-off uses them as given.
+top's DRC in the hand-off build ran without the kit's extra rules. The SRAM
+timing views of the kit's fast corner are at -55 C against -40 C for the
+cells, and sign-off uses them as given.
 
 A reference row whose records break the deadlines of the specification,
 section 4.2, can render late, and its frame is then flagged from two rows
