@@ -181,5 +181,68 @@ generated again and equal the locked copies. The ECO build, its sign-off
 configurations and its checks were removed, so ``make signoff``, ``make
 handoff`` and ``make check-handoff`` work on one build of the sources. The
 open items that the sign-off command reads stand in ``tb/pending``. With
-the folded sources the testbench's 12 runs pass at both levels. No layout
-has been built from them yet.
+the folded sources the testbench's 12 runs pass at both levels.
+
+8. Release 2.0
+==============
+
+Release 2.0 is an area recovery. Its function equals release 1.1's bit for
+bit: the testbench and its cases are release 1.1's, locked, and all twelve
+runs pass at both levels. The outline falls from 4,469.76 x 1,357.02 um to
+4,082.40 x 1,349.46 um (6.066 to 5.509 mm2). The changes are listed below.
+
+=====================  =========================================================
+part                   change
+=====================  =========================================================
+tile                   blur products from two radix-4 digits of the coverage,
+                       with the coefficient triples shared by both lanes;
+                       prediction FIFO of 13 entries instead of 16; 11.7% less
+                       area after synthesis
+top                    window queue holding steps and words in its slots, pass
+                       fields looked up, derived tail, flags and row counts,
+                       gain table and solver without their hold and update
+                       registers, fit sums reading their state register,
+                       renderer queues and engines without stored indexes,
+                       reference beats written straight into the skid buffer;
+                       5.1% less area after synthesis
+floorplan              written-word flags in the line-buffer column, renderer's
+                       zone at 55%, window strip of 110 um, gain table's
+                       channel of 25 rows
+flow                   flag cells padded in placement, less reserve on Metal2
+                       and Metal4, a relief step for gcells left over after
+                       repair, diodes beside the tiles' top-driven inputs and
+                       larger buffers on far-reaching input ports in the
+                       routed top's ECO stage
+checks                 proof of the blur against release 1.1 for coverage 0 to
+                       16, co-simulations of the window, fit and renderer units
+                       against release 1.1, the bench runs with the RTL's
+                       assertions
+documents              area budget (specification, section 9.5), review cases
+                       A1 to A14, integration notes of the new outline
+=====================  =========================================================
+
+For the chip, the outline, the abstract and the west pins change: the
+macro is 387.36 um narrower and 7.56 um lower, and the west pins sit 7.56
+um lower (integration notes, section 2). The east pins, the port order,
+the supply pins' layer and the timing budgets are those of release 1.1.
+
+The release was judged by ``make signoff`` from a clean checkout of commit
+``8163d85`` (run 017):
+
+=====================  ==========================================================
+item                   verdict
+=====================  ==========================================================
+tile                   SIGNOFF PASS (27 checks passed)
+top                    SIGNOFF OPEN, the outline goal open (29 checks passed)
+own checks             13 of 13 passed, the equivalence, scan shift, four-state
+                       reset, tile links, flat timing, port skew, hand-off
+                       read-back, bench runs with assertions and the blur proof
+                       among them
+=====================  ==========================================================
+
+The outline goal of 5,330,000 um2 is 3.4% over and stays open, with the
+top's starting utilization of 44.7% against 62%. The first release run, at
+commit ``13dc8ef``, failed at the top on one antenna into the first tile's
+camera pin and one capacitance of an input port's buffer, and the tile's
+equivalence check found no proof, because the FIFO's read was undefined
+past its last entry. Commits ``eaf269d`` and ``8163d85`` mended them.

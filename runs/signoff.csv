@@ -5,18 +5,18 @@ rrc_tile,bench_last_result_ns,218555
 rrc_tile,bench_latency_cycles,10
 rrc_tile,bench_row_cycles,256
 rrc_tile,bench_sustained_rows,128
-rrc_tile,cell_area_um2,410220
-rrc_tile,core_area_um2,613100
-rrc_tile,die_area_um2,626784
+rrc_tile,cell_area_um2,369978
+rrc_tile,core_area_um2,549959
+rrc_tile,die_area_um2,563280
 rrc_tile,excepted_endpoints,0
 rrc_tile,exceptions,1
-rrc_tile,hold_slack_ns,0.053445
+rrc_tile,hold_slack_ns,0.07576
 rrc_tile,period_ns,6.45
-rrc_tile,power_mw,27.3171
-rrc_tile,setup_slack_ns,0.192349
-rrc_tile,synth_cells,23051
-rrc_tile,timed_endpoints,16354
-rrc_tile,wire_length_um,1.37042e+06
+rrc_tile,power_mw,25.8819
+rrc_tile,setup_slack_ns,0.231106
+rrc_tile,synth_cells,19952
+rrc_tile,timed_endpoints,15700
+rrc_tile,wire_length_um,1.18611e+06
 rrc_tile-eco,bench_cycles,33948
 rrc_tile-eco,bench_first_result_ns,7208
 rrc_tile-eco,bench_last_result_ns,218555
@@ -41,20 +41,20 @@ rrc_top,bench_last_result_ns,218555
 rrc_top,bench_latency_cycles,10
 rrc_top,bench_row_cycles,256
 rrc_top,bench_sustained_rows,128
-rrc_top,cell_area_um2,983564
-rrc_top,core_area_um2,6.0214e+06
-rrc_top,die_area_um2,6.06555e+06
+rrc_top,cell_area_um2,938076
+rrc_top,core_area_um2,5.46787e+06
+rrc_top,die_area_um2,5.50904e+06
 rrc_top,excepted_endpoints,8
 rrc_top,exceptions,3
-rrc_top,hold_slack_ns,0.054845
+rrc_top,hold_slack_ns,0.01716
 rrc_top,max_delays_ns,6.45
-rrc_top,outline_aspect,3.29381
+rrc_top,outline_aspect,3.02521
 rrc_top,period_ns,6.45
-rrc_top,power_mw,265.955
-rrc_top,setup_slack_ns,0.341208
-rrc_top,synth_cells,39278
-rrc_top,timed_endpoints,56276
-rrc_top,wire_length_um,3.57299e+06
+rrc_top,power_mw,255.438
+rrc_top,setup_slack_ns,0.425559
+rrc_top,synth_cells,36998
+rrc_top,timed_endpoints,52942
+rrc_top,wire_length_um,3.5163e+06
 rrc_top-eco,bench_cycles,33948
 rrc_top-eco,bench_first_result_ns,7208
 rrc_top-eco,bench_last_result_ns,218555
