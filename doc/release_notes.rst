@@ -238,6 +238,10 @@ own checks             13 of 13 passed, the equivalence, scan shift, four-state
                        reset, tile links, flat timing, port skew, hand-off
                        read-back, bench runs with assertions and the blur proof
                        among them
+release bars           ``signoff run --release`` on the release build: tile
+                       SIGNOFF PASS (28 checks passed); top SIGNOFF FAIL with
+                       30 checks passed and the outline goal failed, as the
+                       release bars admit no open row
 =====================  ==========================================================
 
 The outline goal of 5,330,000 um2 is 3.4% over and stays open, with the

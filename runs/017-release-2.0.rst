@@ -270,10 +270,31 @@ the memories' clocks are now tapped early as the plan aims. The tile's
 figures are those of its sign-off with its own extraction. The power of the
 macro counts each tile with its own run's figure, 25.9 mW.
 
+Release bars
+============
+
+The release bars of the sign-off command were run on each level of the
+release build:
+
+::
+
+    SIGNOFF PASS rrc_tile: 28 passed
+    FAIL  goals        5 of 6 items passed
+            fail die_area_um2: 5.509e+06 (at most 5.33e+06)
+    SIGNOFF FAIL rrc_top (not signed off): 30 passed; failed: goals
+
+The top fails on the outline goal alone, because the release bars admit no
+open row. The sign-off command's own equivalence check rests on 20,000
+random cycles for 287 of the tile's 8,371 compare points (the blurs'
+outputs) and 52 of the top's 33,272 (the solver's products). The project's
+check proves both routed levels equal to the RTL in full. A clean clone of
+commit ``a63b042`` (Release 2.0) with an empty ``HOME`` passed ``.ci/run``
+in 1,374 s with ``ci: 24 passed, 0 failed``.
+
 Not run
 =======
 
 The kit's density deck was not run to its end on the 2.0 GDS, so the
 integration notes keep release 1.0's density table. The mutants of the
 new RTL were drawn by the sign-off command as usual, and the survivors are
-listed in the README. The release bars follow below once run.
+listed in the README.
