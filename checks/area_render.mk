@@ -4,18 +4,21 @@
 
 ROOT       ?= $(CURDIR)
 BUILD      ?= $(ROOT)/build
+TOOLS_DIR  ?= $(ROOT)/tools
 CHECKS_DIR ?= $(ROOT)/checks
-VERILATOR  ?= verilator
+
+include $(TOOLS_DIR)/area_tools.mk
 
 # ----------------------------------------------------------------------------
 # Random co-simulation
 # ----------------------------------------------------------------------------
 
-AREA_RENDER_BASE    ?= a0211c4
-AREA_RENDER_CYCLES  ?= 5000000
-AREA_RENDER_SEEDS   ?= 1 2 3 4
-AREA_RENDER_BUILD   := $(BUILD)/area_render
-AREA_RENDER_THREADS ?= 4
+AREA_RENDER_BASE      ?= a0211c4
+AREA_RENDER_CYCLES    ?= 5000000
+AREA_RENDER_SEEDS     ?= 1 2 3 4
+AREA_RENDER_TIMEOUT_S ?= 300
+AREA_RENDER_BUILD     := $(BUILD)/area_render
+AREA_RENDER_THREADS   ?= 4
 
 # Units whose release 1.1 sources run beside the present ones, renamed
 AREA_RENDER_UNITS  := rrc_render rrc_render_engine rrc_render_flags rrc_render_queue rrc_ref_in
@@ -23,34 +26,41 @@ AREA_RENDER_RENAME := sed -E 's/\b($(subst $() $(),|,$(strip $(AREA_RENDER_UNITS
 
 AREA_RENDER_SHARED := rrc_pkg.sv rrc_clock_gate.sv rrc_sram_1p_256x32.sv
 
-# $(call area_render_sim,DIR,RTL,CYCLES,SEEDS,ASSERT) builds the testbench in DIR from the
-# sources in RTL and runs the seeds side by side, AREA_RENDER_THREADS at a time
-area_render_sim = ( command -v $(VERILATOR) > /dev/null || \
-    { echo "area-render-cosim: $(VERILATOR) not found"; exit 1; }; \
+# $(call area_render_sim,DIR,RTL,CYCLES,SEEDS,ASSERTIONS) runs the testbench in DIR on the
+# sources in RTL for each seed, AREA_RENDER_THREADS at a time, with ASSERTIONS on or off
+area_render_sim = ( command -v $(SIM_TOOL) > /dev/null || \
+    { echo "area-render-cosim: the simulator is not installed"; exit 1; }; \
   rm -rf $(1) && mkdir -p $(1)/old && \
   for unit in $(AREA_RENDER_UNITS); do \
     git -C $(ROOT) show $(AREA_RENDER_BASE):rtl/$$unit.sv | $(AREA_RENDER_RENAME) > $(1)/old/$$unit.sv && \
     [ -s $(1)/old/$$unit.sv ] || exit 1; \
   done && \
-  $(VERILATOR) --binary --timing -j $(AREA_RENDER_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-    $(5) --x-initial 0 --x-assign 0 --top-module area_render_cosim_tb --Mdir $(1)/obj -o cosim \
-    $(addprefix $(2)/,$(AREA_RENDER_SHARED)) $(AREA_RENDER_UNITS:%=$(2)/%.sv) \
+  printf '%s\n' $(addprefix $(2)/,$(AREA_RENDER_SHARED)) $(AREA_RENDER_UNITS:%=$(2)/%.sv) \
     $(AREA_RENDER_UNITS:%=$(1)/old/%.sv) $(CHECKS_DIR)/sg13g2_slgcp_1.sv \
-    $(CHECKS_DIR)/area_render_cosim_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
-  printf '%s\n' $(4) | xargs -P $(AREA_RENDER_THREADS) -I SEED \
-    sh -c '$(1)/obj/cosim +cycles=$(3) +seed=SEED > $(1)/seed_SEED.log 2>&1'; \
+    $(CHECKS_DIR)/area_render_cosim_tb.sv > $(1)/files.f || exit 1; \
+  printf '%s\n' $(4) | xargs -P $(AREA_RENDER_THREADS) -I SEED sh -c \
+    'timeout -k 10 $(AREA_RENDER_TIMEOUT_S) $(call area_sim,$(1),area_render_cosim_tb,$(5),$(3),SEED,$(1)/seed_SEED.log); \
+     echo $$? > $(1)/seed_SEED.status'; \
   status=0; \
   for seed in $(4); do \
-    grep '^area-render-cosim:' $(1)/seed_$$seed.log; \
-    grep -q '^area-render-cosim: PASS' $(1)/seed_$$seed.log || \
-      { grep -m 1 '%Error' $(1)/seed_$$seed.log; status=1; }; \
+    log=$(1)/seed_$$seed.log; exit_status=1; \
+    [ -f $(1)/seed_$$seed.status ] && read exit_status < $(1)/seed_$$seed.status; \
+    grep '^area-render-cosim:' $$log; \
+    if [ $$exit_status -eq 124 ] || [ $$exit_status -eq 137 ]; then \
+      echo "area-render-cosim: seed $$seed timed out after $(AREA_RENDER_TIMEOUT_S) s"; status=1; \
+    elif [ $$exit_status -ne 0 ]; then \
+      echo "area-render-cosim: seed $$seed ended with exit $$exit_status"; \
+      $(call area_sim_error,$$log) || tail -20 $$log; status=1; \
+    elif ! grep -q '^area-render-cosim: PASS' $$log; then \
+      status=1; \
+    fi; \
   done; \
   exit $$status )
 
 # The units' own assertions stay on, so that stimulus outside their
 # assumptions stops the run instead of being compared
 area-render-cosim:
-	@$(call area_render_sim,$(AREA_RENDER_BUILD)/cosim,$(ROOT)/rtl,$(AREA_RENDER_CYCLES),$(AREA_RENDER_SEEDS),--assert) || \
+	@$(call area_render_sim,$(AREA_RENDER_BUILD)/cosim,$(ROOT)/rtl,$(AREA_RENDER_CYCLES),$(AREA_RENDER_SEEDS),on) || \
 	  { echo "area-render-cosim: failed, see $(AREA_RENDER_BUILD)/cosim"; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -77,7 +87,7 @@ area-render-cosim-fault:
 	  ! cmp -s $(ROOT)/rtl/$$unit.sv $(AREA_RENDER_BUILD)/fault_rtl/$$unit.sv || \
 	    { echo "area-render-cosim-fault: $$unit was not damaged"; exit 1; }; \
 	done
-	@if $(call area_render_sim,$(AREA_RENDER_BUILD)/fault,$(AREA_RENDER_BUILD)/fault_rtl,$(AREA_RENDER_FAULT_CYCLES),$(AREA_RENDER_FAULT_SEEDS),--no-assert); then \
+	@if $(call area_render_sim,$(AREA_RENDER_BUILD)/fault,$(AREA_RENDER_BUILD)/fault_rtl,$(AREA_RENDER_FAULT_CYCLES),$(AREA_RENDER_FAULT_SEEDS),off); then \
 	  echo "area-render-cosim-fault: the damaged units passed"; exit 1; fi
 	@grep -q '^area-render-cosim: cycle .* renderer .* differs' $(AREA_RENDER_BUILD)/fault/seed_*.log || \
 	  { echo "area-render-cosim-fault: the damaged engine was not seen"; exit 1; }

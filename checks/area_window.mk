@@ -4,18 +4,20 @@
 
 ROOT       ?= $(CURDIR)
 BUILD      ?= $(ROOT)/build
+TOOLS_DIR  ?= $(ROOT)/tools
 CHECKS_DIR ?= $(ROOT)/checks
-VERILATOR  ?= verilator
+
+include $(TOOLS_DIR)/area_tools.mk
 
 # ----------------------------------------------------------------------------
 # Random co-simulation
 # ----------------------------------------------------------------------------
 
-AREA_WINDOW_BASE   ?= a0211c4
-AREA_WINDOW_CYCLES ?= 2000000
-AREA_WINDOW_SEEDS  ?= 1 2 3
-AREA_WINDOW_BUILD  := $(BUILD)/area_window
-AREA_WINDOW_THREADS ?= 4
+AREA_WINDOW_BASE      ?= a0211c4
+AREA_WINDOW_CYCLES    ?= 2000000
+AREA_WINDOW_SEEDS     ?= 1 2 3
+AREA_WINDOW_TIMEOUT_S ?= 300
+AREA_WINDOW_BUILD     := $(BUILD)/area_window
 
 # Units whose release 1.1 sources run beside the present ones, renamed
 AREA_WINDOW_UNITS := rrc_window rrc_window_queue rrc_window_sequencer rrc_gain_table \
@@ -25,24 +27,36 @@ AREA_WINDOW_RENAME := sed -E 's/\b($(subst $() $(),|,$(strip $(AREA_WINDOW_UNITS
 AREA_WINDOW_SHARED := rrc_pkg.sv rrc_clock_gate.sv rrc_fit_mac.sv rrc_sram_1p_256x48.sv \
                       rrc_sram_2p_256x32.sv
 
-# $(call area_window_sim,DIR,RTL) builds the testbench in DIR from the sources in RTL and runs
-# it once for each seed
-area_window_sim = ( rm -rf $(1) && mkdir -p $(1)/old && \
+# $(call area_window_sim,DIR,RTL) runs the testbench in DIR on the sources in RTL
+# once for each seed, and stops at the first seed that fails
+area_window_sim = ( command -v $(SIM_TOOL) > /dev/null || \
+    { echo "area-window-cosim: the simulator is not installed"; exit 1; }; \
+  rm -rf $(1) && mkdir -p $(1)/old && \
   for unit in $(AREA_WINDOW_UNITS); do \
     git -C $(ROOT) show $(AREA_WINDOW_BASE):rtl/$$unit.sv | $(AREA_WINDOW_RENAME) > $(1)/old/$$unit.sv && \
     [ -s $(1)/old/$$unit.sv ] || exit 1; \
   done && \
-  $(VERILATOR) --binary --timing -j $(AREA_WINDOW_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-    --no-assert --x-initial 0 --x-assign 0 --top-module area_window_cosim_tb --Mdir $(1)/obj -o cosim \
-    $(addprefix $(2)/,$(AREA_WINDOW_SHARED)) $(AREA_WINDOW_UNITS:%=$(2)/%.sv) \
+  printf '%s\n' $(addprefix $(2)/,$(AREA_WINDOW_SHARED)) $(AREA_WINDOW_UNITS:%=$(2)/%.sv) \
     $(AREA_WINDOW_UNITS:%=$(1)/old/%.sv) $(CHECKS_DIR)/sg13g2_slgcp_1.sv \
-    $(CHECKS_DIR)/area_window_cosim_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
+    $(CHECKS_DIR)/area_window_cosim_tb.sv > $(1)/files.f && \
   for seed in $(AREA_WINDOW_SEEDS); do \
-    $(1)/obj/cosim +cycles=$(AREA_WINDOW_CYCLES) +seed=$$seed > $(1)/seed_$$seed.log 2>&1; \
-    grep '^area-window-cosim:' $(1)/seed_$$seed.log; \
-    grep -q '^area-window-cosim: PASS' $(1)/seed_$$seed.log || exit 1; \
+    log=$(1)/seed_$$seed.log; \
+    timeout -k 10 $(AREA_WINDOW_TIMEOUT_S) \
+      $(call area_sim,$(1),area_window_cosim_tb,off,$(AREA_WINDOW_CYCLES),$$seed,$$log); \
+    status=$$?; \
+    grep '^area-window-cosim:' $$log; \
+    if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+      echo "area-window-cosim: seed $$seed timed out after $(AREA_WINDOW_TIMEOUT_S) s"; exit 1; \
+    elif [ $$status -ne 0 ]; then \
+      echo "area-window-cosim: seed $$seed ended with exit $$status"; \
+      $(call area_sim_error,$$log) || tail -20 $$log; exit 1; \
+    fi; \
+    grep -q '^area-window-cosim: PASS' $$log || exit 1; \
   done )
 
+# The units' assertions are left out. On this random stimulus the gain table
+# of release 1.1 stops every seed on its update_in_time assertion within
+# 65,000 cycles, so the comparison alone decides.
 area-window-cosim:
 	@$(call area_window_sim,$(AREA_WINDOW_BUILD)/cosim,$(ROOT)/rtl) || \
 	  { echo "area-window-cosim: failed, see $(AREA_WINDOW_BUILD)/cosim"; exit 1; }
