@@ -64,7 +64,7 @@
       "+test=reset",
       "+test=fit",
       "+test=ready",
-      "+test=gaps",
+      "+test=gaps +then=line_stall",
       "+test=tuser_drop",
       "+test=render_mix",
       "+test=render_late",

@@ -52,6 +52,8 @@ module rrc_tb;
   int    max_errors;
   logic  verbose;
   logic  clk_px;
+  string later_cases;
+  logic  case_chained;
 
   initial begin
     period_ns = 6.45;
@@ -63,6 +65,9 @@ module rrc_tb;
     void'($value$plusargs("latency=%d", expected_latency));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("period_ns=%f", period_ns));
+    later_cases = "";
+    case_chained = 1'b0;
+    void'($value$plusargs("then=%s", later_cases));
     load_case();
     clk_px = 1'b0;
     forever #(period_ns / 2.0) clk_px = ~clk_px;
@@ -356,7 +361,7 @@ module rrc_tb;
   // ---------------------------------------------------------------------------
   // Stimulus and checks at the rising edge
   // ---------------------------------------------------------------------------
-  initial begin
+  task automatic clear_state();
     cycle = 0;
     errors = 0;
     reset_level = 1'b0;
@@ -404,7 +409,21 @@ module rrc_tb;
     s_ref_tdata = '0;
     s_ref_tvalid = 1'b0;
     s_ref_tlast = 1'b0;
-  end
+  endtask
+
+  initial clear_state();
+
+  // A later case of the run starts from a power-on reset of its own, with
+  // the bench cleared. It returns 0 when no case is left.
+  function automatic logic next_case();
+    int comma;
+    if (later_cases == "") return 1'b0;
+    comma = 0;
+    while (comma < later_cases.len() && later_cases[comma] != ",") comma++;
+    test_name = later_cases.substr(0, comma - 1);
+    later_cases = later_cases.substr(comma + 1, later_cases.len() - 1);
+    return 1'b1;
+  endfunction
 
   always @(posedge clk_px) begin
     logic [127:0] entry;
@@ -570,15 +589,23 @@ module rrc_tb;
           fail($sformatf("%0d results expected, %0d received", pushed - flushed, checked));
         if (checked == 0) fail("no result received");
         $display("%0d results checked in %0d cycles, %0d lost to reset", checked, cycle, flushed);
-        $display("FIGURE cycles %0d", cycle);
-        $display("FIGURE first_result_ns %0d", int'(first_result_time));
-        $display("FIGURE last_result_ns %0d", int'(last_result_time));
-        $display("FIGURE row_cycles %0d", row_cycles_max);
-        $display("FIGURE sustained_rows %0d", sustained_max);
-        $display("FIGURE latency_cycles %0d", latency_max);
-        if (errors == 0) $display("BENCH PASS");
-        else $display("BENCH FAIL %0d errors", errors);
-        $finish;
+        if (!case_chained) begin
+          $display("FIGURE cycles %0d", cycle);
+          $display("FIGURE first_result_ns %0d", int'(first_result_time));
+          $display("FIGURE last_result_ns %0d", int'(last_result_time));
+          $display("FIGURE row_cycles %0d", row_cycles_max);
+          $display("FIGURE sustained_rows %0d", sustained_max);
+          $display("FIGURE latency_cycles %0d", latency_max);
+        end
+        if (errors == 0 && next_case()) begin
+          case_chained = 1'b1;
+          load_case();
+          clear_state();
+        end else begin
+          if (errors == 0) $display("BENCH PASS");
+          else $display("BENCH FAIL %0d errors", errors);
+          $finish;
+        end
       end
     end
 

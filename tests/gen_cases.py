@@ -1343,6 +1343,31 @@ def case_frame_seam():
     return case
 
 
+def case_line_stall():
+    """Camera rows apart, so that the window waits on its credit in every pass."""
+    case = Case("line_stall", 13)
+    layout = Layout(case.rng)
+    config = realistic_config()
+
+    setup, setup_gray = setup_frame(case, layout, 8, config)
+
+    # A window pass waits with its step of word 12 in stage 1 while the queue
+    # takes the words after it. Each word around it gets its own coverage, so
+    # that a line buffer written with a later word shows in the results.
+    coverage = textured_coverage(case.rng, 12, 0.4)
+    for word in range(4, 29):
+        coverage[:, 8 * word:8 * word + 8] = (7 * word) % 17
+    slots = coverage_frame_slots(coverage)
+    stalled = case.add_reference(ReferenceFrame(12, slots))
+    stalled_gray = gray_image(frame_blur(slots, config), case.rng)
+
+    case.add_camera(CameraFrame(setup, setup_gray), anchor=(setup, 2))
+    stalled_camera = case.add_camera(CameraFrame(stalled, stalled_gray), gap=24)
+    for row in range(1, 12):
+        case.set_row_gap(stalled_camera.first_row + row, 24)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -1356,6 +1381,7 @@ CASES = {
     "render_mix": case_render_mix,
     "render_late": case_render_late,
     "frame_seam": case_frame_seam,
+    "line_stall": case_line_stall,
 }
 
 
