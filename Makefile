@@ -234,6 +234,7 @@ include $(ROOT)/checks/area.mk
 include $(ROOT)/checks/area_window.mk
 include $(ROOT)/checks/area_render.mk
 include $(ROOT)/checks/assertions.mk
+include $(ROOT)/checks/mutant_runs.mk
 
 SIGNOFF_JOBS ?= 6
 

@@ -1,0 +1,58 @@
+# ============================================================================
+# mutant_runs.mk : bench runs that kill the sign-off mutants
+# ============================================================================
+
+ROOT       ?= $(CURDIR)
+BUILD      ?= $(ROOT)/build
+TOOLS_DIR  ?= $(ROOT)/tools
+CHECKS_DIR ?= $(ROOT)/checks
+SRAM_DIR   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+MUTANT_THREADS ?= 4
+
+include $(TOOLS_DIR)/mutant_runs_tools.mk
+
+MUTANT_RUNS_BUILD := $(BUILD)/checks/mutant_runs
+
+# The memory models instantiate cores from files of other names
+MUTANT_LIBRARY := -y $(SRAM_DIR)/verilog +libext+.v \
+  -v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call mutant_runs,TABLE,DIR)
+mutant_runs = python3 $(CHECKS_DIR)/mutant_runs.py --root $(ROOT) --table $(1) --out $(2) \
+  --library "$(MUTANT_LIBRARY)" -- $(MUTANT_SIM)
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# Each mutant of the table must fail one of its runs, and the runs must pass
+# on the unchanged RTL
+check-mutant-runs:
+	@$(call mutant_runs,$(CHECKS_DIR)/mutant_runs.txt,$(MUTANT_RUNS_BUILD)/table)
+
+# ----------------------------------------------------------------------------
+# Wrong table
+# ----------------------------------------------------------------------------
+# A mutant paired with a run that never stalls the window survives, and an
+# edit that matches nothing leaves the file as it was. Both must fail.
+
+MUTANT_RUNS_FAULT := $(MUTANT_RUNS_BUILD)/fault
+
+check-mutant-runs-fault:
+	@rm -rf $(MUTANT_RUNS_FAULT) && mkdir -p $(MUTANT_RUNS_FAULT)
+	@grep '^100-line0 ' $(CHECKS_DIR)/mutant_runs.txt | sed 's/| test=gaps,then=line_stall$$/| test=reset/' \
+	  > $(MUTANT_RUNS_FAULT)/table.txt
+	@grep -q '| test=reset$$' $(MUTANT_RUNS_FAULT)/table.txt || \
+	  { echo "check-mutant-runs-fault: the table was not changed"; exit 1; }
+	@echo 'unmatched | rtl/rrc_window.sv | s#no such text#none# | test=reset' >> $(MUTANT_RUNS_FAULT)/table.txt
+	@if $(call mutant_runs,$(MUTANT_RUNS_FAULT)/table.txt,$(MUTANT_RUNS_FAULT)/runs) \
+	    > $(MUTANT_RUNS_FAULT)/check.log; then \
+	  cat $(MUTANT_RUNS_FAULT)/check.log; echo "check-mutant-runs-fault: the wrong table passed"; exit 1; fi
+	@grep -q '^FAIL  100-line0 *survived test=reset$$' $(MUTANT_RUNS_FAULT)/check.log && \
+	  grep -q '^FAIL  unmatched *the edit did not change' $(MUTANT_RUNS_FAULT)/check.log || \
+	  { cat $(MUTANT_RUNS_FAULT)/check.log; echo "check-mutant-runs-fault: the check failed for another reason"; exit 1; }
+	@echo "check-mutant-runs-fault: failed as expected"
+
+.PHONY: check-mutant-runs check-mutant-runs-fault
