@@ -248,7 +248,8 @@ ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-t
     check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
     check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
     check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
-    area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault
+    area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault \
+    check-mutant-runs check-mutant-runs-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
