@@ -312,6 +312,8 @@ module rrc_tb;
     folder = "tests/cases";
     void'($value$plusargs("cases=%s", folder));
     prefix = {folder, "/", test_name};
+    // A case of a later name must not run on the counts of the one before
+    foreach (meta_mem[index]) meta_mem[index] = '0;
     $readmemh({prefix, "_meta.hex"}, meta_mem);
     $readmemh({prefix, "_ref.hex"}, ref_mem);
     $readmemh({prefix, "_row.hex"}, row_mem);
