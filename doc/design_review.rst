@@ -159,7 +159,11 @@ random stimulus and compare every output in every cycle. ``check-assertions``
 runs the 12 bench runs with the RTL's assertions evaluated. These four
 checks, their damaged copies and ``check-port-skew`` on the routed top of
 release 2.0 were run at the commit before this table was added and passed.
-The sign-off bench and its mutants were not run for this review.
+The sign-off bench and its mutants were not run for this review. For release
+2.1 the two co-simulations moved from Verilator to the project's simulator,
+which draws other random stimulus from the same seeds, so their counts in the
+table are those of the simulator's runs (``make area-window-cosim
+area-render-cosim`` at the commit that moved them).
 
 The cases of the release 2.0 review are listed in the following table.
 
@@ -184,8 +188,8 @@ A3     none      All six queue slots outstanding. The head      None needed. A s
                  slot at n + 1 and its word is written at       stage 3 by two edges.                           cycle. A copy whose stage 1 reads the head slot
                  n + 5. Stage 3 reads the popped step's word                                                    fails it.
                  for the last time at n + 3.
-A4     none      The closing entry of a window pass starts the  None needed. A pass takes at least 256 entries  ``area-window-cosim``, 471 to 477 frames and 241    passes
-                 next pass while steps of the old pass wait in  and at most nine steps are in flight, so no     to 260 late aborts a seed.
+A4     none      The closing entry of a window pass starts the  None needed. A pass takes at least 256 entries  ``area-window-cosim``, 475 to 482 frames and 250    passes
+                 next pass while steps of the old pass wait in  and at most nine steps are in flight, so no     to 269 late aborts a seed.
                  the queue and stages. They find their store    step is two passes old.
                  flag, slot and rows in the copy of the
                  previous pass. A closing entry that starts
@@ -209,13 +213,13 @@ A7     none      Fit beats in consecutive cycles. The state     None needed. The
                  edge n, and the align stage samples it at
                  n + 1 before beat k + 1 changes it, as the
                  read stage register did.
-A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``area-window-cosim``, 61 to 85 held updates a      passes
+A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``area-window-cosim``, 62 to 72 held updates a      passes
                  is held one cycle, then written from the       at the next handoff, so it holds in the cycle   seed, update data compared in the cycle of its
                  input register, which then carries the         of ``update_valid`` and at least five after     valid and the two after. RTL assertion
                  solver's data of one cycle later. The next     (specification 6.5).                            ``update_data_held`` in the 12 bench runs, which
                  update reaches the table at least 16 cycles                                                    hold no update.
                  later.
-A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 61,140 to 61,304 updates a   passes
+A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 60,764 to 61,157 updates a   passes
                  The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
                  register, and the bus shows it with the        so no handoff falls in an update.               bench runs.
                  region, gain and parity of the offset stage
@@ -228,25 +232,25 @@ A10    none      A record queue of 4 items full, with a count   None needed. Bot
                  index stood. A late abort clears the read
                  index and count, so the write index returns
                  to 0.
-A11    none      Late abort with writes held. An engine has     None needed. Every slot ends in one done entry  ``area-render-cosim``, 3,180 to 3,292 late aborts   passes
+A11    none      Late abort with writes held. An engine has     None needed. Every slot ends in one done entry  ``area-render-cosim``, 3,161 to 3,257 late aborts   passes
                  sent its done mark for buffer 0 and waits      per engine, so the k-th slot after reset or an  with writes held a seed. A copy that keeps the
                  with the next slot's entries for buffer 1,     abort goes to buffer k modulo 2 in both         buffer through an abort fails it.
                  which is full. The abort clears its head       designs.
                  register, queues and done marks and returns
                  its buffer to 0, as release 1.1 did with the
                  slot pointer.
-A12    none      Span B ends at column 8191 and extends the     None needed. The registered value always        ``area-render-cosim``, 111,037 to 116,495 span      passes
+A12    none      Span B ends at column 8191 and extends the     None needed. The registered value always        ``area-render-cosim``, 105,356 to 123,098 span      passes
                  open interval. The column after it is 8192 in  equalled the end plus one.                      merges a seed.
                  14 bits, as the register held.
-A13    none      A beat transferred while the skid buffer       None needed. On the routed top the port         ``area-render-cosim``, skid buffer full in 779,001  passes
-                 holds four. The ready decision keeps the       registers stay within 0.606 ns of each other    to 865,396 cycles a seed. RTL assertion
+A13    none      A beat transferred while the skid buffer       None needed. On the routed top the port         ``area-render-cosim``, skid buffer full in 760,733  passes
+                 holds four. The ready decision keeps the       registers stay within 0.606 ns of each other    to 878,872 cycles a seed. RTL assertion
                  beats in the buffer and in flight, the ready   at the slow corner, against 0.7 ns, the latest  ``skid_not_full`` in the 12 bench runs.
                  and the decision at five or fewer, so with     a skid entry at 3.395 ns.                       ``check-port-skew`` on the routed top.
                  the ready high the beat goes to the fifth
                  entry, which is free. ``s_ref_tdata`` now
                  lands in five gated skid entries, which
                  become port registers.
-A14    none      A clear of buffer 0 in the cycle in which      None needed. The keep lines differ from those   ``area-render-cosim``, 97,415 to 99,703             passes
+A14    none      A clear of buffer 0 in the cycle in which      None needed. The keep lines differ from those   ``area-render-cosim``, 95,155 to 100,118            passes
                  engine 1 writes buffer 0 and engine 2 writes   of release 1.1 only in groups whose clock is    written-flag reads a seed.
                  buffer 1. The clear wins in buffer 0, and      closed.
                  buffer 1 loses one flag. A group opened by a
