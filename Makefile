@@ -175,7 +175,8 @@ eco-top: route-top
 
 # Tile abstract, each corner's timing view written in a session of its own
 abstract-tile: $(ABSTRACT_FROM)-tile
-	@$(RUN_STAGE) $(TILE_VIEWS) $(LAYOUT_INPUTS) $(ROOT)/flow/abstract.tcl $(ROOT)/flow/rrc_tile.cfg.tcl \
+	@$(RUN_STAGE) $(TILE_VIEWS) $(LAYOUT_INPUTS) $(ROOT)/flow/abstract.tcl $(ROOT)/flow/antenna.tcl \
+	  $(ROOT)/flow/rrc_tile.cfg.tcl \
 	  $(ROOT)/constraints/rrc_tile.sdc $(TILE_DIR)/$(ABSTRACT_FROM)/inputs.sha256 -- \
 	  $(SHELL) -c 'for corner in slow typ fast; do \
 	    $(call layout_env,rrc_tile) CORNER=$$corner TIMING_VIEW=1 ABSTRACT_FROM=$(ABSTRACT_FROM) \

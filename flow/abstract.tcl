@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 load_stage $::env(ABSTRACT_FROM)
 
 set corner $::env(CORNER)
@@ -16,6 +17,7 @@ if {$::env(ABSTRACT_FROM) eq "route"} {
 # Every layer up to Metal5 is closed over the tile, its pins excepted
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $level.lef
+  annotate_pin_antennas $level.lef antenna.rpt
 }
 
 write_timing_model -corner $corner -library_name ${level}_$corner ${level}_$corner.lib

@@ -25,7 +25,7 @@ HANDOFF_TIMING := $(HANDOFF_CORNERS:%=handoff-timing-%)
 
 $(HANDOFF_TIMING): handoff-timing-%: handoff-flow
 	@mkdir -p $(HANDOFF_DIR)
-	@$(RUN_STAGE) $(HANDOFF_LOGS)/rrc_top_$* $(LAYOUT_INPUTS) $(ROOT)/flow/handoff_views.tcl \
+	@$(RUN_STAGE) $(HANDOFF_LOGS)/rrc_top_$* $(LAYOUT_INPUTS) $(ROOT)/flow/handoff_views.tcl $(ROOT)/flow/antenna.tcl \
 	  $(ROOT)/flow/rrc_top.cfg.tcl $(ROOT)/constraints/rrc_top.sdc $(LEVEL_INPUTS_rrc_top) \
 	  $(TOP_DIR)/$(HANDOFF_FROM)/inputs.sha256 -- \
 	  $(call layout_env,rrc_top) CORNER=$* TIMING_VIEW=1 \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 
 set corner $::env(CORNER)
@@ -99,6 +100,8 @@ if {$corner eq "slow"} {
   set file [open $views/$level.lef w]
   puts -nonewline $file [join $kept \n]
   close $file
+
+  annotate_pin_antennas $views/$level.lef antenna.rpt
 }
 
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
