@@ -20,6 +20,8 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--layout-python", required=True)
 parser.add_argument("--timer", required=True, help="command line that runs a Tcl script")
 parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--cell-lef", required=True)
+parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a memory that a level instantiates")
 parser.add_argument("--cell-lib", action="append", required=True, help="CORNER=PATH")
 parser.add_argument("--supply-layer", action="append", required=True, help="LEVEL=LAYER")
 parser.add_argument("--include-dir", required=True)
@@ -37,6 +39,9 @@ conditions = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
 
 # Clock transition at which the insertion delay is read from the tables
 clock_transition = 0.1
+
+# Antenna areas are written to 1e-6 um2 and summed from cell values of 1e-4
+antenna_tolerance = 1e-4
 
 passed = 0
 
@@ -91,6 +96,59 @@ def read_lef(path, level):
         "pins": pins,
         "obstructions": set(re.findall(r"LAYER\s+(\w+)", obstructions.group(1))) if obstructions else set(),
     }
+
+
+def lef_antennas(path):
+    """Direction, gate area and diffusion area of every pin of every macro"""
+    macros = {}
+    text = open(path).read()
+    for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", macro.group(2), re.M | re.S):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            gate = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([-\d.eE+]+)", pin.group(2))]
+            diff = [float(value) for value in re.findall(r"ANTENNADIFFAREA\s+([-\d.eE+]+)", pin.group(2))]
+            pins[pin.group(1)] = {
+                "direction": direction.group(1).lower() if direction else "",
+                "gate": max(gate) if gate else None,
+                "diff": max(diff) if diff else None,
+            }
+        macros[macro.group(1)] = pins
+    return macros
+
+
+def port_antennas(path, level, macros):
+    """Gate area that each net drives and diffusion area that drives it,
+    summed over the pins of the instances on the net"""
+    text = open(path).read()
+    module = re.search(rf"^module\s+{level}\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        fail("antenna", f"{shown(path)} has no module {level}")
+    areas = {}
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+    for instance in statement.finditer(module.group(1)):
+        master, connections = instance.group(1), instance.group(3)
+        if master not in macros:
+            fail("antenna", f"{shown(path)}: no LEF gives the pins of {master}")
+        pins = macros[master]
+        for connection in re.finditer(r"\.(\w+)\s*\(([^()]*)\)", connections):
+            name, value = connection.group(1), connection.group(2).strip()
+            items = [item.strip().lstrip("\\") for item in value.strip("{}").split(",")] if value else []
+            bits = sorted((pin for pin in pins if re.fullmatch(rf"{re.escape(name)}\[\d+\]", pin)),
+                          key=lambda pin: -int(pin.rsplit("[", 1)[1][:-1]))
+            if not bits:
+                bits = [name]
+            if len(items) != len(bits):
+                fail("antenna", f"{shown(path)}: {instance.group(2).strip()}.{name} joins {len(items)} nets "
+                                f"to {len(bits)} pins")
+            for pin, net in zip(bits, items):
+                gate, diff = areas.get(net, (0.0, 0.0))
+                if pins[pin]["direction"] == "input":
+                    gate += pins[pin]["gate"] or 0.0
+                elif pins[pin]["direction"] == "output":
+                    diff += pins[pin]["diff"] or 0.0
+                areas[net] = (gate, diff)
+    return areas
 
 
 def liberty_groups(text):
@@ -290,6 +348,52 @@ for level in arguments.level:
         last = late
         delays.append(f"{corner} {early:.3f} to {late:.3f}")
     ok("corners", f"{level}: clk_px insertion at {clock_transition} ns transition, ns: {', '.join(delays)}")
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Every input that reaches a gate gives that gate's area, and every output
+# its driver's diffusion area, as the netlist and the cell and memory LEFs
+# give them. The tile's abstract serves as a cell view at the top, so all
+# missing areas are reported ahead of any that differ.
+macros = {}
+for path in [arguments.cell_lef] + arguments.macro_lef + [lefs[level] for level in arguments.level]:
+    macros.update(lef_antennas(path))
+missing = []
+differing = []
+summaries = []
+for level in arguments.level:
+    order, declared = read_ports(view(f"{level}_final.v"), level)
+    expected = port_antennas(view(f"{level}_final.v"), level, macros)
+    label = os.path.basename(lefs[level])
+    counts = {"gate": 0, "diff": 0, "bare": 0}
+    absent = {"gate": [], "diff": []}
+    for name, direction in (bit for port in order for bit in declared[port]):
+        gate, diff = expected.get(name, (0.0, 0.0))
+        kind, value = ("gate", gate) if direction == "input" else ("diff", diff)
+        written = macros[level][name][kind]
+        if value == 0.0:
+            counts["bare"] += 1
+        elif written is None:
+            absent[kind].append(name)
+        elif abs(written - value) > antenna_tolerance:
+            differing.append(f"{level}: {name} {kind} area {written:.4f} um2 in {label}, "
+                             f"{value:.4f} from the netlist")
+        else:
+            counts[kind] += 1
+    for kind, keyword, pins in (("gate", "ANTENNAGATEAREA", "inputs that reach a gate"),
+                                ("diff", "ANTENNADIFFAREA", "outputs that a cell drives")):
+        if absent[kind]:
+            missing.append(f"{level}: {label} gives no {keyword} on {len(absent[kind])} {pins}, "
+                           f"such as {', '.join(absent[kind][:3])}")
+    summaries.append(f"{level} {counts['gate']} inputs with gate area, {counts['diff']} outputs with "
+                     f"diffusion area, {counts['bare']} pins with neither")
+if missing:
+    fail("antenna", "; ".join(missing))
+if differing:
+    fail("antenna", f"{len(differing)} areas differ, such as {differing[0]}")
+ok("antenna", "; ".join(summaries))
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -58,8 +58,9 @@ HANDOFF_FAULT := $(CHECKS_BUILD)/handoff_fault
 handoff_check = $(PYTHON) $(CHECKS_DIR)/handoff_check.py --handoff $(HANDOFF_DIR) --work $(1) --build $(BUILD) \
   --level rrc_top --level rrc_tile --gds $(HANDOFF_DIR)/rrc_top.gds \
   --layout-python "$(LAYOUT_PYTHON)" --timer "$(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit" \
-  --tech-lef $(TECH_LEF) --cell-lib slow=$(CELL_LIB_SLOW) --cell-lib typ=$(CELL_LIB_TYP) \
-  --cell-lib fast=$(CELL_LIB_FAST) --supply-layer rrc_top=TopMetal2 --supply-layer rrc_tile=Metal5 \
+  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(SRAM_LEFS:%=--macro-lef %) \
+  --cell-lib slow=$(CELL_LIB_SLOW) --cell-lib typ=$(CELL_LIB_TYP) --cell-lib fast=$(CELL_LIB_FAST) \
+  --supply-layer rrc_top=TopMetal2 --supply-layer rrc_tile=Metal5 \
   --include-dir $(SDC_INCLUDE_DIR) $(2)
 
 check-handoff: handoff
@@ -68,20 +69,29 @@ check-handoff: handoff
 	@$(call handoff_check,$(HANDOFF_CHECK)) > $(HANDOFF_CHECK)/check.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECK)/check.log; exit $$status
 
-# A copy of the macro LEF without one pin must fail on that pin
+# A copy of the macro LEF without one pin must fail on that pin, and a copy
+# of the tile abstract without its antenna statements on the missing areas
 HANDOFF_FAULT_PIN := s_cam_tvalid
 
 check-handoff-fault: handoff
 	@rm -rf $(HANDOFF_FAULT)
 	@mkdir -p $(HANDOFF_FAULT)
 	@$(PYTHON) $(CHECKS_DIR)/handoff_damage.py $(HANDOFF_DIR)/rrc_top.lef $(HANDOFF_FAULT)/rrc_top.lef \
-	  $(HANDOFF_FAULT_PIN)
+	  --pin $(HANDOFF_FAULT_PIN)
 	@log=$(HANDOFF_FAULT)/check.log; \
 	  if $(call handoff_check,$(HANDOFF_FAULT),--lef rrc_top=$(HANDOFF_FAULT)/rrc_top.lef) > $$log 2>&1; then \
 	    echo "check-handoff-fault: the damaged LEF passed"; exit 1; fi; \
 	  grep '^FAIL' $$log; \
 	  grep -q '^FAIL  pins .*rrc_top: $(HANDOFF_FAULT_PIN) (input) of the netlist is missing from rrc_top.lef' $$log || \
-	    { echo "check-handoff-fault: the check failed for another reason"; exit 1; }; \
-	  echo "check-handoff-fault: failed as expected"
+	    { echo "check-handoff-fault: the check failed for another reason"; exit 1; }
+	@$(PYTHON) $(CHECKS_DIR)/handoff_damage.py $(HANDOFF_DIR)/rrc_tile.lef $(HANDOFF_FAULT)/rrc_tile.lef \
+	  --strip-antennas
+	@log=$(HANDOFF_FAULT)/antenna.log; \
+	  if $(call handoff_check,$(HANDOFF_FAULT)/antenna,--lef rrc_tile=$(HANDOFF_FAULT)/rrc_tile.lef) > $$log 2>&1; then \
+	    echo "check-handoff-fault: the tile abstract without antennas passed"; exit 1; fi; \
+	  grep '^FAIL' $$log; \
+	  grep -q '^FAIL  antenna .*rrc_tile: rrc_tile.lef gives no ANTENNAGATEAREA on [0-9]* inputs' $$log || \
+	    { echo "check-handoff-fault: the check failed for another reason"; exit 1; }
+	@echo "check-handoff-fault: failed as expected"
 
 .PHONY: check-handoff check-handoff-fault
