@@ -146,7 +146,7 @@ groute-$(2): cts-$(2)
 	@$(call layout_stage,$(1),groute,$(BUILD)/$(1)/cts/inputs.sha256)
 
 route-$(2): groute-$(2)
-	@$(call layout_stage,$(1),route,$(BUILD)/$(1)/groute/inputs.sha256)
+	@$(call layout_stage,$(1),route,$(BUILD)/$(1)/groute/inputs.sha256 $(ROOT)/flow/antenna.tcl)
 
 final-$(2): $(FINAL_FROM_$(2))-$(2) $(FINAL_AFTER_$(2))
 	@$(RUN_STAGE) $(BUILD)/$(1)/final $(BUILD)/$(1)/$(FINAL_FROM_$(2))/inputs.sha256 $(ROOT)/flow/gds.py \
@@ -169,7 +169,7 @@ $(eval $(call level_rules,rrc_tile,tile))
 $(eval $(call level_rules,rrc_top,top))
 
 eco-top: route-top
-	@$(call layout_stage,rrc_top,eco,$(BUILD)/rrc_top/route/inputs.sha256)
+	@$(call layout_stage,rrc_top,eco,$(BUILD)/rrc_top/route/inputs.sha256 $(ROOT)/flow/antenna.tcl)
 
 .PHONY: eco-top
 

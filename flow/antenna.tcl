@@ -164,3 +164,24 @@ proc annotate_pin_antennas {lef report} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Detailed routes
+# ----------------------------------------------------------------------------
+
+# Violations that the detailed routes still hold are repaired, diodes and
+# bridges as the router chooses, and the changed nets routed again by the
+# given command. A route that keeps violations after the last round stops
+# the stage.
+proc clear_route_antennas {stage route rounds} {
+  set violations [check_antennas -report_file $stage.antenna.rpt]
+  puts "$stage: $violations antenna violations after detailed routing"
+  for {set round 1} {$violations > 0 && $round <= $rounds} {incr round} {
+    repair_antennas -ratio_margin 10
+    {*}$route
+    set violations [check_antennas -report_file $stage.antenna.rpt]
+    puts "$stage: $violations antenna violations after repair round $round"
+  }
+  if {$violations > 0} {
+    error "$stage: $violations antenna violations left, see $stage.antenna.rpt"
+  }
+}

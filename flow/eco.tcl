@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 load_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -14,8 +15,6 @@ set eco_slew_margin 15
 set eco_cap_margin  15
 set eco_port_buffer       sg13g2_buf_4
 set eco_port_buffer_reach 300.0
-set eco_diode             sg13g2_antennanp
-set eco_diode_offset      12.0
 
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 remove_fillers
@@ -58,41 +57,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $resized input port buffers resized"
 
-# The tile abstract carries no gate area on its inputs, so the router
-# cannot see an antenna that a long top-level wire builds on a tile's input
-# gate, and sign-off found one at a ratio of 338 against 200. Every tile
-# input driven by a top-level cell gets a diode beside its pin.
-set diodes 0
-set diode_master [[ord::get_db] findMaster $eco_diode]
-foreach tile [$block getInsts] {
-  if {![[$tile getMaster] isBlock] || [string match RM_IHPSG13* [[$tile getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$tile getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] isBlock]
-        || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set diode [odb::dbInst_create $block $diode_master "eco_diode_[incr diodes]"]
-    $diode setLocation [expr {$x - round($eco_diode_offset * $dbu)}] $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-  }
-}
-puts "eco: $diodes diodes beside tile inputs"
-global_connect
-
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # The same capacitance takes about 0.1 ns from a renderer path of several
@@ -131,8 +95,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "eco: $buffered SRAM inputs buffered"
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc eco.drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer [lindex [split $signal_layers -] end]
+
+# The tile abstract gives each tile input's gate area, so the router's check
+# and repair count a top-level wire into a tile like one into a cell, and
+# no diode is needed beside the tile pins beforehand.
+set route [list detailed_route -output_drc eco.drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer [lindex [split $signal_layers -] end]]
+{*}$route
+clear_route_antennas eco $route 3
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 load_stage groute
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,8 +20,10 @@ estimate_parasitics -global_routing
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc route.drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer [lindex [split $signal_layers -] end]
+set route [list detailed_route -output_drc route.drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer [lindex [split $signal_layers -] end]]
+{*}$route
+clear_route_antennas route $route 3
 
 filler_placement $fill_cells
 global_connect
