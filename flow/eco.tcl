@@ -62,9 +62,15 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # The same capacitance takes about 0.1 ns from a renderer path of several
 # long wires, which passed here with 0.074 ns and missed by 0.021 ns in
 # sign-off (run 012). Setup is repaired on the extracted wires with a margin
-# that covers the difference.
+# that covers the difference, and only where the worst slack is under it.
+# Run without need, the repair resized 1,754 cells, most of them down for
+# area, and sign-off then read 0.2 ns less setup slack.
 set eco_setup_margin 0.15
-repair_timing -setup -setup_margin $eco_setup_margin
+set worst [worst_slack -max]
+puts [format "eco: worst setup slack %.3f ns before timing repair" $worst]
+if {$worst < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 
 # An SRAM input driven straight by a logic gate of the smallest size, which
 # has no larger version here, gets a buffer in front of the pin.
