@@ -108,6 +108,33 @@ last tile's result bus. The west pins lie 7.56 um lower than in release 1.1
 and the east pins at the same heights. The north and south edges carry no
 pins.
 
+2.3 Antenna data
+----------------
+
+The macro's LEF gives the antenna data of every signal pin, so that the
+chip's router and antenna check count the gates and drivers inside the
+macro on the chip's wires. An input pin carries the gate area that it drives
+inside the macro (``ANTENNAGATEAREA``, model ``OXIDE1``), the metal and cut
+areas of the macro's own wire to those gates (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``) and the ratios that this wire reaches
+(``ANTENNAMAXAREACAR`` and the like). An output pin carries the diffusion
+area of the cell that drives it (``ANTENNADIFFAREA``). The areas are summed
+over the cells on each pin's net in the routed macro, and the hand-off
+check compares them with the final netlist and the cell views.
+
+The areas of the macro's pins lie in the ranges of the following table.
+
+=======  =====  ==============  ===================
+pins     count  area            range (um2)
+=======  =====  ==============  ===================
+inputs   160    gate            0.1092 to 1.4508
+outputs  117    diffusion       0.6772 to 0.7086
+=======  =====  ==============  ===================
+
+The tile abstract carries the same data on its 1,359 signal pins. Its
+inputs ``w_fit_i[78:76]``, ``w_res_i[25:0]`` and ``w_res_i[107:104]`` reach
+no gate inside the tile and carry no gate area.
+
 3. Layers and power
 ===================
 
