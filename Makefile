@@ -236,6 +236,7 @@ include $(ROOT)/checks/area_window.mk
 include $(ROOT)/checks/area_render.mk
 include $(ROOT)/checks/assertions.mk
 include $(ROOT)/checks/mutant_runs.mk
+include $(ROOT)/checks/tile_mutants.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -250,7 +251,7 @@ ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-t
     check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
     check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
     area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault \
-    check-mutant-runs check-mutant-runs-fault
+    check-mutant-runs check-mutant-runs-fault check-tile-mutants check-tile-mutants-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench

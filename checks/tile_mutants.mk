@@ -61,7 +61,9 @@ $(TILE_MUTANT_TARGETS): check-tile-mutant-%:
 	  echo "$*: not proved, see $(call shown,$(TILE_MUTANT_CHECKS)/$*)/prove.log"; exit 1; \
 	fi
 
-check-tile-mutants: $(TILE_MUTANT_TARGETS)
+# The proofs are independent and run side by side, one thread each
+check-tile-mutants:
+	@$(MAKE) --no-print-directory -j $(words $(TILE_MUTANTS)) $(TILE_MUTANT_TARGETS)
 	@echo "check-tile-mutants: $(words $(TILE_MUTANTS)) changes proved"
 
 # ----------------------------------------------------------------------------
