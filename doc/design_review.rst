@@ -213,12 +213,18 @@ A7     none      Fit beats in consecutive cycles. The state     None needed. The
                  edge n, and the align stage samples it at
                  n + 1 before beat k + 1 changes it, as the
                  read stage register did.
-A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``area-window-cosim``, 62 to 72 held updates a      passes
-                 is held one cycle, then written from the       at the next handoff, so it holds in the cycle   seed, update data compared in the cycle of its
-                 input register, which then carries the         of ``update_valid`` and at least five after     valid and the two after. RTL assertion
-                 solver's data of one cycle later. The next     (specification 6.5).                            ``update_data_held`` in the 12 bench runs, which
-                 update reaches the table at least 16 cycles                                                    hold no update.
-                 later.
+A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``area-window-cosim``, 62 to 72 held updates a      open
+                 is held one cycle, then written from the       at the next handoff, so it holds in the cycle   seed on random stimulus outside the timing of
+                 input register, which then carries the         of ``update_valid`` and at least five after     the specification, update data compared in the
+                 solver's data of one cycle later. The next     (specification 6.5).                            cycle of its valid and the two after. No bench
+                 update reaches the table at least 16 cycles                                                    run holds an update: the RTL assertion
+                 later.                                                                                         ``update_in_time``, which fails on exactly this
+                                                                                                                meeting, holds in all 12 bench runs and their 13
+                                                                                                                cases (``check-assertions``). Within the
+                                                                                                                specification's timing (sections 6.4 and 6.5) an
+                                                                                                                update is written before the next row reads its
+                                                                                                                region, so a legal stream cannot reach the hold.
+                                                                                                                No proof of that bound exists.
 A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 60,764 to 61,157 updates a   passes
                  The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
                  register, and the bus shows it with the        so no handoff falls in an update.               bench runs.
