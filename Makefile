@@ -237,6 +237,7 @@ include $(ROOT)/checks/area_render.mk
 include $(ROOT)/checks/assertions.mk
 include $(ROOT)/checks/mutant_runs.mk
 include $(ROOT)/checks/tile_mutants.mk
+include $(ROOT)/checks/mutant_proofs.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -251,7 +252,8 @@ ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-t
     check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
     check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
     area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault \
-    check-mutant-runs check-mutant-runs-fault check-tile-mutants check-tile-mutants-fault
+    check-mutant-runs check-mutant-runs-fault check-tile-mutants check-tile-mutants-fault \
+    check-mutant-proofs check-mutant-proofs-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
