@@ -8,17 +8,23 @@ yosys -import
 # Designs
 # ----------------------------------------------------------------------------
 
+set top        $::env(TOP)
+set parameters {}
+foreach setting [expr {[info exists ::env(TOP_PARAMETERS)] ? $::env(TOP_PARAMETERS) : ""}] {
+  lappend parameters -G $setting
+}
+
 # Each side is read on its own, flattened and kept under its own name
 foreach side {reference candidate} {
   design -reset
-  read_slang --top tile_chain --ignore-assertions {*}$::env(FILES_[string toupper $side]) \
-    $::env(CLOCK_GATE) $::env(HARNESS)
-  hierarchy -top tile_chain
+  read_slang --top $top {*}$parameters --ignore-assertions {*}$::env(FILES_[string toupper $side]) \
+    $::env(CLOCK_GATE) {*}$::env(HARNESS)
+  hierarchy -top $top
   yosys proc
   memory
   flatten
   opt_clean
-  yosys rename tile_chain $side
+  yosys rename $top $side
   design -stash $side
 }
 

@@ -30,16 +30,18 @@ tile_mutant_file = $(word 2,$(subst :, ,$(1)))
 # Miter and proof
 # ----------------------------------------------------------------------------
 
-# $(call tile_mutant_prove,DIR,NAME,FILE) applies the change NAME to a copy of
-# FILE, builds the miter of the tile array against the RTL and leaves the
-# prover's log in DIR/prove.log
+# $(call tile_mutant_prove,DIR,NAME,FILE[,TOP,HARNESS,PARAMETERS]) applies the
+# change NAME to a copy of FILE, builds the miter of the tile array (or of the
+# harness TOP around it) against the RTL and leaves the prover's log in
+# DIR/prove.log
 tile_mutant_prove = rm -rf $(1) && mkdir -p $(1)/source && \
   cp $(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv) $(1)/source/ && \
   sed -f $(TILE_MUTANT_EDITS)/tile_$(2).sed $(ROOT)/rtl/$(3).sv > $(1)/source/$(3).sv && \
   { ! cmp -s $(ROOT)/rtl/$(3).sv $(1)/source/$(3).sv || { echo "$(2): change not applied"; exit 1; }; } && \
   { env FILES_REFERENCE="$(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv)" \
       FILES_CANDIDATE="$(TILE_MUTANT_UNITS:%=$(1)/source/%.sv)" \
-      CLOCK_GATE=$(CHECKS_DIR)/sg13g2_slgcp_1.sv HARNESS=$(CHECKS_DIR)/tile_chain.sv OUTPUT_DIR=$(1) \
+      CLOCK_GATE=$(CHECKS_DIR)/sg13g2_slgcp_1.sv TOP=$(or $(4),tile_chain) \
+      HARNESS="$(or $(5),$(CHECKS_DIR)/tile_chain.sv)" TOP_PARAMETERS="$(6)" OUTPUT_DIR=$(1) \
       $(YOSYS) -q -l $(1)/miter.log -c $(CHECKS_DIR)/tile_mutant_equiv.tcl > $(1)/miter.out 2>&1 && \
     test "$$(grep -c '^output' $(1)/miter.map)" = 1 || \
       { echo "$(2): miter not built, see $(call shown,$(1))"; exit 1; }; } && \
@@ -61,16 +63,67 @@ $(TILE_MUTANT_TARGETS): check-tile-mutant-%:
 	  echo "$*: not proved, see $(call shown,$(TILE_MUTANT_CHECKS)/$*)/prove.log"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# rows_valid without reset
+# ----------------------------------------------------------------------------
+
+# Sign-off mutant 99 keeps rows_valid out of the tile reset, so the blur
+# registers and tags can load once more while the reset is asserted. The
+# miter of the tile array does not close within the time-out because of the
+# prediction multipliers behind them, and the proof is split in two parts.
+# The stage miter shows that blur_valid is equal in every cycle and that the
+# blur registers and tags are equal whenever blur_valid is set. The guard
+# check shows, in the reference and in the changed array, that rows_valid
+# drives nothing but those registers and that nothing reads them in a cycle
+# where blur_valid is 0. The changed lines of the tile must all assign
+# rows_valid. Every other register and every output of the array is then
+# equal in every cycle.
+ROWS_VALID_CHECKS  := $(TILE_MUTANT_CHECKS)/rows_valid_unreset
+ROWS_VALID_FAULTS  := $(TILE_MUTANT_CHECKS)/rows_valid_fault
+TILE_STAGE_HARNESS := $(CHECKS_DIR)/tile_chain.sv $(CHECKS_DIR)/tile_blur_view.sv
+
+# Changes that the guard check must refuse, as NAME:ASSERTION
+ROWS_VALID_GUARD_FAULTS := predict_load_unguarded:@tile_data \
+                           pred_tag_on_rows_valid:@rows_load
+
+# $(call tile_blur_guard,DIR,FILES) runs the guard check on the tile array
+# built from FILES and leaves its log in DIR/guard.log
+tile_blur_guard = mkdir -p $(1) && \
+  env FILES="$(2)" CLOCK_GATE=$(CHECKS_DIR)/sg13g2_slgcp_1.sv HARNESS=$(CHECKS_DIR)/tile_chain.sv \
+    OUTPUT_DIR=$(1) timeout -k 10 $(TILE_MUTANT_TIMEOUT) \
+    $(YOSYS) -q -l $(1)/guard.log -c $(CHECKS_DIR)/tile_blur_guard.tcl > $(1)/guard.out 2>&1
+tile_blur_guarded = grep -q '^Blur registers unread while blur_valid is 0 in [1-9]' $(1)/guard.log
+
+# Lines of the changed tile that differ from the RTL and assign no rows_valid
+tile_rows_valid_other = diff $(ROOT)/rtl/rrc_tile.sv $(1)/source/rrc_tile.sv | \
+  grep '^[<>]' | grep -v 'rows_valid *<=' | grep -v '^[<>] *$$'
+
+check-tile-mutant-rows_valid_unreset:
+	@$(call tile_mutant_prove,$(ROWS_VALID_CHECKS),rows_valid_unreset,rrc_tile,tile_blur_view,$(TILE_STAGE_HARNESS))
+	@$(call tile_mutant_proved,$(ROWS_VALID_CHECKS)) || \
+	  { echo "rows_valid_unreset: blur stage not proved, see $(call shown,$(ROWS_VALID_CHECKS))/prove.log"; exit 1; }
+	@if $(call tile_rows_valid_other,$(ROWS_VALID_CHECKS)); then \
+	  echo "rows_valid_unreset: the change reaches beyond the assignments of rows_valid"; exit 1; fi
+	@for side in reference candidate; do \
+	  if [ $$side = reference ]; then files="$(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv)"; \
+	  else files="$(TILE_MUTANT_UNITS:%=$(ROWS_VALID_CHECKS)/source/%.sv)"; fi; \
+	  { $(call tile_blur_guard,$(ROWS_VALID_CHECKS)/guard_$$side,$$files) && \
+	    $(call tile_blur_guarded,$(ROWS_VALID_CHECKS)/guard_$$side); } || \
+	    { echo "rows_valid_unreset: guard check failed on the $$side, see $(call shown,$(ROWS_VALID_CHECKS))/guard_$$side/guard.log"; exit 1; }; \
+	done
+	@echo "rows_valid_unreset: proved equal to the tile array from reset"
+
 # The proofs are independent and run side by side, one thread each
 check-tile-mutants:
-	@$(MAKE) --no-print-directory -j $(words $(TILE_MUTANTS)) $(TILE_MUTANT_TARGETS)
-	@echo "check-tile-mutants: $(words $(TILE_MUTANTS)) changes proved"
+	@$(MAKE) --no-print-directory -j $(words $(TILE_MUTANTS) rows_valid_unreset) \
+	  $(TILE_MUTANT_TARGETS) check-tile-mutant-rows_valid_unreset
+	@echo "check-tile-mutants: $(words $(TILE_MUTANTS) rows_valid_unreset) changes proved"
 
 # ----------------------------------------------------------------------------
 # Damaged input
 # ----------------------------------------------------------------------------
 
-check-tile-mutants-fault:
+check-tile-mutants-fault: check-tile-mutant-rows_valid_unreset-fault
 	@$(call tile_mutant_prove,$(TILE_MUTANT_CHECKS)/fault,$(call tile_mutant_name,$(TILE_MUTANT_FAULT)),$(call tile_mutant_file,$(TILE_MUTANT_FAULT)))
 	@if $(call tile_mutant_refused,$(TILE_MUTANT_CHECKS)/fault); then \
 	  echo "check-tile-mutants-fault: $(call tile_mutant_name,$(TILE_MUTANT_FAULT)) refused with a counterexample"; \
@@ -78,4 +131,26 @@ check-tile-mutants-fault:
 	  echo "check-tile-mutants-fault: $(call tile_mutant_name,$(TILE_MUTANT_FAULT)) not refused"; exit 1; \
 	fi
 
-.PHONY: check-tile-mutants check-tile-mutants-fault $(TILE_MUTANT_TARGETS)
+# The stage miter must refuse the blur registers shown in every cycle. The
+# guard check must refuse each change that reads them or rows_valid
+# elsewhere, and the comparison of sources must find its lines.
+check-tile-mutant-rows_valid_unreset-fault:
+	@$(call tile_mutant_prove,$(ROWS_VALID_FAULTS)/stage,rows_valid_unreset,rrc_tile,tile_blur_view,$(TILE_STAGE_HARNESS),GUARD=0)
+	@$(call tile_mutant_refused,$(ROWS_VALID_FAULTS)/stage) || \
+	  { echo "check-tile-mutant-rows_valid_unreset-fault: unguarded blur stage not refused"; exit 1; }
+	@for entry in $(ROWS_VALID_GUARD_FAULTS); do \
+	  name=$${entry%%:*}; assertion=$${entry#*:}; dir=$(ROWS_VALID_FAULTS)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/source && cp $(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv) $$dir/source/ && \
+	  sed -f $(TILE_MUTANT_EDITS)/tile_$$name.sed $(ROOT)/rtl/rrc_tile.sv > $$dir/source/rrc_tile.sv || exit 1; \
+	  if cmp -s $(ROOT)/rtl/rrc_tile.sv $$dir/source/rrc_tile.sv; then echo "$$name: change not applied"; exit 1; fi; \
+	  $(call tile_rows_valid_other,$$dir) > $$dir/other_lines.txt || \
+	    { echo "check-tile-mutant-rows_valid_unreset-fault: $$name taken for a change of rows_valid alone"; exit 1; }; \
+	  if $(call tile_blur_guard,$$dir,$(TILE_MUTANT_UNITS:%=$$dir/source/%.sv)); then \
+	    echo "check-tile-mutant-rows_valid_unreset-fault: $$name passed the guard check"; exit 1; fi; \
+	  grep -q "^ERROR: Assertion failed: selection is not empty: $$assertion " $$dir/guard.log || \
+	    { echo "check-tile-mutant-rows_valid_unreset-fault: $$name failed for another reason, see $$dir/guard.log"; exit 1; }; \
+	done
+	@echo "check-tile-mutant-rows_valid_unreset-fault: unguarded stage and $(words $(ROWS_VALID_GUARD_FAULTS)) changes refused"
+
+.PHONY: check-tile-mutants check-tile-mutants-fault $(TILE_MUTANT_TARGETS) \
+        check-tile-mutant-rows_valid_unreset check-tile-mutant-rows_valid_unreset-fault
