@@ -567,28 +567,37 @@ earliest, a tile port register (``u_tile2/u_ports.ref_data[61]``, 2.186 ns).
 The margin to the limit is 0.207 ns.
 
 Mutants survive in the sign-off runs of the hand-off build, as listed below
-from the mutants notes of each report. The testbench detects none of them.
-The top catches all 30 of its mutants and 16 of its 20 control mutants (80%,
-at least 70% required), and the tile 29 of 30 (96.7%) and 18 of 20 (90%).
+from the mutants notes of each report. The top catches all 30 of its mutants
+and 17 of its 20 control mutants (85%, at least 70% required), and the tile
+29 of 30 (96.7%) and 18 of 20 (90%). The project settles five of the seven
+survivors by its own checks, and two remain open.
 
-=====  ======  =======  =====================================================================
-level  mutant  kind     change
-=====  ======  =======  =====================================================================
-top    95      control  the solver's gain-stage busy flag ``u_fit_solve.gain_busy`` is never
-                        reset
-top    100     control  the store condition of ``u_window.line_write`` held at 1
-top    102     control  the gain table's collision hold ``write_collides`` never asserted
-                        (read enable held at 0 in its term)
-top    108     control  the window sequencer's ``pass_first`` is never reset
-tile   25      all      ``u_ports.cam_last`` inverted
-tile   99      control  ``rows_valid`` is never reset
-tile   104     control  ``beat_valid`` held at 1 in the logic of ``u_config.threshold_load``
-=====  ======  =======  =====================================================================
+=====  ======  =======  ==========================================  ===================================
+level  mutant  kind     change                                      settled by
+=====  ======  =======  ==========================================  ===================================
+top    95      control  the solver's gain-stage busy flag           open: no test, no proof
+                        ``u_fit_solve.gain_busy`` is never reset
+top    102     control  the gain table's collision hold             open: no test, no proof
+                        ``write_collides`` never asserted (read
+                        enable held at 0 in its term)
+top    108     control  the window sequencer's ``pass_first`` is    proof, ``check-mutant-proofs``
+                        never reset
+tile   25      all      ``u_ports.cam_last`` inverted               proof, ``check-tile-mutants``
+tile   99      control  ``rows_valid`` is never reset               proof, ``check-tile-mutants``
+tile   104     control  ``beat_valid`` held at 1 in the logic of    proof, ``check-tile-mutants``
+                        ``u_config.threshold_load``
+=====  ======  =======  ==========================================  ===================================
 
-Mutants 95 and 102 are the two survivors of the earlier releases under
-other numbers. No test reaches them, and legal streams never exercise the
-collision hold. Both conclusions rest on reasoning, not on a proof. The
-other five have not been analysed for these notes.
+The bench catches mutant 100 of release 2.0, the store condition of
+``u_window.line_write`` held at 1, since the case ``line_stall`` joined the
+run ``gaps``. The proofs start with every register at zero and ``scan_en`` held
+at 0, as the sign-off command's mutant check does, and the tile's proofs
+take the camera input, the reset synchronizer and all four tiles, each
+changed. Mutant 95 hands off one stale update after a reset in
+mid-computation, which the gain table's initial flags hide from every read,
+and mutant 102 is equal to the design only while no update meets a read of
+its own region (review case A8). Both conclusions rest on reasoning, not on
+a proof.
 
 The macro carries no fill. The metal densities of release 1.0 are below the
 kit's bounds, and those of release 2.0 were not measured (section 11). The
