@@ -30,6 +30,9 @@ ASSERTIONS_RUNS := $(shell python3 -c 'import json; \
 ASSERTIONS_PERIOD_NS := $(shell python3 -c 'import json; \
   print(json.load(open("$(ROOT)/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
+# Bound checks of rules that no port shows
+ASSERTIONS_MONITORS := $(CHECKS_DIR)/gain_table_reset_check.sv
+
 # The memory models instantiate cores from files of other names
 ASSERTIONS_LIBRARY := -y $(SRAM_DIR)/verilog +libext+.v \
   -v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -49,7 +52,8 @@ assertions_check = ( \
     echo "$(3): no bench runs or clock period in design.json"; exit 1; fi; \
   command -v $(SIM_TOOL) > /dev/null || { echo "$(3): the simulator is not installed"; exit 1; }; \
   rm -rf $(1) && mkdir -p $(1) && \
-  printf '%s\n' $(2) $(CHECKS_DIR)/sg13g2_slgcp_1.sv $(ROOT)/tb/rrc_tb.sv $(ASSERTIONS_LIBRARY) > $(1)/files.f && \
+  printf '%s\n' $(2) $(CHECKS_DIR)/sg13g2_slgcp_1.sv $(ROOT)/tb/rrc_tb.sv $(ASSERTIONS_MONITORS) \
+    $(ASSERTIONS_LIBRARY) > $(1)/files.f && \
   printf '%s\n' $(ASSERTIONS_RUNS) | \
     xargs -P $(ASSERTIONS_JOBS) -I @run@ sh -c '$(call assertions_run,$(1))'; \
   failed=0; \
@@ -81,18 +85,22 @@ assertions_check = ( \
 # ----------------------------------------------------------------------------
 
 # Sign-off builds the bench without its assertions, so this is the only place
-# where they are evaluated
+# where they and the bound checks are evaluated
 check-assertions:
 	@$(call assertions_check,$(ASSERTIONS_BUILD)/rtl,$(RTL),check-assertions)
 
 # ----------------------------------------------------------------------------
-# Damaged copy
+# Damaged copies
 # ----------------------------------------------------------------------------
 # A prediction FIFO of 11 entries, one below the reference credit, must
-# overflow in some run and stop it on the FIFO's no_overflow assertion.
+# overflow in some run and stop it on the FIFO's no_overflow assertion. A
+# gain table whose held-update flag resets to 1 writes its memory before the
+# first read and must fail the gain table's reset check.
 
 ASSERTIONS_FAULT     := $(ASSERTIONS_BUILD)/fault
 ASSERTIONS_FAULT_RTL := $(patsubst $(ROOT)/rtl/%,$(ASSERTIONS_FAULT)/source/%,$(RTL))
+ASSERTIONS_TABLE     := $(ASSERTIONS_BUILD)/fault_table
+ASSERTIONS_TABLE_RTL := $(patsubst $(ROOT)/rtl/%,$(ASSERTIONS_TABLE)/source/%,$(RTL))
 
 check-assertions-fault:
 	@rm -rf $(ASSERTIONS_FAULT)/source && mkdir -p $(ASSERTIONS_FAULT)/source
@@ -103,7 +111,17 @@ check-assertions-fault:
 	@if $(call assertions_check,$(ASSERTIONS_FAULT)/runs,$(ASSERTIONS_FAULT_RTL),check-assertions); then \
 	  echo "check-assertions-fault: the damaged design passed"; exit 1; fi; \
 	  cat $(ASSERTIONS_FAULT)/runs/*.assertions | grep -q '^rrc_ref_fifo\.sv:[0-9]* .*\.u_fifo\.no_overflow$$' || \
-	    { echo "check-assertions-fault: the check failed for another reason"; exit 1; }; \
-	  echo "check-assertions-fault: failed as expected"
+	    { echo "check-assertions-fault: the check failed for another reason"; exit 1; }
+	@rm -rf $(ASSERTIONS_TABLE)/source && mkdir -p $(ASSERTIONS_TABLE)/source
+	@cp $(filter $(ROOT)/rtl/%,$(RTL)) $(ASSERTIONS_TABLE)/source/
+	@sed -i -E 's/^( *hold_valid <= )1.b0;/\11\x27b1;/' $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv
+	@grep -q "^ *hold_valid <= 1'b1;" $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv || \
+	  { echo "check-assertions-fault: the reset of hold_valid was not changed"; exit 1; }
+	@if $(call assertions_check,$(ASSERTIONS_TABLE)/runs,$(ASSERTIONS_TABLE_RTL),check-assertions); then \
+	  echo "check-assertions-fault: the damaged gain table passed"; exit 1; fi; \
+	  cat $(ASSERTIONS_TABLE)/runs/*.assertions | \
+	    grep -q '^gain_table_reset_check\.sv:[0-9]* .*\.u_gain_table\..*\.no_write_before_read$$' || \
+	    { echo "check-assertions-fault: the gain table check failed for another reason"; exit 1; }
+	@echo "check-assertions-fault: failed as expected"
 
 .PHONY: check-assertions check-assertions-fault

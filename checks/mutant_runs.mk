@@ -19,24 +19,28 @@ MUTANT_LIBRARY := -y $(SRAM_DIR)/verilog +libext+.v \
   -v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# $(call mutant_runs,TABLE,DIR)
+# Bound checks of rules that no port shows
+MUTANT_MONITORS := $(CHECKS_DIR)/gain_table_reset_check.sv
+
+# $(call mutant_runs,TABLE,DIR,MONITORS)
 mutant_runs = python3 $(CHECKS_DIR)/mutant_runs.py --root $(ROOT) --table $(1) --out $(2) \
-  --library "$(MUTANT_LIBRARY)" -- $(MUTANT_SIM)
+  $(addprefix --monitor ,$(3)) --library "$(MUTANT_LIBRARY)" --assertion '$(MUTANT_ASSERTION)' -- $(MUTANT_SIM)
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
-# Each mutant of the table must fail one of its runs, and the runs must pass
-# on the unchanged RTL
+# Each mutant of the table must fail one of its runs, by a bench error, a
+# failed assertion or a hang, and the runs must pass on the unchanged RTL
 check-mutant-runs:
-	@$(call mutant_runs,$(CHECKS_DIR)/mutant_runs.txt,$(MUTANT_RUNS_BUILD)/table)
+	@$(call mutant_runs,$(CHECKS_DIR)/mutant_runs.txt,$(MUTANT_RUNS_BUILD)/table,$(MUTANT_MONITORS))
 
 # ----------------------------------------------------------------------------
 # Wrong table
 # ----------------------------------------------------------------------------
 # A mutant paired with a run that never stalls the window survives, and an
-# edit that matches nothing leaves the file as it was. Both must fail.
+# edit that matches nothing leaves the file as it was. Both must fail. Mutant
+# 95 must fail on the gain table's reset check alone, and survive without it.
 
 MUTANT_RUNS_FAULT := $(MUTANT_RUNS_BUILD)/fault
 
@@ -47,12 +51,23 @@ check-mutant-runs-fault:
 	@grep -q '| test=reset$$' $(MUTANT_RUNS_FAULT)/table.txt || \
 	  { echo "check-mutant-runs-fault: the table was not changed"; exit 1; }
 	@echo 'unmatched | rtl/rrc_window.sv | s#no such text#none# | test=reset' >> $(MUTANT_RUNS_FAULT)/table.txt
-	@if $(call mutant_runs,$(MUTANT_RUNS_FAULT)/table.txt,$(MUTANT_RUNS_FAULT)/runs) \
+	@grep '^95 ' $(CHECKS_DIR)/mutant_runs.txt > $(MUTANT_RUNS_FAULT)/table95.txt || \
+	  { echo "check-mutant-runs-fault: mutant 95 is not in the table"; exit 1; }
+	@cat $(MUTANT_RUNS_FAULT)/table95.txt >> $(MUTANT_RUNS_FAULT)/table.txt
+	@if $(call mutant_runs,$(MUTANT_RUNS_FAULT)/table.txt,$(MUTANT_RUNS_FAULT)/runs,$(MUTANT_MONITORS)) \
 	    > $(MUTANT_RUNS_FAULT)/check.log; then \
 	  cat $(MUTANT_RUNS_FAULT)/check.log; echo "check-mutant-runs-fault: the wrong table passed"; exit 1; fi
 	@grep -q '^FAIL  100-line0 *survived test=reset$$' $(MUTANT_RUNS_FAULT)/check.log && \
-	  grep -q '^FAIL  unmatched *the edit did not change' $(MUTANT_RUNS_FAULT)/check.log || \
+	  grep -q '^FAIL  unmatched *the edit did not change' $(MUTANT_RUNS_FAULT)/check.log && \
+	  grep -q '^ *95 *test=reset .* failed assertions, first gain_table_reset_check\.sv:[0-9]* [^ ]*\.u_gain_table\.[^ ]*\.no_write_before_read$$' \
+	    $(MUTANT_RUNS_FAULT)/check.log && \
+	  grep -q '^PASS  95 *killed by test=reset$$' $(MUTANT_RUNS_FAULT)/check.log || \
 	  { cat $(MUTANT_RUNS_FAULT)/check.log; echo "check-mutant-runs-fault: the check failed for another reason"; exit 1; }
+	@if $(call mutant_runs,$(MUTANT_RUNS_FAULT)/table95.txt,$(MUTANT_RUNS_FAULT)/unbound,) \
+	    > $(MUTANT_RUNS_FAULT)/unbound.log; then \
+	  cat $(MUTANT_RUNS_FAULT)/unbound.log; echo "check-mutant-runs-fault: mutant 95 died without the reset check"; exit 1; fi
+	@grep -q '^FAIL  95 *survived test=reset$$' $(MUTANT_RUNS_FAULT)/unbound.log || \
+	  { cat $(MUTANT_RUNS_FAULT)/unbound.log; echo "check-mutant-runs-fault: the run without the reset check failed for another reason"; exit 1; }
 	@echo "check-mutant-runs-fault: failed as expected"
 
 .PHONY: check-mutant-runs check-mutant-runs-fault

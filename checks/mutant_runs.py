@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -39,7 +40,7 @@ def write_files(directory, sources, extra):
             handle.write(path + "\n")
 
 
-def run_bench(command, directory, run, period_ns, timeout):
+def run_bench(command, directory, run, period_ns, timeout, assertion):
     """Returns (verdict, detail, seconds), verdict one of pass, fail, hang, error."""
     plusargs = ["+" + word for word in run.split(",")] + ["+period_ns=%s" % period_ns]
     log = os.path.join(directory, run + ".log")
@@ -51,10 +52,15 @@ def run_bench(command, directory, run, period_ns, timeout):
         except subprocess.TimeoutExpired:
             return "hang", "no end after %d s" % timeout, time.time() - start
     seconds = time.time() - start
-    lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
+    text = open(log, errors="replace").read()
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
     verdicts = [line for line in lines if line.startswith("BENCH FAIL")]
     if verdicts:
         return "fail", verdicts[0], seconds
+    failures = assertion.findall(text) if assertion else []
+    if failures:
+        where, scope = failures[0]
+        return "fail", "%d failed assertions, first %s %s" % (len(failures), os.path.basename(where), scope), seconds
     if status == 0 and lines and lines[-1] == "BENCH PASS":
         return "pass", "BENCH PASS", seconds
     return "error", "exit %d, last line: %s" % (status, lines[-1] if lines else "none"), seconds
@@ -66,6 +72,8 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--library", default="", help="simulator options of the memory models")
+    parser.add_argument("--monitor", action="append", default=[], help="bound check, compiled after the bench")
+    parser.add_argument("--assertion", default="", help="pattern of a failed assertion, giving FILE:LINE and scope")
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulator command")
     arguments = parser.parse_args()
@@ -80,7 +88,9 @@ def main():
     entries = [",".join(word.lstrip("+") for word in entry.split()) for entry in design["bench"]["plusargs"]]
     rtl = [os.path.join(root, path) for path in design["files"]]
     extra = [os.path.join(root, "checks", "sg13g2_slgcp_1.sv"), os.path.join(root, "tb", "rrc_tb.sv")]
+    extra += [os.path.abspath(path) for path in arguments.monitor]
     extra += shlex.split(arguments.library)
+    assertion = re.compile(arguments.assertion, re.M) if arguments.assertion else None
     mutants = read_table(arguments.table)
 
     failed = 0
@@ -96,7 +106,7 @@ def main():
             print("FAIL  %-12s %s is not a bench run of design.json" % ("rtl", run))
             failed += 1
             continue
-        verdict, detail, seconds = run_bench(command, directory, run, period_ns, arguments.timeout)
+        verdict, detail, seconds = run_bench(command, directory, run, period_ns, arguments.timeout, assertion)
         ok = verdict == "pass"
         print("%s  %-12s %-32s %5.1f s  %s" % ("PASS" if ok else "FAIL", "rtl", run, seconds, detail))
         failed += not ok
@@ -126,7 +136,7 @@ def main():
         write_files(directory, sources, extra)
         killed = []
         for run in mutant["runs"]:
-            verdict, detail, seconds = run_bench(command, directory, run, period_ns, arguments.timeout)
+            verdict, detail, seconds = run_bench(command, directory, run, period_ns, arguments.timeout, assertion)
             print("      %-12s %-32s %5.1f s  %s" % (mutant["name"], run, seconds, detail))
             if verdict in ("fail", "hang"):
                 killed.append(run)
