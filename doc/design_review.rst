@@ -46,6 +46,9 @@ L3     serious   A configuration packet for frame f+1 changes   Kernel and initi
 L4     serious   Reset in mid-frame leaves ports live, takes a  Reset asserts every register at once. Each      Bench run ``reset``: reset in mid-traffic, a        passes
                  mid-frame row as a frame start and pops an     side drops data until its frame marker. The     frame offered in the first cycle after reset, no
                  empty FIFO.                                    first row writes the sums without reading.      transfer during reset.
+                                                                                                                ``check-assertions``: the gain table's memory
+                                                                                                                takes no write from each release of reset to
+                                                                                                                its first read (``gain_table_reset_check``).
 L5     serious   Truncating decay gives a solid region a        A denominator with 16*den <= N*Sxx keeps the    Bench run ``fit``: flat regions with negative and   passes
                  negative denominator.                          old values (specification 3.5).                 zero denominators, bit-exact.
 B1     blocking  Metal1 rails and Metal5 straps are both        The tile grid adds vertical Metal4 straps.      Tile grid and IR checks of the sign-off run, and    passes
@@ -224,7 +227,8 @@ A8     none      An update meets a read of its own region and   None needed. The
                                                                                                                 specification's timing (sections 6.4 and 6.5) an
                                                                                                                 update is written before the next row reads its
                                                                                                                 region, so a legal stream cannot reach the hold.
-                                                                                                                No proof of that bound exists.
+                                                                                                                No proof of that bound exists: a miter of the
+                                                                                                                whole top had no verdict after 300 s (run 018).
 A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 60,764 to 61,157 updates a   passes
                  The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
                  register, and the bus shows it with the        so no handoff falls in an update.               bench runs.
