@@ -14,15 +14,34 @@ specification, and its ports, registers and reset behaviour in the interface
 specification.
 
 The layout and timing figures of these notes come from the build of commit
-``8163d85`` (run 017), whose views were written by ``make handoff`` and read
+``cac3ebd`` (run 018), whose views were written by ``make handoff`` and read
 back by ``make check-handoff`` in its ``make signoff`` run. It is called the
-hand-off build below, and it is the build of release 2.0. Figures from other
+hand-off build below, and it is the build of release 2.1. Figures from other
 runs name their run, whose record is kept with the project's runs. The
 tile's sign-off of the hand-off build passed. The top's passed 29 checks and
-ended open, because the outline misses the die-area goal (section 12). The
-first release run, at commit ``13dc8ef``, failed on one antenna and one
-capacitance at the top and on the tile's equivalence check, which commits
-``eaf269d`` and ``8163d85`` fixed.
+ended open, because the outline misses the die-area goal (section 12).
+
+Release 2.1 keeps the function, outline, pins, supply straps and port
+budgets of release 2.0, and the tile's final DEF is identical to that of
+release 2.0. For the chip,
+three things differ from release 2.0:
+
+- The top carries 59 antenna diodes, all placed by the router's own antenna
+  repair, against 558 in release 2.0, whose ECO stage added 499 beside the
+  tile inputs. The router and its antenna check read the gate areas of the
+  tile abstract (section 2.3).
+- The macro's LEF differs from that of release 2.0 only in the antenna
+  statements of 28 input pins (25 of ``s_cam_*``, ``s_ref_tdata[8]``,
+  ``s_ref_tlast`` and ``scan_in[4]``), whose wires inside the macro the ECO
+  stage routed again. Their gate areas are unchanged, and their metal
+  areas and ratios changed.
+- The hand-off check now reads the antenna data of both abstracts back and
+  fails on an abstract without it.
+- The density table of section 11 is measured on the GDS of release 2.1.
+
+The timing and power figures below moved by a few picoseconds and
+hundredths of a milliwatt against release 2.0, as the ECO's wires changed
+with the diodes.
 
 Release 2.0 recovers area. Its function equals that of release 1.1 bit for
 bit, including the 1.1 rule that flags a difference at its threshold as a
@@ -133,7 +152,20 @@ outputs  117    diffusion       0.6772 to 0.7086
 
 The tile abstract carries the same data on its 1,359 signal pins. Its
 inputs ``w_fit_i[78:76]``, ``w_res_i[25:0]`` and ``w_res_i[107:104]`` reach
-no gate inside the tile and carry no gate area.
+no gate inside the tile and carry no gate area. The abstract stage queries
+each pin's gate or diffusion area in the routed tile and compares it with
+the abstract, and in the hand-off build all 1,326 areas agreed as written.
+The tile abstract of release 2.0 carried the same data, and its file is
+identical to that of release 2.1.
+
+The top's router reads these areas in its antenna check and repair. In the
+hand-off build, the repair inside detailed routing found 187 nets over the
+antenna ratio and cured them with 189 jumpers, then found 128 and cured them
+with 100 jumpers and 59 diodes. In the routed top's ECO stage it found 4
+and cured them. The router's check found no violation after either stage. The macro therefore holds 59 diodes (``sg13g2_antennanp``). Release
+2.0 held 558, because its ECO stage also put a diode beside each of the
+499 tile inputs that a top-level cell drives. The top's sign-off antenna
+check passes on release 2.1.
 
 3. Layers and power
 ===================
@@ -178,9 +210,9 @@ TopMetal2, at their ends or along them.
 
 The static IR drop inside the macro is held within 3% of the supply per
 rail. Because the drops of the two levels add, 1% belongs to the tiles and
-2% to the top's grid. The sign-off runs of the hand-off build (run 017)
-measured 0.31% in the tile (3.77 mV, on ``VSS``) and 0.26% at the top
-(3.08 mV, on ``VDD``), each level fed over its own supply pins. The chip's
+2% to the top's grid. The sign-off runs of the hand-off build (run 018)
+measured 0.31% in the tile (3.77 mV, on ``VSS``) and 0.28% at the top
+(3.37 mV, on ``VDD``), each level fed over its own supply pins. The chip's
 own drop up to the TopMetal2 straps comes on top of these figures.
 
 4. Clock
@@ -194,7 +226,7 @@ in scan shift, with a setup uncertainty of 0.19 ns and a hold uncertainty of
 0.05 ns in both modes. The macro's own tree drives its registers, the SRAM
 clock pins and the clock pins of the four tiles. The insertion delay from
 the ``clk_px`` pin is given below for the hand-off build, as its hand-off
-check read it back (run 017). The earliest and latest arrivals are the
+check read it back (run 018). The earliest and latest arrivals are the
 rising-edge clock tree paths of the macro's Liberty views at a 0.1 ns
 transition on the pin, and the mean is the mean arrival at the macro's
 registers in the session that wrote each view.
@@ -202,8 +234,8 @@ registers in the session that wrote each view.
 =======  ==================  =================  ===============
 corner   earliest (ns)       latest (ns)        mean (ns)
 =======  ==================  =================  ===============
-slow     1.548               2.519              2.234
-typical  1.054               1.686              1.485
+slow     1.548               2.518              2.233
+typical  1.055               1.685              1.484
 fast     0.742               1.196              1.041
 =======  ==================  =================  ===============
 
@@ -230,7 +262,7 @@ from the ``clk_px`` pin. The hand-off SDC files give them as plain numbers
 against ``clk_px``, which is how they read with an ideal clock. For the
 budgets to hold as given, the chip's tree must bring ``clk_px`` to the macro
 pin earlier than to the neighbouring registers by the mean arrival of
-section 4.1 (2.234 ns at the slow corner in the hand-off build). With the
+section 4.1 (2.233 ns at the slow corner in the hand-off build). With the
 chip's clock propagated, the Liberty arcs already run from the pin and
 include the insertion delay.
 
@@ -300,7 +332,7 @@ result of the camera frame that follows is flagged late (section 7).
 Every accepted camera beat gives one result beat 10 cycles later, the same
 on every lane, from the camera beat at the west port to its result at the
 east port. This is the testbench's workload figure ``latency_cycles`` in the
-top's sign-off run 017, and it is fixed by the pipeline of the
+top's sign-off run 018, and it is fixed by the pipeline of the
 specification, section 6.3. ``m_res_tuser[0]`` marks the first result of a
 frame and ``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
 
@@ -315,7 +347,7 @@ no defect information. The next frame starts clean.
 ========
 
 Power at the typical corner on the testbench's workload is 255.4 mW for the
-whole macro (top's sign-off report of run 017). The top's sign-off sums the
+whole macro (top's sign-off report of run 018). The top's sign-off sums the
 top's own cells and the 18 SRAMs from the top's workload simulation, and
 counts each of the four tiles with the 25.88 mW that the tile's own sign-off
 run of the same build measured on its testbench's workload. The report
@@ -389,7 +421,7 @@ is present and every SDC file stands alone, the LEF size against the GDS,
 the pin names and directions of the LEF, every Liberty view and the final
 netlist, the supply pins and their layer, the clock insertion at each
 corner, and a one-instance wrapper timed on every Liberty view. On the
-hand-off build all 17 items passed (run 017). The views are listed below.
+hand-off build all 18 items passed (run 018). The views are listed below.
 
 ========================  ============================================================
 file                      content
@@ -444,33 +476,33 @@ ordinary standard cells, and their drawn Activ, GatPoly and Metal1 count
 toward density like those of any other cell.
 
 No sign-off run checks density. The kit's density rule deck (KLayout,
-density rules only) was run on the GDS of the release 1.0 hand-off build
-(run 015) as if the macro were a whole chip. The GDS of the hand-off build
-was not measured. On the GDS of the earlier release 2.0 build (commit
-``13dc8ef``) the deck had not finished after 15 minutes (4 threads, stopped
-in the Metal2 window rule). The table below therefore holds the release 1.0
-results, where a window is 800 by 800 um and the windows step by 400 um, 33
-of them over the 1.0 outline.
+density rules only, 4 threads) was run to its end on the GDS of the
+hand-off build as if the macro were a whole chip, in 1,336 s (run 018). A
+window is 800 by 800 um, and the windows step by 400 um, 30 of them over
+the outline. The results are listed below. The lowest window is the lowest
+that the deck reports, and the deck reports only windows under the rule.
 
 =========  ================  ============  =============================  =============
 layer      over the outline  global rule   windows under the window rule  lowest window
 =========  ================  ============  =============================  =============
-Activ      within the rule   35% to 55%    none (25% to 65%)              33.3%
-GatPoly    within the rule   at least 15%  (no window rule)               19.8%
-Metal1     30.0%             35% to 60%    none (25% to 75%)              25.1%
-Metal2     15.9%             35% to 60%    32                             10.3%
-Metal3     21.8%             35% to 60%    26                             15.5%
-Metal4     18.3%             35% to 60%    26                             12.2%
-Metal5     7.0%              35% to 60%    33                             2.9%
-TopMetal1  6.7%              25% to 70%    (no window rule)               5.5%
-TopMetal2  5.9%              25% to 70%    (no window rule)               5.7%
+Activ      35.13%            35% to 55%    none (25% to 65%)              -
+GatPoly    20.65%            at least 15%  (no window rule)               -
+Metal1     30.66%            35% to 60%    1 (25% to 75%)                 24.8%
+Metal2     16.79%            35% to 60%    29                             11.7%
+Metal3     22.38%            35% to 60%    23                             15.3%
+Metal4     19.45%            35% to 60%    25                             12.2%
+Metal5     7.38%             35% to 60%    30                             2.9%
+TopMetal1  6.81%             25% to 70%    (no window rule)               -
+TopMetal2  5.89%             25% to 70%    (no window rule)               -
 =========  ================  ============  =============================  =============
 
-In release 1.0 every metal is below its global minimum, and Metal2 to
-Metal5 are below the window minimum of 25% in most windows. TopMetal2 holds
-nothing but the supply straps, 2.20 um wide at a pitch of 37.80 um. The
-lowest windows were read with KLayout from the same GDS, and they agree with
-the deck where the deck reports a window.
+Every metal is below its global minimum, and Metal2 to Metal5 are below the
+window minimum of 25% in most windows. Activ and GatPoly meet their rules,
+Activ by 0.13 points. TopMetal2 holds nothing but the supply straps, 2.20 um
+wide at a pitch of 37.80 um. The same deck on the GDS of release 2.0,
+rebuilt from its release commit, gave the same figures within 0.03 points
+and one more Metal4 window under the rule (run 018). Release 1.0 had
+similar figures (run 015).
 
 11.2 Fill and checks at the chip
 --------------------------------
@@ -495,15 +527,15 @@ TM2.c, TM2.d         TopMetal2             25% to 70% over the chip
 The macro's abstract blocks Metal1 to TopMetal1 over the whole outline
 (section 3.1), so a fill step that reads the abstract puts no fill on these
 layers over the macro. An 800 um window fits wholly inside the outline at
-many places, and there the macro's own density of release 1.0 fails the
-window rules of Metal2 to Metal5 (section 11.1). The chip must therefore add
+many places, and there the macro's own density fails the window rules of
+Metal2 to Metal5, and in one window that of Metal1 (section 11.1). The chip must therefore add
 Metal2 to Metal5 fill inside the outline on the merged GDS, with the macro's
 shapes present and at the filler spacings of the kit's rules, and bring
 every layer of the table to its global bound over the chip as a whole.
 TopMetal2 fill may also be placed between the supply straps, where the
 abstract leaves the layer free. The density deck must then be run on the
-chip's merged GDS with the macro in it. In release 1.0, Activ, GatPoly and
-Metal1 already met their window rules inside the macro.
+chip's merged GDS with the macro in it. Activ already meets its window
+rule inside the macro.
 
 Note that the timing views and the sign-off of the macro were made without
 fill. Fill inside the outline adds coupling capacitance to the macro's
@@ -516,7 +548,7 @@ macro's signal wires that its extraction shows to be negligible.
 
 The items below are open. Each names the build or run that shows it.
 
-The top's sign-off of the hand-off build (run 017) ended in SIGNOFF OPEN,
+The top's sign-off of the hand-off build (run 018) ended in SIGNOFF OPEN,
 so the macro is not signed off. All 29 of its checks that apply passed,
 and the goals check stayed open on the die area alone, as described below.
 The tile's sign-off passed.
@@ -547,7 +579,7 @@ of 25,000, the 18 SRAMs and the four tile instances not counted. The
 renderer takes 21,265 of them, mostly for its 2,048 written-word flags and
 four subrow engines that each take two records a cycle and hold a write
 queue of 9 entries (unit area report of the top's synthesis in the hand-off
-build). The final netlist of the hand-off build holds 48,167 cells in the
+build). The final netlist of the hand-off build holds 47,662 cells in the
 top, the SRAMs and tile instances counted and fill cells not (manifest of
 the hand-off views), because the layout adds tie cells, the clock tree and
 the buffers of timing and slew repair.
@@ -558,25 +590,25 @@ stage. The blur of release 2.0 forms its products in another way, and its
 stage delay was not measured again. The tile meets the clock at every
 corner in its sign-off of the hand-off build.
 
-The port-register skew of the hand-off build is 0.493 ns at the slow corner
+The port-register skew of the hand-off build is 0.491 ns at the slow corner
 and 0.237 ns at the fast corner, against the limit of 0.7 ns (port-skew
-check of run 017). Release 1.1 had 0.369 ns and 0.193 ns (run 016). At the
+check of run 018). Release 1.1 had 0.369 ns and 0.193 ns (run 016). At the
 slow corner the latest port register is a camera input register
-(``u_cam_in.input_data[67]``, 2.679 ns), clocked 0.493 ns after the
-earliest, a tile port register (``u_tile2/u_ports.ref_data[61]``, 2.186 ns).
-The margin to the limit is 0.207 ns.
+(``u_cam_in.input_data[67]``, 2.678 ns), clocked 0.491 ns after the
+earliest, a tile port register (``u_tile2/u_ports.ref_data[61]``, 2.187 ns).
+The margin to the limit is 0.209 ns.
 
 Mutants survive in the sign-off runs of the hand-off build, as listed below
 from the mutants notes of each report. The top catches all 30 of its mutants
 and 17 of its 20 control mutants (85%, at least 70% required), and the tile
-29 of 30 (96.7%) and 18 of 20 (90%). The project settles five of the seven
-survivors by its own checks, and two remain open.
+29 of 30 (96.7%) and 18 of 20 (90%). The project answers six of the seven
+survivors by its own checks, and one remains open.
 
 =====  ======  =======  ==========================================  ===================================
-level  mutant  kind     change                                      settled by
+level  mutant  kind     change                                      answered by
 =====  ======  =======  ==========================================  ===================================
-top    95      control  the solver's gain-stage busy flag           open: no test, no proof
-                        ``u_fit_solve.gain_busy`` is never reset
+top    95      control  the solver's gain-stage busy flag           reset rule of the gain table,
+                        ``u_fit_solve.gain_busy`` is never reset    ``check-mutant-runs``
 top    102     control  the gain table's collision hold             open: no test, no proof
                         ``write_collides`` never asserted (read
                         enable held at 0 in its term)
@@ -590,17 +622,20 @@ tile   104     control  ``beat_valid`` held at 1 in the logic of    proof, ``che
 
 The bench catches mutant 100 of release 2.0, the store condition of
 ``u_window.line_write`` held at 1, since the case ``line_stall`` joined the
-run ``gaps``. The proofs start with every register at zero and ``scan_en`` held
-at 0, as the sign-off command's mutant check does, and the tile's proofs
-take the camera input, the reset synchronizer and all four tiles, each
-changed. Mutant 95 hands off one stale update after a reset in
-mid-computation, which the gain table's initial flags hide from every read,
-and mutant 102 is equal to the design only while no update meets a read of
-its own region (review case A8). Both conclusions rest on reasoning, not on
-a proof.
+run ``gaps``. The proofs start with every register at zero and ``scan_en``
+held at 0, as the sign-off command's mutant check does, and the tile's
+proofs take the camera input, the reset synchronizer and all four tiles,
+each changed. Mutant 95 hands off one stale update after a reset in
+mid-computation and writes the gain table's memory before the first window
+reads it. The port outputs of the bench runs do not change, because the
+first window sets the initial flags again, but a check of the table's
+memory in the project's simulations catches the write. Mutant 102 is equal
+to the design only while no update meets a read of its own region (review
+case A8), which rests on reasoning. A miter of the whole top had no verdict
+after 300 s.
 
-The macro carries no fill. The metal densities of release 1.0 are below the
-kit's bounds, and those of release 2.0 were not measured (section 11). The
+The macro carries no fill, and its metal densities are below the kit's
+bounds (section 11). The
 top's DRC in the hand-off build ran without the kit's extra rules. The SRAM
 timing views of the kit's fast corner are at -55 C against -40 C for the
 cells, and sign-off uses them as given.

@@ -250,3 +250,71 @@ commit ``13dc8ef``, failed at the top on one antenna into the first tile's
 camera pin and one capacitance of an input port's buffer, and the tile's
 equivalence check found no proof, because the FIFO's read was undefined
 past its last entry. Commits ``eaf269d`` and ``8163d85`` mended them.
+
+9. Release 2.1
+==============
+
+Release 2.1 keeps the function, outline and targets of release 2.0. The
+RTL, constraints and floorplans are those of release 2.0, and so are the
+tile's layout and the top's routed layout before its ECO stage. The changes
+are listed below.
+
+=====================  =========================================================
+part                   change
+=====================  =========================================================
+testbench              case ``line_stall`` after ``gaps`` in one run (the
+                       window stalled in each line buffer's storing pass);
+                       ``+then=`` chains cases in one run
+flow                   the router's antenna check after detailed routing in
+                       the route and ECO stages, with up to three repair
+                       rounds; no diodes from the ECO stage beside the tile
+                       inputs (59 diodes in the macro instead of 558); the
+                       routed top's setup repair only where the worst slack
+                       is under its margin; the abstract stage checks the
+                       pins' antenna areas against a query of the routed tile
+checks                 bench runs on mutated copies of the RTL
+                       (``check-mutant-runs``); the gain table's reset rule,
+                       bound to its memory in the project's simulations;
+                       equivalence proofs of
+                       surviving mutants (``check-mutant-proofs``,
+                       ``check-tile-mutants``); the hand-off check reads the
+                       abstracts' antenna data back; the co-simulations run in
+                       the project's simulator
+documents              density table of the 2.1 layout (integration notes,
+                       section 11), antenna data and diodes (section 2.3),
+                       mutant table (section 12), review case A8
+=====================  =========================================================
+
+For the chip, the macro's GDS, its final netlist and its timing views change
+with the 499 diodes that are gone, and the timing moves by a few
+picoseconds. The macro's LEF differs only in the antenna metal areas and
+ratios of 28 input pins. The pins, the supply straps, the port budgets and
+the tile abstract are those of release 2.0. The tile abstract of
+release 2.0 already carried its antenna data, so the diodes beside the tile
+inputs were not needed.
+
+The release was judged by ``make signoff`` from a clean checkout of commit
+``cac3ebd`` (run 018):
+
+=====================  ==========================================================
+item                   verdict
+=====================  ==========================================================
+tile                   SIGNOFF PASS (27 checks passed), setup +0.231 ns, hold
+                       +0.076 ns
+top                    SIGNOFF OPEN, the outline goal open (29 checks passed),
+                       setup +0.426 ns, hold +0.017 ns
+own checks             16 of 16 passed, the bench runs on mutated RTL
+                       and the mutant proofs of both levels among them
+release bars           ``signoff run --release`` on the release build: tile
+                       SIGNOFF PASS (28 checks passed); top SIGNOFF FAIL with
+                       30 checks passed and the outline goal failed, as the
+                       release bars admit no open row
+=====================  ==========================================================
+
+Of the seven survivors of the sign-off command's mutant draw of release
+2.0, the sign-off bench now catches one (100), the project's checks catch
+one (95) and prove four equal to the design (108 at the top, and 25, 99 and
+104 at the tile). Mutant 102, the gain table's collision hold, and the held
+update that it guards (review case A8) stay open: no bench run within the
+specification's timing reaches the hold, and no proof was found. The
+outline goal stays open as in release 2.0.

@@ -102,35 +102,35 @@ K2     e5dde19    tile   ECO route       -       -        -       -             
 J0     a0211c4    top    global route    +0.220  0        +0.042  1 / 1, 0 / 0   -     (6.066 mm2)   release 1.1 netlist and floorplan,
                                                                                                      4 threads
 J1     a0211c4    top    global route    -0.065  -0.065   +0.062  96 / 198,      -     (5.712 mm2)   flags beside the coverage reader
-                                                                 120 / 225
+                                                                  120 / 225
 J2     a0211c4    top    global route    -0.065  -0.258   +0.055  32 / 35,       -     (5.768 mm2)   renderer's zone at 55%
-                                                                 37 / 46
+                                                                  37 / 46
 J3     a0211c4    top    global route    +0.345  0        -0.047  6 / 7, 7 / 8   -     (5.798 mm2)   window strip 110 um: kept
 J4     d853f55    top    route           +0.074  0        +0.029  221 / 262,     0     -             8 threads, 1.1 RTL: flags packed
-                                                                 214 / 246
+                                                                  214 / 246
 J5     6971110    top    route           +0.376  0        +0.066  16 / 16,       0     -             flag cells padded: kept
-                                                                 21 / 22
+                                                                  21 / 22
 J6     8c8d2d9    top    route           +0.022  0        +0.029  14 / 15,       0     -             window, solver and fit-sum recovery
-                                                                 13 / 13
+                                                                  13 / 13
 J7     8c8d2d9    top    global route    -0.056  -0.056   +0.042  47 / 50,       -     (5.798 mm2)   gain table's channel 25 rows
-                                                                 46 / 47
+                                                                  46 / 47
 J8     b1131e2    top    global route    +0.346  0        +0.061  5 / 6, 5 / 5   -     (5.769 mm2)   renderer recovery: kept
 J9     b1131e2    top    global route    +0.089  0        +0.066  5 / 6, 5 / 5   -     (5.740 mm2)   window strip 88 um: rejected
 J10    cd8888a    top    route           -0.051  -0.194   +0.061  4 / 4, 2 / 2   0     -             blur and FIFO recovery
 J11    712a3f5    top    route           +0.235  0        +0.032  0 / 0, 3 / 3   0     -             Metal2 adjustment 0.60
 J12    712a3f5    top    route           +0.399  0        +0.058  9 / 12,        0     -             zone at 53%, flags padded 2 sites:
-                                                                 13 / 14                             rejected
+                                                                  13 / 14                             rejected
 J13    712a3f5    top    route           +0.366  0        +0.059  11 / 11,       0     -             flags padded 2 sites: rejected
-                                                                 9 / 10
+                                                                  9 / 10
 J14    712a3f5    top    route           +0.057  0        +0.059  7 / 10,        0     -             pair channels 20 rows: rejected
-                                                                 10 / 12
+                                                                  10 / 12
 J15    712a3f5    top    route           +0.568  0        +0.043  1 / 1, 3 / 3   0     -             coverage gap lower: not kept
 J16    712a3f5    top    route           +0.215  0        +0.035  0 / 0, 1 / 1   0     -             Metal2 0.55, Metal4 0.10
 J17    712a3f5    top    route           +0.482  0        +0.066  1 / 1, 1 / 1   0     -             J16 with J15's gap: not kept
 J18    712a3f5    top    route           +0.292  0        +0.032  3 / 3, 4 / 4   0     -             coverage column on a gcell edge:
                                                                                                      rejected
 J19    712a3f5    top    route           +0.165  0        +0.044  8 / 9,         0     -             J18, zone at 60%: rejected
-                                                                 11 / 11
+                                                                  11 / 11
 J20    a366dc4    top    route           +0.159  0        +0.034  0 / 0, 1 / 1   0     -             relief step, 0 / 0 after one
                                                                                                      round: kept
 017    13dc8ef    tile   sign-off        +0.213  0        +0.063  0 / 0, 0 / 0   0     366,746       first release run, tile SIGNOFF PASS
@@ -138,6 +138,9 @@ J20    a366dc4    top    route           +0.159  0        +0.034  0 / 0, 1 / 1  
 017    8163d85    tile   sign-off        +0.231  0        +0.076  0 / 0, 0 / 0   0     369,978       release 2.0, tile SIGNOFF PASS
 017    8163d85    top    sign-off        +0.426  0        +0.017  0 / 0, 0 / 0   0     938,076       release 2.0, top SIGNOFF OPEN (outline
                                                                                                      goal), 5.509 mm2
+018    cac3ebd    tile   sign-off        +0.231  0        +0.076  0 / 0, 0 / 0   0     369,978       release 2.1, tile SIGNOFF PASS
+018    cac3ebd    top    sign-off        +0.426  0        +0.017  0 / 0, 0 / 0   0     935,316       release 2.1, 59 diodes instead of 558,
+                                                                                                     top SIGNOFF OPEN (outline goal)
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -169,6 +172,9 @@ The records of the runs are listed below.
   its attempts and the clean sign-off run of both releases.
 - ``017-release-2.0.rst``: release 2.0, the area recovery at both levels,
   the floorplan and global-route runs, and the clean sign-off run.
+- ``018-release-2.1.rst``: release 2.1, the answers to the surviving
+  mutants, the router's diodes in place of the ECO's, the density of the
+  layout and the clean sign-off run.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
