@@ -229,6 +229,10 @@ A8     none      An update meets a read of its own region and   None needed. The
                                                                                                                 region, so a legal stream cannot reach the hold.
                                                                                                                 No proof of that bound exists: a miter of the
                                                                                                                 whole top had no verdict after 300 s (run 018).
+                                                                                                                A ``s_cam_tlast`` inside a row restarts the fit
+                                                                                                                sums' region count and does make updates meet
+                                                                                                                reads, against the specification, section 4.1
+                                                                                                                (run 018).
 A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 60,764 to 61,157 updates a   passes
                  The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
                  register, and the bus shows it with the        so no handoff falls in an update.               bench runs.

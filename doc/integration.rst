@@ -318,7 +318,11 @@ The sender of the reference stream must keep the following rules.
 * Spans of a row slot are sorted by ``start``, at most 512 records a row.
 
 The camera sends each frame as ``256 * H`` beats with ``s_cam_tuser`` on the
-first. That beat is accepted only once the reference side has rendered rows 0
+first, and raises ``s_cam_tlast`` on beat 255 of each row and on no other
+beat. The specification, section 4.1, lets ``s_cam_tlast`` only be copied
+to the result, but the fit sums of release 2.1 restart their region count
+at every beat that carries it, so a ``s_cam_tlast`` inside a row corrupts
+the fit of the rest of the frame (section 12). That beat is accepted only once the reference side has rendered rows 0
 to 2 of the matching frame and read rows 0 and 1 in two passes of 256
 cycles. For the first frame after reset, or a frame that does not follow its
 predecessor back to back, it must therefore come at least about 540 cycles
@@ -639,6 +643,19 @@ bounds (section 11). The
 top's DRC in the hand-off build ran without the kit's extra rules. The SRAM
 timing views of the kit's fast corner are at -55 C against -40 C for the
 cells, and sign-off uses them as given.
+
+The fit sums derive each beat's region from ``s_cam_tlast``, counting from
+0 after every beat that carries it. The specification, section 4.1, says
+that inside a camera frame the flag is only copied to the result and
+changes no beat count, and the reference model follows it. A probe of the
+bench run ``workload`` with one more ``s_cam_tlast`` on beat 200 of camera
+row 20 made the RTL break its assertion ``update_in_time`` three times and
+give wrong differences and defect flags from the next row on, for example
+at row 21, beat 204, pixel 1632, a difference of 75 and a bright flag where
+the model expects 8 and none (92,693 errors over the rest of the run,
+including the copied flag). A camera that raises ``s_cam_tlast`` only on
+beat 255 of each row never meets this. The probe's bench copy is not part
+of the project, and no test in the project covers this case.
 
 A reference row whose records break the deadlines of the specification,
 section 4.2, can render late, and its frame is then flagged from two rows

@@ -318,3 +318,10 @@ one (95) and prove four equal to the design (108 at the top, and 25, 99 and
 update that it guards (review case A8) stay open: no bench run within the
 specification's timing reaches the hold, and no proof was found. The
 outline goal stays open as in release 2.0.
+
+The fit sums restart their region count at every camera beat with
+``s_cam_tlast``, where the specification, section 4.1, only copies the flag
+to the result. A ``s_cam_tlast`` inside a row therefore corrupts the fits
+and the results of the rest of the frame. This was found during release
+2.1 and is not fixed in it: the camera must raise ``s_cam_tlast`` only on
+beat 255 of each row (integration notes, section 6).

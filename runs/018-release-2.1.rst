@@ -26,7 +26,7 @@ top    95      solver's gain-stage busy flag never reset       gain table's rese
                                                                ``reset`` (``check-mutant-runs``)
 top    100     window's line-buffer write enable stuck at 1    case ``line_stall`` after ``gaps``
                                                                (sign-off bench, ``check-mutant-runs``)
-top    102     gain table's collision hold never asserted      open, no verdict
+top    102     gain table's collision hold never asserted      open, not equivalent, not caught
 top    108     window sequencer's ``pass_first`` never reset   proof (``check-mutant-proofs``)
 tile   25      camera's last flag inverted in the tile ports   proof (``check-tile-mutants``)
 tile   99      ``rows_valid`` never reset                      proof (``check-tile-mutants``)
@@ -74,11 +74,18 @@ proof has a fault case that must fail: a real difference, an edit that
 matches nothing and a proof given no time.
 
 Mutant 102 removes the hold that the gain table takes when an update meets
-a read of its own region. No bench run reaches that meeting (next section),
-so only a proof can answer it. Every scope smaller than the whole top frees
-an input on the update or the read path that can make the two meet, and the
-miter of the whole top (35,905 registers) had no verdict after 300 s. It
-stays open in ``tb/pending``.
+a read of its own region. No bench run reaches that meeting (next section).
+Every scope smaller than the whole top frees an input on the update or the
+read path that can make the two meet, and the miter of the whole top
+(35,905 registers) had no verdict after 300 s. A chain of smaller proofs
+failed at its link from the camera's beat count to the fit sums' region,
+which follows ``s_cam_tlast`` instead (section on the camera's last flag
+below). With one more ``s_cam_tlast`` on beat 200 of camera row 20 in a copy
+of the run ``workload``, updates meet reads three times, and the mutant
+writes the gain table's memory one cycle early at 6 of 33,948 cycles. The
+outputs at the ports stayed the same as the RTL's in that copy. The mutant
+is therefore not equivalent, and it is not caught. It stays open in
+``tb/pending``.
 
 Held gain-table update
 ======================
@@ -94,6 +101,34 @@ is not proved. A miter of the whole top for mutant 102, which removes the
 hold, had no verdict after 300 s. Case A8 stays open, and only the window's
 co-simulation, whose random stimulus lies outside the specification's
 timing, exercises the held update.
+
+Camera's last flag
+==================
+
+The chain of proofs for mutant 102 showed that the fit sums take each
+beat's region from ``s_cam_tlast``: ``rrc_fit_sums`` sets its count to 0
+after every beat that carries the flag. The specification, section 4.1,
+says that inside a camera frame the flag is only copied to the result and
+changes no beat count, and the reference model follows it. A copy of the
+bench with one more ``s_cam_tlast`` on beat 200 of camera row 20 in the run
+``workload`` failed:
+
+::
+
+    ERROR cycle 6438: row 20 (frame row 12) beat 200 m_res_tlast 1 expected 0
+    ERROR: .../rtl/rrc_gain_table.sv:175: [ProcAssertFail] immediate assertion failed
+    ERROR cycle 6698: row 21 (frame row 13) beat 204 pixel 1632 expected diff 8 bright 0 dark 0, got diff 75 bright 1 dark 0
+    BENCH FAIL 92693 errors
+
+The first error is the expected difference of the copied flag, which the
+bench's expected results leave out. The others are real: the regions of
+the rest of row 20 are summed as regions 0 to 54, the fits of the following
+rows carry them, and line 175 is the assertion ``update_in_time``. The same
+copy passes without the extra flag. Release 2.1 changes no function, so the
+RTL keeps this defect, the integration notes require ``s_cam_tlast`` only
+on beat 255 of each row, and the item is open in ``tb/pending``. The copy of
+the bench lived in a build folder and is not part of the project, and no
+test in the project covers the case.
 
 Antenna data and diodes
 =======================
@@ -300,6 +335,8 @@ Not run
 
 - Mutant 102 and review case A8 stay open, and no bench run holds an
   update of the gain table (sections above).
+- The fit sums' use of ``s_cam_tlast`` does not meet the specification,
+  section 4.1, and no test covers it.
 - The proofs of the mutants start from zeros, as the sign-off command's
   mutant check does, and not from every power-up state.
 - The tile abstract's antenna data was already in release 2.0, so the
