@@ -328,7 +328,9 @@ The top fails on the outline goal alone, because the release bars admit no
 open row. The sign-off command's own equivalence check rests on 20,000
 random cycles for 52 of the top's 33,272 compare points (the solver's
 products), and the project's check proves both routed levels equal to the
-RTL in full.
+RTL in full. A clean clone of commit ``25f0370`` (Release 2.1) with an
+empty ``HOME`` passed ``.ci/run`` in 1,354 s with ``ci: 30 passed, 0
+failed``.
 
 Not run
 =======
