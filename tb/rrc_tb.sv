@@ -25,8 +25,8 @@ module rrc_tb;
   // accepted 80, frame start 81, anchored 82, frame row 95:84, beats 104:96
   logic [127:0] row_mem   [ROW_DEPTH];
 
-  // Camera beat: eight 10-bit pixels
-  logic [79:0]  cam_mem   [CAM_DEPTH];
+  // Camera beat: eight 10-bit pixels, s_cam_tlast 80 in a case with its own flags
+  logic [80:0]  cam_mem   [CAM_DEPTH];
 
   // Result: data 103:0, last 104, user 106:105, data checked 107
   logic [111:0] res_mem   [RES_DEPTH];
@@ -34,7 +34,8 @@ module rrc_tb;
   // Reset: camera row 15:0, beat 31:16, length 47:32, resume beat 63:48, resume 64, delay 79:72
   logic [79:0]  reset_mem [RESET_DEPTH];
 
-  // Counts: reference beats, camera rows, results, resets, watchdog cycles
+  // Counts: reference beats, camera rows, results, resets, watchdog cycles,
+  // then 1 when the camera beats carry their own s_cam_tlast
   logic [31:0]  meta_mem  [8];
 
   int ref_count;
@@ -42,6 +43,7 @@ module rrc_tb;
   int res_count;
   int reset_count;
   int watchdog;
+  logic own_lasts;
 
   // ---------------------------------------------------------------------------
   // Clock and plusargs
@@ -51,6 +53,7 @@ module rrc_tb;
   int    expected_latency;
   int    max_errors;
   logic  verbose;
+  logic  run_to_end;
   logic  clk_px;
   string later_cases;
   logic  case_chained;
@@ -61,6 +64,7 @@ module rrc_tb;
     expected_latency = 10;
     max_errors = 20;
     verbose = $test$plusargs("verbose");
+    run_to_end = $test$plusargs("run_to_end");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("latency=%d", expected_latency));
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -299,7 +303,8 @@ module rrc_tb;
       if (sustained > sustained_max) sustained_max = sustained;
       row_first_cycle = cycle;
     end
-    in_row = !result_last_seen;
+    // A case with its own s_cam_tlast ends its rows by the beat count
+    in_row = own_lasts ? (beat != row_beats(row) - 1) : !result_last_seen;
     last_result_cycle = cycle;
   endtask
 
@@ -325,6 +330,7 @@ module rrc_tb;
     res_count = int'(meta_mem[2]);
     reset_count = int'(meta_mem[3]);
     watchdog = int'(meta_mem[4]);
+    own_lasts = meta_mem[5][0];
     for (int row = 0; row < row_count && row < ROW_DEPTH; row++) begin
       if (row_beats(row) < 1 || row_beats(row) > ROW_BEATS) begin
         $display("BENCH FAIL case %s camera row %0d has %0d beats", test_name, row, row_beats(row));
@@ -554,8 +560,8 @@ module rrc_tb;
     end
     if (cam_valid) begin
       s_cam_tvalid <= 1'b1;
-      s_cam_tdata <= cam_mem[cam_row * ROW_BEATS + cam_beat];
-      s_cam_tlast <= (cam_beat == row_beats(cam_row) - 1);
+      s_cam_tdata <= cam_mem[cam_row * ROW_BEATS + cam_beat][79:0];
+      s_cam_tlast <= own_lasts ? cam_mem[cam_row * ROW_BEATS + cam_beat][80] : (cam_beat == row_beats(cam_row) - 1);
       s_cam_tuser <= (cam_beat == 0) && row_tuser(cam_row);
     end else begin
       s_cam_tvalid <= 1'b0;
@@ -611,8 +617,9 @@ module rrc_tb;
       end
     end
 
-    // Error limit
-    if (errors >= max_errors) begin
+    // Error limit. With +run_to_end the run counts every error and prints
+    // only the first of them.
+    if (errors >= max_errors && !run_to_end) begin
       $display("BENCH FAIL %0d errors", errors);
       $finish;
     end

@@ -260,7 +260,7 @@ class Case:
         for row in range(frame.rows):
             entry = {"gap": gap if row == 0 else 0, "anchor": None, "delay": 0,
                      "tuser": frame.tuser and row == 0, "accepted": frame.accepted,
-                     "frame": frame, "row": row, "base": 0, "beats": frame.beats}
+                     "frame": frame, "row": row, "base": 0, "beats": frame.beats, "lasts": None}
             if row == 0 and anchor is not None:
                 entry["anchor"] = anchor
                 entry["delay"] = delay
@@ -271,6 +271,22 @@ class Case:
 
     def set_row_gap(self, row_index, gap):
         self.camera_rows[row_index]["gap"] = gap
+
+    def set_row_lasts(self, row_index, beats):
+        """Beats of a camera row that carry s_cam_tlast, in place of its last beat."""
+        assert all(0 <= beat < self.camera_rows[row_index]["beats"] for beat in beats)
+        self.camera_rows[row_index]["lasts"] = sorted(beats)
+
+    def own_lasts(self):
+        return any(entry["lasts"] is not None for entry in self.camera_rows)
+
+    def beat_lasts(self):
+        """s_cam_tlast of every camera beat as the camera memory holds it."""
+        lasts = []
+        for entry in self.camera_rows:
+            beats = entry["lasts"] if entry["lasts"] is not None else [entry["beats"] - 1]
+            lasts.extend(beat in beats for beat in range(ROW_BEATS))
+        return lasts
 
     def add_reset(self, camera_frame, row, beat, length, resume_frame, jump=True, delay=0):
         """Assert reset delay cycles after the camera beat (row, beat) of a frame is sampled.
@@ -302,8 +318,10 @@ class Case:
             entry["base"] = len(self.expected)
             row = entry["row"]
             late = frame.all_late or (frame.late_row is not None and row >= frame.late_row - 2)
+            # m_res_tlast is a copy of s_cam_tlast
+            lasts = entry["lasts"] if entry["lasts"] is not None else [ROW_BEATS - 1]
             for beat in range(ROW_BEATS):
-                self.expected.append({"data": result.beats[row][beat], "last": beat == ROW_BEATS - 1,
+                self.expected.append({"data": result.beats[row][beat], "last": beat in lasts,
                                       "first": row == 0 and beat == 0, "late": late or frame.flagged,
                                       "check": not late})
         self.results = results
@@ -368,7 +386,12 @@ class Case:
             lines.append("%032x" % word)
         write_hex(directory, self.name + "_row.hex", lines)
 
-        write_hex(directory, self.name + "_cam.hex", ["%020x" % beat for beat in self.camera_beats])
+        # Bit 80 carries s_cam_tlast only in a case that sets its own flags
+        if self.own_lasts():
+            lines = ["%021x" % (beat | (int(last) << 80)) for beat, last in zip(self.camera_beats, self.beat_lasts())]
+        else:
+            lines = ["%020x" % beat for beat in self.camera_beats]
+        write_hex(directory, self.name + "_cam.hex", lines)
 
         lines = []
         for entry in self.expected:
@@ -388,6 +411,8 @@ class Case:
         watchdog = self.watchdog_cycles()
         meta = [len(self.reference_beats), len(self.camera_rows), len(self.expected),
                 len(resolved), watchdog]
+        if self.own_lasts():
+            meta.append(1)
         write_hex(directory, self.name + "_meta.hex", ["%08x" % value for value in meta])
         return watchdog
 
