@@ -1393,6 +1393,37 @@ def case_line_stall():
     return case
 
 
+def case_cam_tlast():
+    """Back-to-back full rows with s_cam_tlast away from beat 255.
+
+    Inside a camera frame the flag is only copied to the result, so the
+    expected pixels are those of plain rows. Each frame changes one row:
+    an extra flag on beat 200, an extra flag on beat 0, and no flag on
+    beat 255. A frame start restarts the fit sums' row count, so each
+    change shows in its own frame. The extra flag on beat 200 stands in
+    row 21, where the updates that follow it meet reads of their own
+    regions in the gain table. Each camera frame waits for its reference
+    frame, because a frame of full rows is not primed when the camera
+    frame before it ends.
+    """
+    case = Case("cam_tlast", 14)
+    layout = Layout(case.rng, WORKLOAD_RECORDS // 4)
+    config = realistic_config()
+
+    setup, setup_gray = setup_frame(case, layout, 8, config, full=True)
+    case.add_camera(CameraFrame(setup, setup_gray), anchor=(setup, 2))
+
+    first_row = 8
+    for height, row, lasts in ((28, 21, (200, 255)), (20, 12, (0, 255)), (16, 8, ())):
+        slots = layout_slots(layout, height, first_row)
+        first_row += height
+        reference = case.add_reference(ReferenceFrame(height, slots))
+        gray = gray_image(frame_blur(slots, config), case.rng)
+        camera = case.add_camera(CameraFrame(reference, gray), anchor=(reference, 2))
+        case.set_row_lasts(camera.first_row + row, lasts)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -1407,6 +1438,7 @@ CASES = {
     "render_late": case_render_late,
     "frame_seam": case_frame_seam,
     "line_stall": case_line_stall,
+    "cam_tlast": case_cam_tlast,
 }
 
 
