@@ -238,6 +238,7 @@ include $(ROOT)/checks/assertions.mk
 include $(ROOT)/checks/mutant_runs.mk
 include $(ROOT)/checks/tile_mutants.mk
 include $(ROOT)/checks/mutant_proofs.mk
+include $(ROOT)/checks/cam_tlast.mk
 
 SIGNOFF_JOBS ?= 6
 
