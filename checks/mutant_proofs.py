@@ -13,6 +13,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import mutant_table  # noqa: E402
+
 ASSERTION = re.compile(r"^\s*[a-z_]+\s*:\s*assert\s*\(.*\);\s*$")
 CELL_GATE = "sg13g2_slgcp_1"
 MACRO     = re.compile(r"^RM_IHPSG13_")
@@ -20,23 +23,11 @@ MACRO     = re.compile(r"^RM_IHPSG13_")
 
 def read_table(path):
     mutants = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            head = text.split(" | ", 2)
-            tail = head[-1].rsplit(" | ", 1) if len(head) == 3 else []
-            fields = [field.strip() for field in head[:2] + tail]
-            if len(fields) != 4 or not all(fields):
-                raise ValueError("%s:%d: expected name | file | edit | scope" % (path, number))
-            name, source, edit, scope = fields
-            options = dict(word.split("=", 1) for word in scope.split())
-            if "top" not in options:
-                raise ValueError("%s:%d: the scope names no top" % (path, number))
-            mutants.append({"name": name, "file": source, "edit": edit, "options": options})
-    if not mutants:
-        raise ValueError("%s: no mutants" % path)
+    for line, name, source, edit, scope in mutant_table.read_table(path, "scope"):
+        options = dict(word.split("=", 1) for word in scope.split())
+        if "top" not in options:
+            raise ValueError("%s: the scope names no top" % line)
+        mutants.append({"name": name, "file": source, "edit": edit, "options": options})
     return mutants
 
 

@@ -13,25 +13,13 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import mutant_table  # noqa: E402
+
 
 def read_table(path):
-    mutants = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            # The edit may hold the separator, so it takes what the other fields leave
-            head = text.split(" | ", 2)
-            tail = head[-1].rsplit(" | ", 1) if len(head) == 3 else []
-            fields = [field.strip() for field in head[:2] + tail]
-            if len(fields) != 4 or not all(fields):
-                raise ValueError("%s:%d: expected name | file | edit | runs" % (path, number))
-            name, source, edit, runs = fields
-            mutants.append({"name": name, "file": source, "edit": edit, "runs": runs.split()})
-    if not mutants:
-        raise ValueError("%s: no mutants" % path)
-    return mutants
+    return [{"name": name, "file": source, "edit": edit, "runs": runs.split()}
+            for _, name, source, edit, runs in mutant_table.read_table(path, "runs")]
 
 
 def write_files(directory, sources, extra):
