@@ -254,7 +254,7 @@ ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-t
     check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
     area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault \
     check-mutant-runs check-mutant-runs-fault check-tile-mutants check-tile-mutants-fault \
-    check-mutant-proofs check-mutant-proofs-fault
+    check-mutant-proofs check-mutant-proofs-fault check-cam-tlast check-cam-tlast-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
