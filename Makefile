@@ -239,6 +239,7 @@ include $(ROOT)/checks/mutant_runs.mk
 include $(ROOT)/checks/tile_mutants.mk
 include $(ROOT)/checks/mutant_proofs.mk
 include $(ROOT)/checks/cam_tlast.mk
+include $(ROOT)/checks/update_bound.mk
 
 SIGNOFF_JOBS ?= 6
 
@@ -254,7 +255,8 @@ ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-t
     check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
     area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault \
     check-mutant-runs check-mutant-runs-fault check-tile-mutants check-tile-mutants-fault \
-    check-mutant-proofs check-mutant-proofs-fault check-cam-tlast check-cam-tlast-fault
+    check-mutant-proofs check-mutant-proofs-fault check-cam-tlast check-cam-tlast-fault \
+    check-update-bound check-update-bound-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: ci ci-bench
