@@ -41,9 +41,6 @@ CONCURRENT = re.compile(r"\n[ \t]*[a-z_]+[ \t]*:[ \t]*assert property \((?:.|\n)
 
 PROBES = {
     "reset_n":        "reset_n",
-    "input_valid":    "u_cam_in.input_valid",
-    "input_user":     "u_cam_in.input_user",
-    "input_last":     "u_cam_in.input_last",
     "frame_active":   "u_cam_in.frame_active",
     "column":         "u_cam_in.column",
     "camera_accept":  "u_cam_in.camera_accept",

@@ -25,9 +25,6 @@ module rrc_update_bound (
   // Model
   // --------------------------------------------------------------------------
   logic        reset_n;
-  logic        input_valid;
-  logic        input_user;
-  logic        input_last;
   logic        frame_active;
   logic [7:0]  column;
   logic        camera_accept;
@@ -85,9 +82,6 @@ module rrc_update_bound (
     .u_render_frame_valid  (frame_valid),
     .u_render_frame_height (frame_height),
     .probe_reset_n         (reset_n),
-    .probe_input_valid     (input_valid),
-    .probe_input_user      (input_user),
-    .probe_input_last      (input_last),
     .probe_frame_active    (frame_active),
     .probe_column          (column),
     .probe_camera_accept   (camera_accept),
@@ -145,7 +139,7 @@ module rrc_update_bound (
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
-  // rst_n is low in the first cycle and high after it
+  // rst_n is low in the first cycle and free after it
   logic started = 1'b0;
 
   always @(posedge clk_px) begin
@@ -153,7 +147,9 @@ module rrc_update_bound (
   end
 
   always @(*) begin
-    assume (started == rst_n);
+    if (!started) begin
+      assume (!rst_n);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -161,31 +157,35 @@ module rrc_update_bound (
   // --------------------------------------------------------------------------
   // A row is 256 beats, s_cam_tuser marks beat 0 of a frame and comes only
   // after a whole row, and s_cam_tlast marks beat 255 of every row and no
-  // other beat. The rule is put on the camera input registers, which copy
-  // the ports one cycle later, and counts from their first beat with the
-  // frame flag. BAD_LAST lets s_cam_tlast also come on beat 200.
+  // other beat. Beats count from the first with s_cam_tuser, and resets of
+  // the macro do not stop the camera. BAD_LAST lets s_cam_tlast also come
+  // on beat 200.
   logic       in_step  = 1'b0;
   logic [7:0] position = 8'd0;
   logic [7:0] beat;
+  logic       in_step_before  = 1'b0;
+  logic [7:0] position_before = 8'd0;
 
-  assign beat = input_user ? 8'd0 : position;
+  assign beat = s_cam_tuser ? 8'd0 : position;
 
   always @(posedge clk_px) begin
-    if (input_valid && (in_step || input_user)) begin
+    in_step_before  <= in_step;
+    position_before <= position;
+    if (s_cam_tvalid && (in_step || s_cam_tuser)) begin
       in_step  <= 1'b1;
       position <= beat + 8'd1;
     end
   end
 
   always @(*) begin
-    if (input_valid && input_user && in_step) begin
+    if (s_cam_tvalid && s_cam_tuser && in_step) begin
       assume (position == 8'd0);
     end
-    if (input_valid && (in_step || input_user)) begin
+    if (s_cam_tvalid && (in_step || s_cam_tuser)) begin
 `ifdef BAD_LAST
-      assume (input_last == (beat == 8'd255) || (input_last && beat == 8'd200));
+      assume (s_cam_tlast == (beat == 8'd255) || (s_cam_tlast && beat == 8'd200));
 `else
-      assume (input_last == (beat == 8'd255));
+      assume (s_cam_tlast == (beat == 8'd255));
 `endif
     end
   end
@@ -215,7 +215,11 @@ module rrc_update_bound (
   assign accepted = frame_active ? column : 8'd0;
 
   always @(posedge clk_px) begin
-    accepted_history <= {accepted_history[55:0], accepted};
+    if (!reset_n) begin
+      accepted_history <= 64'd0;
+    end else begin
+      accepted_history <= {accepted_history[55:0], accepted};
+    end
   end
 
   assign accepted_last = accepted_history[7:0];
@@ -331,7 +335,7 @@ module rrc_update_bound (
   always @(posedge clk_px) begin
     if (started && reset_n) begin
       // Camera input against the stream rule
-      camera_in_step   : assert (!frame_active || (in_step && column == position));
+      camera_in_step   : assert (!frame_active || (in_step_before && column == position_before));
       camera_rows      : assert (!frame_active || rows_left != 12'd0);
       camera_begin     : assert (!camera_start || (frame_active && column == 8'd1 && rows_left == current_height &&
                                                    current_valid && !current_camera));
