@@ -216,23 +216,20 @@ A7     none      Fit beats in consecutive cycles. The state     None needed. The
                  edge n, and the align stage samples it at
                  n + 1 before beat k + 1 changes it, as the
                  read stage register did.
-A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``area-window-cosim``, 62 to 72 held updates a      open
-                 is held one cycle, then written from the       at the next handoff, so it holds in the cycle   seed on random stimulus outside the timing of
-                 input register, which then carries the         of ``update_valid`` and at least five after     the specification, update data compared in the
-                 solver's data of one cycle later. The next     (specification 6.5).                            cycle of its valid and the two after. No bench
-                 update reaches the table at least 16 cycles                                                    run holds an update: the RTL assertion
-                 later.                                                                                         ``update_in_time``, which fails on exactly this
-                                                                                                                meeting, holds in all 12 bench runs and their 13
-                                                                                                                cases (``check-assertions``). Within the
-                                                                                                                specification's timing (sections 6.4 and 6.5) an
-                                                                                                                update is written before the next row reads its
-                                                                                                                region, so a legal stream cannot reach the hold.
-                                                                                                                No proof of that bound exists: a miter of the
-                                                                                                                whole top had no verdict after 300 s (run 018).
-                                                                                                                A ``s_cam_tlast`` inside a row restarts the fit
-                                                                                                                sums' region count and does make updates meet
-                                                                                                                reads, against the specification, section 4.1
-                                                                                                                (run 018).
+A8     none      An update meets a read of its own region and   None needed. The solver changes the data only   ``check-update-bound``: under the camera stream     passes
+                 is held one cycle, then written from the       at the next handoff, so it holds in the cycle   rule of the integration notes, section 6, and the
+                 input register, which then carries the         of ``update_valid`` and at least five after     frame heights of the specification, section 4.1,
+                 solver's data of one cycle later. The next     (specification 6.5).                            no update meets a read of its own region, proved
+                 update reaches the table at least 16 cycles                                                    by k-induction over the whole top with its data
+                 later.                                                                                         cut free. A legal stream therefore never holds an
+                                                                                                                update, and no bench run can.
+                                                                                                                ``area-window-cosim``, 62 to 72 held updates a
+                                                                                                                seed on random stimulus outside that timing,
+                                                                                                                update data compared in the cycle of its valid and
+                                                                                                                the two after. The run ``cam_tlast`` holds 3
+                                                                                                                updates through the fit sums' defect with
+                                                                                                                ``s_cam_tlast`` inside a row, and the proof's
+                                                                                                                fault case with that flag fails.
 A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 60,764 to 61,157 updates a   passes
                  The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
                  register, and the bus shows it with the        so no handoff falls in an update.               bench runs.

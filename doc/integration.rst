@@ -605,16 +605,16 @@ The margin to the limit is 0.209 ns.
 Mutants survive in the sign-off runs of the hand-off build, as listed below
 from the mutants notes of each report. The top catches all 30 of its mutants
 and 17 of its 20 control mutants (85%, at least 70% required), and the tile
-29 of 30 (96.7%) and 18 of 20 (90%). The project answers six of the seven
-survivors by its own checks, and one remains open.
+29 of 30 (96.7%) and 18 of 20 (90%). The project answers all seven
+survivors by its own checks.
 
 =====  ======  =======  ==========================================  ===================================
 level  mutant  kind     change                                      answered by
 =====  ======  =======  ==========================================  ===================================
 top    95      control  the solver's gain-stage busy flag           reset rule of the gain table,
                         ``u_fit_solve.gain_busy`` is never reset    ``check-mutant-runs``
-top    102     control  the gain table's collision hold             open: no test, no proof
-                        ``write_collides`` never asserted (read
+top    102     control  the gain table's collision hold             proof under the stream rules,
+                        ``write_collides`` never asserted (read     ``check-update-bound``
                         enable held at 0 in its term)
 top    108     control  the window sequencer's ``pass_first`` is    proof, ``check-mutant-proofs``
                         never reset
@@ -635,8 +635,14 @@ reads it. The port outputs of the bench runs do not change, because the
 first window sets the initial flags again, but a check of the table's
 memory in the project's simulations catches the write. Mutant 102 is equal
 to the design only while no update meets a read of its own region (review
-case A8), which rests on reasoning. A miter of the whole top had no verdict
-after 300 s.
+case A8). The proof ``check-update-bound`` shows by k-induction over the
+whole top that this holds for every camera stream that keeps the rules of
+section 6 (``s_cam_tuser`` on beat 0 after a whole row, ``s_cam_tlast`` on
+beat 255 and no other beat) and every frame height of 8 to 4,095 rows,
+from any register state through a reset in the first cycle and resets at
+any time after it. It also shows the gain table with the mutant equal to
+the design's in every pin and register. A camera that raises
+``s_cam_tlast`` inside a row is outside it, and there the mutant differs.
 
 The macro carries no fill, and its metal densities are below the kit's
 bounds (section 11). The
@@ -654,8 +660,11 @@ give wrong differences and defect flags from the next row on, for example
 at row 21, beat 204, pixel 1632, a difference of 75 and a bright flag where
 the model expects 8 and none (92,693 errors over the rest of the run,
 including the copied flag). A camera that raises ``s_cam_tlast`` only on
-beat 255 of each row never meets this. The probe's bench copy is not part
-of the project, and no test in the project covers this case.
+beat 255 of each row never meets this. The bench run ``cam_tlast`` of
+``make check-cam-tlast`` shows the defect: one more ``s_cam_tlast`` on beat
+200 of a row gives 1,795 wrong pixels from the next row to the end of its
+frame, and one more on beat 0 of a row of another frame gives 3,392. The
+run is reported as open while the defect is listed in ``tb/pending``.
 
 A reference row whose records break the deadlines of the specification,
 section 4.2, can render late, and its frame is then flagged from two rows

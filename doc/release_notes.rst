@@ -325,3 +325,19 @@ to the result. A ``s_cam_tlast`` inside a row therefore corrupts the fits
 and the results of the rest of the frame. This was found during release
 2.1 and is not fixed in it: the camera must raise ``s_cam_tlast`` only on
 beat 255 of each row (integration notes, section 6).
+
+10. Checks after release 2.1
+============================
+
+After release 2.1 the project gained checks and no change of the RTL, the
+constraints or the layout, so the release build and its figures stand.
+The bench run ``cam_tlast`` (``make check-cam-tlast``) shows the fit sums'
+defect with ``s_cam_tlast`` inside a row and is reported as open while the
+defect is listed in ``tb/pending``. The proof ``make check-update-bound``
+shows that no gain-table update meets a read of its own region while the
+camera keeps the stream rule of the integration notes, section 6, and the
+reference's frame heights lie in the range of the specification, section
+4.1. It also shows the gain table with mutant 102 equal to the design's
+under the same rules. This settles mutant 102 and review case
+A8, and both rows left ``tb/pending``. Both checks run in CI and in ``make
+signoff``. The record is ``runs/019-update-bound.rst``.

@@ -176,5 +176,9 @@ The records of the runs are listed below.
   mutants, the router's diodes in place of the ECO's, the density of the
   layout and the clean sign-off run.
 
+- ``019-update-bound.rst``: checks after release 2.1, the bench run
+  ``cam_tlast`` and the proof of the gain table's update bound with mutant
+  102, with no change of the design.
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
