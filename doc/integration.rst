@@ -626,8 +626,9 @@ tile   104     control  ``beat_valid`` held at 1 in the logic of    proof, ``che
 
 The bench catches mutant 100 of release 2.0, the store condition of
 ``u_window.line_write`` held at 1, since the case ``line_stall`` joined the
-run ``gaps``. The proofs start with every register at zero and ``scan_en``
-held at 0, as the sign-off command's mutant check does, and the tile's
+run ``gaps``. The proofs of 108 and of the tile start with every register
+at zero and ``scan_en`` held at 0, as the sign-off command's mutant check
+does, and the tile's
 proofs take the camera input, the reset synchronizer and all four tiles,
 each changed. Mutant 95 hands off one stale update after a reset in
 mid-computation and writes the gain table's memory before the first window

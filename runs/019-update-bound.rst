@@ -128,4 +128,24 @@ Continuous integration
 ======================
 
 The checks join ``make ci``, which now has 34 targets, and the own checks
-of ``make signoff``. The CI run of this record is given in the README.
+of ``make signoff``. A clean clone of commit ``b87617d`` run by
+``.ci/run`` with an empty ``HOME`` took 2,208 s and ended with ``ci: 34
+passed, 0 failed``. The proof took 587 s there and its fault case about
+100 s, against 1,354 s for the whole run of release 2.1. The sign-off
+command's mutant check in that run, at the top, still lists 102 among its
+survivors, as it counts only its own runs:
+
+::
+
+    mutants: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    survivor 95 (control): rtl/rrc_fit_solve.sv:88: u_fit_solve.gain_busy is never reset
+    survivor 102 (control): rtl/rrc_gain_table.sv:165: u_window.u_gain_table.u_table.read_enable stuck at 0 in 'write_request & read_enable', in the logic of u_window.u_gain_table.write_collides
+    survivor 108 (control): rtl/rrc_window_sequencer.sv:207: u_window.u_sequencer.pass_first is never reset
+
+A trial added bounds for the fit sums' stages and made the solver's bounds
+follow its step counts, so that the induction might close at a smaller
+depth. At depth 12 its last query still ran past five minutes, as at depth
+20, and it was stopped. At depths 8 and 10 the induction fails at
+``fit_position``, because the camera's flags take 9 cycles or more to reach
+the fit sums. The proof keeps depth 20 without the trial's bounds.
