@@ -55,7 +55,14 @@ ifeq ($(strip $(TILE_RTL)),)
   TILE_RTL := $(RTL)
 endif
 RTL_rrc_tile := $(TILE_RTL)
-RTL_rrc_top  := $(RTL)
+
+# Release 2.2 is a functional ECO on the routed release 2.1 top, so the
+# top's layout is built from the release 2.1 sources and the head's are
+# synthesized again for the patch. The tile is the same in both.
+BASE_RELEASE  := 2.1
+BASE_DIR      := $(BUILD)/release-$(BASE_RELEASE)
+BASE_PATCH    := $(ROOT)/eco/release-$(BASE_RELEASE).patch
+RTL_rrc_top   := $(patsubst $(ROOT)/%,$(BASE_DIR)/%,$(RTL))
 
 TILE_DIR := $(BUILD)/rrc_tile
 TOP_DIR  := $(BUILD)/rrc_top
@@ -157,21 +164,30 @@ final-$(2): $(FINAL_FROM_$(2))-$(2) $(FINAL_AFTER_$(2))
 .PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) groute-$(2) route-$(2) final-$(2)
 endef
 
-SYNTH_AFTER_top := abstract-tile
+SYNTH_AFTER_top := abstract-tile base-rtl
 FINAL_AFTER_top := final-tile
 
-# The top's GDS comes from its slew repair on the routed database
+# The top's GDS comes from the functional ECO on its routed database
 FINAL_FROM_tile := route
-FINAL_FROM_top  := eco
+FINAL_FROM_top  := patch
 PYTHON          ?= python3
 
 $(eval $(call level_rules,rrc_tile,tile))
 $(eval $(call level_rules,rrc_top,top))
 
+# Release 2.1 sources: a copy of the head's with the patch applied
+base-rtl:
+	@$(RUN_STAGE) $(BASE_DIR)/rtl $(RTL) $(BASE_PATCH) -- $(SHELL) -c \
+	  'rm -f *.sv *.orig *.rej && cp $(RTL) . && cd .. && patch -p1 --quiet --no-backup-if-mismatch < $(BASE_PATCH)'
+
+.PHONY: base-rtl
+
 eco-top: route-top
 	@$(call layout_stage,rrc_top,eco,$(BUILD)/rrc_top/route/inputs.sha256 $(ROOT)/flow/antenna.tcl)
 
 .PHONY: eco-top
+
+include $(ROOT)/eco/eco.mk
 
 # Tile abstract, each corner's timing view written in a session of its own
 abstract-tile: $(ABSTRACT_FROM)-tile

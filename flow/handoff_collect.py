@@ -17,7 +17,7 @@ parser.add_argument("--top-from", required=True)
 parser.add_argument("--tile", required=True, help="folder of the tile level in the build")
 parser.add_argument("--tile-from", required=True)
 parser.add_argument("--top-layout", required=True, help="level folder of the top's GDS")
-parser.add_argument("--top-synth", required=True, help="level folder of the top's synthesized netlist")
+parser.add_argument("--top-synth", required=True, help="folder of the top's synthesized netlist")
 parser.add_argument("--rules", required=True)
 arguments = parser.parse_args()
 
@@ -45,7 +45,7 @@ views = [
     ("top timing",          "rrc_top_fast.lib",   "fast",  [], top_views),
     ("top netlist, final",  "rrc_top_final.v",    "-",     [f"{tile}/{tile_stage}.v", f"{top}/{top_stage}.v"], None),
     ("top netlist, synth",  "rrc_top_synth.v",    "-",
-     [f"{arguments.tile}/synth/netlist.v", f"{arguments.top_synth}/synth/netlist.v"], None),
+     [f"{arguments.tile}/synth/netlist.v", f"{arguments.top_synth}/netlist.v"], None),
     ("top parasitics",      "rrc_top.spef",       corners, [f"{top}/{top_stage}.spef"], None),
     ("top constraints",     "rrc_top_func.sdc",   "-",     [], "constraints/rrc_top.sdc, MODE=func"),
     ("top constraints",     "rrc_top_shift.sdc",  "-",     [], "constraints/rrc_top.sdc, MODE=shift"),
