@@ -62,10 +62,10 @@
       "+test=deadline",
       "+test=frames",
       "+test=reset",
-      "+test=fit",
+      "+test=fit +then=cam_tlast",
       "+test=ready",
       "+test=gaps +then=line_stall",
-      "+test=tuser_drop",
+      "+test=tuser_drop +then=tuser_in_frame",
       "+test=render_mix",
       "+test=render_late",
       "+test=frame_seam"

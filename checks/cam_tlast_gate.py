@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# cam_tlast_gate.py : s_cam_tlast bench run against the pending list
+# cam_tlast_gate.py : camera flag bench runs against the pending list
 # ============================================================================
 
 import argparse
@@ -8,24 +8,21 @@ import os
 import re
 import sys
 
-KEY  = "cam-tlast-mid-row"
-TEST = "cam_tlast"
-
 
 class Unreadable(Exception):
     pass
 
 
-def read_pending(path):
-    """Reason of the row of KEY, or None when the list has no such row."""
+def read_pending(path, key):
+    """Reason of the row of key, or None when the list has no such row."""
     if not os.path.exists(path):
         return None
     for line in open(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        key, _, reason = line.partition(" ")
-        if key == KEY:
+        name, _, reason = line.partition(" ")
+        if name == key:
             return reason.strip()
     return None
 
@@ -38,7 +35,7 @@ def read_status(path):
         raise Unreadable("the run left no exit status in %s" % path)
 
 
-def read_run(log_path, status_path, assertion):
+def read_run(test, log_path, status_path, assertion):
     """Returns (passed, detail) of a run that reached its end."""
     status, seconds = read_status(status_path)
     if status in (124, 137):
@@ -51,9 +48,9 @@ def read_run(log_path, status_path, assertion):
     last = lines[-1] if lines else "none"
 
     # Case loaded, end of run reached, bench verdict
-    header = re.search(r"^test %s: \d+ reference beats, \d+ camera rows, (\d+) results" % TEST, text, re.M)
+    header = re.search(r"^test %s: \d+ reference beats, \d+ camera rows, (\d+) results" % re.escape(test), text, re.M)
     if not header:
-        raise Unreadable("case %s not loaded, exit %d, last line: %s" % (TEST, status, last))
+        raise Unreadable("case %s not loaded, exit %d, last line: %s" % (test, status, last))
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if not verdicts:
         raise Unreadable("no bench verdict, exit %d, last line: %s" % (status, last))
@@ -87,40 +84,49 @@ def read_run(log_path, status_path, assertion):
         parts.append("no failed assertion")
     parts.append("%s updates held, %s written" % (held.group(1), held.group(2)))
     parts.append("%d s" % seconds)
+    complete = int(checked.group(1)) == int(header.group(1))
+    if errors == 0 and not complete:
+        raise Unreadable("%s of %s results checked" % (checked.group(1), header.group(1)))
     return errors == 0 and not failures, ", ".join(parts)
 
 
+def judge(key, test, directory, pending, assertion):
+    """Prints the item's lines and returns True when it passes."""
+    reason = read_pending(pending, key)
+    try:
+        passed, detail = read_run(test, os.path.join(directory, "run.log"),
+                                  os.path.join(directory, "run.status"), assertion)
+    except Unreadable as problem:
+        print(f"FAIL  {key:24s} {problem}")
+        return False
+
+    # A failing run fails whether the pending list names it or not
+    if passed and reason is None:
+        print(f"pass  {key:24s} {detail}")
+        print(f"info  {key:24s} closed, the run passes and the pending list has no row for it")
+        return True
+    if passed:
+        print(f"FAIL  {key:24s} {detail}")
+        print(f"FAIL  {key:24s} pending row covers no failing item and must be removed")
+        return False
+    print(f"FAIL  {key:24s} {detail}")
+    if reason is not None:
+        print(f"info  {key:24s} listed in the pending list, which does not excuse a failing run")
+    return False
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Gate the cam_tlast bench run against the pending list.")
-    parser.add_argument("--log", required=True)
-    parser.add_argument("--status", required=True, help="file holding the exit status and seconds of the run")
+    parser = argparse.ArgumentParser(description="Gate the camera flag bench runs against the pending list.")
+    parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("KEY", "TEST", "DIR"),
+                        help="pending key, case name and folder holding run.log and run.status")
     parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--assertion", required=True, help="pattern of a failed assertion, giving FILE:LINE and scope")
     options = parser.parse_args()
 
-    reason = read_pending(options.pending)
-    try:
-        passed, detail = read_run(options.log, options.status, options.assertion)
-    except Unreadable as problem:
-        print(f"FAIL  {KEY:24s} {problem}")
-        print("0 passed, 1 failed")
-        sys.exit(1)
-
-    if passed and reason is None:
-        print(f"pass  {KEY:24s} {detail}")
-        failed = False
-    elif passed:
-        print(f"FAIL  {KEY:24s} {detail}")
-        print(f"FAIL  {KEY:24s} pending row covers no failing item and must be removed")
-        failed = True
-    elif reason is None:
-        print(f"FAIL  {KEY:24s} {detail}")
-        failed = True
-    else:
-        print(f"open  {KEY:24s} {detail} (pending: {reason})")
-        print("info  1 item open on the pending list")
-        failed = False
-    print(f"{0 if failed else 1} passed, {1 if failed else 0} failed")
+    passed = sum(judge(key, test, directory, options.pending, options.assertion)
+                 for key, test, directory in options.run)
+    failed = len(options.run) - passed
+    print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

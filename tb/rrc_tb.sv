@@ -25,8 +25,9 @@ module rrc_tb;
   // accepted 80, frame start 81, anchored 82, frame row 95:84, beats 104:96
   logic [127:0] row_mem   [ROW_DEPTH];
 
-  // Camera beat: eight 10-bit pixels, s_cam_tlast 80 in a case with its own flags
-  logic [80:0]  cam_mem   [CAM_DEPTH];
+  // Camera beat: eight 10-bit pixels, s_cam_tlast 80 and s_cam_tuser 81 in a
+  // case that sets its own
+  logic [81:0]  cam_mem   [CAM_DEPTH];
 
   // Result: data 103:0, last 104, user 106:105, data checked 107
   logic [111:0] res_mem   [RES_DEPTH];
@@ -35,7 +36,8 @@ module rrc_tb;
   logic [79:0]  reset_mem [RESET_DEPTH];
 
   // Counts: reference beats, camera rows, results, resets, watchdog cycles,
-  // then 1 when the camera beats carry their own s_cam_tlast
+  // then bit 0 set when the camera beats carry their own s_cam_tlast and
+  // bit 1 set when they carry their own s_cam_tuser
   logic [31:0]  meta_mem  [8];
 
   int ref_count;
@@ -44,6 +46,7 @@ module rrc_tb;
   int reset_count;
   int watchdog;
   logic own_lasts;
+  logic own_users;
 
   // ---------------------------------------------------------------------------
   // Clock and plusargs
@@ -331,6 +334,7 @@ module rrc_tb;
     reset_count = int'(meta_mem[3]);
     watchdog = int'(meta_mem[4]);
     own_lasts = meta_mem[5][0];
+    own_users = meta_mem[5][1];
     for (int row = 0; row < row_count && row < ROW_DEPTH; row++) begin
       if (row_beats(row) < 1 || row_beats(row) > ROW_BEATS) begin
         $display("BENCH FAIL case %s camera row %0d has %0d beats", test_name, row, row_beats(row));
@@ -562,7 +566,7 @@ module rrc_tb;
       s_cam_tvalid <= 1'b1;
       s_cam_tdata <= cam_mem[cam_row * ROW_BEATS + cam_beat][79:0];
       s_cam_tlast <= own_lasts ? cam_mem[cam_row * ROW_BEATS + cam_beat][80] : (cam_beat == row_beats(cam_row) - 1);
-      s_cam_tuser <= (cam_beat == 0) && row_tuser(cam_row);
+      s_cam_tuser <= own_users ? cam_mem[cam_row * ROW_BEATS + cam_beat][81] : (cam_beat == 0) && row_tuser(cam_row);
     end else begin
       s_cam_tvalid <= 1'b0;
       s_cam_tdata <= {8{10'h2a5}} ^ {48'd0, cycle};

@@ -260,7 +260,8 @@ class Case:
         for row in range(frame.rows):
             entry = {"gap": gap if row == 0 else 0, "anchor": None, "delay": 0,
                      "tuser": frame.tuser and row == 0, "accepted": frame.accepted,
-                     "frame": frame, "row": row, "base": 0, "beats": frame.beats, "lasts": None}
+                     "frame": frame, "row": row, "base": 0, "beats": frame.beats, "lasts": None,
+                     "users": None}
             if row == 0 and anchor is not None:
                 entry["anchor"] = anchor
                 entry["delay"] = delay
@@ -277,8 +278,16 @@ class Case:
         assert all(0 <= beat < self.camera_rows[row_index]["beats"] for beat in beats)
         self.camera_rows[row_index]["lasts"] = sorted(beats)
 
+    def set_row_users(self, row_index, beats):
+        """Beats of a camera row that carry s_cam_tuser, besides a frame start on beat 0."""
+        assert all(0 <= beat < self.camera_rows[row_index]["beats"] for beat in beats)
+        self.camera_rows[row_index]["users"] = sorted(beats)
+
     def own_lasts(self):
         return any(entry["lasts"] is not None for entry in self.camera_rows)
+
+    def own_users(self):
+        return any(entry["users"] is not None for entry in self.camera_rows)
 
     def beat_lasts(self):
         """s_cam_tlast of every camera beat as the camera memory holds it."""
@@ -287,6 +296,16 @@ class Case:
             beats = entry["lasts"] if entry["lasts"] is not None else [entry["beats"] - 1]
             lasts.extend(beat in beats for beat in range(ROW_BEATS))
         return lasts
+
+    def beat_users(self):
+        """s_cam_tuser of every camera beat as the camera memory holds it."""
+        users = []
+        for entry in self.camera_rows:
+            beats = set(entry["users"] or [])
+            if entry["tuser"]:
+                beats.add(0)
+            users.extend(beat in beats for beat in range(ROW_BEATS))
+        return users
 
     def add_reset(self, camera_frame, row, beat, length, resume_frame, jump=True, delay=0):
         """Assert reset delay cycles after the camera beat (row, beat) of a frame is sampled.
@@ -386,9 +405,12 @@ class Case:
             lines.append("%032x" % word)
         write_hex(directory, self.name + "_row.hex", lines)
 
-        # Bit 80 carries s_cam_tlast only in a case that sets its own flags
-        if self.own_lasts():
-            lines = ["%021x" % (beat | (int(last) << 80)) for beat, last in zip(self.camera_beats, self.beat_lasts())]
+        # Bits 80 and 81 carry s_cam_tlast and s_cam_tuser only in a case that sets its own
+        lasts = self.beat_lasts() if self.own_lasts() else [False] * len(self.camera_beats)
+        users = self.beat_users() if self.own_users() else [False] * len(self.camera_beats)
+        if self.own_lasts() or self.own_users():
+            lines = ["%021x" % (beat | (int(last) << 80) | (int(user) << 81))
+                     for beat, last, user in zip(self.camera_beats, lasts, users)]
         else:
             lines = ["%020x" % beat for beat in self.camera_beats]
         write_hex(directory, self.name + "_cam.hex", lines)
@@ -411,8 +433,8 @@ class Case:
         watchdog = self.watchdog_cycles()
         meta = [len(self.reference_beats), len(self.camera_rows), len(self.expected),
                 len(resolved), watchdog]
-        if self.own_lasts():
-            meta.append(1)
+        if self.own_lasts() or self.own_users():
+            meta.append(int(self.own_lasts()) | (int(self.own_users()) << 1))
         write_hex(directory, self.name + "_meta.hex", ["%08x" % value for value in meta])
         return watchdog
 
@@ -1424,6 +1446,41 @@ def case_cam_tlast():
     return case
 
 
+def case_tuser_in_frame():
+    """Back-to-back full rows with s_cam_tuser inside a camera frame.
+
+    Inside a camera frame the flag is ignored, so the expected results are
+    those of plain rows and only the first beat of each frame carries
+    m_res_tuser[0]. The flag stands on beat 0 of row 5 and beat 100 of row
+    9, and then on beat 0 of row 14 and beat 100 of row 15, after the reader
+    has taken the next frame start, so that a dropped beat would flag the
+    next frame late. The last flag stands on the frame's last beat, in the
+    cycle in which the next frame is primed, so that a camera input taking
+    it as a frame start would start the next frame one beat early. The next
+    camera frame follows with no gap.
+    """
+    case = Case("tuser_in_frame", 15)
+    layout = Layout(case.rng, WORKLOAD_RECORDS // 4)
+    config = realistic_config()
+
+    setup, setup_gray = setup_frame(case, layout, 8, config, full=True)
+    case.add_camera(CameraFrame(setup, setup_gray), anchor=(setup, 2))
+
+    cameras = []
+    first_row = 8
+    for height in (16, 8):
+        slots = layout_slots(layout, height, first_row)
+        first_row += height
+        reference = case.add_reference(ReferenceFrame(height, slots))
+        gray = gray_image(frame_blur(slots, config), case.rng)
+        cameras.append(case.add_camera(CameraFrame(reference, gray)))
+
+    flagged = cameras[0]
+    for row, beats in ((5, [0]), (9, [100]), (14, [0]), (15, [100, ROW_BEATS - 1])):
+        case.set_row_users(flagged.first_row + row, beats)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -1439,6 +1496,7 @@ CASES = {
     "frame_seam": case_frame_seam,
     "line_stall": case_line_stall,
     "cam_tlast": case_cam_tlast,
+    "tuser_in_frame": case_tuser_in_frame,
 }
 
 
