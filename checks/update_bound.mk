@@ -32,27 +32,43 @@ check-update-bound:
 # ----------------------------------------------------------------------------
 # Wrong inputs
 # ----------------------------------------------------------------------------
-# A camera that may also raise s_cam_tlast on beat 200 of a row breaks the
-# fit sums' region count, so the proof must fail at fit_position. An edit
-# that matches nothing must stop with an error, and a proof given no time
-# has no verdict.
+# Release 2.1's fit sums restart their region count at every s_cam_tlast,
+# which the camera rule allows on any beat, so the same proof on its
+# sources, mutant 102 included, must fail at fit_position, in the induction
+# step or from reset. An edit that matches nothing must stop with an error,
+# and a proof given no time has no verdict. Each case is judged by its own
+# verdict line.
 
-UPDATE_BOUND_FAULT := $(UPDATE_BOUND_BUILD)/fault
+UPDATE_BOUND_FAULT   := $(UPDATE_BOUND_BUILD)/fault
+UPDATE_BOUND_RELEASE := $(BASE_DIR)
 
-check-update-bound-fault:
+# Verdict lines expected of the three cases
+UPDATE_BOUND_EXPECT_release_2_1 := (unproved +the induction step fails at|failed +counterexample from reset at) [a-z_0-9, ]*fit_position
+UPDATE_BOUND_EXPECT_unmatched   := error +the edit did not change rrc_gain_table.sv
+UPDATE_BOUND_EXPECT_short       := undecided +no verdict after 0 s
+
+# $(call update_bound_expect,NAME) requires the verdict line of case NAME
+# to be the one expected and shows it
+update_bound_expect = line=$$(grep '^FAIL  $(1) ' $(UPDATE_BOUND_FAULT)/$(1).log); \
+  if echo "$$line" | grep -Eq '$(UPDATE_BOUND_EXPECT_$(1))'; then echo "check-update-bound-fault: $$line"; \
+  else cat $(UPDATE_BOUND_FAULT)/$(1).log; echo "check-update-bound-fault: $(1) failed for another reason"; exit 1; fi
+
+check-update-bound-fault: base-rtl
 	@rm -rf $(UPDATE_BOUND_FAULT) && mkdir -p $(UPDATE_BOUND_FAULT)
-	@if $(call update_bound,$(UPDATE_BOUND_FAULT),bad_last,$(UPDATE_BOUND_SECONDS),--define BAD_LAST) \
-	    > $(UPDATE_BOUND_FAULT)/bad_last.log; then \
-	  cat $(UPDATE_BOUND_FAULT)/bad_last.log; echo "check-update-bound-fault: the wrong stream rule passed"; exit 1; fi
+	@test -f $(UPDATE_BOUND_RELEASE)/rtl/rrc_fit_sums.sv || \
+	  { echo "check-update-bound-fault: no release sources in $(call shown,$(UPDATE_BOUND_RELEASE))/rtl"; exit 1; }
+	@if $(call update_bound,$(UPDATE_BOUND_FAULT),release_2_1,$(UPDATE_BOUND_SECONDS),--sources $(UPDATE_BOUND_RELEASE) \
+	    --mutant "$(UPDATE_BOUND_MUTANT)") \
+	    > $(UPDATE_BOUND_FAULT)/release_2_1.log; then \
+	  cat $(UPDATE_BOUND_FAULT)/release_2_1.log; echo "check-update-bound-fault: the release 2.1 sources passed"; exit 1; fi
 	@if $(call update_bound,$(UPDATE_BOUND_FAULT),unmatched,60,--mutant 's#no such text#none#') \
 	    > $(UPDATE_BOUND_FAULT)/unmatched.log; then \
 	  cat $(UPDATE_BOUND_FAULT)/unmatched.log; echo "check-update-bound-fault: an edit that matches nothing passed"; exit 1; fi
 	@if $(call update_bound,$(UPDATE_BOUND_FAULT),short,0,) > $(UPDATE_BOUND_FAULT)/short.log; then \
 	  cat $(UPDATE_BOUND_FAULT)/short.log; echo "check-update-bound-fault: a proof with no time passed"; exit 1; fi
-	@grep -q '^FAIL  bad_last *unproved *the induction step fails at .*fit_position' $(UPDATE_BOUND_FAULT)/bad_last.log && \
-	  grep -q '^FAIL  unmatched *error *the edit did not change' $(UPDATE_BOUND_FAULT)/unmatched.log && \
-	  grep -q '^FAIL  short *undecided *no verdict after 0 s' $(UPDATE_BOUND_FAULT)/short.log || \
-	  { cat $(UPDATE_BOUND_FAULT)/*.log; echo "check-update-bound-fault: the check failed for another reason"; exit 1; }
+	@$(call update_bound_expect,release_2_1)
+	@$(call update_bound_expect,unmatched)
+	@$(call update_bound_expect,short)
 	@echo "check-update-bound-fault: failed as expected"
 
 .PHONY: check-update-bound check-update-bound-fault

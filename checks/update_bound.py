@@ -97,8 +97,8 @@ MUTANT = "u_window_u_gain_table_mutant_"
 # Sources
 # ----------------------------------------------------------------------------
 
-def copy_sources(root, directory, mutant_edit):
-    files = mutant_proofs.copy_sources(root, directory, [])
+def copy_sources(sources, directory, mutant_edit):
+    files = mutant_proofs.copy_sources(sources, directory, [])
     for name in files:
         path = os.path.join(directory, name)
         text = open(path).read()
@@ -226,9 +226,11 @@ def pair_tables(netlist):
 # Model and proof
 # ----------------------------------------------------------------------------
 
-def build_model(root, directory, mutant_edit):
+def build_model(root, origin, directory, mutant_edit):
+    if not os.path.isfile(os.path.join(origin, "rtl", "rrc_top.sv")):
+        raise RuntimeError("no rrc_top.sv in %s" % os.path.join(origin, "rtl"))
     sources = os.path.join(directory, "sources")
-    files = copy_sources(root, sources, mutant_edit)
+    files = copy_sources(origin, sources, mutant_edit)
     boxes = os.path.join(root, "checks", "mutant_proof_boxes.sv")
     design = mutant_proofs.elaborate(sources, files, TOP, boxes, CUTS, os.path.join(directory, "elaborate.log"))
     mutant_proofs.to_cycle_model(design, TOP, HELD, CUTS, {}, {}, False)
@@ -303,6 +305,7 @@ def run_job(job, seconds, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True)
+    parser.add_argument("--sources", default=None, help="folder whose rtl/ is read, the root by default")
     parser.add_argument("--out", required=True)
     parser.add_argument("--name", default="update_bound")
     parser.add_argument("--seconds", type=int, default=1200)
@@ -316,7 +319,8 @@ def main():
     os.makedirs(directory)
     start = time.time()
     try:
-        model, compared = build_model(arguments.root, directory, arguments.mutant)
+        model, compared = build_model(arguments.root, arguments.sources or arguments.root, directory,
+                                      arguments.mutant)
         defines = list(arguments.define)
         if arguments.mutant is not None:
             defines += ["MUTANT", "TABLE_BITS=%d" % compared[0], "STATE_BITS=%d" % compared[1]]

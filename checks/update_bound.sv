@@ -155,11 +155,10 @@ module rrc_update_bound (
   // --------------------------------------------------------------------------
   // Camera stream rule
   // --------------------------------------------------------------------------
-  // A row is 256 beats, s_cam_tuser marks beat 0 of a frame and comes only
-  // after a whole row, and s_cam_tlast marks beat 255 of every row and no
-  // other beat. Beats count from the first with s_cam_tuser, and resets of
-  // the macro do not stop the camera. BAD_LAST lets s_cam_tlast also come
-  // on beat 200.
+  // A row is 256 beats and s_cam_tuser marks beat 0 of a frame, coming only
+  // after a whole row. Beats count from the first with s_cam_tuser, and
+  // resets of the macro do not stop the camera. s_cam_tlast may come on any
+  // beat or on none (specification, section 4.1).
   logic       in_step  = 1'b0;
   logic [7:0] position = 8'd0;
   logic [7:0] beat;
@@ -180,13 +179,6 @@ module rrc_update_bound (
   always @(*) begin
     if (s_cam_tvalid && s_cam_tuser && in_step) begin
       assume (position == 8'd0);
-    end
-    if (s_cam_tvalid && (in_step || s_cam_tuser)) begin
-`ifdef BAD_LAST
-      assume (s_cam_tlast == (beat == 8'd255) || (s_cam_tlast && beat == 8'd200));
-`else
-      assume (s_cam_tlast == (beat == 8'd255));
-`endif
     end
   end
 
