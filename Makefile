@@ -265,14 +265,35 @@ ci-bench:
 	signoff run signoff/rrc_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_tile.ci
 	signoff run signoff/rrc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rrc_top.ci
 
-ci: ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
-    check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
-    check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
-    check-blur-equiv check-blur-equiv-fault area-window-cosim area-window-cosim-fault \
-    area-render-cosim area-render-cosim-fault check-assertions check-assertions-fault \
-    check-mutant-runs check-mutant-runs-fault check-tile-mutants check-tile-mutants-fault \
-    check-mutant-proofs check-mutant-proofs-fault check-cam-tlast check-cam-tlast-fault \
-    check-update-bound check-update-bound-fault
-	@echo "ci: $(words $^) passed, 0 failed"
+# Steps in order, with the layout build (THREADS) and the checks on its results
+CI_STEPS := ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
+            check-xcheck check-scan check-floorplan-fault check-xcheck-fault check-equiv-fault \
+            check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
+            area-window-cosim area-window-cosim-fault area-render-cosim area-render-cosim-fault \
+            check-assertions check-assertions-fault check-mutant-runs check-mutant-runs-fault \
+            check-cam-tlast check-cam-tlast-fault check-tile-base check-tile-base-fault eco-lef-fault
 
-.PHONY: ci ci-bench
+# Proofs on the RTL alone, which run beside the steps, three at a time. Each
+# takes one thread, but check-tile-mutants takes 3, and the update bound's
+# two take a second one for their base case (about 20 s). The order keeps
+# those base cases apart, so the proofs stay within 6 of the 7 threads that
+# the layout build leaves.
+CI_PROOFS     := check-update-bound check-tile-mutants check-mutant-proofs check-mutant-proofs-fault \
+                 check-blur-equiv check-blur-equiv-fault check-update-bound-fault check-tile-mutants-fault
+CI_PROOF_JOBS := 3
+
+ci-proofs: $(CI_PROOFS)
+
+# The release 2.1 sources are written once, before the two makes share them
+ci: base-rtl
+	@start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory -k -j $(CI_PROOF_JOBS) --output-sync=target ci-proofs; status=$$?; \
+	    echo "ci: proofs ended after $$(( $$(date +%s) - start )) s with status $$status"; exit $$status; } & \
+	  proofs=$$!; \
+	  $(MAKE) --no-print-directory $(CI_STEPS); steps=$$?; \
+	  echo "ci: steps ended after $$(( $$(date +%s) - start )) s with status $$steps"; \
+	  wait $$proofs; proved=$$?; \
+	  [ $$steps -eq 0 ] && [ $$proved -eq 0 ] || { echo "ci: failed, see the steps and proofs above"; exit 1; }
+	@echo "ci: $(words $(CI_STEPS) $(CI_PROOFS)) passed, 0 failed"
+
+.PHONY: ci ci-bench ci-proofs
