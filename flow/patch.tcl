@@ -72,8 +72,8 @@ proc report_ends {file title} {
   }
 }
 
-file delete patch.paths.rpt
-report_ends patch.paths.rpt "before the patch (start route and parasitics)"
+file delete patch.changed.rpt
+report_ends patch.changed.rpt "before the patch (start route and parasitics)"
 
 # ----------------------------------------------------------------------------
 # New cones
@@ -483,7 +483,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef patch.spef
 read_spef patch.spef
 report_stage patch
-report_ends patch.paths.rpt "after the patch (extracted)"
+report_ends patch.changed.rpt "after the patch (extracted)"
 
 set stream [open patch.summary.rpt w]
 puts $stream "cells_added       [llength $new_insts]"
