@@ -15,11 +15,18 @@ ECO_START_STAGE := eco
 # Synthesis of the head's sources
 # ----------------------------------------------------------------------------
 
+# The unit counts take the escapes of a rule made by eval, as the levels'
+define resynth_rule
 resynth-top: abstract-tile
 	@$(RUN_STAGE) $(ECO_RESYNTH_DIR) $(RTL) $(ROOT)/constraints/rrc_top.sdc $(TOOLS_DIR)/synth.tcl \
 	  $(TOOLS_DIR)/tools.mk $(LEVEL_INPUTS_rrc_top) -- $(subst STAGE_DIR=$(TOP_DIR)/synth,STAGE_DIR=$(ECO_RESYNTH_DIR), \
 	  $(subst RTL_FILES="$(RTL_rrc_top)",RTL_FILES="$(RTL)",$(call synth_env,rrc_top))) $(SYNTH_RUN)
 	@$(call count_units,$(ECO_RESYNTH_DIR)/netlist.v,$(ECO_RESYNTH_DIR)/units.rpt)
+	@$(PYTHON) $(ROOT)/flow/unit_area.py $(ECO_RESYNTH_DIR)/netlist.v --liberty $(CELL_LIB_SLOW) \
+	  --depth 2 > $(ECO_RESYNTH_DIR)/area.rpt
+endef
+
+$(eval $(resynth_rule))
 
 # ----------------------------------------------------------------------------
 # Patch
