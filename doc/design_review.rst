@@ -226,10 +226,11 @@ A8     none      An update meets a read of its own region and   None needed. The
                                                                                                                 ``area-window-cosim``, 62 to 72 held updates a
                                                                                                                 seed on random stimulus outside that timing,
                                                                                                                 update data compared in the cycle of its valid and
-                                                                                                                the two after. The run ``cam_tlast`` holds 3
-                                                                                                                updates through the fit sums' defect with
-                                                                                                                ``s_cam_tlast`` inside a row, and the proof's
-                                                                                                                fault case with that flag fails.
+                                                                                                                the two after. The camera rule lets
+                                                                                                                ``s_cam_tlast`` come on any beat. On release 2.1,
+                                                                                                                whose fit sums moved their regions at that flag,
+                                                                                                                the run ``cam_tlast`` held 3 updates and the same
+                                                                                                                proof fails.
 A9     none      A region whose offset saturates at -32768.     None needed. Handoffs come at least 16 cycles   ``area-window-cosim``, 60,764 to 61,157 updates a   passes
                  The output step writes it into the quotient    apart and the output step 10 cycles after one,  seed. RTL assertion ``update_data_held`` in the 12
                  register, and the bus shows it with the        so no handoff falls in an update.               bench runs.

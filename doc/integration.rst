@@ -14,17 +14,41 @@ specification, and its ports, registers and reset behaviour in the interface
 specification.
 
 The layout and timing figures of these notes come from the build of commit
-``cac3ebd`` (run 018), whose views were written by ``make handoff`` and read
+``cea7c07`` (run 020), whose views were written by ``make handoff`` and read
 back by ``make check-handoff`` in its ``make signoff`` run. It is called the
-hand-off build below, and it is the build of release 2.1. Figures from other
+hand-off build below, and it is the build of release 2.2. Figures from other
 runs name their run, whose record is kept with the project's runs. The
-tile's sign-off of the hand-off build passed. The top's passed 29 checks and
-ended open, because the outline misses the die-area goal (section 12).
+tile's sign-off of the hand-off build passed. The top's passed 29 checks,
+the ECO's goals and frozen table among them, and ended open, because the
+outline misses the die-area goal (section 12).
+
+Release 2.2 fixes the fit sums' region count as a functional ECO on the
+routed release 2.1 top. For the chip, the following differs from release
+2.1:
+
+- A ``s_cam_tlast`` inside a camera row, or a row without it on beat 255,
+  changes nothing but the copied ``m_res_tlast``. In release 2.1 it moved
+  the fit sums' regions for the rest of the frame. Camera streams that keep
+  release 2.1's rule give the same results bit for bit. A ``s_cam_tuser``
+  inside a frame is ignored, as in release 2.1.
+- The camera's stream rule of section 6 allows ``s_cam_tlast`` on any beat.
+- The top's GDS, final netlist, parasitics and timing views change with the
+  patch: 47 cells added and 33 removed in the fit sums' part of the east
+  region, and 75 nets routed again. Only the fit sums' region-count paths
+  changed timing. Scan chain 3 is one register shorter (section 9.1).
+
+The outline, pins, pin shapes, obstructions and supply straps are those of
+release 2.1: the patch stage compares the macro's abstract before and after,
+pin by pin. The port budgets and constraints are unchanged, and the tile is
+release 2.1's byte for byte, its GDS dates aside (``make check-tile-base``).
+The density table of section 11 is that of release 2.1's GDS. The patch
+changed 80 cells in a window of 160 by 300 um, and the deck was not run
+again.
 
 Release 2.1 keeps the function, outline, pins, supply straps and port
 budgets of release 2.0, and the tile's final DEF is identical to that of
 release 2.0. For the chip,
-three things differ from release 2.0:
+the following differs from release 2.0:
 
 - The top carries 59 antenna diodes, all placed by the router's own antenna
   repair, against 558 in release 2.0, whose ECO stage added 499 beside the
@@ -38,10 +62,6 @@ three things differ from release 2.0:
 - The hand-off check now reads the antenna data of both abstracts back and
   fails on an abstract without it.
 - The density table of section 11 is measured on the GDS of release 2.1.
-
-The timing and power figures below moved by a few picoseconds and
-hundredths of a milliwatt against release 2.0, as the ECO's wires changed
-with the diodes.
 
 Release 2.0 recovers area. Its function equals that of release 1.1 bit for
 bit, including the 1.1 rule that flags a difference at its threshold as a
@@ -164,8 +184,11 @@ antenna ratio and cured them with 189 jumpers, then found 128 and cured them
 with 100 jumpers and 59 diodes. In the routed top's ECO stage it found 4
 and cured them. The router's check found no violation after either stage. The macro therefore holds 59 diodes (``sg13g2_antennanp``). Release
 2.0 held 558, because its ECO stage also put a diode beside each of the
-499 tile inputs that a top-level cell drives. The top's sign-off antenna
-check passes on release 2.1.
+499 tile inputs that a top-level cell drives. In the patch stage of
+release 2.2, the global router's antenna repair of the touched nets put in
+two jumpers, and the router's check found no violation after detailed
+routing, so the macro still holds 59 diodes. The top's sign-off antenna
+check passes.
 
 3. Layers and power
 ===================
@@ -210,7 +233,7 @@ TopMetal2, at their ends or along them.
 
 The static IR drop inside the macro is held within 3% of the supply per
 rail. Because the drops of the two levels add, 1% belongs to the tiles and
-2% to the top's grid. The sign-off runs of the hand-off build (run 018)
+2% to the top's grid. The sign-off runs of the hand-off build (run 020)
 measured 0.31% in the tile (3.77 mV, on ``VSS``) and 0.28% at the top
 (3.37 mV, on ``VDD``), each level fed over its own supply pins. The chip's
 own drop up to the TopMetal2 straps comes on top of these figures.
@@ -226,7 +249,7 @@ in scan shift, with a setup uncertainty of 0.19 ns and a hold uncertainty of
 0.05 ns in both modes. The macro's own tree drives its registers, the SRAM
 clock pins and the clock pins of the four tiles. The insertion delay from
 the ``clk_px`` pin is given below for the hand-off build, as its hand-off
-check read it back (run 018). The earliest and latest arrivals are the
+check read it back (run 020). The earliest and latest arrivals are the
 rising-edge clock tree paths of the macro's Liberty views at a 0.1 ns
 transition on the pin, and the mean is the mean arrival at the macro's
 registers in the session that wrote each view.
@@ -318,11 +341,12 @@ The sender of the reference stream must keep the following rules.
 * Spans of a row slot are sorted by ``start``, at most 512 records a row.
 
 The camera sends each frame as ``256 * H`` beats with ``s_cam_tuser`` on the
-first, and raises ``s_cam_tlast`` on beat 255 of each row and on no other
-beat. The specification, section 4.1, lets ``s_cam_tlast`` only be copied
-to the result, but the fit sums of release 2.1 restart their region count
-at every beat that carries it, so a ``s_cam_tlast`` inside a row corrupts
-the fit of the rest of the frame (section 12). That beat is accepted only once the reference side has rendered rows 0
+first. Inside a frame ``s_cam_tlast`` is only copied to the result and
+``s_cam_tuser`` is ignored, so a camera may raise ``s_cam_tlast`` on any
+beat, or on none. Release 2.1 needed it on beat 255 of each row and on no
+other beat, because its fit sums restarted their region count at every beat
+that carried it. The first beat of a frame is accepted only once the
+reference side has rendered rows 0
 to 2 of the matching frame and read rows 0 and 1 in two passes of 256
 cycles. For the first frame after reset, or a frame that does not follow its
 predecessor back to back, it must therefore come at least about 540 cycles
@@ -336,7 +360,7 @@ result of the camera frame that follows is flagged late (section 7).
 Every accepted camera beat gives one result beat 10 cycles later, the same
 on every lane, from the camera beat at the west port to its result at the
 east port. This is the testbench's workload figure ``latency_cycles`` in the
-top's sign-off run 018, and it is fixed by the pipeline of the
+top's sign-off run 020, and it is fixed by the pipeline of the
 specification, section 6.3. ``m_res_tuser[0]`` marks the first result of a
 frame and ``m_res_tlast`` copies the camera beat's ``s_cam_tlast``.
 
@@ -351,7 +375,7 @@ no defect information. The next frame starts clean.
 ========
 
 Power at the typical corner on the testbench's workload is 255.4 mW for the
-whole macro (top's sign-off report of run 018). The top's sign-off sums the
+whole macro (top's sign-off report of run 020). The top's sign-off sums the
 top's own cells and the 18 SRAMs from the top's workload simulation, and
 counts each of the four tiles with the 25.88 mW that the tile's own sign-off
 run of the same build measured on its testbench's workload. The report
@@ -379,7 +403,7 @@ chain    registers  of which in the four tiles
 0        2,386      1,280
 1        2,392      1,284
 2        2,390      1,284
-3        2,392      1,284
+3        2,391      1,284
 4        2,391      1,284
 5        2,391      1,284
 6        2,391      1,284
@@ -425,7 +449,7 @@ is present and every SDC file stands alone, the LEF size against the GDS,
 the pin names and directions of the LEF, every Liberty view and the final
 netlist, the supply pins and their layer, the clock insertion at each
 corner, and a one-instance wrapper timed on every Liberty view. On the
-hand-off build all 18 items passed (run 018). The views are listed below.
+hand-off build all 18 items passed (run 020). The views are listed below.
 
 ========================  ============================================================
 file                      content
@@ -552,14 +576,15 @@ macro's signal wires that its extraction shows to be negligible.
 
 The items below are open. Each names the build or run that shows it.
 
-The top's sign-off of the hand-off build (run 018) ended in SIGNOFF OPEN,
+The top's sign-off of the hand-off build (run 020) ended in SIGNOFF OPEN,
 so the macro is not signed off. All 29 of its checks that apply passed,
-and the goals check stayed open on the die area alone, as described below.
-The tile's sign-off passed.
+the ECO's goals and frozen table among them, and the goals check stayed
+open on the die area alone, as described below. The tile's sign-off
+passed.
 
-All 13 of the project's checks in the same run passed. Among them, the
-routed netlist of each level was proved equal to the RTL, the tile's in 23 s
-and the top's in 15 s.
+All 19 of the project's checks in the same run passed. Among them, the
+routed netlist of each level was proved equal to the RTL, the tile's in 24 s
+and the top's in 13 s.
 
 The outline of the hand-off build covers 5,509,036 um2, 179,036 um2 (3.4%)
 over the die-area goal of 5,330,000 um2 in the locked limits of the top, and
@@ -578,12 +603,15 @@ the hand-off build). The band above the tiles, the channels, the halos and
 the read strips count as free core but hold no logic, and the renderer's
 zone overflows global routing above about 60% of its rows (run 011).
 
-After synthesis the top holds 36,998 cells of its own against the estimate
-of 25,000, the 18 SRAMs and the four tile instances not counted. The
-renderer takes 21,265 of them, mostly for its 2,048 written-word flags and
-four subrow engines that each take two records a cycle and hold a write
-queue of 9 entries (unit area report of the top's synthesis in the hand-off
-build). The final netlist of the hand-off build holds 47,662 cells in the
+After synthesis of the release 2.1 sources, from which the top's layout is
+built, the top holds 36,998 cells of its own against the estimate of
+25,000, the 18 SRAMs and the four tile instances not counted. The renderer
+takes 21,265 of them, mostly for its 2,048 written-word flags and four
+subrow engines that each take two records a cycle and hold a write queue
+of 9 entries (unit area report of that synthesis in the hand-off build).
+The synthesis of the release 2.2 sources, against which the patched layout
+is proved, holds 36,885. The final netlist of the hand-off build holds
+47,676 cells in the
 top, the SRAMs and tile instances counted and fill cells not (manifest of
 the hand-off views), because the layout adds tie cells, the clock tree and
 the buffers of timing and slew repair.
@@ -596,7 +624,7 @@ corner in its sign-off of the hand-off build.
 
 The port-register skew of the hand-off build is 0.491 ns at the slow corner
 and 0.237 ns at the fast corner, against the limit of 0.7 ns (port-skew
-check of run 018). Release 1.1 had 0.369 ns and 0.193 ns (run 016). At the
+check of run 020). Release 1.1 had 0.369 ns and 0.193 ns (run 016). At the
 slow corner the latest port register is a camera input register
 (``u_cam_in.input_data[67]``, 2.678 ns), clocked 0.491 ns after the
 earliest, a tile port register (``u_tile2/u_ports.ref_data[61]``, 2.187 ns).
@@ -637,35 +665,19 @@ first window sets the initial flags again, but a check of the table's
 memory in the project's simulations catches the write. Mutant 102 is equal
 to the design only while no update meets a read of its own region (review
 case A8). The proof ``check-update-bound`` shows by k-induction over the
-whole top that this holds for every camera stream that keeps the rules of
-section 6 (``s_cam_tuser`` on beat 0 after a whole row, ``s_cam_tlast`` on
-beat 255 and no other beat) and every frame height of 8 to 4,095 rows,
-from any register state through a reset in the first cycle and resets at
-any time after it. It also shows the gain table with the mutant equal to
-the design's in every pin and register. A camera that raises
-``s_cam_tlast`` inside a row is outside it, and there the mutant differs.
+whole top that this holds for every camera stream of 256 beats a row with
+``s_cam_tuser`` on beat 0 after a whole row and ``s_cam_tlast`` on any beat
+(section 6), and every frame height of 8 to 4,095 rows, from any register
+state through a reset in the first cycle and resets at any time after it.
+It also shows the gain table with the mutant equal to the design's in every
+pin and register. On the release 2.1 sources the same proof fails, because
+a ``s_cam_tlast`` inside a row moved the fit sums' regions there.
 
 The macro carries no fill, and its metal densities are below the kit's
 bounds (section 11). The
 top's DRC in the hand-off build ran without the kit's extra rules. The SRAM
 timing views of the kit's fast corner are at -55 C against -40 C for the
 cells, and sign-off uses them as given.
-
-The fit sums derive each beat's region from ``s_cam_tlast``, counting from
-0 after every beat that carries it. The specification, section 4.1, says
-that inside a camera frame the flag is only copied to the result and
-changes no beat count, and the reference model follows it. A probe of the
-bench run ``workload`` with one more ``s_cam_tlast`` on beat 200 of camera
-row 20 made the RTL break its assertion ``update_in_time`` three times and
-give wrong differences and defect flags from the next row on, for example
-at row 21, beat 204, pixel 1632, a difference of 75 and a bright flag where
-the model expects 8 and none (92,693 errors over the rest of the run,
-including the copied flag). A camera that raises ``s_cam_tlast`` only on
-beat 255 of each row never meets this. The bench run ``cam_tlast`` of
-``make check-cam-tlast`` shows the defect: one more ``s_cam_tlast`` on beat
-200 of a row gives 1,795 wrong pixels from the next row to the end of its
-frame, and one more on beat 0 of a row of another frame gives 3,392. The
-run is reported as open while the defect is listed in ``tb/pending``.
 
 A reference row whose records break the deadlines of the specification,
 section 4.2, can render late, and its frame is then flagged from two rows

@@ -341,3 +341,76 @@ reference's frame heights lie in the range of the specification, section
 under the same rules. This settles mutant 102 and review case
 A8, and both rows left ``tb/pending``. Both checks run in CI and in ``make
 signoff``. The record is ``runs/019-update-bound.rst``.
+
+11. Release 2.2
+===============
+
+Release 2.2 fixes the fit sums' region count. In release 2.1 it restarted at
+every camera beat with ``s_cam_tlast``, so a ``s_cam_tlast`` inside a row
+corrupted the fits and the results of the rest of the frame. The fit sums
+now count each beat's region from the frame's first beat and wrap every 256
+beats, as the camera input counts its columns, and the flag is only copied
+to the result, as the specification, section 4.1, says. Within the camera's
+stream rule of release 2.1 the function is unchanged bit for bit, and every
+locked case file passes unchanged. The fix is the only wrong use of the
+camera flags found. A beat with ``s_cam_tuser`` inside a frame was ignored
+in release 2.1 already, and the new bench case ``tuser_in_frame`` shows it.
+
+The fix was made as a functional ECO on the routed release 2.1 top. The
+tile is release 2.1's, byte for byte. The changes are listed below.
+
+=====================  =========================================================
+part                   change
+=====================  =========================================================
+RTL                    ``rrc_fit_sums``: region count from the frame's first
+                       beat, the last flag's register removed
+top layout             47 cells added (45 gates of the new region count and 2
+                       fanout buffers), 33 removed (31 gates, the register and
+                       its hold buffer), none moved or resized, 75 nets routed
+                       again by the patch stage, one scan input changed
+testbench              cases ``cam_tlast`` and ``tuser_in_frame`` in the
+                       sign-off bench, chained to ``fit`` and ``tuser_drop``
+checks                 ``check-cam-tlast`` runs both cases and closes the
+                       defect; ``check-update-bound`` lets ``s_cam_tlast`` come
+                       on any beat and fails on the release 2.1 sources;
+                       ``check-tile-base`` compares the tile with release
+                       2.1's; the abstract before and after the patch is
+                       compared in the patch stage
+flow                   the top's layout is built from the release 2.1 sources
+                       up to its slew ECO, and the patch stage applies the
+                       difference of the two syntheses to it; ``make
+                       release-base`` writes release 2.1's GDS
+CI                     the proofs run beside the layout build
+=====================  =========================================================
+
+For the chip, the macro's outline, pins, pin shapes, obstructions and supply
+straps are those of release 2.1, and its abstract was compared with release
+2.1's in the patch stage. The GDS, the final netlist, the parasitics and the
+timing views change with the patch (integration notes, section 1).
+
+The release was judged by ``make signoff`` from a clean clone of commit
+``cea7c07`` (run 020):
+
+=====================  ==========================================================
+item                   verdict
+=====================  ==========================================================
+tile                   SIGNOFF PASS (26 checks passed), setup +0.231 ns, hold
+                       +0.076 ns
+top                    SIGNOFF OPEN, the outline goal open (29 checks passed,
+                       the ECO's goals and frozen table among them), setup
+                       +0.426 ns, hold +0.017 ns, 255.4 mW at the typical
+                       corner
+own checks             19 of 19 passed, the bench runs ``cam_tlast`` and
+                       ``tuser_in_frame``, the update-bound proof and the
+                       comparison of the tile with release 2.1's among them
+release bars           ``signoff run --release`` on the release build: tile
+                       SIGNOFF PASS (28 checks passed); top SIGNOFF FAIL with
+                       31 checks passed and the outline goal failed, as the
+                       release bars admit no open row
+=====================  ==========================================================
+
+The clone stood outside the project's folder, so the lock check of the
+release run was not applicable. The release bars ran from the project's
+folder and judged it. The survivors of the sign-off command's mutant draw
+are those of release 2.1 and are answered by the same checks. The outline
+goal stays open as in releases 2.0 and 2.1.

@@ -141,6 +141,11 @@ J20    a366dc4    top    route           +0.159  0        +0.034  0 / 0, 1 / 1  
 018    cac3ebd    tile   sign-off        +0.231  0        +0.076  0 / 0, 0 / 0   0     369,978       release 2.1, tile SIGNOFF PASS
 018    cac3ebd    top    sign-off        +0.426  0        +0.017  0 / 0, 0 / 0   0     935,316       release 2.1, 59 diodes instead of 558,
                                                                                                      top SIGNOFF OPEN (outline goal)
+020    cea7c07    tile   sign-off        +0.231  0        +0.076  0 / 0, 0 / 0   0     369,978       release 2.2, the tile of release 2.1,
+                                                                                                     SIGNOFF PASS
+020    cea7c07    top    sign-off        +0.426  0        +0.017  0 / 0, 0 / 0   0     935,367       release 2.2, ECO on the routed 2.1 top
+                                                                                                     (47 cells in, 33 out), SIGNOFF OPEN
+                                                                                                     (outline goal)
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -179,6 +184,9 @@ The records of the runs are listed below.
 - ``019-update-bound.rst``: checks after release 2.1, the bench run
   ``cam_tlast`` and the proof of the gain table's update bound with mutant
   102, with no change of the design.
+- ``020-release-2.2.rst``: release 2.2, the fit sums' region count fixed
+  as a functional ECO on the routed release 2.1 top, and the clean
+  sign-off run.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.

@@ -23,7 +23,7 @@ rrc_top,bench_last_result_ns,218555
 rrc_top,bench_latency_cycles,10
 rrc_top,bench_row_cycles,256
 rrc_top,bench_sustained_rows,128
-rrc_top,cell_area_um2,935316
+rrc_top,cell_area_um2,935367
 rrc_top,core_area_um2,5.46787e+06
 rrc_top,die_area_um2,5.50904e+06
 rrc_top,excepted_endpoints,8
@@ -32,8 +32,8 @@ rrc_top,hold_slack_ns,0.01722
 rrc_top,max_delays_ns,6.45
 rrc_top,outline_aspect,3.02521
 rrc_top,period_ns,6.45
-rrc_top,power_mw,255.407
+rrc_top,power_mw,255.406
 rrc_top,setup_slack_ns,0.425627
-rrc_top,synth_cells,36998
-rrc_top,timed_endpoints,52942
-rrc_top,wire_length_um,3.51271e+06
+rrc_top,synth_cells,36885
+rrc_top,timed_endpoints,52935
+rrc_top,wire_length_um,3.51331e+06
