@@ -41,9 +41,8 @@ The outline, pins, pin shapes, obstructions and supply straps are those of
 release 2.1: the patch stage compares the macro's abstract before and after,
 pin by pin. The port budgets and constraints are unchanged, and the tile is
 release 2.1's byte for byte, its GDS dates aside (``make check-tile-base``).
-The density table of section 11 is that of release 2.1's GDS. The patch
-changed 80 cells in a window of 160 by 300 um, and the deck was not run
-again.
+The kit's density deck gives release 2.2's GDS the figures of release 2.1
+to two decimals (section 11).
 
 Release 2.1 keeps the function, outline, pins, supply straps and port
 budgets of release 2.0, and the tile's final DEF is identical to that of
@@ -505,7 +504,7 @@ toward density like those of any other cell.
 
 No sign-off run checks density. The kit's density rule deck (KLayout,
 density rules only, 4 threads) was run to its end on the GDS of the
-hand-off build as if the macro were a whole chip, in 1,336 s (run 018). A
+hand-off build as if the macro were a whole chip, in 1,589 s (run 020). A
 window is 800 by 800 um, and the windows step by 400 um, 30 of them over
 the outline. The results are listed below. The lowest window is the lowest
 that the deck reports, and the deck reports only windows under the rule.
@@ -527,9 +526,11 @@ TopMetal2  5.89%             25% to 70%    (no window rule)               -
 Every metal is below its global minimum, and Metal2 to Metal5 are below the
 window minimum of 25% in most windows. Activ and GatPoly meet their rules,
 Activ by 0.13 points. TopMetal2 holds nothing but the supply straps, 2.20 um
-wide at a pitch of 37.80 um. The same deck on the GDS of release 2.0,
-rebuilt from its release commit, gave the same figures within 0.03 points
-and one more Metal4 window under the rule (run 018). Release 1.0 had
+wide at a pitch of 37.80 um. On release 2.1's GDS the deck gave the same
+figures to two decimals and the same windows (run 018). On the GDS of
+release 2.0, rebuilt from its release commit, it gave the same figures
+within 0.03 points and one more Metal4 window under the rule (run 018).
+Release 1.0 had
 similar figures (run 015).
 
 11.2 Fill and checks at the chip

@@ -228,6 +228,29 @@ leaves the survivors of release 2.1, with the same numbers and texts: 95,
 102 and 108 at the top, and 25, 99 and 104 at the tile. Each is answered as
 in release 2.1, mutant 102 now under the wider camera rule.
 
+Density
+=======
+
+The kit's density deck (density rules only, 4 threads) was run to its end
+on the release build's GDS in 1,589 s, outside the release run. It gave the
+figures of release 2.1 (run 018) to two decimals, with the same windows
+under the rule and the same lowest windows:
+
+::
+
+    Activ      Density % = 35.13%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 20.65%  [Min = 15.00%]
+    Metal1     Density % = 30.66%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 16.79%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 22.38%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 19.45%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % =  7.38%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % =  6.81%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  5.89%  [Min = 25.00%,  Max = 70.00%]
+
+Windows under the window rule: Metal1 1 (lowest 24.8%), Metal2 29 (11.7%),
+Metal3 23 (15.3%), Metal4 25 (12.2%), Metal5 30 (2.9%).
+
 Release run
 ===========
 
@@ -259,6 +282,10 @@ ended with ``22 passed, 0 failed``:
     pass  check-cam-tlast            3 s  2 passed, 0 failed
     pass  check-update-bound       737 s
     pass  check-tile-base           10 s  check-tile-base: PASS, the tile is release 2.1's
+
+Commit ``3365bef``, between the run and the release commit, only repairs
+the unit count report of the head's synthesis, and the synthesis stage and
+its netlist are unchanged by it.
 
 The clone stood outside the project's folder, so the lock check of both
 levels had nothing to compare and was not applicable. The release bars below
@@ -335,6 +362,22 @@ project's folder so that the lock was judged:
 
 The top fails on the outline goal alone, because the release bars admit no
 open row.
+
+Continuous integration
+======================
+
+``make ci`` now runs the eight proofs three at a time in a second make,
+beside the steps and the layout build. A clean clone of commit ``4552e92``
+(Release 2.2) with an empty ``HOME`` passed ``.ci/run`` in 1,190 s:
+
+::
+
+    ci: proofs ended after 758 s with status 0
+    ci: steps ended after 1183 s with status 0
+    ci: 37 passed, 0 failed
+
+The last CI run of release 2.1's checks took 2,208 s for 34 targets (run
+019).
 
 Not run
 =======
