@@ -71,6 +71,14 @@ release-base: tile final-top-base
 # Failing case of the abstract comparison
 # ----------------------------------------------------------------------------
 
+# $(call fail_alone,TARGET,COMMAND,LOG,LINE) requires the comparison of a
+# damaged input to fail, and with one FAIL line alone, which matches LINE
+fail_alone = if $(2) > $(3) 2>&1; then echo "$(1): the damaged input passed"; exit 1; fi; \
+  grep '^FAIL' $(3); \
+  grep -q '$(4)' $(3) && [ $$(grep -c '^FAIL' $(3)) -eq 1 ] || \
+    { echo "$(1): the comparison failed for another reason"; exit 1; }; \
+  echo "$(1): failed as expected"
+
 # A copy of the patched abstract with the clock pin moved must fail on
 # that pin alone
 ECO_LEF_FAULT := $(BUILD)/checks/eco_lef_fault
@@ -78,14 +86,8 @@ ECO_LEF_FAULT := $(BUILD)/checks/eco_lef_fault
 eco-lef-fault: patch-top
 	@rm -rf $(ECO_LEF_FAULT) && mkdir -p $(ECO_LEF_FAULT)
 	@$(PYTHON) $(ROOT)/tests/faults/lef_damage.py $(ECO_PATCH_DIR)/patch.lef $(ECO_LEF_FAULT)/patch.lef clk_px
-	@if $(PYTHON) $(ROOT)/flow/lef_compare.py $(ECO_PATCH_DIR)/start.lef $(ECO_LEF_FAULT)/patch.lef \
-	    > $(ECO_LEF_FAULT)/compare.log 2>&1; then \
-	    echo "eco-lef-fault: the damaged abstract passed"; exit 1; fi; \
-	  grep '^FAIL' $(ECO_LEF_FAULT)/compare.log; \
-	  grep -q '^FAIL  rrc_top pin clk_px: shapes differ' $(ECO_LEF_FAULT)/compare.log && \
-	  [ $$(grep -c '^FAIL' $(ECO_LEF_FAULT)/compare.log) -eq 1 ] || \
-	    { echo "eco-lef-fault: the comparison failed for another reason"; exit 1; }; \
-	  echo "eco-lef-fault: failed as expected"
+	@$(call fail_alone,eco-lef-fault,$(PYTHON) $(ROOT)/flow/lef_compare.py $(ECO_PATCH_DIR)/start.lef \
+	  $(ECO_LEF_FAULT)/patch.lef,$(ECO_LEF_FAULT)/compare.log,^FAIL  rrc_top pin clk_px: shapes differ)
 
 .PHONY: eco-lef-fault
 
@@ -125,14 +127,8 @@ check-tile-base-fault: abstract-tile final-tile
 	@for view in $(BASE_TILE_VIEWS); do mkdir -p $(TILE_COMPARE_FAULT)/$$(dirname $$view) && \
 	  cp $(BUILD)/$$view $(TILE_COMPARE_FAULT)/$$view || exit 1; done
 	@sed -i -E '0,/^  SIZE /s/^  SIZE ([0-9.]+) BY/  SIZE 1\1 BY/' $(TILE_COMPARE_FAULT)/rrc_tile/abstract/rrc_tile.lef
-	@if $(PYTHON) $(ROOT)/eco/view_digest.py --root $(TILE_COMPARE_FAULT) --check $(BASE_TILE_DIGEST) \
-	    > $(TILE_COMPARE_FAULT)/compare.log 2>&1; then \
-	    echo "check-tile-base-fault: the changed abstract passed"; exit 1; fi; \
-	  grep '^FAIL' $(TILE_COMPARE_FAULT)/compare.log; \
-	  grep -q '^FAIL  rrc_tile/abstract/rrc_tile.lef ' $(TILE_COMPARE_FAULT)/compare.log && \
-	  [ $$(grep -c '^FAIL' $(TILE_COMPARE_FAULT)/compare.log) -eq 1 ] || \
-	    { echo "check-tile-base-fault: the comparison failed for another reason"; exit 1; }; \
-	  echo "check-tile-base-fault: failed as expected"
+	@$(call fail_alone,check-tile-base-fault,$(PYTHON) $(ROOT)/eco/view_digest.py --root $(TILE_COMPARE_FAULT) \
+	  --check $(BASE_TILE_DIGEST),$(TILE_COMPARE_FAULT)/compare.log,^FAIL  rrc_tile/abstract/rrc_tile.lef )
 
 .PHONY: check-tile-base base-digest check-tile-base-fault
 
