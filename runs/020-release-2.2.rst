@@ -187,6 +187,12 @@ committed as ``eco/release-2.1-tile.sha256``. ``make check-tile-base``
 compares the build's tile with them, and all 8 were equal in this build. Its
 fault case widens a copy of the abstract and fails on that file alone.
 
+The top of release 2.1 was built from commit ``25f0370`` in the same way.
+Its routed DEF after the slew ECO, the patch's start, is identical to that
+of the head's build, and ``make release-base`` in the head writes a final
+DEF identical to the 2.1 build's and a GDS equal to it but for the
+stream's dates. These comparisons were made once, outside the release run.
+
 Equivalence and scan
 ====================
 
