@@ -56,13 +56,7 @@ ifeq ($(strip $(TILE_RTL)),)
 endif
 RTL_rrc_tile := $(TILE_RTL)
 
-# Release 2.2 is a functional ECO on the routed release 2.1 top, so the
-# top's layout is built from the release 2.1 sources and the head's are
-# synthesized again for the patch. The tile is the same in both.
-BASE_RELEASE  := 2.1
-BASE_DIR      := $(BUILD)/release-$(BASE_RELEASE)
-BASE_PATCH    := $(ROOT)/eco/release-$(BASE_RELEASE).patch
-RTL_rrc_top   := $(patsubst $(ROOT)/%,$(BASE_DIR)/%,$(RTL))
+RTL_rrc_top  := $(RTL)
 
 TILE_DIR := $(BUILD)/rrc_tile
 TOP_DIR  := $(BUILD)/rrc_top
@@ -164,21 +158,27 @@ final-$(2): $(FINAL_FROM_$(2))-$(2) $(FINAL_AFTER_$(2))
 .PHONY: synth-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) groute-$(2) route-$(2) final-$(2)
 endef
 
-SYNTH_AFTER_top := abstract-tile base-rtl
+SYNTH_AFTER_top := abstract-tile
 FINAL_AFTER_top := final-tile
 
-# The top's GDS comes from the functional ECO on its routed database
+# The top's GDS comes from its slew repair on the routed database
 FINAL_FROM_tile := route
-FINAL_FROM_top  := patch
+FINAL_FROM_top  := eco
 PYTHON          ?= python3
 
 $(eval $(call level_rules,rrc_tile,tile))
 $(eval $(call level_rules,rrc_top,top))
 
-# Release 2.1 sources: a copy of the head's with the patch applied
+# Release 2.1 sources, which the fault cases of the camera last-flag checks
+# run on: its fit sums restart their region count at every s_cam_tlast
+BASE_RELEASE := 2.1
+BASE_COMMIT  := 25f0370
+BASE_DIR     := $(BUILD)/release-$(BASE_RELEASE)
+BASE_RTL     := $(addprefix $(BASE_DIR)/,$(shell git -C $(ROOT) ls-tree --name-only $(BASE_COMMIT) rtl/ 2>/dev/null))
+
 base-rtl:
-	@$(RUN_STAGE) $(BASE_DIR)/rtl $(RTL) $(BASE_PATCH) -- $(SHELL) -c \
-	  'rm -f *.sv *.orig *.rej && cp $(RTL) . && cd .. && patch -p1 --quiet --no-backup-if-mismatch < $(BASE_PATCH)'
+	@$(RUN_STAGE) $(BASE_DIR)/rtl -- $(SHELL) -c \
+	  'rm -f *.sv && git -C $(ROOT) archive $(BASE_COMMIT) rtl | tar -x --strip-components=1 && test -f rrc_fit_sums.sv'
 
 .PHONY: base-rtl
 
@@ -186,8 +186,6 @@ eco-top: route-top
 	@$(call layout_stage,rrc_top,eco,$(BUILD)/rrc_top/route/inputs.sha256 $(ROOT)/flow/antenna.tcl)
 
 .PHONY: eco-top
-
-include $(ROOT)/eco/eco.mk
 
 # Tile abstract, each corner's timing view written in a session of its own
 abstract-tile: $(ABSTRACT_FROM)-tile
@@ -271,7 +269,7 @@ CI_STEPS := ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-flo
             check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
             area-window-cosim area-window-cosim-fault area-render-cosim area-render-cosim-fault \
             check-assertions check-assertions-fault check-mutant-runs check-mutant-runs-fault \
-            check-cam-tlast check-cam-tlast-fault check-tile-base check-tile-base-fault eco-lef-fault
+            check-cam-tlast check-cam-tlast-fault
 
 # Proofs on the RTL alone, which run beside the steps, three at a time. Each
 # takes one thread, but check-tile-mutants takes 3, and the update bound's

@@ -23,8 +23,8 @@ CAM_TLAST_BUILD     := $(BUILD)/checks/cam_tlast
 CAM_TLAST_PERIOD_NS := $(shell python3 -c 'import json; \
   print(json.load(open("$(ROOT)/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-# Release 2.1 sources, made by base-rtl
-CAM_TLAST_BASE_RTL = $(patsubst $(ROOT)/%,$(BASE_DIR)/%,$(RTL))
+# Release 2.1 sources, made by base-rtl, package first
+CAM_TLAST_BASE_RTL = $(filter %/rrc_pkg.sv,$(BASE_RTL)) $(filter-out %/rrc_pkg.sv,$(BASE_RTL))
 
 # The bench counts every error to the end of the run, so that the held
 # updates of the whole case are counted

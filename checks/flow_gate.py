@@ -93,10 +93,8 @@ def check_level(gate, short, level_dir, facts_dir, modes):
     def shown(path):
         return os.path.relpath(path, os.path.dirname(os.path.abspath(level_dir)))
 
-    # The last routed stage: the functional patch or the slew repair where
-    # the level has them
-    stage = next((name for name in ("patch", "eco") if os.path.exists(os.path.join(level_dir, name, f"{name}.slack.rpt"))),
-                 "route")
+    # The last routed stage: the slew repair where the level has one
+    stage = "eco" if os.path.exists(os.path.join(level_dir, "eco", "eco.slack.rpt")) else "route"
     route = os.path.join(level_dir, stage)
 
     # Slack after detailed routing

@@ -5,7 +5,7 @@
 # Each level is read from the latest stage whose netlist exists. Anything
 # short of routed netlists with parasitics at both levels fails the check.
 set build     $::env(BUILD)
-set stages    {patch eco route cts place}
+set stages    {eco route cts place}
 set level_dir(rrc_tile) $::env(TILE_DIR)
 set level_dir(rrc_top)  $::env(TOP_DIR)
 set complete  1
@@ -81,7 +81,7 @@ foreach level {rrc_tile rrc_top} {
   set spef($level)    $level_dir($level)/$stage/$stage.spef
   read_verilog $netlist($level)
   note "netlist $level" [shown $netlist($level)]
-  if {$stage ni {patch eco route}} {
+  if {$stage ni {eco route}} {
     set complete 0
     note "not read" "[shown $level_dir($level)/route/route.v] (missing)"
   }

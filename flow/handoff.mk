@@ -43,7 +43,7 @@ handoff-sdc:
 handoff: $(HANDOFF_TIMING) handoff-sdc
 	@$(PYTHON) $(ROOT)/flow/handoff_collect.py --build $(BUILD) --handoff $(HANDOFF_DIR) --root $(ROOT) \
 	  --release $(HANDOFF_RELEASE) --top-from $(HANDOFF_FROM) --tile rrc_tile --tile-from $(FINAL_FROM_tile) \
-	  --top-layout rrc_top --top-synth rrc_top/resynth --rules $(PLATFORM)/rcx_patterns.rules
+	  --top-layout rrc_top --top-synth rrc_top/synth --rules $(PLATFORM)/rcx_patterns.rules
 
 .PHONY: handoff handoff-flow handoff-sdc $(HANDOFF_TIMING)
 

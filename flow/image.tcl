@@ -30,20 +30,6 @@ if {[info exists ::env(MARKERS)] && [gui::enabled]} {
   exit
 }
 
-# Cells of the patterns in a file, one a line, highlighted over the
-# placement with the wires hidden
-if {[info exists ::env(HIGHLIGHT)] && [gui::enabled]} {
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Layers/Metal1" visible true
-  set stream [open $::env(HIGHLIGHT)]
-  foreach pattern [split [string trim [read $stream]] \n] {
-    select -type Inst -name $pattern -highlight 0
-  }
-  close $stream
-  save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE)
-  exit
-}
-
 if {[info exists ::env(IMAGE_AREA)]} {
   save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 } else {

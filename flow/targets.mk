@@ -19,7 +19,7 @@ SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-po
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
                   check-equiv-top check-handoff check-assertions check-blur-equiv \
                   check-mutant-runs check-tile-mutants check-mutant-proofs check-cam-tlast \
-                  check-update-bound check-tile-base
+                  check-update-bound
 
 # $(call signoff_item,NAME,COMMAND) runs one item and adds its summary line.
 # A dry run (make -n) still runs the lines that call make, so there the
@@ -84,7 +84,7 @@ flow_facts = rm -f $(FLOW_GATE_DIR)/$(1).$(2).rpt && \
 FINAL_STAGE_rrc_tile := $(FINAL_FROM_tile)
 FINAL_STAGE_rrc_top  := $(FINAL_FROM_top)
 
-ci-flow: patch-top
+ci-flow: eco-top
 	@$(MAKE) --no-print-directory flow-gate
 
 flow-gate:
@@ -141,7 +141,7 @@ EQUIV_BOX_PINS_rrc_top  := rrc_tile.scan_in rrc_tile.scan_out
 EQUIV_RTL_rrc_tile   := $(TILE_RTL)
 EQUIV_RTL_rrc_top    := $(RTL)
 EQUIV_HINTS_rrc_tile := $(TILE_DIR)/synth/stages
-EQUIV_HINTS_rrc_top  := $(ECO_RESYNTH_DIR)/stages
+EQUIV_HINTS_rrc_top  := $(TOP_DIR)/synth/stages
 
 # The last netlist of a level
 last_netlist = $(CHECK_LEVEL_DIR_$(1))/$(FINAL_STAGE_$(1))/$(FINAL_STAGE_$(1)).v

@@ -2,66 +2,25 @@
 # rrc_top.toml : sign-off configuration of the macro
 # ============================================================================
 
-# Release 2.2 is a functional ECO on the routed release 2.1 top, so the
-# synthesized netlist is that of the head's sources and the layout is
-# compared with its start.
-
 include = "signoff/rrc_top.limits.toml"
 design  = "design.json"
 patience = 4
 
 [vars]
-build = "build"
+build    = "build"
+tile_run = "rrc_tile"
 
 [files]
-synth = "$build/rrc_top/resynth/netlist.v"
+synth = "$build/rrc_top/synth/netlist.v"
 def   = "$build/rrc_top/final/final.def"
 gds   = "$build/rrc_top/final/final.gds"
 
-# The start is the routed release 2.1 top. The patch adds the new cones'
-# cells and removes the old cones and the fit sums' last-flag register,
-# so no start cell may move and only those may go.
-[frozen]
-start  = "$build/rrc_top/eco/eco.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["hold21266", "u_fit_sums._1268_", "u_fit_sums._1269_",
-          "u_fit_sums._1270_", "u_fit_sums._1271_", "u_fit_sums._1272_",
-          "u_fit_sums._1273_", "u_fit_sums._1274_", "u_fit_sums._1275_",
-          "u_fit_sums._1276_", "u_fit_sums._2349_", "u_fit_sums._2350_",
-          "u_fit_sums._2351_", "u_fit_sums._2352_", "u_fit_sums._2353_",
-          "u_fit_sums._2354_", "u_fit_sums._2355_", "u_fit_sums._2356_",
-          "u_fit_sums._2357_", "u_fit_sums._2358_", "u_fit_sums._2359_",
-          "u_fit_sums._2360_", "u_fit_sums._2361_", "u_fit_sums._2362_",
-          "u_fit_sums._2363_", "u_fit_sums._2364_", "u_fit_sums._2365_",
-          "u_fit_sums._2366_", "u_fit_sums._2367_", "u_fit_sums._2368_",
-          "u_fit_sums._2369_", "u_fit_sums._2370_", "u_fit_sums.in_last$_DFF_PN0_"]
-reason = "release 2.2 is a functional ECO on the routed release 2.1 top; the cells under except are those that the patch removes (run 020): the last-flag register, the hold buffer on its input and the gates of the old region count that reach no other register"
-
-# Targets of the ECO, from the synthesized difference (run 020): the 45
-# gates of the new cones and 2 buffers that keep two register outputs
-# within the fanout limit in, the 33 cells above out, nothing moved or
-# resized. The patch reroutes 75 nets, and 45 more (60%) allow for the
-# neighbours that the router moves.
+# Power at the typical corner on the workload, each tile counted with its
+# own run's figure: release 2.2 drew 255.41 mW (run 020), and release 3.0
+# takes at least 10% off it.
 [[goal]]
-figure = "cells_added"
-max    = 47
-
-[[goal]]
-figure = "cells_removed"
-min    = 33
-max    = 33
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 120
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
+figure = "power_mw"
+max    = 229.8
 
 # Modes
 [[mode]]
@@ -90,6 +49,7 @@ name = "rrc_tile"
 lef  = "$build/rrc_tile/abstract/rrc_tile.lef"
 gds  = "$build/rrc_tile/final/final.gds"
 lib  = { slow = "$build/rrc_tile/abstract/rrc_tile_slow.lib", typical = "$build/rrc_tile/abstract/rrc_tile_typ.lib", fast = "$build/rrc_tile/abstract/rrc_tile_fast.lib" }
+report = "$build/signoff/$tile_run/report.json"
 
 # Scan
 [[inserted]]
