@@ -198,6 +198,21 @@ abstract-tile: $(ABSTRACT_FROM)-tile
 
 .PHONY: abstract-tile
 
+# Typical power of a stage under the activity of a sign-off run, to judge a
+# change before routing: make stage-power-tile STAGE=cts ACTIVITY=FILE
+STAGE    ?= cts
+ACTIVITY ?=
+
+stage-power-tile stage-power-top: stage-power-%:
+	@activity=$${ACTIVITY:-$(BUILD)/signoff/rrc_$*/activity/activity.tcl}; \
+	  test -f $$activity || { echo "stage-power-$*: no activity file $$activity"; exit 1; }; \
+	  mkdir -p $(BUILD)/rrc_$*/power-$(STAGE) && cd $(BUILD)/rrc_$*/power-$(STAGE) && \
+	  $(call layout_env,rrc_$*) CORNER=typ STAGE=$(STAGE) ACTIVITY=$$activity \
+	  $(PNR_RUN) $(ROOT)/flow/stage_power.tcl > power.rpt 2>&1 && tail -n 40 power.rpt || \
+	  { tail -n 20 power.rpt; exit 1; }
+
+.PHONY: stage-power-tile stage-power-top
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
@@ -254,6 +269,7 @@ include $(ROOT)/checks/tile_mutants.mk
 include $(ROOT)/checks/mutant_proofs.mk
 include $(ROOT)/checks/cam_tlast.mk
 include $(ROOT)/checks/update_bound.mk
+include $(ROOT)/checks/memory_use.mk
 
 SIGNOFF_JOBS ?= 6
 
