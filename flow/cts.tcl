@@ -14,8 +14,36 @@ run_hook cts
 # ----------------------------------------------------------------------------
 
 # The Liberty fanout limit of 8 holds on the clock too
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+set tree_options {}
+if {$clock_root_buffer ne ""} {
+  lappend tree_options -root_buf $clock_root_buffer
+}
+if {$clock_leaf_buffers ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_buffers
+}
+clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
   -sink_clustering_size 8 -max_skew $clock_max_skew -apply_ndr $clock_ndr
+
+# The tree builder gives each clock gate's net a root of the root buffer's
+# size, which is far more than the few buffers under a gate need. These
+# roots are sized down before the repairs, which absorb the small delay.
+if {$clock_gate_root_buffer ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$load getMaster] getName] eq $clock_root_buffer} {
+        replace_cell [sta::db_to_sta_inst $load] $clock_gate_root_buffer
+      }
+    }
+  }
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -156,6 +156,12 @@ set scan_segments {
 
 set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer     sg13g2_buf_16
+set clock_leaf_buffers    {}
+
+# The trunk keeps its buf_16 root, without which hold repair took five
+# times the buffers (run 021). The roots under the clock gates drive about
+# five buffers each and are sized down to buf_8.
+set clock_gate_root_buffer sg13g2_buf_8
 set clock_max_skew        0.15
 
 # Wide-spaced clock nets take two tracks each. The tree builder gave 660 of
