@@ -1150,14 +1150,14 @@ um in all and 347.04 um over. The same share taken off both closes the gap
 at 14.65%. The budget of each region is listed below. The line-buffer zone
 and the east region are not in the width, and keep at most their 1.1 area.
 
-=========================================  ===================  ===================
-region                                     cells at the         budget (um2)
+=========================================  ====================  ===================
+region                                     cells at the          budget (um2)
                                            floorplan, 1.1 (um2)
-=========================================  ===================  ===================
-tile                                       380,349              324,614
-renderer's zone (reference input,          367,026              313,243
+=========================================  ====================  ===================
+tile                                       380,349               324,614
+renderer's zone (reference input,          367,026               313,243
 renderer without the written-word flags)
-=========================================  ===================  ===================
+=========================================  ====================  ===================
 
 Each unit of the tile and of the renderer's zone gets the same share of its
 synthesized area, and every other unit keeps at most its 1.1 area. The
@@ -1210,3 +1210,123 @@ registers and the write queues, whose depths decide when a row is late
 (section 6.7). A scan register has no smaller form in the library. With
 these registers kept, the goal would need the tile's other cells to fall by
 another 9% and those of the renderer's zone by another 30%.
+
+10. Power
+=========
+
+10.1 Release 2.2
+----------------
+
+Power is given at the typical corner (1.20 V, 25 C) in functional mode, with
+the activity of the workload run on the final netlist over the whole run
+(218,961 ns), and each tile counted with its own run. Release 2.2 draws
+255.41 mW. Over the 128 sustained rows alone (7,208 to 218,555 ns) it draws
+262.84 mW, 434.0 nJ a row. The groups of the sign-off report are listed
+below, leakage included in each.
+
+========================  =========  ==========  ===========  =========  =====
+group                     top's own  tile, each  four tiles   macro      share
+                          (mW)       (mW)        (mW)         (mW)
+========================  =========  ==========  ===========  =========  =====
+clock network             13.79      5.28        21.10        34.90      13.7%
+registers                 36.97      13.90       55.60        92.57      36.2%
+logic                     11.70      6.71        26.82        38.52      15.1%
+memories                  89.42      --          --           89.42      35.0%
+total                     151.88     25.88       103.53       255.41
+========================  =========  ==========  ===========  =========  =====
+
+The clock network's buffers are split below into those that toggle on every
+cycle and those under a clock gate. Every gated net of the tile had a buf_16
+root, and leaves were sized up to buf_8.
+
+==============  =====================  ======================  =====
+level           free-running           under a gate            total
+                (buffers, mW)          (buffers, mW)           (mW)
+==============  =====================  ======================  =====
+tile            150, 1.97              464, 3.07               5.04
+top             432, 7.06              1,402, 5.98             13.04
+==============  =====================  ======================  =====
+
+The memories draw by group as below. A read costs 26.0 pJ, a write 33.4 pJ
+(48x: 37.8 and 48.4 pJ). The share of used reads is counted on the workload
+run with the rules of section 5: a coverage read is used when its word was
+written, a line-buffer or gain-table read when its window is issued, and a
+gain-table read only when the region's initial flag is clear, because the
+initial pair replaces the table's data otherwise.
+
+===============  ======  =========  =====================  ============
+group            macros  mW         enabled share, port    used reads
+===============  ======  =========  =====================  ============
+fit sums         4       34.99      0.965, both ports      98.4%
+line buffers     5       26.63      0.935 to 0.980         99.0 to 100%
+coverage         8       23.96      0.754                  56.2 to 56.5%
+gain table       1       3.83       0.965 read, 0.035      56.3%
+                                    write
+===============  ======  =========  =====================  ============
+
+A scan register that is clocked on every cycle draws about 6.2 uW with an
+unchanging output, so the clock edge alone is about 40 fJ. A toggle of its D
+input costs about as much, whether the register loads or not. The register
+banks with the most power are listed below with the share of cycles that
+clock them and the share of those edges that load an unchanged value.
+
+=============================================  ======  =====  ======  =========
+bank                                           bits    mW     edges   unchanged
+=============================================  ======  =====  ======  =========
+tile ``u_ports.ref_data``                      332     2.93   1.000   82.5%
+tile ``g_lane[].u_blur.row_sum``               190     1.75   0.965   74.9%
+tile ``u_fifo.g_entry[].value``                559     1.67   0.074   61.3%
+tile ``stage_window``                          150     1.21   0.965   82.4%
+tile ``u_ports.upd_fields``                    41      0.26   1.000   89.8%
+tile ``u_ports.cfg_fields``                    22      0.15   1.000   100%
+top coverage read registers                    256     2.78   1.000   73.2%
+top ``u_window.payload``                       332     2.69   0.965   81.9%
+top renderer write queues (``held``)           1,344   2.14   0.033   61.9%
+top line-buffer read registers                 200     1.80   1.000   86.9%
+top ``u_window.row_word``                      200     1.64   0.980   83.2%
+top ``u_gain_table.initial_flag``              256     1.58   1.000   100%
+top renderer record queues (``held``)          448     1.41   0.121   61.8%
+top fit-sum read registers                     127     1.30   1.000   77.9%
+top ``u_ref_in.g_entry[].entry``               325     0.87   0.193   65.3%
+top window queue slots                         312     0.69   0.163   84.3%
+=============================================  ======  =====  ======  =========
+
+10.2 Power budget
+-----------------
+
+Release 3.0 must draw at most 229.8 mW on the same run, 25.6 mW less. The
+function, the cycle timing at every port, the memories and every unit stay,
+so the saving comes from work that the design does and throws away. Each
+cause is listed below with its release 2.2 figure and the planned saving.
+
+=====  =====================================  ==========  ==================================  =======
+item   cause                                  2.2 (mW)    change                              planned
+                                                                                              (mW)
+=====  =====================================  ==========  ==================================  =======
+M1     coverage reads of words that no span   23.96       a full buffer's macro is enabled    6.7
+       wrote, 43.7% of the reads                          only for a written word
+M2     gain-table reads of regions whose      3.83        the read port is enabled only for   1.6
+       initial flag is set, 43.7%                         a region with its flag clear
+M3     fit-sum reads in a frame's first row   34.99       reads disabled there                0.2
+R1     SRAM read registers loaded on every    6.22        loaded through a clock gate only    2.3
+       cycle                                              after a read
+R2     gain-table initial flags clocked on    1.58        clock gate open when a flag can     1.5
+       every cycle, never changing                        change
+R3     tile configuration and update fields   1.64        loaded with their valid only        1.5
+       clocked on every cycle (four tiles)
+R4     gain-table update input and row        0.68        clock gates on their enables        0.5
+       counters clocked on every cycle
+I1     tile FIFO entries' D inputs toggling   6.67        push data held still between        4.7
+       while the entries hold (four tiles)                pushes
+I2     top queue and entry banks' D inputs    5.32        write data held still between       3.0
+       toggling while they hold                           writes
+C1     tile clock tree: buf_16 gated roots,   21.10       no root buffer, buf_4 leaves        2.5
+       buf_8 leaves (four tiles)
+C2     top clock tree: buf_16 gated roots     13.79       gated roots sized to buf_8, fewer   1.5
+                                                          free-running sinks
+total                                                                                         26.0
+=====  =====================================  ==========  ==================================  =======
+
+The planned total is 10.2% of release 2.2, with little margin. M1 and M2
+change when a memory is read, and R1 when its data is registered, so they
+are reviewed as the plan was (design review, section 4).
