@@ -30,21 +30,56 @@ module rrc_ref_fifo
   logic [WIDTH-1:0]     entries [DEPTH];
 
   // --------------------------------------------------------------------------
+  // Push data isolation
+  // --------------------------------------------------------------------------
+  // The push data changes with nearly every push, and a D toggle costs about
+  // as much as a clock edge. Each group of entries therefore sees the data
+  // only while the write pointer is in it and is held at zero otherwise. Fewer
+  // groups take fewer gates but leave the D inputs of a group's other entries
+  // toggling.
+  localparam int GROUPS = DEPTH;
+
+  logic [GROUPS-1:0] group_open;
+  logic [WIDTH-1:0]  group_data [GROUPS];
+
+  always_comb begin
+    group_open = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && write_pointer == POINTER_W'(entry)) begin
+        group_open[entry * GROUPS / DEPTH] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_data[group] = push_data & {WIDTH{group_open[group]}};
+  end
+
+  // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             load;
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
+    assign load = push && write_pointer == POINTER_W'(entry);
+
     rrc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_pointer == POINTER_W'(entry)),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= push_data;
+      value <= group_data[entry * GROUPS / DEPTH];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        push_data_loaded : assert (!load || group_data[entry * GROUPS / DEPTH] == push_data);
+      end
     end
 
     assign entries[entry] = value;

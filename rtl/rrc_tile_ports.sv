@@ -142,10 +142,20 @@ module rrc_tile_ports
   // --------------------------------------------------------------------------
   // Configuration bus
   // --------------------------------------------------------------------------
+  logic                 cfg_clk;
   logic [CFG_VALID-1:0] cfg_fields;
   logic                 cfg_valid;
 
-  always_ff @(posedge clk) begin
+  // The fields load only with their valid, since every reader takes them
+  // with it
+  rrc_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (w_cfg_i[CFG_VALID]),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_fields <= w_cfg_i[CFG_VALID-1:0];
   end
 
@@ -159,6 +169,12 @@ module rrc_tile_ports
 
   assign e_cfg_o = {cfg_valid, cfg_fields};
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      cfg_fields_loaded : assert (!cfg_valid || cfg_fields == $past(w_cfg_i[CFG_VALID-1:0]));
+    end
+  end
+
   // Writes are decoded from the registered bus
   assign config_valid   = cfg_valid;
   assign config_address = cfg_fields[CFG_ADDR_LSB +: CFG_ADDR_W];
@@ -167,10 +183,21 @@ module rrc_tile_ports
   // --------------------------------------------------------------------------
   // Update bus
   // --------------------------------------------------------------------------
+  logic                 upd_clk;
   logic [UPD_VALID-1:0] upd_fields;
   logic                 upd_valid;
 
-  always_ff @(posedge clk) begin
+  // The fields load only with their valid. The gain table also reads a held
+  // update one cycle after its valid, and the fields are still those of the
+  // update then, because the solver holds them on the bus for longer.
+  rrc_clock_gate u_upd_gate (
+    .clk       (clk),
+    .enable    (e_upd_i[UPD_VALID]),
+    .scan_en   (scan_en),
+    .gated_clk (upd_clk)
+  );
+
+  always_ff @(posedge upd_clk) begin
     upd_fields <= e_upd_i[UPD_VALID-1:0];
   end
 
@@ -183,6 +210,13 @@ module rrc_tile_ports
   end
 
   assign w_upd_o = {upd_valid, upd_fields};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      upd_fields_loaded : assert (!(upd_valid || $past(upd_valid)) ||
+                                  upd_fields == $past(e_upd_i[UPD_VALID-1:0]));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Difference stage control
