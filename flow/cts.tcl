@@ -194,6 +194,35 @@ if {[llength $early_clock_masters]} {
     estimate_parasitics -placement
   }
 
+  # The leaf buffers that fed only memory clock pins are left without loads.
+  # They are removed, and so is any branch that this leaves empty.
+  set removed_count 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ni $clock_tree_cells} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      incr removed_count
+    }
+  }
+  puts "cts: $removed_count tree buffers without loads removed"
+  estimate_parasitics -placement
+
   foreach {inst buffer} $early_buffers {
     set arrival [memory_clock_arrival $inst]
     puts "cts: [$inst getName] clock at [format %.3f $arrival] ns, [format %.3f [expr {$mean - $arrival}]] ns ahead"

@@ -170,7 +170,9 @@ set clock_max_skew        0.15
 set clock_ndr             root_only
 set hold_margin           0.03
 
-# Memory clock pins are tapped this far ahead of the registers
+# Memory clock pins are tapped this far ahead of the registers. The buffer
+# at a memory drives only its own clock pins a few microns away, and the
+# smallest size loads the tap least.
 set early_clock_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
   RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -179,7 +181,7 @@ set early_clock_masters {
 set early_clock_pins      {A_CLK B_CLK}
 set early_clock_lead      0.5
 set early_clock_allowance 0.15
-set early_clock_buffer    sg13g2_buf_4
+set early_clock_buffer    sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Routing
