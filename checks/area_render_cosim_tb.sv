@@ -313,6 +313,8 @@ module area_render_cosim_tb;
   longint unsigned issue_stalls;
   longint unsigned split_beats;
   logic            read_sampled;
+  logic [1:0]      read_history = '0;
+  logic [127:0]    data_mask;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -320,7 +322,11 @@ module area_render_cosim_tb;
       compare("renderer", render_errors, "buffer_full",      128'(old_buffer_full),      128'(new_buffer_full));
       compare("renderer", render_errors, "frame_valid",      128'(old_frame_valid),      128'(new_frame_valid));
       compare("renderer", render_errors, "frame_height",     128'(old_frame_height),     128'(new_frame_height));
-      compare("renderer", render_errors, "cov_read_data",    old_cov_read_data,          new_cov_read_data);
+      // Coverage data counts in a read's data cycle and for written words
+      // alone, since a word that no span wrote is no longer read
+      data_mask = read_history[1] ? {{32{old_cov_read_written[3]}}, {32{old_cov_read_written[2]}}, {32{old_cov_read_written[1]}}, {32{old_cov_read_written[0]}}} : '0;
+      compare("renderer", render_errors, "cov_read_data",    old_cov_read_data & data_mask, new_cov_read_data & data_mask);
+      read_history = {read_history[0], cov_read_enable};
       compare("renderer", render_errors, "cov_read_written", 128'(old_cov_read_written), 128'(new_cov_read_written));
 
       compare("reference input", ref_errors, "ref_ready_next", 128'(old_ref_ready_next),   128'(new_ref_ready_next));

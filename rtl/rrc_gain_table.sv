@@ -126,10 +126,12 @@ module rrc_gain_table
   // --------------------------------------------------------------------------
   // Update input register
   // --------------------------------------------------------------------------
-  logic              update_valid;
-  logic              update_parity;
-  logic [7:0]        update_region;
-  logic [PAIR_W-1:0] update_pair;
+  logic                 update_valid;
+  logic                 update_parity;
+  logic [7:0]           update_region;
+  logic [PAIR_W-1:0]    update_pair;
+  logic [UPD_VALID-1:0] update_fields;
+  logic                 update_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,20 +141,40 @@ module rrc_gain_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    update_parity <= update_bus[UPD_PARITY];
-    update_region <= update_bus[UPD_REG_LSB +: 8];
-    update_pair   <= {update_bus[UPD_GAIN_LSB +: GAIN_W], update_bus[UPD_OFFS_LSB +: OFFSET_W]};
+  // The fields load only with the bus valid. They are reset, because the
+  // gate keeps them through a reset, and the update-bound proof compares
+  // them between two copies of the table.
+  rrc_clock_gate u_gate_update (
+    .clk       (clk),
+    .enable    (update_bus[UPD_VALID]),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_parity <= 1'b0;
+      update_region <= '0;
+      update_pair   <= '0;
+    end else begin
+      update_parity <= update_bus[UPD_PARITY];
+      update_region <= update_bus[UPD_REG_LSB +: 8];
+      update_pair   <= {update_bus[UPD_GAIN_LSB +: GAIN_W], update_bus[UPD_OFFS_LSB +: OFFSET_W]};
+    end
   end
+
+  assign update_fields = {update_parity, update_region, update_pair};
 
   // --------------------------------------------------------------------------
   // Table write with one cycle of hold
   // --------------------------------------------------------------------------
   // An update that meets a read of its own address waits one cycle. Its
   // parity is checked again when it is written, because a frame start in
-  // between makes it stale. The solver holds the update data on the bus for
-  // at least five cycles after its valid, so a held update is taken again
-  // from the input register and only its valid is kept.
+  // between makes it stale. The input register loads only with the bus
+  // valid, so a held update is taken again from it and only its valid is
+  // kept. The solver also holds the update data on the bus for at least
+  // five cycles after its valid, so the fields equal the bus of the cycle
+  // before whenever they are used.
   logic              update_taken;
   logic              hold_valid;
   logic              write_request;
@@ -174,21 +196,51 @@ module rrc_gain_table
       table_port_rule : assert (!(write_enable && read_enable && update_region == read_region));
       update_in_time  : assert (!(read_enable && write_request && update_region == read_region));
       single_hold     : assert (!(hold_valid && update_taken));
+      update_loaded   : assert (!(update_valid || hold_valid) || update_fields == $past(update_bus[UPD_VALID-1:0]));
     end
   end
 
   // --------------------------------------------------------------------------
   // Initial flags
   // --------------------------------------------------------------------------
+  // The flags change only with a frame's first window or a table write, and
+  // their clock opens for those cycles alone. The gate takes the write
+  // request rather than the write, which keeps the region compare out of
+  // its enable path and costs one idle edge for each held update.
   logic [REGIONS-1:0] initial_flag;
+  logic [REGIONS-1:0] initial_next;
+  logic               initial_change;
+  logic               initial_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign initial_change = frame_load | write_request;
+
+  always_comb begin
+    initial_next = initial_flag;
+    if (frame_load) begin
+      initial_next = '1;
+    end else if (write_enable) begin
+      initial_next[update_region] = 1'b0;
+    end
+  end
+
+  rrc_clock_gate u_gate_initial (
+    .clk       (clk),
+    .enable    (initial_change),
+    .scan_en   (scan_en),
+    .gated_clk (initial_clk)
+  );
+
+  always_ff @(posedge initial_clk or negedge rst_n) begin
     if (!rst_n) begin
       initial_flag <= '1;
-    end else if (frame_load) begin
-      initial_flag <= '1;
-    end else if (write_enable) begin
-      initial_flag[update_region] <= 1'b0;
+    end else begin
+      initial_flag <= initial_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      initial_held : assert (!$past(rst_n) || initial_flag == $past(initial_next));
     end
   end
 

@@ -95,18 +95,40 @@ module rrc_render
   assign close_slot = accept && in_slot && record_last;
 
   // The slot's buffer is not held here. Each engine follows the slots by
-  // their done entries.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slots_left <= '0;
-    end else if (late_abort) begin
-      slots_left <= '0;
+  // their done entries. The count's clock opens for a late abort and for
+  // any record that could open or close a slot, which leaves the late
+  // accept decision out of the gate's enable.
+  logic [HEIGHT_W-1:0] slots_next;
+  logic                slots_change;
+  logic                slots_clk;
+
+  assign slots_change = late_abort || (record_valid && in_slot && (record_last || opens_frame));
+
+  always_comb begin
+    slots_next = slots_left;
+    if (late_abort) begin
+      slots_next = '0;
     end else if (accept && in_slot) begin
       if (record_last) begin
-        slots_left <= (opens_frame ? new_height : slots_left) - HEIGHT_W'(1);
+        slots_next = (opens_frame ? new_height : slots_left) - HEIGHT_W'(1);
       end else if (opens_frame) begin
-        slots_left <= new_height;
+        slots_next = new_height;
       end
+    end
+  end
+
+  rrc_clock_gate u_gate_slots (
+    .clk       (clk),
+    .enable    (slots_change),
+    .scan_en   (scan_en),
+    .gated_clk (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slots_left <= '0;
+    end else begin
+      slots_left <= slots_next;
     end
   end
 
@@ -132,6 +154,7 @@ module rrc_render
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      slots_loaded        : assert (!$past(rst_n) || slots_left == $past(slots_next));
       pending_in_range    : assert (late_abort || rows_unreleased != '1 || !close_slot);
       pending_before_free : assert (late_abort || rows_pending <= rows_unreleased);
       one_release         : assert (release_now != 2'b11);
@@ -188,9 +211,26 @@ module rrc_render
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The clock opens while a frame start waits, and the height loads when
+  // the record is taken
+  logic header_clk;
+
+  rrc_clock_gate u_gate_header (
+    .clk       (clk),
+    .enable    (record_valid && opens_frame),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (accept && opens_frame) begin
       frame_height <= new_height;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      height_loaded : assert (frame_height === $past(accept && opens_frame ? new_height : frame_height));
     end
   end
 
@@ -359,38 +399,88 @@ module rrc_render
     read_buffer_data <= read_buffer_sampled;
   end
 
+  // The reader fetches a buffer's words in address order and the buffers in
+  // turn, so the next read is expected one word after the last one, or at
+  // word 0 of buffer 0 after reset and after a late abort. Its flags are
+  // looked up one edge ahead into a register, because the flags sit too far
+  // from the macros for a lookup in the read cycle. A lookup counts only if
+  // the buffer was already full, since an engine's last write can land in
+  // the edge that fills it.
+  logic       ahead_buffer;
+  logic [7:0] ahead_address;
+  logic       ahead_full;
+  logic       next_buffer;
+  logic [7:0] next_address;
+  logic [3:0] ahead_written;
+  logic       ahead_hit;
+
+  always_comb begin
+    if (late_abort) begin
+      {next_buffer, next_address} = '0;
+    end else if (cov_read_enable) begin
+      {next_buffer, next_address} = {cov_read_buffer, cov_read_address} + 9'd1;
+    end else begin
+      {next_buffer, next_address} = {ahead_buffer, ahead_address};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_buffer  <= 1'b0;
+      ahead_address <= '0;
+      ahead_full    <= 1'b0;
+    end else begin
+      ahead_buffer  <= next_buffer;
+      ahead_address <= next_address;
+      ahead_full    <= buffer_full[next_buffer];
+    end
+  end
+
+  assign ahead_hit = ahead_full && {cov_read_buffer, cov_read_address} == {ahead_buffer, ahead_address};
+
   rrc_render_flags u_flags (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .clear        (clear_flags),
-    .set_valid    (write_valid),
-    .set_buffer   (write_buffer),
-    .set_address  (write_address),
-    .read_buffer  (read_buffer_sampled),
-    .read_address (read_address_sampled),
-    .read_written (cov_read_written)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .clear         (clear_flags),
+    .set_valid     (write_valid),
+    .set_buffer    (write_buffer),
+    .set_address   (write_address),
+    .ahead_buffer  (next_buffer),
+    .ahead_address (next_address),
+    .ahead_written (ahead_written),
+    .read_buffer   (read_buffer_sampled),
+    .read_address  (read_address_sampled),
+    .read_written  (cov_read_written)
   );
 
   // ---------------------------------------------------------------------------
   // Coverage memories
   // ---------------------------------------------------------------------------
   // A full buffer belongs to the reader and any other buffer to the engines,
-  // so the port of each macro is selected by its full flag alone.
+  // so the port of each macro is selected by its full flag alone. The reader
+  // fills a word that no span wrote from its run state, so such a word is
+  // not read. A read off the expected order reads all four macros.
   logic [1:0][127:0] read_data;
+  logic [1:0][3:0]   macro_enables;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar s = 0; s < 4; s++) begin : g_subrow
       logic       engine_write;
+      logic       reader_read;
       logic       macro_enable;
       logic [7:0] macro_address;
 
       assign engine_write  = write_valid[s] && write_buffer[s] == 1'(b);
-      assign macro_enable  = buffer_full[b] ? (cov_read_enable && cov_read_buffer == 1'(b)) : engine_write;
+      assign reader_read   = cov_read_enable && cov_read_buffer == 1'(b) && (ahead_written[s] || !ahead_hit);
+      assign macro_enable  = buffer_full[b] ? reader_read : engine_write;
       assign macro_address = buffer_full[b] ? cov_read_address : write_address[s];
+
+      assign macro_enables[b][s] = macro_enable;
 
       rrc_sram_1p_256x32 u_sram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (macro_enable),
         .write      (!buffer_full[b]),
         .address    (macro_address),
@@ -409,9 +499,14 @@ module rrc_render
 
   assign cov_read_data = read_data[read_buffer_data];
 
+  // A word that the reader takes as written had its macro enabled at the
+  // read edge, two edges before its data is taken. The check stays outside
+  // the generate loops, where some simulators share one history among the
+  // instances of a $past call.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      read_only_full : assert (!cov_read_enable || buffer_full[cov_read_buffer]);
+      read_only_full    : assert (!cov_read_enable || buffer_full[cov_read_buffer]);
+      written_word_read : assert (!$past(cov_read_enable, 2) || (cov_read_written & ~$past(macro_enables[cov_read_buffer], 2)) == '0);
     end
   end
 

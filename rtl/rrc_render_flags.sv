@@ -12,6 +12,10 @@ module rrc_render_flags (
   input  logic [3:0]      set_buffer,
   input  logic [3:0][7:0] set_address,
 
+  input  logic            ahead_buffer,
+  input  logic [7:0]      ahead_address,
+  output logic [3:0]      ahead_written,
+
   input  logic            read_buffer,
   input  logic [7:0]      read_address,
   output logic [3:0]      read_written
@@ -67,11 +71,15 @@ module rrc_render_flags (
   end
 
   // ---------------------------------------------------------------------------
-  // Read port
+  // Read ports
   // ---------------------------------------------------------------------------
+  // The ahead port looks up the word that the next coverage read is expected
+  // to fetch, one edge before the macros sample it. The read port gives the
+  // flags of the word that they sampled, with its data.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      read_written[s] <= !unwritten[read_buffer][s][read_address];
+      ahead_written[s] <= !unwritten[ahead_buffer][s][ahead_address];
+      read_written[s]  <= !unwritten[read_buffer][s][read_address];
     end
   end
 

@@ -4,6 +4,7 @@
 
 module rrc_sram_1p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -33,9 +34,30 @@ module rrc_sram_1p_256x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // Read register at the DOUT pins
+  // Read register at the DOUT pins, clocked only in the cycle after a read
+  logic read_sampled;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_sampled <= enable & ~write;
+  end
+
+  rrc_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (read_sampled),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
+  end
+
+  // DOUT moves only after a read, and the register must take the new value
+  // at the next edge. The check has no reset term and compares with !== and
+  // ===, so that it holds while its history and both sides are unknown.
+  always_ff @(posedge clk) begin
+    read_held : assert ($past(enable && !write, 2) !== 1'b1 || read_data === $past(macro_dout));
   end
 
 endmodule

@@ -306,6 +306,7 @@ module rrc_window
 
   rrc_sram_1p_256x48 u_line0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (line_read[0] | line_write[0]),
     .write      (line_write[0]),
     .address    (step1.word),
@@ -315,6 +316,7 @@ module rrc_window
 
   rrc_sram_1p_256x48 u_line1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (line_read[1] | line_write[1]),
     .write      (line_write[1]),
     .address    (step1.word),
@@ -324,6 +326,7 @@ module rrc_window
 
   rrc_sram_1p_256x48 u_line2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (line_read[2] | line_write[2]),
     .write      (line_write[2]),
     .address    (step1.word),
@@ -333,6 +336,7 @@ module rrc_window
 
   rrc_sram_1p_256x48 u_line3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (line_read[3] | line_write[3]),
     .write      (line_write[3]),
     .address    (step1.word),
@@ -342,6 +346,7 @@ module rrc_window
 
   rrc_sram_1p_256x48 u_line4 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (line_read[4] | line_write[4]),
     .write      (line_write[4]),
     .address    (step1.word),
