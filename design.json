@@ -63,7 +63,7 @@
       "+test=frames",
       "+test=reset",
       "+test=fit +then=cam_tlast",
-      "+test=ready",
+      "+test=ready +then=table_seam",
       "+test=gaps +then=line_stall",
       "+test=tuser_drop +then=tuser_in_frame",
       "+test=render_mix",

@@ -1481,6 +1481,47 @@ def case_tuser_in_frame():
     return case
 
 
+# Height of the first frame of table_seam. Its last row refreshes regions 9,
+# 25 and on to 249, and one of their updates reaches the gain table at the
+# edge of the next frame's first window.
+TABLE_SEAM_HEIGHT = 10
+
+
+def case_table_seam():
+    """Two back-to-back frames, the second one's first window on the edge of a gain table write of the first.
+
+    Every region of the first frame holds one span on one subrow, so that no
+    refresh keeps its pair and the last row sends an update every 16 cycles.
+    The write that lands on the edge of the next frame's first window still
+    carries the old parity and is written, and the initial flags set at the
+    same edge must win over it. The next frame's initial pair differs from
+    every fitted pair, so that a region left reading the table shows in its
+    results. Configuration stands ahead of the first frame start, as after
+    reset nothing waits.
+    """
+    case = Case("table_seam", 16)
+    config = realistic_config()
+    following = make_config(gaussian_kernel(1.0, 4096, 0.0), 45, 45, 30 * 512, 120 * 16)
+
+    height = TABLE_SEAM_HEIGHT
+    records = [model.span_record(region % model.SUBROWS, model.WORD_COLUMNS * region,
+                                 model.WORD_COLUMNS * region + model.WORD_COLUMNS // 2 - 1)
+               for region in range(model.REGIONS)]
+    slots = build_slots(height, [records] * height, following, config_slot=height - 1)
+    slots[0]["beats"] = pack_beats(config.records()) + slots[0]["beats"]
+    first = case.add_reference(ReferenceFrame(height, slots))
+    first_gray = gray_image(frame_blur(slots, config), case.rng)
+
+    coverage = textured_coverage(case.rng, 8, 0.5)
+    slots = coverage_frame_slots(coverage)
+    second = case.add_reference(ReferenceFrame(8, slots))
+    second_gray = gray_image(frame_blur(slots, following), case.rng, gain_scale=30.0, offset_base=120.0)
+
+    case.add_camera(CameraFrame(first, first_gray), anchor=(first, 2))
+    case.add_camera(CameraFrame(second, second_gray))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -1497,6 +1538,7 @@ CASES = {
     "line_stall": case_line_stall,
     "cam_tlast": case_cam_tlast,
     "tuser_in_frame": case_tuser_in_frame,
+    "table_seam": case_table_seam,
 }
 
 
