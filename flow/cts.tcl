@@ -39,7 +39,7 @@ if {$clock_gate_root_buffer ne ""} {
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
       if {[$iterm isInputSignal] && [[$load getMaster] getName] eq $clock_root_buffer} {
-        replace_cell [sta::db_to_sta_inst $load] $clock_gate_root_buffer
+        replace_cell [$load getName] $clock_gate_root_buffer
       }
     }
   }
@@ -89,6 +89,7 @@ proc tap_early {inst target} {
   set block  [ord::get_db_block]
   set iterms [memory_clock_pins $inst]
   set net    [[lindex $iterms 0] getNet]
+  lappend ::tapped_nets $net
   while {1} {
     set upper [tap_above $net]
     if {$upper eq ""} {
@@ -155,6 +156,7 @@ proc memory_clock_arrival {inst} {
 if {[llength $early_clock_masters]} {
   set clock_tree_cells  [concat $clock_buffers $clock_root_buffer]
   set early_clock_count 0
+  set tapped_nets {}
   set mean   [register_clock_mean]
   set target [expr {$mean - $early_clock_lead - $early_clock_allowance}]
   puts "cts: memory clock taps aimed at [format %.3f $target] ns"
@@ -183,6 +185,7 @@ if {[llength $early_clock_masters]} {
         set upper [tap_above $upper]
       }
       if {$upper ne ""} {
+        lappend tapped_nets [$input getNet]
         $input disconnect
         $input connect $upper
         incr moved
@@ -195,30 +198,39 @@ if {[llength $early_clock_masters]} {
   }
 
   # The leaf buffers that fed only memory clock pins are left without loads.
-  # They are removed, and so is any branch that this leaves empty.
+  # They are removed, and so is any branch that this leaves empty. Only the
+  # drivers of the nets that the taps emptied are candidates, so that the
+  # tree builder's own cells stay.
   set removed_count 0
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
+  set candidates {}
+  foreach net [lsort -unique $tapped_nets] {
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend candidates [[$net getFirstOutput] getInst]
+    }
+  }
+  set candidates [lsort -unique $candidates]
+  while {[llength $candidates]} {
+    set next {}
+    foreach inst $candidates {
       if {[[$inst getMaster] getName] ni $clock_tree_cells} {
-        continue
-      }
-      set input [[$inst findITerm A] getNet]
-      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
         continue
       }
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
         continue
       }
+      set input [[$inst findITerm A] getNet]
+      puts "cts: [$inst getName] drives nothing and is removed"
       odb::dbInst_destroy $inst
       if {$output ne "NULL"} {
         odb::dbNet_destroy $output
       }
-      incr removed
       incr removed_count
+      if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+        lappend next [[$input getFirstOutput] getInst]
+      }
     }
+    set candidates [lsort -unique $next]
   }
   puts "cts: $removed_count tree buffers without loads removed"
   estimate_parasitics -placement

@@ -80,13 +80,13 @@ set scan_segments {
 
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# No root buffer and buf_4 leaves. A buf_16 root on every gated net and
-# leaves sized up to buf_8 for an 84 ps edge cost 11% more clock power
-# (run 021). The tree is two levels deeper and about 270 ps later, and the
-# registers see edges of about 110 ps.
-set clock_root_buffer   {}
-set clock_leaf_buffers  sg13g2_buf_4
-set clock_gate_root_buffer {}
+# The roots under the clock gates are sized down to buf_8. A tree with no
+# root buffer and buf_4 leaves took 0.12 mW less in the tile but was about
+# 270 ps later, and the top's tree, balanced to it, took 0.82 mW more
+# (run 021).
+set clock_root_buffer   sg13g2_buf_16
+set clock_leaf_buffers  {}
+set clock_gate_root_buffer sg13g2_buf_8
 set clock_max_skew      0.15
 set clock_ndr           half
 set hold_margin         0.03
