@@ -49,6 +49,7 @@ module tile_chain
   rrc_cam_in u_cam_in (
     .clk               (clk_px),
     .rst_n             (reset_n),
+    .scan_en           (SCAN_EN),
     .s_cam_tdata       (s_cam_tdata),
     .s_cam_tvalid      (s_cam_tvalid),
     .s_cam_tlast       (s_cam_tlast),

@@ -7,6 +7,7 @@ module rrc_cam_in
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Camera stream
   input  logic [CAM_PIX_W-1:0] s_cam_tdata,
@@ -55,28 +56,60 @@ module rrc_cam_in
   logic [HEIGHT_W-1:0] rows_left;
   logic                frame_begin;
   logic                user_drop;
+  logic                row_end;
 
   assign frame_begin   = input_valid & input_user & ~frame_active & camera_primed;
   assign user_drop     = input_valid & input_user & ~frame_active & ~camera_primed;
   assign camera_accept = (input_valid & frame_active) | frame_begin;
+  assign row_end       = input_valid & frame_active & (column == 8'd255);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       column       <= '0;
-      rows_left    <= '0;
     end else if (frame_begin) begin
       frame_active <= 1'b1;
       column       <= 8'd1;
-      rows_left    <= camera_height;
     end else if (input_valid && frame_active) begin
       column <= column + 8'd1;
-      if (column == 8'd255) begin
-        rows_left <= rows_left - 1'b1;
-        if (rows_left == 1) begin
-          frame_active <= 1'b0;
-        end
+      if (column == 8'd255 && rows_left == 1) begin
+        frame_active <= 1'b0;
       end
+    end
+  end
+
+  // The row count changes only at a frame's first beat and a row's last
+  // beat, and its clock opens for those beats alone
+  logic [HEIGHT_W-1:0] rows_next;
+  logic                rows_clk;
+
+  always_comb begin
+    rows_next = rows_left;
+    if (frame_begin) begin
+      rows_next = camera_height;
+    end else if (row_end) begin
+      rows_next = rows_left - 1'b1;
+    end
+  end
+
+  rrc_clock_gate u_gate_rows (
+    .clk       (clk),
+    .enable    (frame_begin | row_end),
+    .scan_en   (scan_en),
+    .gated_clk (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_left <= '0;
+    end else begin
+      rows_left <= rows_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      rows_held : assert (!$past(rst_n) || rows_left == $past(rows_next));
     end
   end
 

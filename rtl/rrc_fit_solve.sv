@@ -24,6 +24,7 @@ module rrc_fit_solve
   localparam int KEEP_W        = ACC_W + 4;
   localparam int OFFSET_DIFF_W = SY_W + 15 + 3;     // Sy*2^15 - g*Sx, signed
   localparam int SCALE_W       = OFFSET_DIFF_W - 11;
+  localparam int SUMS_W        = SX_W + SY_W + SXX_W + SXY_W;
 
   // Gain stage steps
   localparam logic [3:0] STEP_SAVE_NSXX = 4'd3;
@@ -65,6 +66,14 @@ module rrc_fit_solve
     end
   end
 
+  // The sums change with every beat and are refreshed on one beat in 16,
+  // so they reach the holding register only with the refresh valid
+  logic [SUMS_W-1:0] refresh_sums;
+  logic [SUMS_W-1:0] hold_input;
+
+  assign refresh_sums = {refresh_sx, refresh_sy, refresh_sxx, refresh_sxy};
+  assign hold_input   = refresh_sums & {SUMS_W{refresh_valid}};
+
   rrc_clock_gate u_gate_hold (
     .clk       (clk),
     .enable    (refresh_valid),
@@ -73,10 +82,7 @@ module rrc_fit_solve
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_sx     <= refresh_sx;
-    hold_sy     <= refresh_sy;
-    hold_sxx    <= refresh_sxx;
-    hold_sxy    <= refresh_sxy;
+    {hold_sx, hold_sy, hold_sxx, hold_sxy} <= hold_input;
     hold_n      <= refresh_n;
     hold_region <= refresh_region;
     hold_parity <= refresh_parity;
@@ -443,6 +449,7 @@ module rrc_fit_solve
   always_ff @(posedge clk) begin
     if (rst_n) begin
       refresh_not_dropped : assert (!(refresh_valid && hold_valid && !start));
+      hold_sums_loaded    : assert (!refresh_valid || hold_input == refresh_sums);
       offset_stage_free   : assert (!(handoff && offset_busy && !offset_done));
       update_data_held    : assert (!(handoff && (update_valid || $past(update_valid) || $past(update_valid, 2))));
     end

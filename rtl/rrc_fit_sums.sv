@@ -99,21 +99,40 @@ module rrc_fit_sums
     end
   end
 
-
-  // Parity resets to 1, so the first frame after reset carries parity 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 8'd0;
-      first_row  <= 1'b1;
-      row_phase  <= 4'd0;
-      count_n    <= '0;
-      parity     <= 1'b1;
     end else if (in_valid) begin
       beat_count <= region + 8'd1;
-      first_row  <= next_first_row;
-      row_phase  <= next_row_phase;
-      count_n    <= next_count_n;
-      parity     <= next_parity;
+    end
+  end
+
+  // The row and frame state changes only with a row's first beat, and its
+  // clock opens for those beats alone. Parity resets to 1, so the first
+  // frame after reset carries parity 0.
+  logic row_change;
+  logic row_clk;
+
+  assign row_change = in_valid & row_start;
+
+  rrc_clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (row_change),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_row <= 1'b1;
+      row_phase <= 4'd0;
+      count_n   <= '0;
+      parity    <= 1'b1;
+    end else begin
+      first_row <= next_first_row;
+      row_phase <= next_row_phase;
+      count_n   <= next_count_n;
+      parity    <= next_parity;
     end
   end
 
@@ -141,9 +160,10 @@ module rrc_fit_sums
   logic                 read_clk;
   logic                 align_clk;
 
-  // Every beat reads, so the macro enable comes straight from a register. The
-  // first row of a frame ignores the data.
-  assign read_enable = in_valid;
+  // The first row of a frame ignores the data, so its beats leave the
+  // macros idle. The enable is next_first_row written out without the
+  // region select, which keeps it short on its way to the macros.
+  assign read_enable = in_valid & ~in_first & (~first_row | (beat_count == 8'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,11 +206,25 @@ module rrc_fit_sums
     align_pick      <= read_pick;
     align_parity    <= parity;
     align_region    <= read_region;
-    align_n         <= count_n;
     align_cx        <= read_cx;
     align_cy        <= read_cy;
     align_cxx       <= read_cxx;
     align_cxy       <= read_cxy;
+  end
+
+  // N changes only with a row's first beat, so its copies load as that beat
+  // passes. The first beat after reset has region 0 as well.
+  logic align_n_clk;
+
+  rrc_clock_gate u_gate_align_n (
+    .clk       (clk),
+    .enable    (read_valid & (read_region == 8'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (align_n_clk)
+  );
+
+  always_ff @(posedge align_n_clk) begin
+    align_n <= count_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -298,11 +332,23 @@ module rrc_fit_sums
     sum_pick       <= align_pick;
     refresh_parity <= align_parity;
     write_region   <= align_region;
-    refresh_n      <= align_n;
     sum_x          <= new_x;
     sum_y          <= new_y;
     sum_xx         <= new_xx;
     sum_xy         <= new_xy;
+  end
+
+  logic refresh_n_clk;
+
+  rrc_clock_gate u_gate_refresh_n (
+    .clk       (clk),
+    .enable    (align_valid & (align_region == 8'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (refresh_n_clk)
+  );
+
+  always_ff @(posedge refresh_n_clk) begin
+    refresh_n <= align_n;
   end
 
   assign refresh_valid  = write_enable & sum_pick;
@@ -318,6 +364,11 @@ module rrc_fit_sums
   always_ff @(posedge clk) begin
     if (rst_n) begin
       sram_port_conflict : assert (!(read_enable && write_enable && (region == write_region)));
+      row_state_held     : assert (!$past(rst_n) || {first_row, row_phase, count_n, parity} == $past(in_valid ? {next_first_row, next_row_phase, next_count_n, next_parity} : {first_row, row_phase, count_n, parity}));
+      align_n_held       : assert (!$past(read_valid) || align_n == $past(count_n));
+      refresh_n_held     : assert (!$past(align_valid) || refresh_n == $past(align_n));
+      sums_read_used     : assert (!align_valid || align_first_row || $past(read_enable, 2));
+      sums_read_skipped  : assert (!in_valid || read_enable == !next_first_row);
     end
   end
 

@@ -245,18 +245,63 @@ module rrc_gain_table
   end
 
   // --------------------------------------------------------------------------
+  // Flag of the next read
+  // --------------------------------------------------------------------------
+  // Windows read the regions in order, so the next read is expected at the
+  // region after the last one. Its flag is looked up one edge ahead, after
+  // any write or frame start at that edge, because a lookup at the read
+  // region itself would not reach the macro enable in time. A read at any
+  // other region is not looked up and reads the macro, and the next lookup
+  // follows on from it.
+  logic [7:0] ahead_region;
+  logic [7:0] ahead_index;
+  logic       ahead_flag;
+  logic       ahead_hit;
+
+  assign ahead_hit   = read_region == ahead_region;
+  assign ahead_index = read_enable ? ahead_region + 8'd1 : ahead_region;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_region <= '0;
+      ahead_flag   <= 1'b0;
+    end else if (read_enable && !ahead_hit) begin
+      ahead_region <= read_region + 8'd1;
+      ahead_flag   <= 1'b0;
+    end else begin
+      ahead_region <= ahead_index;
+      ahead_flag   <= initial_next[ahead_index];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Table and read selection
   // --------------------------------------------------------------------------
+  // A region whose flag is set reads the initial pair, so its read leaves
+  // the macro idle. The first read after a reset still reads the macro, so
+  // that the macro's first access after a reset stays a read.
   logic [PAIR_W-1:0] table_pair;
+  logic              table_read;
+  logic              first_read;
   logic              read_initial;
   logic              data_initial;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_read <= 1'b1;
+    end else if (read_enable) begin
+      first_read <= 1'b0;
+    end
+  end
+
+  assign table_read = read_enable & (first_read | ~ahead_hit | ~ahead_flag);
 
   rrc_sram_2p_256x32 u_table (
     .clk           (clk),
     .write_enable  (write_enable),
     .write_address (update_region),
     .write_data    (update_pair),
-    .read_enable   (read_enable),
+    .read_enable   (table_read),
     .read_address  (read_region),
     .read_data     (table_pair)
   );
@@ -270,5 +315,12 @@ module rrc_gain_table
 
   assign gain   = data_initial ? active_gain   : table_pair[PAIR_W-1:OFFSET_W];
   assign offset = data_initial ? active_offset : table_pair[OFFSET_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      ahead_flag_set  : assert (!ahead_flag || initial_flag[ahead_region]);
+      table_read_used : assert (!$past(read_enable, 2) || data_initial || $past(table_read, 2));
+    end
+  end
 
 endmodule

@@ -51,19 +51,33 @@ module rrc_render_queue #(
     assign write_row   = write_index[INDEX_W-1:1] + ROW_W'(b < int'(write_index[0]));
     assign read_row    = read_index[INDEX_W-1:1] + ROW_W'(b < int'(read_index[0]));
 
+    // The bank's data changes in most cycles, with or without a push, so
+    // each row sees it only in the cycle that writes the row and is held
+    // at zero otherwise
     for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic             row_load;
       logic             row_clk;
+      logic [WIDTH-1:0] row_input;
       logic [WIDTH-1:0] held;
+
+      assign row_load  = bank_push && write_row == ROW_W'(r);
+      assign row_input = bank_data & {WIDTH{row_load}};
 
       rrc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (bank_push && write_row == ROW_W'(r)),
+        .enable    (row_load),
         .scan_en   (scan_en),
         .gated_clk (row_clk)
       );
 
       always_ff @(posedge row_clk) begin
-        held <= bank_data;
+        held <= row_input;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          row_data_loaded : assert (!row_load || row_input == bank_data);
+        end
       end
 
       assign row_data[r] = held;

@@ -162,6 +162,7 @@ module rrc_top
   rrc_cam_in u_cam_in (
     .clk               (clk_px),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .s_cam_tdata       (s_cam_tdata),
     .s_cam_tvalid      (s_cam_tvalid),
     .s_cam_tlast       (s_cam_tlast),

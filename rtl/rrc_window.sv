@@ -99,6 +99,7 @@ module rrc_window
   rrc_window_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .buffer_full       (buffer_full),
     .buffer_release    (buffer_release),
     .late_abort        (late_abort),
@@ -150,9 +151,22 @@ module rrc_window
     end
   end
 
+  logic before_clk;
+
+  rrc_clock_gate u_gate_before (
+    .clk       (clk),
+    .enable    (entry_valid & entry_start),
+    .scan_en   (scan_en),
+    .gated_clk (before_clk)
+  );
+
+  always_ff @(posedge before_clk) begin
+    pass_before <= pass_now;
+  end
+
   always_ff @(posedge clk) begin
-    if (entry_valid && entry_start) begin
-      pass_before <= pass_now;
+    if (rst_n) begin
+      pass_before_loaded : assert (pass_before === $past(entry_valid && entry_start ? pass_now : pass_before));
     end
   end
 
@@ -257,8 +271,9 @@ module rrc_window
   step_t             step1;
   pass_t             step1_pass;
   logic              step1_first;
-  logic              step1_last;
   logic [7:0]        step1_region;
+  logic              head_last;
+  logic [7:0]        head_region;
   logic [LINES-1:0]  line_read;
   logic [LINES-1:0]  line_write;
   logic [47:0]       line_data [LINES];
@@ -277,18 +292,22 @@ module rrc_window
   end
 
   // Window k is issued by the entry that reads word k + 1, and window 255 by
-  // an entry that reads nothing or starts the next pass at word 0
+  // an entry that reads nothing or starts the next pass at word 0. The
+  // region is registered with the step, because the gain table compares it
+  // for its read enable in the read cycle.
+  assign head_last   = ~head.read | (head.word == 8'd0);
+  assign head_region = head_last ? 8'd255 : head.word - 8'd1;
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      step1       <= head;
-      step1_index <= head_index;
+      step1        <= head;
+      step1_index  <= head_index;
+      step1_region <= head_region;
     end
   end
 
-  assign step1_pass   = (step1.pass == pass_toggle) ? pass_now : pass_before;
-  assign step1_first  = step1.read & (step1.word == 8'd1) & step1_pass.first;
-  assign step1_last   = ~step1.read | (step1.word == 8'd0);
-  assign step1_region = step1_last ? 8'd255 : step1.word - 8'd1;
+  assign step1_pass  = (step1.pass == pass_toggle) ? pass_now : pass_before;
+  assign step1_first = step1.read & (step1.word == 8'd1) & step1_pass.first;
 
   always_comb begin
     for (int j = 0; j < LINES; j++) begin

@@ -71,14 +71,23 @@ module rrc_window_queue #(
   // --------------------------------------------------------------------------
   // Storage, one clock gate per entry and part
   // --------------------------------------------------------------------------
+  // The pushed word reaches a slot's D inputs only in the cycle that writes
+  // it and is held at zero otherwise, because one word bus feeds all six
+  // slots. The steps change by a few bits from one entry to the next, so
+  // zeroing them would toggle more bits than it saves.
   logic [STEP_W-1:0] stored_step [DEPTH];
   logic [WORD_W-1:0] stored_word [DEPTH];
 
   for (genvar k = 0; k < DEPTH; k++) begin : slot
     logic              step_clk;
     logic              word_clk;
+    logic              word_load;
+    logic [WORD_W-1:0] word_input;
     logic [STEP_W-1:0] step;
     logic [WORD_W-1:0] word;
+
+    assign word_load  = push && write_index == INDEX_W'(k);
+    assign word_input = push_word & {WORD_W{word_load}};
 
     rrc_clock_gate u_gate_step (
       .clk       (clk),
@@ -89,7 +98,7 @@ module rrc_window_queue #(
 
     rrc_clock_gate u_gate_word (
       .clk       (clk),
-      .enable    (push && write_index == INDEX_W'(k)),
+      .enable    (word_load),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
@@ -99,7 +108,13 @@ module rrc_window_queue #(
     end
 
     always_ff @(posedge word_clk) begin
-      word <= push_word;
+      word <= word_input;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        word_loaded : assert (!word_load || word_input == push_word);
+      end
     end
 
     assign stored_step[k] = step;

@@ -7,6 +7,7 @@ module rrc_window_sequencer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Renderer handshake
   input  logic [1:0]          buffer_full,
@@ -209,7 +210,6 @@ module rrc_window_sequencer
       pass_run     <= 1'b0;
       pass_word    <= '0;
       pass_low     <= '0;
-      rows_left    <= '0;
       pass_windows <= 1'b0;
       pass_store   <= 1'b0;
       pass_buffer  <= 1'b0;
@@ -221,7 +221,6 @@ module rrc_window_sequencer
         pass_run     <= 1'b1;
         pass_word    <= 9'd1;
         pass_low     <= start_low;
-        rows_left    <= start_left;
         pass_windows <= start_windows;
         pass_store   <= start_store;
         pass_buffer  <= buffer_pointer;
@@ -244,12 +243,10 @@ module rrc_window_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid  <= 1'b0;
-      current_height <= '0;
       current_drop   <= 1'b0;
       current_abort  <= 1'b0;
       current_camera <= 1'b0;
       next_valid     <= 1'b0;
-      next_height    <= '0;
       next_second    <= 1'b0;
       next_drop      <= 1'b0;
       camera_late    <= 1'b0;
@@ -277,7 +274,6 @@ module rrc_window_sequencer
         end
         if (current_more && start_take) begin
           next_valid  <= 1'b1;
-          next_height <= frame_height;
           next_second <= 1'b0;
           next_drop   <= 1'b0;
         end
@@ -286,7 +282,6 @@ module rrc_window_sequencer
         end
         if (promote) begin
           current_valid  <= 1'b1;
-          current_height <= next_height;
           current_drop   <= next_drop | drop_next;
           current_abort  <= 1'b0;
           current_camera <= 1'b0;
@@ -294,12 +289,67 @@ module rrc_window_sequencer
         end
         if (fresh) begin
           current_valid  <= 1'b1;
-          current_height <= frame_height;
           current_drop   <= 1'b0;
           current_abort  <= 1'b0;
           current_camera <= 1'b0;
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row count and heights
+  // --------------------------------------------------------------------------
+  // These change only when a pass starts, and their clock opens for that
+  // entry alone
+  logic                pass_start;
+  logic                start_clk;
+  logic [PASS_W-1:0]   rows_left_next;
+  logic [HEIGHT_W-1:0] current_height_next;
+  logic [HEIGHT_W-1:0] next_height_next;
+
+  assign pass_start = entry_valid & start;
+
+  always_comb begin
+    rows_left_next      = rows_left;
+    current_height_next = current_height;
+    next_height_next    = next_height;
+    if (pass_start) begin
+      rows_left_next = start_left;
+      if (current_more && start_take) begin
+        next_height_next = frame_height;
+      end
+      if (promote) begin
+        current_height_next = next_height;
+      end
+      if (fresh) begin
+        current_height_next = frame_height;
+      end
+    end
+  end
+
+  rrc_clock_gate u_gate_start (
+    .clk       (clk),
+    .enable    (pass_start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_left      <= '0;
+      current_height <= '0;
+      next_height    <= '0;
+    end else begin
+      rows_left      <= rows_left_next;
+      current_height <= current_height_next;
+      next_height    <= next_height_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      start_fields_held : assert (!$past(rst_n) || {rows_left, current_height, next_height} == $past({rows_left_next, current_height_next, next_height_next}));
     end
   end
 
