@@ -269,6 +269,7 @@ include $(ROOT)/checks/tile_mutants.mk
 include $(ROOT)/checks/mutant_proofs.mk
 include $(ROOT)/checks/cam_tlast.mk
 include $(ROOT)/checks/update_bound.mk
+include $(ROOT)/checks/table_lookahead.mk
 include $(ROOT)/checks/memory_use.mk
 
 SIGNOFF_JOBS ?= 6
@@ -293,7 +294,8 @@ CI_STEPS := ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-flo
 # those base cases apart, so the proofs stay within 6 of the 7 threads that
 # the layout build leaves.
 CI_PROOFS     := check-update-bound check-tile-mutants check-mutant-proofs check-mutant-proofs-fault \
-                 check-blur-equiv check-blur-equiv-fault check-update-bound-fault check-tile-mutants-fault
+                 check-blur-equiv check-blur-equiv-fault check-update-bound-fault check-tile-mutants-fault \
+                 check-table-lookahead check-table-lookahead-fault
 CI_PROOF_JOBS := 3
 
 ci-proofs: $(CI_PROOFS)
