@@ -112,7 +112,8 @@ module rrc_tile
   // Window stage
   // --------------------------------------------------------------------------
   // The own columns are registered once more, so the blur reads a stable
-  // active kernel and needs no bypass from the shadow copy.
+  // active kernel and needs no bypass from the shadow copy. The tag of the
+  // window keeps the stage's clock gate.
   logic                                stage_clk;
   logic [WIN_ROWS*TILE_COLS*COV_W-1:0] stage_window;
 
@@ -123,8 +124,36 @@ module rrc_tile
     .gated_clk (stage_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    stage_window <= window;
+  // A column of the own window is clocked only when its value changes. The
+  // comparison starts at the bus register, early in the cycle.
+  for (genvar column = 0; column < TILE_COLS; column++) begin : g_stage_gate
+    logic [WIN_ROWS*COV_W-1:0] column_next;
+    logic [WIN_ROWS*COV_W-1:0] column_held;
+    logic                      column_enable;
+    logic                      column_clk;
+
+    for (genvar row = 0; row < WIN_ROWS; row++) begin : g_row
+      localparam int LSB = (row*TILE_COLS + column)*COV_W;
+      assign column_next[row*COV_W +: COV_W] = window[LSB +: COV_W];
+      assign stage_window[LSB +: COV_W]      = column_held[row*COV_W +: COV_W];
+    end
+
+    assign column_enable = window_valid & |(column_next ^ column_held);
+
+    rrc_clock_gate u_gate (
+      .clk       (clk_px),
+      .enable    (column_enable),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_held <= column_next;
+    end
+
+    always_ff @(posedge clk_px) begin
+      stage_column_gate : assert (!window_valid || column_next === column_held || column_enable !== 1'b0);
+    end
   end
 
   // --------------------------------------------------------------------------

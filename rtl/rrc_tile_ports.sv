@@ -53,14 +53,53 @@ module rrc_tile_ports
   // --------------------------------------------------------------------------
   // Reference bus
   // --------------------------------------------------------------------------
+  localparam int COLUMN_W = WIN_ROWS * COV_W;
+
   logic [REF_VALID-1:0] ref_data;
   logic                 ref_valid;
   logic                 ref_first;
   logic                 ref_late;
 
-  always_ff @(posedge clk) begin
-    ref_data <= w_ref_i[REF_VALID-1:0];
+  // A window column is clocked only when the bus brings it a new value,
+  // because consecutive windows often repeat a column. The comparison starts
+  // at the port, which the neighbour drives from its own register.
+  for (genvar column = 0; column < WIN_COLS; column++) begin : g_ref_gate
+    logic [COLUMN_W-1:0] column_next;
+    logic [COLUMN_W-1:0] column_held;
+    logic                column_changed;
+    logic                column_clk;
+
+    for (genvar row = 0; row < WIN_ROWS; row++) begin : g_row
+      localparam int LSB = (row*WIN_COLS + column)*COV_W;
+      assign column_next[row*COV_W +: COV_W] = w_ref_i[LSB +: COV_W];
+      assign ref_data[LSB +: COV_W]          = column_held[row*COV_W +: COV_W];
+    end
+
+    assign column_changed = |(column_next ^ column_held);
+
+    rrc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (column_changed),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_held <= column_next;
+    end
+
+    always_ff @(posedge clk) begin
+      ref_column_gate : assert (column_next === column_held || column_changed !== 1'b0);
+    end
   end
+
+  logic [REF_VALID-REF_WIN_W-1:0] ref_fields;
+
+  always_ff @(posedge clk) begin
+    ref_fields <= w_ref_i[REF_VALID-1:REF_WIN_W];
+  end
+
+  assign ref_data[REF_VALID-1:REF_WIN_W] = ref_fields;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,10 +293,43 @@ module rrc_tile_ports
     .gated_clk (res_clk)
   );
 
-  // Shift the west slots down by one and append the own lanes
-  always_ff @(posedge res_clk) begin
-    res_data <= {results, w_res_i[RES_DATA_W-1:RES_SLOT_W]};
+  // Shift the west slots down by one and append the own lanes. A west slot
+  // is clocked only when its value changes, because the slots that no tile
+  // fills stay zero in tiles 0 to 2.
+  for (genvar slot = 0; slot < TILES - 1; slot++) begin : g_res_gate
+    logic [RES_SLOT_W-1:0] slot_next;
+    logic [RES_SLOT_W-1:0] slot_held;
+    logic                  slot_enable;
+    logic                  slot_clk;
+
+    assign slot_next   = w_res_i[(slot + 1)*RES_SLOT_W +: RES_SLOT_W];
+    assign slot_enable = diff_valid & |(slot_next ^ slot_held);
+
+    rrc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_enable),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_held <= slot_next;
+    end
+
+    assign res_data[slot*RES_SLOT_W +: RES_SLOT_W] = slot_held;
+
+    always_ff @(posedge clk) begin
+      res_slot_gate : assert (!diff_valid || slot_next === slot_held || slot_enable !== 1'b0);
+    end
   end
+
+  logic [RES_SLOT_W-1:0] res_own;
+
+  always_ff @(posedge res_clk) begin
+    res_own <= results;
+  end
+
+  assign res_data[RES_DATA_W-1 -: RES_SLOT_W] = res_own;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
