@@ -413,7 +413,9 @@ camera frame has ended, until the reader takes the next frame start record.
 
 The 18 SRAM macros belong to ``rrc_top``. Each sits behind a wrapper that
 registers its read data at the DOUT pins. Data addressed before edge ``n``
-is valid after edge ``n + 1``. Their use is listed below.
+is valid after edge ``n + 1``. A single-port wrapper's read register loads
+through a clock gate only at the edge after a read, and holds its value
+otherwise. The use of the macros is listed below.
 
 =============  =====  =========  ============================================
 group          count  macro      use
@@ -443,6 +445,15 @@ enter it with the next row slot. A word that no span of its subrow touches is no
 Written-word flags, cleared when a slot enters the buffer, mark such words,
 and the reader fills them with bit 31 of the last written word before them
 in the same subrow (0 at word 0).
+
+Such a word is not read either. The reader fetches a full buffer's words in
+address order and the buffers in turn, so the flags of the next expected
+word are looked up one edge ahead into a register, and a macro is enabled
+for the read only when its subrow's flag is set. A buffer's flags cannot
+change while it is full, since no engine writes it and only its release or
+a late abort clears them. A lookup counts only if the buffer was already
+full when it was made, and a read at any other address enables all four
+macros.
 
 5.3 Line buffers
 ----------------
@@ -476,8 +487,8 @@ edge  action
 The write of region ``k`` therefore meets the read of region ``k + 3``, or of
 ``k + 1`` or ``k + 2`` when beats have gaps, and never of region ``k``. The
 first row of a frame ignores the read data, which keeps stale sums from an
-earlier frame or from before reset out of the fit. ``N`` is common to all regions and
-is kept in a register.
+earlier frame or from before reset out of the fit, and the macros are not
+read there. ``N`` is common to all regions and is kept in a register.
 
 5.5 Gain table
 --------------
@@ -495,7 +506,11 @@ table toggles its own parity with each frame's first window and writes only
 updates of matching parity. A late update of the previous frame is thus
 dropped. A held update is checked again when it is written. The per-region
 initial flags are set with the frame's first window and cleared by the
-region's first write. Until then the region reads the active initial pair.
+region's first write. Until then the region reads the active initial pair,
+and its read does not enable the macro. The flag of the next expected
+region is looked up one edge ahead from the flags' next value, so that a
+write or a frame's first window at that edge counts. A read at another
+region, and the first read after reset, enable the macro.
 Both parities are 0 in the first frame after reset.
 
 6. Structure
@@ -845,7 +860,9 @@ buffered reset tree to the control registers of the top and, through the
 ``rst_n`` pin of each tile, of the tiles. Assertion therefore clears all
 control registers together without a clock edge, and release reaches all of
 them in the same cycle, two edges after ``rst_n`` rises. The tree is timed
-for recovery and removal. Pure data registers have no reset. The interface
+for recovery and removal. Pure data registers have no reset, except the gain
+table's update input, which loads through a clock gate and is reset so that
+the table starts from known values. The interface
 specification, section 4, gives the cycle counts at the ports.
 
 All other registers are scan registers, stitched into 8 chains from
