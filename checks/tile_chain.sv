@@ -105,7 +105,9 @@ module tile_chain
 
   assign result_bus  = res_chain[TILES];
   assign fit_bus     = fit_chain[TILES];
-  assign update_west = upd_chain[0];
   assign scan_out    = scan_chain[TILES];
+
+  // The gain table takes the update fields only with their valid
+  assign update_west = upd_chain[0][UPD_VALID] ? upd_chain[0] : '0;
 
 endmodule

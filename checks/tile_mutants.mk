@@ -13,12 +13,14 @@ TILE_MUTANT_UNITS := rrc_pkg rrc_clock_gate rrc_blur rrc_compare rrc_fit_product
                      rrc_ref_fifo rrc_tile rrc_tile_config rrc_tile_ports rrc_reset_sync rrc_cam_in
 
 # Changes proved equal to the design, as NAME:FILE with the sed script in
-# checks/mutants/tile_NAME.sed. These are the sign-off mutants 25 and 104.
-# Like the sign-off run of the mutants, the miter changes all four tiles, and
-# it keeps the camera input and reset synchronizer of the top in front of
-# them. Alone, a changed tile differs at its own ports.
+# checks/mutants/tile_NAME.sed. Like the sign-off run of the mutants, the
+# miter changes all four tiles, and it keeps the camera input and reset
+# synchronizer of the top in front of them. Alone, a changed tile differs at
+# its own ports. An update field inverted in every tile is inverted four
+# times before the gain table takes it.
 TILE_MUTANTS := cam_last_inverted:rrc_tile_ports \
-                threshold_load_unqualified:rrc_tile
+                threshold_load_unqualified:rrc_tile \
+                update_field_inverted:rrc_tile_ports
 
 # A change that the bench catches, which the proof must refuse
 TILE_MUTANT_FAULT := threshold_load_every_beat:rrc_tile
