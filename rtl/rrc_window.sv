@@ -458,36 +458,8 @@ module rrc_window
 
   always_ff @(posedge shift_clk) begin
     tail_clear <= step3.row_start;
-  end
-
-  // A column of the row words, one coverage value of every row, is clocked
-  // only when its value changes
-  for (genvar column = 0; column < PIXELS; column++) begin : g_row_gate
-    logic [WIN_ROWS*COV_W-1:0] column_next;
-    logic [WIN_ROWS*COV_W-1:0] column_held;
-    logic                      column_enable;
-    logic                      column_clk;
-
-    for (genvar row = 0; row < WIN_ROWS; row++) begin : g_row
-      assign column_next[row*COV_W +: COV_W]      = new_row[row][column*COV_W +: COV_W];
-      assign row_word[row][column*COV_W +: COV_W] = column_held[row*COV_W +: COV_W];
-    end
-
-    assign column_enable = shift_enable & |(column_next ^ column_held);
-
-    rrc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (column_enable),
-      .scan_en   (scan_en),
-      .gated_clk (column_clk)
-    );
-
-    always_ff @(posedge column_clk) begin
-      column_held <= column_next;
-    end
-
-    always_ff @(posedge clk) begin
-      row_column_gate : assert (!shift_enable || column_next === column_held || column_enable !== 1'b0);
+    for (int i = 0; i < WIN_ROWS; i++) begin
+      row_word[i] <= new_row[i];
     end
   end
 
@@ -525,45 +497,8 @@ module rrc_window
     .gated_clk (issue_clk)
   );
 
-  logic [GAIN_W+OFFSET_W-1:0] payload_fields;
-
   always_ff @(posedge issue_clk) begin
-    payload_fields <= {table_offset, table_gain};
-  end
-
-  assign payload[REF_VALID-1:REF_WIN_W] = payload_fields;
-
-  // A window column of the payload is clocked only when its value changes.
-  // Columns 10 and 11 compare the line-buffer read registers after the row
-  // select, the others compare registers directly.
-  for (genvar column = 0; column < WIN_COLS; column++) begin : g_issue_gate
-    logic [WIN_ROWS*COV_W-1:0] column_next;
-    logic [WIN_ROWS*COV_W-1:0] column_held;
-    logic                      column_enable;
-    logic                      column_clk;
-
-    for (genvar row = 0; row < WIN_ROWS; row++) begin : g_row
-      localparam int LSB = (row*WIN_COLS + column)*COV_W;
-      assign column_next[row*COV_W +: COV_W] = window[LSB +: COV_W];
-      assign payload[LSB +: COV_W]           = column_held[row*COV_W +: COV_W];
-    end
-
-    assign column_enable = issue_enable & |(column_next ^ column_held);
-
-    rrc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (column_enable),
-      .scan_en   (scan_en),
-      .gated_clk (column_clk)
-    );
-
-    always_ff @(posedge column_clk) begin
-      column_held <= column_next;
-    end
-
-    always_ff @(posedge clk) begin
-      issue_column_gate : assert (!issue_enable || column_next === column_held || column_enable !== 1'b0);
-    end
+    payload <= {table_offset, table_gain, window};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
