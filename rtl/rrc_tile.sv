@@ -125,7 +125,18 @@ module rrc_tile
   );
 
   // A column of the own window is clocked only when its value changes. The
-  // comparison starts at the bus register, early in the cycle.
+  // comparison starts at the bus register, early in the cycle. The gates
+  // stay open until the first edge after reset, as the bus register's do.
+  logic stage_primed;
+
+  always_ff @(posedge clk_px or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_primed <= 1'b0;
+    end else begin
+      stage_primed <= 1'b1;
+    end
+  end
+
   for (genvar column = 0; column < TILE_COLS; column++) begin : g_stage_gate
     logic [WIN_ROWS*COV_W-1:0] column_next;
     logic [WIN_ROWS*COV_W-1:0] column_held;
@@ -138,7 +149,7 @@ module rrc_tile
       assign stage_window[LSB +: COV_W]      = column_held[row*COV_W +: COV_W];
     end
 
-    assign column_enable = window_valid & |(column_next ^ column_held);
+    assign column_enable = window_valid & |(column_next ^ column_held) | ~stage_primed;
 
     rrc_clock_gate u_gate (
       .clk       (clk_px),

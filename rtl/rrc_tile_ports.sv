@@ -62,7 +62,20 @@ module rrc_tile_ports
 
   // A window column is clocked only when the bus brings it a new value,
   // because consecutive windows often repeat a column. The comparison starts
-  // at the port, which the neighbour drives from its own register.
+  // at the port, which the neighbour drives from its own register. The
+  // value-compare gates stay open until the first edge after reset, so that
+  // a column that powers up unknown cannot keep its own gate unknown in a
+  // four-state simulation.
+  logic gates_primed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_primed <= 1'b0;
+    end else begin
+      gates_primed <= 1'b1;
+    end
+  end
+
   for (genvar column = 0; column < WIN_COLS; column++) begin : g_ref_gate
     logic [COLUMN_W-1:0] column_next;
     logic [COLUMN_W-1:0] column_held;
@@ -75,7 +88,7 @@ module rrc_tile_ports
       assign ref_data[LSB +: COV_W]          = column_held[row*COV_W +: COV_W];
     end
 
-    assign column_changed = |(column_next ^ column_held);
+    assign column_changed = |(column_next ^ column_held) | ~gates_primed;
 
     rrc_clock_gate u_gate (
       .clk       (clk),
@@ -303,7 +316,7 @@ module rrc_tile_ports
     logic                  slot_clk;
 
     assign slot_next   = w_res_i[(slot + 1)*RES_SLOT_W +: RES_SLOT_W];
-    assign slot_enable = diff_valid & |(slot_next ^ slot_held);
+    assign slot_enable = diff_valid & |(slot_next ^ slot_held) | ~gates_primed;
 
     rrc_clock_gate u_gate (
       .clk       (clk),
