@@ -72,6 +72,16 @@ if {$worst < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 
+# Hold is repaired on the same wires where it has less than the margin
+# left. Port and scan-input registers whose clock lands after the mean
+# arrival missed by 0.02 ns after the last routing (run 022).
+set eco_hold_margin 0.03
+set worst [worst_slack -min]
+puts [format "eco: worst hold slack %.3f ns before hold repair" $worst]
+if {$worst < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
 # An SRAM input driven straight by a logic gate of the smallest size, which
 # has no larger version here, gets a buffer in front of the pin.
 set buffered 0
