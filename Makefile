@@ -286,7 +286,7 @@ CI_STEPS := ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-flo
             check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
             area-window-cosim area-window-cosim-fault area-render-cosim area-render-cosim-fault \
             check-assertions check-assertions-fault check-mutant-runs check-mutant-runs-fault \
-            check-cam-tlast check-cam-tlast-fault
+            check-cam-tlast check-cam-tlast-fault check-pins-kept check-pins-kept-fault
 
 # Proofs on the RTL alone, which run beside the steps, three at a time. Each
 # takes one thread, but check-tile-mutants takes 3, and the update bound's

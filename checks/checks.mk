@@ -141,3 +141,37 @@ check-flat-timing-fault:
 	    echo "check-flat-timing-fault: failed as expected"; else echo "check-flat-timing-fault: the damaged constraints passed"; exit 1; fi
 
 .PHONY: check-flat-timing-fault
+
+# ----------------------------------------------------------------------------
+# Outline and pins of release 2.2
+# ----------------------------------------------------------------------------
+
+# Release 3.0 changes no port, so each level's routed DEF must have the die
+# area and every pin, supply pins included, of release 2.2's layout
+PINS_KEPT_DIR := $(ROOT)/signoff/release-2.2
+PINS_KEPT_rrc_tile := $(TILE_DIR)/$(FINAL_FROM_tile)/$(FINAL_FROM_tile).def
+PINS_KEPT_rrc_top  := $(TOP_DIR)/$(FINAL_FROM_top)/$(FINAL_FROM_top).def
+
+check-pins-kept:
+	@for level in rrc_tile rrc_top; do \
+	  python3 $(CHECKS_DIR)/pins_kept.py $(PINS_KEPT_DIR)/$$level.pins.def \
+	    $$(case $$level in rrc_tile) echo $(PINS_KEPT_rrc_tile);; *) echo $(PINS_KEPT_rrc_top);; esac) \
+	    --name check-pins-kept-$$level || exit 1; \
+	done
+
+# A top whose first data pin is moved one track north must fail on that pin
+# alone
+PINS_KEPT_FAULT := $(CHECKS_BUILD)/pins_kept_fault
+
+check-pins-kept-fault:
+	@mkdir -p $(PINS_KEPT_FAULT)
+	@python3 $(FAULTS_DIR)/pin_move.py $(PINS_KEPT_rrc_top) $(PINS_KEPT_FAULT)/moved.def s_cam_tdata[0] > $(PINS_KEPT_FAULT)/move.log
+	@if python3 $(CHECKS_DIR)/pins_kept.py $(PINS_KEPT_DIR)/rrc_top.pins.def $(PINS_KEPT_FAULT)/moved.def \
+	    --name check-pins-kept-fault > $(PINS_KEPT_FAULT)/check.log 2>&1; then \
+	  echo "check-pins-kept-fault: the moved pin passed"; exit 1; fi
+	@grep -q '^FAIL  pin s_cam_tdata\[0\] differs' $(PINS_KEPT_FAULT)/check.log && \
+	  test "$$(grep -c '^FAIL' $(PINS_KEPT_FAULT)/check.log)" = 1 || \
+	  { cat $(PINS_KEPT_FAULT)/check.log; echo "check-pins-kept-fault: failed for another reason"; exit 1; }
+	@echo "check-pins-kept-fault: $$(cat $(PINS_KEPT_FAULT)/move.log), refused on that pin alone"
+
+.PHONY: check-pins-kept check-pins-kept-fault

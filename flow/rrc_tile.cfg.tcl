@@ -9,7 +9,11 @@
 set die_rows            350
 set core_margin_x       3.84
 set core_margin_y       3.78
-set utilization         0.62
+
+# The outline of release 2.2, which release 3.0 keeps. Its width was set by
+# the cells at 62% of the core; the power logic of release 3.0 takes them
+# to about 65%.
+set die_width           425.76
 
 # Buses from south to north, west port first
 set edge_buses {

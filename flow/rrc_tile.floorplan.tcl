@@ -8,14 +8,14 @@ set block [ord::get_db_block]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The height is fixed by the row of tiles at the top, the width follows from
-# the cell area at the starting utilization.
+# The height is fixed by the row of tiles at the top, and the width is the
+# configuration's
 set row_height  3.78
 set site_width  0.48
 set die_height  [expr {$die_rows * $row_height}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
-set core_width  [expr {ceil([cell_area] / $utilization / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+puts "floorplan: [format %.0f [cell_area]] um2 of cells, [format %.1f [expr {100.0 * [cell_area] / ($core_width * $core_height)}]]% of the core"
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -30,6 +30,10 @@ set aspect_limit          3.3
 # channels between the tiles carry only the straight wires between facing
 # pins.
 set render_utilization    0.55
+
+# Release 3.0 keeps release 2.2's outline, so the renderer's region takes
+# the width that this leaves, whatever its cells
+set die_width_kept        4082.40
 set middle_width          193.52
 set window_gap            110.0
 set tile_channel          4.80

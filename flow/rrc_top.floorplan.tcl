@@ -101,16 +101,18 @@ set render_cells   [unit_area [dict get $unit_zones render]]
 # core, and the east region the turned fit sums. A taller core leaves the
 # renderer narrower, so the band grows row by row until the outline keeps
 # to the aspect limit.
-set band_rows $north_band_rows
-while {1} {
-  set core_height  [expr {($south_strip_rows + $tile_rows + $band_rows) * $row_height}]
-  set zone_width   [expr {($render_cells / $render_utilization + $coverage_block) / $core_height}]
-  set render_width [expr {$zone_width - $coverage_width - 3 * $sram_halo - $middle_width}]
-
-  # Memories, tiles and channels stand on whole numbers of sites from the
-  # die origin, so that the memories' supply pins meet the grid's vias on
-  # the manufacturing grid and the tiles' north pins sit on the Metal4
-  # tracks.
+# Memories, tiles and channels stand on whole numbers of sites from the
+# die origin, so that the memories' supply pins meet the grid's vias on
+# the manufacturing grid and the tiles' north pins sit on the Metal4
+# tracks.
+proc lay_out_regions {} {
+  foreach name {core_margin_x render_width sram_halo coverage_width middle_width line_width window_gap
+                tile_width tile_channel east_strip sums_height sums_channel sums_back} {
+    upvar #0 $name $name
+  }
+  foreach name {coverage_x0 coverage_x1 line_x0 line_x1 tile_x0 tiles_x1 east_x0 sums_x0 sums_x1 die_width} {
+    upvar #0 $name $name
+  }
   set coverage_x0 [on_sites [expr {$core_margin_x + $render_width + $sram_halo}]]
   set coverage_x1 [expr {$coverage_x0 + $coverage_width}]
   set line_x0     [on_sites [expr {$coverage_x1 + $sram_halo + $middle_width + $sram_halo}]]
@@ -122,11 +124,31 @@ while {1} {
   set sums_x0   [expr {$east_x0 + $east_strip + $sram_halo}]
   set sums_x1   [expr {$sums_x0 + 4 * $sums_height + 2 * $sums_channel + $sums_back}]
   set die_width [on_sites [expr {$sums_x1 + $sram_halo + $core_margin_x}]]
+}
+
+set band_rows $north_band_rows
+while {1} {
+  set core_height  [expr {($south_strip_rows + $tile_rows + $band_rows) * $row_height}]
+  set zone_width   [expr {($render_cells / $render_utilization + $coverage_block) / $core_height}]
+  set render_width [expr {$zone_width - $coverage_width - 3 * $sram_halo - $middle_width}]
+  lay_out_regions
   set die_height [expr {$core_height + 2 * $core_margin_y}]
   if {$die_width <= $aspect_limit * $die_height} {
     break
   }
   incr band_rows
+}
+
+# The kept outline sets the renderer's region, which gives or takes the
+# difference
+if {[info exists die_width_kept]} {
+  for {set try 0} {$try < 4 && abs($die_width - $die_width_kept) > 1e-3} {incr try} {
+    set render_width [expr {$render_width - ($die_width - $die_width_kept)}]
+    lay_out_regions
+  }
+  if {abs($die_width - $die_width_kept) > 1e-3} {
+    error "floorplan: outline [format %.2f $die_width] um wide, not the kept [format %.2f $die_width_kept] um"
+  }
 }
 puts "floorplan: renderer region [format %.2f $render_width] um for [format %.0f $render_cells] um2 of cells"
 puts "floorplan: outline [format %.2f $die_width] x [format %.2f $die_height] um, band of $band_rows rows"

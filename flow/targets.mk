@@ -19,7 +19,7 @@ SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-po
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
                   check-equiv-top check-handoff check-assertions check-blur-equiv \
                   check-mutant-runs check-tile-mutants check-mutant-proofs check-cam-tlast \
-                  check-update-bound check-table-lookahead
+                  check-update-bound check-table-lookahead check-pins-kept
 
 # $(call signoff_item,NAME,COMMAND) runs one item and adds its summary line.
 # A dry run (make -n) still runs the lines that call make, so there the
