@@ -401,42 +401,63 @@ module rrc_render
 
   // The reader fetches a buffer's words in address order and the buffers in
   // turn, so the next read is expected one word after the last one, or at
-  // word 0 of buffer 0 after reset and after a late abort. Its flags are
-  // looked up one edge ahead into a register, because the flags sit too far
-  // from the macros for a lookup in the read cycle. A lookup counts only if
-  // the buffer was already full, since an engine's last write can land in
-  // the edge that fills it.
+  // word 0 of buffer 0 after reset and after a late abort. The flags sit
+  // too far from the macros for a lookup in the read cycle, and too far from
+  // the reader for one from its address, so they are looked up from a
+  // register two reads ahead and registered there. A lookup counts only if
+  // the buffer was already full when it was made, since an engine's last
+  // write can land in the edge that fills it. A read at another address
+  // finds no lookup and restarts the two from that address.
   logic       ahead_buffer;
   logic [7:0] ahead_address;
   logic       ahead_full;
-  logic       next_buffer;
-  logic [7:0] next_address;
+  logic       lookup_buffer;
+  logic [7:0] lookup_address;
+  logic       ahead_match;
+  logic       advanced;
+  logic [3:0] lookup_written;
+  logic [3:0] held_written;
   logic [3:0] ahead_written;
   logic       ahead_hit;
 
-  always_comb begin
-    if (late_abort) begin
-      {next_buffer, next_address} = '0;
-    end else if (cov_read_enable) begin
-      {next_buffer, next_address} = {cov_read_buffer, cov_read_address} + 9'd1;
-    end else begin
-      {next_buffer, next_address} = {ahead_buffer, ahead_address};
-    end
-  end
+  assign ahead_match = {cov_read_buffer, cov_read_address} == {ahead_buffer, ahead_address};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead_buffer  <= 1'b0;
-      ahead_address <= '0;
-      ahead_full    <= 1'b0;
+      {ahead_buffer, ahead_address}   <= 9'd0;
+      {lookup_buffer, lookup_address} <= 9'd1;
+      ahead_full                      <= 1'b0;
+      advanced                        <= 1'b0;
+    end else if (late_abort) begin
+      {ahead_buffer, ahead_address}   <= 9'd0;
+      {lookup_buffer, lookup_address} <= 9'd1;
+      ahead_full                      <= 1'b0;
+      advanced                        <= 1'b0;
+    end else if (cov_read_enable) begin
+      advanced <= ahead_match;
+      if (ahead_match) begin
+        {ahead_buffer, ahead_address}   <= {lookup_buffer, lookup_address};
+        {lookup_buffer, lookup_address} <= {lookup_buffer, lookup_address} + 9'd1;
+        ahead_full                      <= buffer_full[lookup_buffer];
+      end else begin
+        {ahead_buffer, ahead_address}   <= {cov_read_buffer, cov_read_address} + 9'd1;
+        {lookup_buffer, lookup_address} <= {cov_read_buffer, cov_read_address} + 9'd2;
+        ahead_full                      <= 1'b0;
+      end
     end else begin
-      ahead_buffer  <= next_buffer;
-      ahead_address <= next_address;
-      ahead_full    <= buffer_full[next_buffer];
+      advanced <= 1'b0;
     end
   end
 
-  assign ahead_hit = ahead_full && {cov_read_buffer, cov_read_address} == {ahead_buffer, ahead_address};
+  // The lookup's register holds the flags of the word that has just become
+  // the expected one, and a copy keeps them while the reader waits
+  assign ahead_written = advanced ? lookup_written : held_written;
+
+  always_ff @(posedge clk) begin
+    held_written <= ahead_written;
+  end
+
+  assign ahead_hit = ahead_full && ahead_match;
 
   rrc_render_flags u_flags (
     .clk           (clk),
@@ -446,9 +467,9 @@ module rrc_render
     .set_valid     (write_valid),
     .set_buffer    (write_buffer),
     .set_address   (write_address),
-    .ahead_buffer  (next_buffer),
-    .ahead_address (next_address),
-    .ahead_written (ahead_written),
+    .ahead_buffer  (lookup_buffer),
+    .ahead_address (lookup_address),
+    .ahead_written (lookup_written),
     .read_buffer   (read_buffer_sampled),
     .read_address  (read_address_sampled),
     .read_written  (cov_read_written)

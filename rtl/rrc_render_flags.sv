@@ -73,9 +73,9 @@ module rrc_render_flags (
   // ---------------------------------------------------------------------------
   // Read ports
   // ---------------------------------------------------------------------------
-  // The ahead port looks up the word that the next coverage read is expected
-  // to fetch, one edge before the macros sample it. The read port gives the
-  // flags of the word that they sampled, with its data.
+  // The ahead port looks up the word that the coverage reads are expected to
+  // fetch after the next one, from the renderer's registers. The read port
+  // gives the flags of the word that the macros sampled, with its data.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       ahead_written[s] <= !unwritten[ahead_buffer][s][ahead_address];
