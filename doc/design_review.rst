@@ -268,3 +268,65 @@ A14    none      A clear of buffer 0 in the cycle in which      None needed. The
                  buffer 1 loses one flag. A group opened by a
                  clear alone keeps every flag.
 =====  ========  =============================================  ==============================================  ==================================================  ========
+
+4. Release 3.0 power review
+===========================
+
+Release 3.0 takes power off with the function and the cycle timing at every
+port held. Its changes to when memories are read, to when registers load
+and to the clock trees were reviewed in three parts against the
+specification alone: the coverage reads, read registers, initial flags,
+bus fields, FIFO isolation and clock-tree settings (commits ``ebf27e5`` to
+``ba6012b``), the gain-table and fit-sum reads, row-state gates and queue
+isolation (commit ``a7266fd``), and the value-compare gates of wide
+registers (commit ``9299b38``). The reviews worked each case cycle by
+cycle, and the second and third also compared the old and new RTL on random
+stimulus with the open formal and simulation tools. No case changed the
+function or a port. The findings are listed below.
+
+=====  ========  =============================================  ==============================================  ==================================================  ========
+id     severity  case                                           fix or reason for none                          covering test or run                                status
+=====  ========  =============================================  ==============================================  ==================================================  ========
+P1     medium    The written-word flag look-up of the coverage  Fixed: the look-up runs from its own register   Run 022: sign-off slack -0.202 ns at ``c23c0de``,   closed
+                 reads runs from the read address through an    two reads ahead, and its result is registered   +0.353 ns at ``928d209``. ``check-assertions``
+                 adder and four 512-to-1 flag selects in the    beside the flags (``928d209``).                 (written_word_read).
+                 flags' zone into a register, two crossings of
+                 the line-buffer column in one cycle.
+P2     medium    The look-up adds a second read port to the     None. The flags' cells are counted in the       Run 022: global route 177 gcells over after relief  open
+                 2,048 flags, about 18,000 um2 where the        release run's area, and the router must finish  at ``928d209``, against 1,111 at ``c23c0de``; the
+                 flags' wires overflowed before.                without violations.                             release run's routing and DRC.
+P3     medium    A tile tree without a root buffer and with     Fixed: the tile keeps its root and latency and  Run 021: the deeper tree saved 0.12 mW a tile and   closed
+                 buf_4 leaves is about 270 ps later, and the    sizes its gated roots down (``6a093ba``).       cost the top 0.82 mW.
+                 top's tree is balanced to it.
+P4     medium    The read registers save about 1.4 mW, not the  Budget re-planned from measured figures         Runs 021 and 022, section 10.2.                     closed
+                 2.3 mW planned, and the two-port read          (specification, section 10.2).
+                 registers stay ungated.
+P5     low       The removal of loadless clock buffers could    Fixed: only the drivers of nets that the        Stage log of the top's clock tree: 19 buffers       closed
+                 take buffers that the tree builder placed as   memory taps emptied, and their emptied          named and removed.
+                 dummy loads.                                   parents, are removed (``6a093ba``).
+P6     low       The root sizing used a command that the open   Fixed: the roots are sized by instance name     The clock-tree stage of each level.                 closed
+                 router lacks.                                  (``6a093ba``).
+P7     low       The FIFO isolation adds about 4,000 um2 to a   None. The tile's outline is fixed, and its      The release run's placement check of the tile.      closed
+                 tile already over its area budget.             density is judged at sign-off.
+P8     low       The records give a memory lead of 0.5 ns and   Section 7 gives the reset, and section 8 the    Specification, sections 7 and 8.                    closed
+                 no reset of the gain table's update input,     leads of the release run.
+                 unlike section 8 and section 7.
+P9     low       A frame's first window still reads the gain    None. The look-up is made before the frame      ``check-table-lookahead``.                          closed
+                 table, whose data the initial pair replaces:   load that sets the flags; section 5.5 states
+                 one read of 26 pJ a frame.                     it.
+P10    low       The queue isolation puts the row's load        None in the RTL. The path is timed in each      The release run's timing.                           open
+                 decode on every data bit, and the write        layout.
+                 queues' push count comes late.
+P11    low       A stuck-at-1 fault on an isolation mask or a   None. These faults cannot change a loaded       Integration notes, test.                            closed
+                 value-compare output cannot be detected,       value; they are listed as redundant for
+                 about 2,100 and 2,200 faults.                  pattern generation.
+P12    low       Gated row counters clear only on a falling     None. The chip resets on the level. Every       The 12 bench runs of ``check-assertions``.          closed
+                 reset edge, so a simulation that starts with   bench and harness of the project drives reset
+                 reset low and no edge keeps them unknown.      with an edge.
+P13    medium    A value-compare gate whose register powers up  Fixed: the tile's gates are open until the      ``check-xcheck``, four states on the RTL; a         closed
+                 unknown stays shut in a four-state netlist     first edge after reset (``7697e07``).           netlist four-state run was not made.
+                 simulation, and the register stays unknown.
+P14    low       The value-compare gates cost about 11,000 um2  None. The tile's outline is fixed, and the      Run 022: the tile drew 22.54 mW against 24.11 mW    closed
+                 a tile and their comparators toggle with       tile's measured power fell by 1.57 mW.          without them.
+                 their inputs.
+=====  ========  =============================================  ==============================================  ==================================================  ========

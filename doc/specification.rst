@@ -447,13 +447,14 @@ and the reader fills them with bit 31 of the last written word before them
 in the same subrow (0 at word 0).
 
 Such a word is not read either. The reader fetches a full buffer's words in
-address order and the buffers in turn, so the flags of the next expected
-word are looked up one edge ahead into a register, and a macro is enabled
-for the read only when its subrow's flag is set. A buffer's flags cannot
-change while it is full, since no engine writes it and only its release or
-a late abort clears them. A lookup counts only if the buffer was already
-full when it was made, and a read at any other address enables all four
-macros.
+address order and the buffers in turn, so the flags are looked up from a
+register that holds the word after the expected one, and registered. When
+the reader reaches the expected word, its flags become those of the read,
+and a macro is enabled for it only when its subrow's flag is set. A
+buffer's flags cannot change while it is full, since no engine writes it
+and only its release or a late abort clears them. A lookup counts only if
+the buffer was already full when it was made. A read at any other address
+enables all four macros and restarts the lookup from that address.
 
 5.3 Line buffers
 ----------------
@@ -510,7 +511,8 @@ region's first write. Until then the region reads the active initial pair,
 and its read does not enable the macro. The flag of the next expected
 region is looked up one edge ahead from the flags' next value, so that a
 write or a frame's first window at that edge counts. A read at another
-region, and the first read after reset, enable the macro.
+region, the first read after reset and the read of a frame's first window,
+whose look-up comes before the frame load, enable the macro.
 Both parities are 0 in the first frame after reset.
 
 6. Structure
@@ -904,7 +906,12 @@ tree only to a net with room under the fanout limit, so the leads vary with
 the tree. At the clock-tree stage of run 015 the 14 memories west of the
 tiles lead the register mean by 0.456 to 1.618 ns, and the four fit-sum
 memories by 0.04 ns, because no net above their first taps had room. Their
-read paths meet the clock without the lead. The top's
+read paths meet the clock without the lead. Each tap drives its memory's
+clock pins through a buf_2 a few microns away, and the leaf buffers that
+the taps leave without loads are removed, with any branch that this
+empties. The roots that the tree builder puts under the clock gates are
+sized down from buf_16 to buf_8 at both levels, since each drives only a
+few buffers. The top's
 clock nets route on Metal4 and Metal5, because on Metal2 and Metal3 they
 detoured around crowded gcells and skewed the gated branches. Only the root
 net of the top's tree has the wide-spacing rule, which takes two tracks a
@@ -930,6 +937,10 @@ at 4.7 ns to leave room for wires.
 The macro outline is 4,082.40 by 1,349.46 um (5.509 mm2, aspect 3.025), with
 core margins of 3.84 um at the sides and 3.78 um at the top and bottom. It is
 the layout of release 2.0, recorded in run 017 of the Boirota-RRC runs.
+Release 3.0 keeps it and the tile's outline of 425.76 by 1,323.00 um, with
+every pin, so the sizing by query below gave release 2.2's widths, and the
+floorplans now set the widths. The renderer's region takes what the kept
+width leaves, 172.25 um for 369,185 um2 of the zone's cells.
 
 The height follows from the tiles. A tile is 350 rows of 3.78 um (1,323.00
 um) and stands on the core bottom, and a band of 5 rows above the tiles
