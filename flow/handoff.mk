@@ -12,7 +12,7 @@ TCLSH           ?= tclsh
 LAYOUT_PYTHON   ?= $(PYTHON_EXE)
 
 # Release named in the manifest, set at a release commit
-HANDOFF_RELEASE ?= 2.2
+HANDOFF_RELEASE ?= 3.0
 
 # ----------------------------------------------------------------------------
 # Views
