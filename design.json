@@ -68,7 +68,7 @@
       "+test=tuser_drop +then=tuser_in_frame",
       "+test=render_mix",
       "+test=render_late",
-      "+test=frame_seam"
+      "+test=frame_seam +then=late_header"
     ]
   },
   "spec": "doc/specification.rst",

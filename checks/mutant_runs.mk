@@ -20,7 +20,7 @@ MUTANT_LIBRARY := -y $(SRAM_DIR)/verilog +libext+.v \
   -v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Bound checks of rules that no port shows
-MUTANT_MONITORS := $(CHECKS_DIR)/gain_table_reset_check.sv
+MUTANT_MONITORS := $(CHECKS_DIR)/gain_table_reset_check.sv $(CHECKS_DIR)/sequencer_height_check.sv
 
 # $(call mutant_runs,TABLE,DIR,MONITORS)
 mutant_runs = python3 $(CHECKS_DIR)/mutant_runs.py --root $(ROOT) --table $(1) --out $(2) \
@@ -40,7 +40,8 @@ check-mutant-runs:
 # ----------------------------------------------------------------------------
 # A mutant paired with a run that never stalls the window survives, and an
 # edit that matches nothing leaves the file as it was. Both must fail. Mutant
-# 95 must fail on the gain table's reset check alone, and survive without it.
+# 95 must fail on the gain table's reset check alone, and survive without it,
+# and mutant next-height on the sequencer's height check alone.
 
 MUTANT_RUNS_FAULT := $(MUTANT_RUNS_BUILD)/fault
 
@@ -53,6 +54,8 @@ check-mutant-runs-fault:
 	@echo 'unmatched | rtl/rrc_window.sv | s#no such text#none# | test=reset' >> $(MUTANT_RUNS_FAULT)/table.txt
 	@grep '^95 ' $(CHECKS_DIR)/mutant_runs.txt > $(MUTANT_RUNS_FAULT)/table95.txt || \
 	  { echo "check-mutant-runs-fault: mutant 95 is not in the table"; exit 1; }
+	@grep '^next-height ' $(CHECKS_DIR)/mutant_runs.txt >> $(MUTANT_RUNS_FAULT)/table95.txt || \
+	  { echo "check-mutant-runs-fault: mutant next-height is not in the table"; exit 1; }
 	@cat $(MUTANT_RUNS_FAULT)/table95.txt >> $(MUTANT_RUNS_FAULT)/table.txt
 	@if $(call mutant_runs,$(MUTANT_RUNS_FAULT)/table.txt,$(MUTANT_RUNS_FAULT)/runs,$(MUTANT_MONITORS)) \
 	    > $(MUTANT_RUNS_FAULT)/check.log; then \
@@ -61,12 +64,16 @@ check-mutant-runs-fault:
 	  grep -q '^FAIL  unmatched *the edit did not change' $(MUTANT_RUNS_FAULT)/check.log && \
 	  grep -q '^ *95 *test=reset .* failed assertions, first gain_table_reset_check\.sv:[0-9]* [^ ]*\.u_gain_table\.[^ ]*\.no_write_before_read$$' \
 	    $(MUTANT_RUNS_FAULT)/check.log && \
-	  grep -q '^PASS  95 *killed by test=reset$$' $(MUTANT_RUNS_FAULT)/check.log || \
+	  grep -q '^PASS  95 *killed by test=reset$$' $(MUTANT_RUNS_FAULT)/check.log && \
+	  grep -q '^ *next-height *test=frame_seam,then=late_header .* failed assertions, first sequencer_height_check\.sv:[0-9]* [^ ]*\.u_sequencer\.[^ ]*\.next_height_taken$$' \
+	    $(MUTANT_RUNS_FAULT)/check.log && \
+	  grep -q '^PASS  next-height *killed by test=frame_seam,then=late_header$$' $(MUTANT_RUNS_FAULT)/check.log || \
 	  { cat $(MUTANT_RUNS_FAULT)/check.log; echo "check-mutant-runs-fault: the check failed for another reason"; exit 1; }
 	@if $(call mutant_runs,$(MUTANT_RUNS_FAULT)/table95.txt,$(MUTANT_RUNS_FAULT)/unbound,) \
 	    > $(MUTANT_RUNS_FAULT)/unbound.log; then \
-	  cat $(MUTANT_RUNS_FAULT)/unbound.log; echo "check-mutant-runs-fault: mutant 95 died without the reset check"; exit 1; fi
-	@grep -q '^FAIL  95 *survived test=reset$$' $(MUTANT_RUNS_FAULT)/unbound.log || \
+	  cat $(MUTANT_RUNS_FAULT)/unbound.log; echo "check-mutant-runs-fault: mutant 95 or next-height died without the bound checks"; exit 1; fi
+	@grep -q '^FAIL  95 *survived test=reset$$' $(MUTANT_RUNS_FAULT)/unbound.log && \
+	  grep -q '^FAIL  next-height *survived test=frame_seam,then=late_header$$' $(MUTANT_RUNS_FAULT)/unbound.log || \
 	  { cat $(MUTANT_RUNS_FAULT)/unbound.log; echo "check-mutant-runs-fault: the run without the reset check failed for another reason"; exit 1; }
 	@echo "check-mutant-runs-fault: failed as expected"
 

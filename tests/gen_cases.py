@@ -1522,6 +1522,44 @@ def case_table_seam():
     return case
 
 
+# Row and beat of the first frame's camera frame at which late_header sends
+# the second frame's start
+LATE_HEADER_GATE = (7, 128)
+
+
+def case_late_header():
+    """Two frames of different heights, the second one's frame start sent late.
+
+    The reader takes the next frame's start in the last pass of the current
+    frame that reads the current frame's rows, and holds the next frame's
+    height from then on. Here the start of the second frame, 8 rows high,
+    is sent only in the first frame's camera row 7 of 10, after the pass
+    before the take has started, so that the height held before the take is
+    still the first frame's. Its rows are light, so that its row 0 is
+    complete before the take. The camera frames wait for their reference
+    frames.
+    """
+    case = Case("late_header", 17)
+    config = realistic_config()
+
+    coverage = textured_coverage(case.rng, 10, 0.4)
+    slots = coverage_frame_slots(coverage)
+    slots[0]["beats"] = pack_beats(config.records()) + slots[0]["beats"]
+    first = case.add_reference(ReferenceFrame(10, slots))
+    first_camera = CameraFrame(first, gray_image(frame_blur(slots, config), case.rng))
+
+    coverage = textured_coverage(case.rng, 8, 0.2)
+    slots = coverage_frame_slots(coverage)
+    row, beat = LATE_HEADER_GATE
+    slots[0]["gate"] = (first_camera, row, beat)
+    second = case.add_reference(ReferenceFrame(8, slots))
+    second_camera = CameraFrame(second, gray_image(frame_blur(slots, config), case.rng))
+
+    case.add_camera(first_camera, anchor=(first, 2))
+    case.add_camera(second_camera, anchor=(second, 2))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "late_row": case_late_row,
@@ -1539,6 +1577,7 @@ CASES = {
     "cam_tlast": case_cam_tlast,
     "tuser_in_frame": case_tuser_in_frame,
     "table_seam": case_table_seam,
+    "late_header": case_late_header,
 }
 
 
