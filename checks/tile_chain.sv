@@ -103,11 +103,13 @@ module tile_chain
     );
   end
 
-  assign result_bus  = res_chain[TILES];
   assign fit_bus     = fit_chain[TILES];
   assign scan_out    = scan_chain[TILES];
 
-  // The gain table takes the update fields only with their valid
+  // The result output takes the result fields only with their valid, which
+  // opens the clock of its capture registers, and the gain table takes the
+  // update fields only with theirs
+  assign result_bus  = res_chain[TILES][RES_VALID] ? res_chain[TILES] : '0;
   assign update_west = upd_chain[0][UPD_VALID] ? upd_chain[0] : '0;
 
 endmodule
