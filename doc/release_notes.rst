@@ -414,3 +414,134 @@ release run was not applicable. The release bars ran from the project's
 folder and judged it. The survivors of the sign-off command's mutant draw
 are those of release 2.1 and are answered by the same checks. The outline
 goal stays open as in releases 2.0 and 2.1.
+
+12. Release 3.0
+===============
+
+Release 3.0 lowers the macro's power at the typical corner by 11.2%, from
+255.41 mW to 226.90 mW on the sign-off workload, with nothing that the chip
+sees changed but the timing views and the clock's insertion delay. It is a
+new layout of both levels from the head's RTL, not an ECO. The function is
+that of release 2.2 bit for bit on every locked case; the ports, pin order,
+pins, the outlines of the macro and of the tile, the 18 memories, the units,
+full scan with its 8 chains, the modes and the cycle timing at every port
+(10 cycles of latency, 256 cycles a row, 128 sustained rows) are kept.
+
+Breakdown and budget
+--------------------
+
+The sign-off power reports of release 2.2 were broken down by group, unit,
+memory, clock-tree buffer and register bank (run 021, specification,
+section 10.1). Memories drew 35.0% of the macro, registers 36.2%, the clock
+networks 13.7% and logic 15.1%. 43.7% of the coverage and gain-table reads
+fetched data that no result used, most register banks loaded an unchanged
+value on most of their edges, and several banks' data inputs toggled while
+they held. The specification's power budget (section 10.2) lists each
+cause with its release 2.2 figure and planned saving, 26.0 mW in all.
+
+Causes and changes
+------------------
+
+=====  ===========================================  ==============  ==============  =========
+item   change                                       2.2 (mW)        3.0 (mW)        planned
+                                                                                    (mW)
+=====  ===========================================  ==============  ==============  =========
+M1     a full coverage buffer's memory is enabled   23.96           17.75           6.7
+       only for a written word, the flags looked
+       up two reads ahead
+M2     the gain table is read only for a region     3.83            1.23            1.6
+       whose initial flag is clear
+M3     fit-sum reads off in a frame's first row     34.99           34.54           0.2
+R1     memory read registers loaded through a       coverage 2.78,  1.21, 1.57,     2.3
+       gate after a read                            line buffers    fit sums 1.32
+                                                    1.80, fit sums
+                                                    1.30
+R2     gain-table initial flags clocked when a      1.58            0.06            1.5
+       flag can change
+R3     tile configuration and update fields         0.41 a tile     0.02 a tile     1.5
+       loaded with their valid
+R4     gated row state of the window sequencer,     0.68            not split out   0.5
+       camera input and fit sums
+I1     tile FIFO's push data held still between     1.67 a tile     0.51 a tile     4.7
+       pushes
+I2     top queues' write data held still            write queues    0.63, 0.78,     3.0
+                                                    2.14, record    0.52
+                                                    queues 1.41,
+                                                    window queue
+                                                    0.69
+C1     tile clock tree: gated roots sized to        5.04 a tile     4.45 a tile     2.5
+       buf_8, the root and latency kept
+C2     top clock tree: gated roots sized to buf_8,  13.04           11.19           1.5
+       memory-tap leaves removed
+V      value-compare gates on the tile's            ref window      2.08, 0.93      --
+       reference and stage windows and west         2.93, stage
+       result slots                                 window 1.21
+=====  ===========================================  ==============  ==============  =========
+
+The figures are those of the banks, memories and clock-tree buffers in the
+power reports of runs 020 (release 2.2, read in run 021) and 023 (release
+3.0), at the tile for each tile. They overlap: a gate that stops a bank
+also stops its clock-tree branch and quiets the logic behind it, so the
+rows do not add to the total. The value-compare gates (V) were not in the
+budget; they were added in the third attempt (run 022), when the first two
+left the macro at 232.10 mW. The same attempt's gates on the top's
+window and payload registers were removed, because they broke setup by
+0.718 ns for about 1.3 mW.
+
+By group, the macro's registers fell from 92.57 to 75.28 mW, its clock
+networks from 34.90 to 31.28 mW and its memories from 89.42 to 80.16 mW,
+while its logic rose from 38.52 to 40.18 mW with the comparators and
+isolation of the new gates. Each tile fell from 25.88 to 22.93 mW and the
+top's own cells and memories from 151.88 to 135.17 mW.
+
+Over the workload's 128 sustained rows (7,208 to 218,555 ns) the macro
+draws 234.18 mW, 386.7 nJ a row, against 262.84 mW and 434.0 nJ in
+release 2.2.
+
+Checks
+------
+
+The memory and pipeline changes were reviewed against the specification
+(design review, section 4, findings P1 to P14), and each finding has its
+fix or reason and its test. Every new gate of a register bank or memory
+enable has an assertion beside the RTL's others that the bank or memory is
+enabled on every cycle whose value is later used, and the bench runs them
+on the RTL (``make check-assertions``). The case ``table_seam`` puts a gain
+table write on the edge of the next frame's first window, and
+``check-table-lookahead`` proves the table's read look-ahead. The mutant
+draw of the 3.0 RTL left four survivors at the top and eight at the tile,
+all answered: the new case ``late_header`` with a bound check of the window
+sequencer kills one, and the tile's mutant proofs prove the others equal
+(README, Mutants).
+
+Release
+-------
+
+The release was judged by ``make signoff`` from a fresh clone of commit
+``d7c298a`` with an empty build folder (run 023):
+
+=====================  ==========================================================
+item                   verdict
+=====================  ==========================================================
+tile                   SIGNOFF PASS (26 checks passed), setup +0.339 ns, hold
+                       +0.092 ns, 22.93 mW
+top                    SIGNOFF OPEN, the outline goal alone open (28 checks
+                       passed), setup +0.353 ns, hold +0.014 ns, 226.90 mW
+                       against the goal of 229.8 mW
+own checks             20 of 20 passed, the pins of both levels compared with
+                       release 2.2's among them
+release bars           ``signoff run --release`` on the release build: tile
+                       SIGNOFF PASS (28 checks passed); top SIGNOFF FAIL with
+                       30 checks passed and the outline goal failed, as the
+                       release bars admit no open row; the power goal passed
+=====================  ==========================================================
+
+The top's setup margin shrank by 0.073 ns, on the new flag look-up of M1,
+and its hold margin by 0.003 ns, on a scan input into a write-queue
+register; the tile's margins grew (run 023). For the chip, the GDS, the
+abstracts' blockages and antenna data, the netlists, the parasitics and the
+timing views of both levels are new, the scan chains hold 2,397 to 2,403
+registers, and the mean clock arrival at the macro's registers is 0.576 ns
+later at the slow corner (integration notes, sections 1 and 4.1). The top's
+global route left 177 gcells over capacity after relief, which the detailed
+router cleared. These and the other open items are listed in the README.

@@ -940,7 +940,8 @@ the layout of release 2.0, recorded in run 017 of the Boirota-RRC runs.
 Release 3.0 keeps it and the tile's outline of 425.76 by 1,323.00 um, with
 every pin, so the sizing by query below gave release 2.2's widths, and the
 floorplans now set the widths. The renderer's region takes what the kept
-width leaves, 172.25 um for 369,185 um2 of the zone's cells.
+width leaves, 172.12 um for 370,508 um2 of the zone's cells in the
+release build (run 023).
 
 The height follows from the tiles. A tile is 350 rows of 3.78 um (1,323.00
 um) and stands on the core bottom, and a band of 5 rows above the tiles
@@ -1358,3 +1359,31 @@ total                                                                           
 The planned total is 10.2% of release 2.2, with little margin. M1 and M2
 change when a memory is read, and R1 when its data is registered, so they
 are reviewed as the plan was (design review, section 4).
+
+10.3 Release 3.0
+----------------
+
+Release 3.0 draws 226.90 mW on the same run, 28.51 mW (11.2%) below release
+2.2 and within the goal of 229.8 mW (run 023 of the Boirota-RRC runs). Over
+the sustained rows it draws 234.18 mW, 386.7 nJ a row. The groups are
+listed below as in section 10.1.
+
+========================  =========  ==========  ===========  =========  =========
+group                     top's own  tile, each  four tiles   macro      release
+                          (mW)       (mW)        (mW)         (mW)       2.2 (mW)
+========================  =========  ==========  ===========  =========  =========
+clock network             12.00      4.82        19.28        31.28      34.90
+registers                 30.55      11.18       44.73        75.28      92.57
+logic                     12.46      6.93        27.72        40.18      38.52
+memories                  80.16      --          --           80.16      89.42
+total                     135.17     22.93       91.73        226.90     255.41
+========================  =========  ==========  ===========  =========  =========
+
+The memories drew 17.75 mW in the coverage group (23.96 in release 2.2),
+1.23 mW in the gain table (3.83), 34.54 mW in the fit sums (34.99) and
+26.63 mW in the line buffers (26.63). The items of the budget overlap in
+the reports, because a gate that stops a bank also stops its branch of the
+clock tree; the release notes, section 12, give the figures of each item's
+banks and memories. The value-compare gates of the tile's reference window,
+stage window and west result slots were added beyond the budget, when the
+first two attempts left the macro at 232.10 mW (run 022).

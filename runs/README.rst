@@ -146,6 +146,21 @@ J20    a366dc4    top    route           +0.159  0        +0.034  0 / 0, 1 / 1  
 020    cea7c07    top    sign-off        +0.426  0        +0.017  0 / 0, 0 / 0   0     935,367       release 2.2, ECO on the routed 2.1 top
                                                                                                      (47 cells in, 33 out), SIGNOFF OPEN
                                                                                                      (outline goal)
+021    6a093ba    both   sign-off power  -       -        -       -              -     -             power recovery round 1: 237.48 mW
+                                                                                                     (2.2: 255.41); deeper tile tree
+                                                                                                     rejected (top +0.82 mW)
+022    61273f0    top    eco             +0.345  0        +0.065  -              -     -             round 2: 232.10 mW
+022    9299b38    top    extracted       -0.718  -        -       -              -     -             value-compare gates at both levels:
+                                                                                                     224.10 mW; top's gates removed
+022    ed6025d    top    eco             +0.398  0        +0.047  -              -     -             tile gates only: 226.39 mW; hold
+                                                                                                     repair in the repair stage
+022    c23c0de    top    sign-off        -0.202  -0.654   -       -, 1,111 /     -     -             outlines of release 2.2 kept: flag
+                                                                  -                                  look-up misses setup
+022    928d209    top    sign-off        +0.353  0        +0.014  -, 177 / -     -     -             flags looked up two reads ahead:
+                                                                                                     slack met
+023    d7c298a    tile   sign-off        +0.339  0        +0.092  0 / 0, 0 / 0   0     387,879       release 3.0, SIGNOFF PASS, 22.93 mW
+023    d7c298a    top    sign-off        +0.353  0        +0.014  126 / 150,     0     983,167       release 3.0, 226.90 mW, SIGNOFF OPEN
+                                                                  177 / 231                          (outline goal)
 =====  =========  =====  ==============  ======  =======  ======  =============  ====  ============  ======================================
 
 The records of the runs are listed below.
@@ -187,6 +202,13 @@ The records of the runs are listed below.
 - ``020-release-2.2.rst``: release 2.2, the fit sums' region count fixed
   as a functional ECO on the routed release 2.1 top, and the clean
   sign-off run.
+- ``021-power-breakdown.rst``: release 2.2's power by group, unit, memory
+  and register bank, the clock-tree settings, and the first recovery on
+  full layouts.
+- ``022-power-attempts.rst``: the second and third recovery attempts, the
+  outlines kept and the flag look-up moved.
+- ``023-release-3.0.rst``: release 3.0, its power, timing, layout and
+  mutants, and the clean sign-off run.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares with every later run.
