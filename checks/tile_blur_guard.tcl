@@ -2,31 +2,8 @@
 # tile_blur_guard.tcl : blur registers read only while blur_valid is set
 # ============================================================================
 
-yosys -import
-
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-
 # Same model as the miter of the tile array, one step per clock cycle
-read_slang --top tile_chain --ignore-assertions {*}$::env(FILES) $::env(CLOCK_GATE) $::env(HARNESS)
-hierarchy -top tile_chain
-yosys proc
-memory
-flatten
-opt_clean
-
-formalff -declockgate
-opt_clean
-select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
-async2sync
-formalff -clk2ff
-
-delete -port tile_chain/clk_px
-yosys cd tile_chain
-connect -set clk_px 1'b0
-opt_expr
-opt_clean
+source [file join [file dirname [info script]] tile_chain_model.tcl]
 
 # ----------------------------------------------------------------------------
 # Fanout of rows_valid
@@ -57,14 +34,7 @@ select -assert-none @rows_cone o:* %i
 # registers become free inputs. The netlist is then only folded and swept,
 # with no register optimization, so a cell that still reads those inputs
 # depends on them in that cycle.
-tee -q -o $::env(OUTPUT_DIR)/valid.list select -list w:*u_tile.blur_valid
-set handle [open $::env(OUTPUT_DIR)/valid.list]
-set valid_wires [lsort [lmap line [split [read $handle] "\n"] {
-  if {$line eq ""} continue
-  lindex [split $line /] 1
-}]]
-close $handle
-if {[llength $valid_wires] == 0} { error "no blur_valid found" }
+set valid_wires [tile_wires blur_valid]
 select -assert-count [llength $valid_wires] @valid_ff
 
 yosys cd ..

@@ -42,15 +42,28 @@ tile_mutant_file = $(word 2,$(subst :, ,$(1)))
 # Miter and proof
 # ----------------------------------------------------------------------------
 
+# $(call tile_mutant_copy,DIR,NAME,FILE) copies the units into DIR/source
+# with the change NAME applied to FILE, and fails if it changes nothing
+tile_mutant_copy = rm -rf $(1) && mkdir -p $(1)/source && \
+  cp $(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv) $(1)/source/ && \
+  sed -f $(TILE_MUTANT_EDITS)/tile_$(2).sed $(ROOT)/rtl/$(3).sv > $(1)/source/$(3).sv && \
+  { ! cmp -s $(ROOT)/rtl/$(3).sv $(1)/source/$(3).sv || { echo "$(2): change not applied"; exit 1; }; }
+
+# $(call tile_guard_refuses,CHECK,GUARD,DIR) runs the guard check GUARD on
+# the changed copy in DIR and requires it to fail at the selection named in
+# the shell variable assertion, for the change in the shell variable name
+tile_guard_refuses = \
+  if $(call $(2),$(3),$(TILE_MUTANT_UNITS:%=$(3)/source/%.sv)); then \
+    echo "$(1): $$name passed the guard check"; exit 1; fi; \
+  grep -q "^ERROR: Assertion failed: selection is not empty: $$assertion " $(3)/guard.log || \
+    { echo "$(1): $$name failed for another reason, see $(3)/guard.log"; exit 1; }
+
 # $(call tile_mutant_prove,DIR,NAME,FILE[,TOP,HARNESS,PARAMETERS,ENGINE])
 # applies the change NAME to a copy of FILE, builds the miter of the tile
 # array (or of the harness TOP around it) against the RTL, runs ENGINE on it
 # (property directed reachability unless given) and leaves the prover's log
 # in DIR/prove.log
-tile_mutant_prove = rm -rf $(1) && mkdir -p $(1)/source && \
-  cp $(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv) $(1)/source/ && \
-  sed -f $(TILE_MUTANT_EDITS)/tile_$(2).sed $(ROOT)/rtl/$(3).sv > $(1)/source/$(3).sv && \
-  { ! cmp -s $(ROOT)/rtl/$(3).sv $(1)/source/$(3).sv || { echo "$(2): change not applied"; exit 1; }; } && \
+tile_mutant_prove = $(call tile_mutant_copy,$(1),$(2),$(3)) && \
   { env FILES_REFERENCE="$(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv)" \
       FILES_CANDIDATE="$(TILE_MUTANT_UNITS:%=$(1)/source/%.sv)" \
       CLOCK_GATE=$(CHECKS_DIR)/sg13g2_slgcp_1.sv TOP=$(or $(4),tile_chain) \
@@ -182,13 +195,8 @@ check-tile-mutant-stage-fault:
 	  { echo "check-tile-mutant-stage-fault: $(STAGE_MUTANT_FAULT) not refused"; exit 1; }
 	@for entry in $(STAGE_GUARD_FAULTS); do \
 	  name=$${entry%%:*}; assertion=$${entry#*:}; dir=$(STAGE_MUTANT_FAULTS)/$$name; \
-	  rm -rf $$dir && mkdir -p $$dir/source && cp $(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv) $$dir/source/ && \
-	  sed -f $(TILE_MUTANT_EDITS)/tile_$$name.sed $(ROOT)/rtl/rrc_tile.sv > $$dir/source/rrc_tile.sv || exit 1; \
-	  if cmp -s $(ROOT)/rtl/rrc_tile.sv $$dir/source/rrc_tile.sv; then echo "$$name: change not applied"; exit 1; fi; \
-	  if $(call tile_stage_guard,$$dir,$(TILE_MUTANT_UNITS:%=$$dir/source/%.sv)); then \
-	    echo "check-tile-mutant-stage-fault: $$name passed the guard check"; exit 1; fi; \
-	  grep -q "^ERROR: Assertion failed: selection is not empty: $$assertion " $$dir/guard.log || \
-	    { echo "check-tile-mutant-stage-fault: $$name failed for another reason, see $$dir/guard.log"; exit 1; }; \
+	  $(call tile_mutant_copy,$$dir,$$name,rrc_tile) || exit 1; \
+	  $(call tile_guard_refuses,check-tile-mutant-stage-fault,tile_stage_guard,$$dir); \
 	done
 	@echo "check-tile-mutant-stage-fault: $(STAGE_MUTANT_FAULT) and $(words $(STAGE_GUARD_FAULTS)) changes refused"
 
@@ -219,15 +227,10 @@ check-tile-mutant-rows_valid_unreset-fault:
 	  { echo "check-tile-mutant-rows_valid_unreset-fault: unguarded blur stage not refused"; exit 1; }
 	@for entry in $(ROWS_VALID_GUARD_FAULTS); do \
 	  name=$${entry%%:*}; assertion=$${entry#*:}; dir=$(ROWS_VALID_FAULTS)/$$name; \
-	  rm -rf $$dir && mkdir -p $$dir/source && cp $(TILE_MUTANT_UNITS:%=$(ROOT)/rtl/%.sv) $$dir/source/ && \
-	  sed -f $(TILE_MUTANT_EDITS)/tile_$$name.sed $(ROOT)/rtl/rrc_tile.sv > $$dir/source/rrc_tile.sv || exit 1; \
-	  if cmp -s $(ROOT)/rtl/rrc_tile.sv $$dir/source/rrc_tile.sv; then echo "$$name: change not applied"; exit 1; fi; \
+	  $(call tile_mutant_copy,$$dir,$$name,rrc_tile) || exit 1; \
 	  $(call tile_rows_valid_other,$$dir) > $$dir/other_lines.txt || \
 	    { echo "check-tile-mutant-rows_valid_unreset-fault: $$name taken for a change of rows_valid alone"; exit 1; }; \
-	  if $(call tile_blur_guard,$$dir,$(TILE_MUTANT_UNITS:%=$$dir/source/%.sv)); then \
-	    echo "check-tile-mutant-rows_valid_unreset-fault: $$name passed the guard check"; exit 1; fi; \
-	  grep -q "^ERROR: Assertion failed: selection is not empty: $$assertion " $$dir/guard.log || \
-	    { echo "check-tile-mutant-rows_valid_unreset-fault: $$name failed for another reason, see $$dir/guard.log"; exit 1; }; \
+	  $(call tile_guard_refuses,check-tile-mutant-rows_valid_unreset-fault,tile_blur_guard,$$dir); \
 	done
 	@echo "check-tile-mutant-rows_valid_unreset-fault: unguarded stage and $(words $(ROWS_VALID_GUARD_FAULTS)) changes refused"
 

@@ -2,31 +2,8 @@
 # tile_stage_guard.tcl : stage window columns read only by the row sums
 # ============================================================================
 
-yosys -import
-
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-
 # Same model as the miter of the tile array, one step per clock cycle
-read_slang --top tile_chain --ignore-assertions {*}$::env(FILES) $::env(CLOCK_GATE) $::env(HARNESS)
-hierarchy -top tile_chain
-yosys proc
-memory
-flatten
-opt_clean
-
-formalff -declockgate
-opt_clean
-select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
-async2sync
-formalff -clk2ff
-
-delete -port tile_chain/clk_px
-yosys cd tile_chain
-connect -set clk_px 1'b0
-opt_expr
-opt_clean
+source [file join [file dirname [info script]] tile_chain_model.tcl]
 
 # ----------------------------------------------------------------------------
 # Fanout of the stage window and of its gates' primed flag
@@ -62,14 +39,7 @@ select -assert-none @primed_cone o:* %i
 # window's columns become free inputs. The netlist is then only folded and
 # swept, with no register optimization, so a row sum that still reads those
 # inputs depends on them in that cycle.
-tee -q -o $::env(OUTPUT_DIR)/valid.list select -list w:*u_tile.stage_valid
-set handle [open $::env(OUTPUT_DIR)/valid.list]
-set valid_wires [lsort [lmap line [split [read $handle] "\n"] {
-  if {$line eq ""} continue
-  lindex [split $line /] 1
-}]]
-close $handle
-if {[llength $valid_wires] == 0} { error "no stage_valid found" }
+set valid_wires [tile_wires stage_valid]
 
 yosys cd ..
 design -save model
