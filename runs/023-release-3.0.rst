@@ -148,11 +148,14 @@ energy a row (nJ)            434.0          386.7
 
 The macro draws 139.61 + 4 x 23.64 = 234.18 mW, and 234.18 mW over
 211,347 ns is 386.7 nJ for each of the 128 rows, 10.9% below release 2.2.
-The tile's variant passed its sign-off once its figures were recorded
-(``--record``; a first pass failed only its record check, for want of a
-recorded row). The top's variant failed its ``lvs`` and ``levels`` checks,
-which look for a sign-off of the tile's GDS under the variant's name, and
-its record check; its power check and the others passed.
+Both variants ran twice, the second time with ``--record``, which wrote
+their figures into ``runs/signoff.csv``; the first pass of each failed its
+record check for want of a recorded row, and the figures of the two passes
+are equal. The tile's variant then gave SIGNOFF PASS (27 checks). The top's
+gave SIGNOFF FAIL with 27 checks passed: its ``lvs`` and ``levels`` checks
+look for a sign-off of the tile's GDS under the tile configuration's name,
+which the variant replaces, and the outline goal fails as in the release
+run. Its power check passed.
 
 Timing
 ======

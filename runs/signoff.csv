@@ -55,3 +55,23 @@ rrc_top,setup_slack_ns,0.353162
 rrc_top,synth_cells,41961
 rrc_top,timed_endpoints,53441
 rrc_top,wire_length_um,3.81465e+06
+rrc_top_rows,bench_cycles,33948
+rrc_top_rows,bench_first_result_ns,7208
+rrc_top_rows,bench_last_result_ns,218555
+rrc_top_rows,bench_latency_cycles,10
+rrc_top_rows,bench_row_cycles,256
+rrc_top_rows,bench_sustained_rows,128
+rrc_top_rows,cell_area_um2,983167
+rrc_top_rows,core_area_um2,5.46787e+06
+rrc_top_rows,die_area_um2,5.50904e+06
+rrc_top_rows,excepted_endpoints,8
+rrc_top_rows,exceptions,3
+rrc_top_rows,hold_slack_ns,0.014174
+rrc_top_rows,max_delays_ns,6.45
+rrc_top_rows,outline_aspect,3.02521
+rrc_top_rows,period_ns,6.45
+rrc_top_rows,power_mw,139.607
+rrc_top_rows,setup_slack_ns,0.353162
+rrc_top_rows,synth_cells,41961
+rrc_top_rows,timed_endpoints,53441
+rrc_top_rows,wire_length_um,3.81465e+06
