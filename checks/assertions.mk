@@ -94,8 +94,11 @@ check-assertions:
 # ----------------------------------------------------------------------------
 # A prediction FIFO of 11 entries, one below the reference credit, must
 # overflow in some run and stop it on the FIFO's no_overflow assertion. A
-# gain table whose held-update flag resets to 1 writes its memory before the
-# first read and must fail the gain table's reset check.
+# gain table whose held-update flag resets to 1, with the held update's
+# parity reset to that of the first frame's windows, writes its memory
+# before the first read and must fail the gain table's reset check. (Since
+# release 3.0 the held update's fields have a reset of their own, whose
+# parity differs from the first frame's, so the flag alone writes nothing.)
 
 ASSERTIONS_FAULT     := $(ASSERTIONS_BUILD)/fault
 ASSERTIONS_FAULT_RTL := $(patsubst $(ROOT)/rtl/%,$(ASSERTIONS_FAULT)/source/%,$(RTL))
@@ -114,9 +117,11 @@ check-assertions-fault:
 	    { echo "check-assertions-fault: the check failed for another reason"; exit 1; }
 	@rm -rf $(ASSERTIONS_TABLE)/source && mkdir -p $(ASSERTIONS_TABLE)/source
 	@cp $(filter $(ROOT)/rtl/%,$(RTL)) $(ASSERTIONS_TABLE)/source/
-	@sed -i -E 's/^( *hold_valid <= )1.b0;/\11\x27b1;/' $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv
-	@grep -q "^ *hold_valid <= 1'b1;" $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv || \
-	  { echo "check-assertions-fault: the reset of hold_valid was not changed"; exit 1; }
+	@sed -i -E 's/^( *hold_valid <= )1.b0;/\11\x27b1;/; s/^( *update_parity <= )1.b0;/\11\x27b1;/' \
+	  $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv
+	@grep -q "^ *hold_valid <= 1'b1;" $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv && \
+	  grep -q "^ *update_parity <= 1'b1;" $(ASSERTIONS_TABLE)/source/rrc_gain_table.sv || \
+	  { echo "check-assertions-fault: the resets of hold_valid and update_parity were not changed"; exit 1; }
 	@if $(call assertions_check,$(ASSERTIONS_TABLE)/runs,$(ASSERTIONS_TABLE_RTL),check-assertions); then \
 	  echo "check-assertions-fault: the damaged gain table passed"; exit 1; fi; \
 	  cat $(ASSERTIONS_TABLE)/runs/*.assertions | \
