@@ -292,10 +292,24 @@ a netlist, in which a column that powers up unknown would keep its own gate
 unknown (design review, P13); no four-state run of the netlist was made, so
 no test kills them.
 
+Density
+=======
+
+The kit's density rule deck (KLayout, density rules only) ran to its end
+on ``rrc_top.gds`` of this run's hand-off views, outside the run, in 934 s.
+Every metal is under its global minimum and Metal2 to Metal5 under the
+window minimum in most windows, within 0.6 points of release 2.2's figures
+(integration notes, section 11). The macro carries no fill; the chip fills
+over it.
+
+::
+
+    Activ 35.46%, GatPoly 20.21%, Metal1 31.25%, Metal2 17.23% (29 windows under),
+    Metal3 22.98% (21), Metal4 19.92% (22), Metal5 7.69% (30), TopMetal1 6.81%, TopMetal2 5.89%
+
 Not run
 =======
 
-- The kit's density deck on the 3.0 GDS.
 - A four-state simulation of either netlist.
 - A passing sign-off of the top's variant over the sustained rows: it
   fails ``lvs`` and ``levels`` by design of the variant (above).
