@@ -1,5 +1,5 @@
 // ============================================================================
-// rrc_xcheck_tb.sv : four-state check of the macro's control outputs
+// rrc_xcheck_tb.sv : four-state check of the macro's outputs
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -64,23 +64,46 @@ module rrc_xcheck_tb;
   int results;
   int release_cycle = -1;
 
-  // The synchronized reset rises two edges after rst_n, and every output
-  // must be known from the falling edge that follows.
+  // The synchronized reset rises two edges after rst_n, as the macro's
+  // reset synchronizer makes it, and every output must be known from the
+  // falling edge that follows, the result data whenever it is valid. In a
+  // netlist scan_out is the last register of each chain, which holds data
+  // that no reset clears, so XCHECK_NETLIST leaves it out.
+  logic [1:0] reset_sync;
+  logic       reset_n;
+
+  always @(posedge clk_px or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_sync <= 2'b00;
+    end else begin
+      reset_sync <= {reset_sync[0], 1'b1};
+    end
+  end
+
+  assign reset_n = reset_sync[1];
+
+`ifdef XCHECK_NETLIST
+  wire [7:0] scan_checked = '0;
+`else
+  wire [7:0] scan_checked = scan_out;
+`endif
+
   always @(negedge clk_px) begin
     cycle <= cycle + 1;
-    if (release_cycle < 0 && dut.reset_n === 1'b1) begin
+    if (release_cycle < 0 && reset_n === 1'b1) begin
       release_cycle <= cycle;
     end
-    if (dut.reset_n === 1'b1) begin
+    if (reset_n === 1'b1) begin
       checked <= checked + 1;
       if (m_res_tvalid === 1'b1) begin
         results <= results + 1;
       end
-      if ($isunknown({s_ref_tready, m_res_tvalid, m_res_tlast, m_res_tuser, scan_out})) begin
+      if ($isunknown({s_ref_tready, m_res_tvalid, m_res_tlast, m_res_tuser, scan_checked}) ||
+          (m_res_tvalid === 1'b1 && $isunknown(m_res_tdata))) begin
         unknown <= unknown + 1;
         if (unknown < REPORTS) begin
-          $error("xcheck: cycle %0d: s_ref_tready %b m_res_tvalid %b m_res_tlast %b m_res_tuser %b scan_out %b",
-                 cycle, s_ref_tready, m_res_tvalid, m_res_tlast, m_res_tuser, scan_out);
+          $error("xcheck: cycle %0d: s_ref_tready %b m_res_tvalid %b m_res_tlast %b m_res_tuser %b scan_out %b data %h",
+                 cycle, s_ref_tready, m_res_tvalid, m_res_tlast, m_res_tuser, scan_checked, m_res_tdata);
         end
       end
     end
@@ -164,7 +187,7 @@ module rrc_xcheck_tb;
     s_cam_tuser  <= 1'b0;
 
     repeat (DRAIN) @(posedge clk_px);
-    $display("xcheck: %0d cycles checked from cycle %0d, %0d results, %0d with an unknown control output",
+    $display("xcheck: %0d cycles checked from cycle %0d, %0d results, %0d with an unknown output",
              checked, release_cycle, results, unknown);
     if (unknown != 0 || checked == 0) begin
       $fatal(1, "xcheck: FAIL");

@@ -323,9 +323,11 @@ P11    low       A stuck-at-1 fault on an isolation mask or a   None. These faul
 P12    low       Gated row counters clear only on a falling     None. The chip resets on the level. Every       The 12 bench runs of ``check-assertions``.          closed
                  reset edge, so a simulation that starts with   bench and harness of the project drives reset
                  reset low and no edge keeps them unknown.      with an edge.
-P13    medium    A value-compare gate whose register powers up  Fixed: the tile's gates are open until the      ``check-xcheck``, four states on the RTL; a         closed
-                 unknown stays shut in a four-state netlist     first edge after reset (``7697e07``).           netlist four-state run was not made.
-                 simulation, and the register stays unknown.
+P13    medium    A value-compare gate whose register powers up  The tile's gates are open until the first       ``check-xcheck`` (RTL) and                          open
+                 unknown stays shut in a four-state netlist     edge after reset (``7697e07``). Not enough      ``check-xcheck-netlist`` (netlists, cell models
+                 simulation, and the register stays unknown.    for the kit's cell models: the reference bus    from Liberty) pass; ``check-xcheck-netlist-kit``
+                                                                is still unknown at that edge (run 023).        (kit's models) fails, every result's data
+                                                                                                                unknown.
 P14    low       The value-compare gates cost about 11,000 um2  None. The tile's outline is fixed, and the      Run 022: the tile drew 22.54 mW against 24.11 mW    closed
                  a tile and their comparators toggle with       tile's measured power fell by 1.57 mW.          without them.
                  their inputs.

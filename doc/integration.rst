@@ -674,8 +674,19 @@ harness of the project drives reset with an edge.
 The tile's value-compare gates are open until the first edge after reset,
 so that a register that powers up unknown in a four-state netlist
 simulation loads a known value (design review, P13). This serves four-state
-simulation alone. The RTL was run in four states by ``check-xcheck``, but
-no four-state simulation of the netlist was made.
+simulation alone, and it is not enough for the kit's own cell models. The
+four-state bench (``make check-xcheck-netlist-kit``) on the final netlists
+of the hand-off build, with those models, left the data of all 2,048
+results unknown: at the first edge after reset the reference bus from the
+top is still unknown, so each tile's 300 gated bits of its reference window
+load an unknown value, and in those models a register whose clock edge is
+unknown goes unknown, so their gates never clear it. The same bench passes
+on the RTL (``check-xcheck``) and on both netlists with cell models built
+from Liberty (``check-xcheck-netlist``), in which such a register loads, as
+in RTL. Silicon has no unknown values, and the function is not affected. A
+chip's gate-level simulation with the kit's cell models must initialise the
+macro's registers, for instance with the simulator's register
+initialisation.
 
 Mutants survive in the sign-off runs of the hand-off build, as listed below
 from the mutants notes of each report. The top catches all 30 of its

@@ -15,7 +15,7 @@ YOSYS       ?= yosys
 # Every item runs even when an earlier one fails, except that nothing is
 # judged without a complete build. Logs go to build/signoff/logs.
 SIGNOFF_LOGS   := $(SIGNOFF_DIR)/logs
-SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-port-skew \
+SIGNOFF_CHECKS := check-floorplan-tile check-floorplan-top check-xcheck check-xcheck-netlist check-port-skew \
                   check-tile-links check-flat-timing check-scan-tile check-scan-top check-equiv-tile \
                   check-equiv-top check-handoff check-assertions check-blur-equiv \
                   check-mutant-runs check-tile-mutants check-mutant-proofs check-cam-tlast \
@@ -226,6 +226,58 @@ check-scan-tile check-scan-top: check-scan-%: $(SCAN_MODELS)
 	  grep -E '^scan:|^(ERROR|FATAL)' $$dir/scan.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^scan: PASS' $$dir/scan.log; then \
 	    echo "check-scan-$*: failed, see $(call shown,$(SCAN_DIR))/$*/scan.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of the netlists
+# ----------------------------------------------------------------------------
+
+# The four-state bench on the final netlists of both levels. With the cell
+# models that the scan check builds from Liberty, a register loads on a
+# clock edge from low to unknown, as in RTL, and every output must be known.
+# The kit's own cell models are more pessimistic: a register whose clock
+# edge is unknown goes unknown. check-xcheck-netlist-kit runs them; it fails
+# on release 3.0 and is listed in tb/pending.
+XCHECK_NETLISTS   := $(TILE_DIR)/route/route.v $(TOP_DIR)/$(FINAL_FROM_top)/$(FINAL_FROM_top).v
+KIT_CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK_NET_DIR    := $(CHECKS_BUILD)/xcheck_netlist
+XCHECK_NET_FAULT  := $(CHECKS_BUILD)/xcheck_netlist_fault
+
+# $(call xcheck_netlist_files,DIR,CELL MODELS,NETLISTS) writes DIR/files.f
+xcheck_netlist_files = mkdir -p $(1) && printf '%s\n' +define+XCHECK_NETLIST $(2) $(3) \
+  $(CHECKS_DIR)/rrc_xcheck_tb.sv $(XCHECK_LIBRARY) > $(1)/files.f
+
+# $(call xcheck_netlist_run,CHECK,DIR) runs the bench and requires its pass
+xcheck_netlist_run = $(call xcheck_sim,$(2)); status=$$?; \
+  grep -E '^(ERROR|FATAL).*|^xcheck:' $(2)/xcheck.log | tail -4; \
+  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(2)/xcheck.log; then \
+    echo "$(1): failed, see $(call shown,$(2))/xcheck.log"; exit 1; fi; \
+  echo "$(1): PASS, $(call shown,$(XCHECK_NETLISTS))"
+
+check-xcheck-netlist: $(SCAN_MODELS)
+	@$(call xcheck_netlist_files,$(XCHECK_NET_DIR)/liberty,$(SCAN_MODELS) $(CHECKS_DIR)/sg13g2_slgcp_1.sv,$(XCHECK_NETLISTS))
+	@$(call xcheck_netlist_run,check-xcheck-netlist,$(XCHECK_NET_DIR)/liberty)
+
+check-xcheck-netlist-kit:
+	@$(call xcheck_netlist_files,$(XCHECK_NET_DIR)/kit,$(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v,$(XCHECK_NETLISTS))
+	@$(call xcheck_netlist_run,check-xcheck-netlist-kit,$(XCHECK_NET_DIR)/kit)
+
+# A copy of the top's netlist whose m_res_tuser registers ignore the reset
+# must fail on exactly that output
+check-xcheck-netlist-fault: $(SCAN_MODELS)
+	@mkdir -p $(XCHECK_NET_FAULT)
+	@python3 $(FAULTS_DIR)/xcheck_netlist_damage.py $(TOP_DIR)/$(FINAL_FROM_top)/$(FINAL_FROM_top).v \
+	  $(XCHECK_NET_FAULT)/netlist.v
+	@$(call xcheck_netlist_files,$(XCHECK_NET_FAULT),$(SCAN_MODELS) $(CHECKS_DIR)/sg13g2_slgcp_1.sv,$(TILE_DIR)/route/route.v $(XCHECK_NET_FAULT)/netlist.v)
+	@if $(call xcheck_sim,$(XCHECK_NET_FAULT)); then \
+	  echo "check-xcheck-netlist-fault: the damaged netlist passed"; exit 1; fi; \
+	  grep -E '^xcheck:' $(XCHECK_NET_FAULT)/xcheck.log | tail -2; \
+	  if grep '^ERROR.*xcheck: cycle' $(XCHECK_NET_FAULT)/xcheck.log | grep -v -q 'm_res_tuser x'; then \
+	    echo "check-xcheck-netlist-fault: another output was unknown"; exit 1; fi; \
+	  grep -q '^ERROR.*xcheck: cycle .*m_res_tuser xx' $(XCHECK_NET_FAULT)/xcheck.log || \
+	    { echo "check-xcheck-netlist-fault: the check failed for another reason"; exit 1; }; \
+	  echo "check-xcheck-netlist-fault: failed as expected"
+
+.PHONY: check-xcheck-netlist check-xcheck-netlist-kit check-xcheck-netlist-fault
 
 # A copy of the tile netlist with chain 3 cut in the middle must fail the
 # trace, and the bench with the intact lengths must fail on that chain alone.

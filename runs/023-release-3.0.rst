@@ -289,8 +289,34 @@ flow:
 These mutants of the value-compare gates' primed flags are equal to the RTL
 only in two-state simulation. The flags exist for four-state simulation of
 a netlist, in which a column that powers up unknown would keep its own gate
-unknown (design review, P13); no four-state run of the netlist was made, so
-no test kills them.
+unknown (design review, P13), and no test kills them.
+
+Four-state netlist runs
+=======================
+
+After the release run, the four-state bench ran on the release build's
+final netlists of both levels, with the checks ``check-xcheck-netlist``
+and ``check-xcheck-netlist-kit`` added for it. Its
+check of the RTL now takes the synchronized reset from a model of the
+synchronizer, and checks the result data whenever it is valid; it passed
+on the RTL. With cell models built from Liberty, in which a register loads
+on a clock edge from low to unknown as in RTL, both netlists passed, and a
+copy of the top's netlist whose ``m_res_tuser`` registers ignore the reset
+failed on that output alone. With the kit's own cell models the bench
+failed:
+
+::
+
+    check-xcheck-netlist        xcheck: 3048 cycles checked from cycle 6, 2048 results, 0 with an unknown output
+    check-xcheck-netlist-kit    xcheck: 3048 cycles checked from cycle 6, 2048 results, 2048 with an unknown output
+
+Probes of the tile ports showed the cause: the reference bus into
+``u_tile0`` is unknown until the first reference beat (cycle 600), long
+after the first edge after reset at which the value-compare gates are
+open, so the tile's 300 gated bits of the reference window load an unknown
+value and stay unknown, since in the kit's models a register whose clock
+edge is unknown goes unknown. The fix of P13 therefore does not serve the
+kit's models; the item is listed in ``tb/pending``.
 
 Density
 =======
@@ -310,6 +336,5 @@ over it.
 Not run
 =======
 
-- A four-state simulation of either netlist.
 - A passing sign-off of the top's variant over the sustained rows: it
   fails ``lvs`` and ``levels`` by design of the variant (above).
