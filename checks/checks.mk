@@ -94,20 +94,24 @@ check-xcheck:
 	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(CHECKS_BUILD)/xcheck/xcheck.log; then \
 	    echo "check-xcheck: failed, see $(call shown,$(CHECKS_BUILD))/xcheck/xcheck.log"; exit 1; fi
 
+# $(call xcheck_refused,CHECK,DIR) runs the bench on a design whose
+# m_res_tuser ignores the reset, and requires it to fail on that output alone
+xcheck_refused = if $(call xcheck_sim,$(2)); then \
+    echo "$(1): the damaged design passed"; exit 1; fi; \
+  grep -E '^xcheck:' $(2)/xcheck.log | tail -2; \
+  if grep '^ERROR.*xcheck: cycle' $(2)/xcheck.log | grep -v -q 'm_res_tuser x'; then \
+    echo "$(1): another output was unknown"; exit 1; fi; \
+  grep -q '^ERROR.*xcheck: cycle .*m_res_tuser xx' $(2)/xcheck.log || \
+    { echo "$(1): the check failed for another reason"; exit 1; }; \
+  echo "$(1): failed as expected"
+
 # A copy of the result register file without the reset of m_res_tuser must
 # fail on exactly that output.
 check-xcheck-fault:
 	@mkdir -p $(XCHECK_FAULT)
 	@python3 $(FAULTS_DIR)/xcheck_damage.py $(ROOT)/rtl/rrc_res_out.sv $(XCHECK_FAULT)/rrc_res_out.sv
 	@$(call xcheck_files,$(XCHECK_FAULT),$(filter-out %/rrc_res_out.sv,$(RTL)) $(XCHECK_FAULT)/rrc_res_out.sv)
-	@if $(call xcheck_sim,$(XCHECK_FAULT)); then \
-	  echo "check-xcheck-fault: the damaged design passed"; exit 1; fi; \
-	  grep -E '^xcheck:' $(XCHECK_FAULT)/xcheck.log | tail -2; \
-	  if grep '^ERROR.*xcheck: cycle' $(XCHECK_FAULT)/xcheck.log | grep -v -q 'm_res_tuser x'; then \
-	    echo "check-xcheck-fault: another output was unknown"; exit 1; fi; \
-	  grep -q '^ERROR.*xcheck: cycle .*m_res_tuser xx' $(XCHECK_FAULT)/xcheck.log || \
-	    { echo "check-xcheck-fault: the check failed for another reason"; exit 1; }; \
-	  echo "check-xcheck-fault: failed as expected"
+	@$(call xcheck_refused,check-xcheck-fault,$(XCHECK_FAULT))
 
 .PHONY: check-xcheck check-xcheck-fault
 

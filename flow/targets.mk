@@ -268,14 +268,7 @@ check-xcheck-netlist-fault: $(SCAN_MODELS)
 	@python3 $(FAULTS_DIR)/xcheck_netlist_damage.py $(TOP_DIR)/$(FINAL_FROM_top)/$(FINAL_FROM_top).v \
 	  $(XCHECK_NET_FAULT)/netlist.v
 	@$(call xcheck_netlist_files,$(XCHECK_NET_FAULT),$(SCAN_MODELS) $(CHECKS_DIR)/sg13g2_slgcp_1.sv,$(TILE_DIR)/route/route.v $(XCHECK_NET_FAULT)/netlist.v)
-	@if $(call xcheck_sim,$(XCHECK_NET_FAULT)); then \
-	  echo "check-xcheck-netlist-fault: the damaged netlist passed"; exit 1; fi; \
-	  grep -E '^xcheck:' $(XCHECK_NET_FAULT)/xcheck.log | tail -2; \
-	  if grep '^ERROR.*xcheck: cycle' $(XCHECK_NET_FAULT)/xcheck.log | grep -v -q 'm_res_tuser x'; then \
-	    echo "check-xcheck-netlist-fault: another output was unknown"; exit 1; fi; \
-	  grep -q '^ERROR.*xcheck: cycle .*m_res_tuser xx' $(XCHECK_NET_FAULT)/xcheck.log || \
-	    { echo "check-xcheck-netlist-fault: the check failed for another reason"; exit 1; }; \
-	  echo "check-xcheck-netlist-fault: failed as expected"
+	@$(call xcheck_refused,check-xcheck-netlist-fault,$(XCHECK_NET_FAULT))
 
 .PHONY: check-xcheck-netlist check-xcheck-netlist-kit check-xcheck-netlist-fault
 
