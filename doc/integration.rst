@@ -317,23 +317,25 @@ The sender of the reference stream must keep the following rules.
   4.2.
 * Configuration records for a frame stand between the end of row slot 3 of
   the previous frame and the frame's own frame start record (the
-  specification, section 4.3). Records sent before the first frame after
-  reset are taken as well.
-* Spans of a row slot are sorted by ``start``, at most 512 records a row.
+  specification, sections 4.1 and 4.3). Records sent before the first frame
+  after reset are taken as well.
+* Spans of a row slot are sorted by ``start``, at most 512 records a row,
+  idle records and masked spans included.
 
 The camera sends each frame as ``256 * H`` beats with ``s_cam_tuser`` on the
 first. Inside a frame ``s_cam_tlast`` is only copied to the result and
 ``s_cam_tuser`` is ignored, so a camera may raise ``s_cam_tlast`` on any
-beat, or on none. Release 2.1 needed it on beat 255 of each row and on no
-other beat, because its fit sums restarted their region count at every beat
-that carried it. The first beat of a frame is accepted only once the
-reference side has rendered rows 0
-to 2 of the matching frame and read rows 0 and 1 in two passes of 256
-cycles. For the first frame after reset, or a frame that does not follow its
-predecessor back to back, it must therefore come at least about 540 cycles
-after the frame start record is taken. An earlier beat with ``s_cam_tuser``
-is dropped. When a reference frame waits for its camera at that time, every
-result of the camera frame that follows is flagged late (section 7).
+beat, or on none. The first beat of a frame is accepted only once the
+reference side has rendered rows 0 to 2 of the matching frame and read rows
+0 and 1 in two passes of 256 cycles. For the first frame after reset, or a
+frame that does not follow its predecessor back to back, it must therefore
+come at least about 540 cycles after the frame start record is taken. For a
+frame whose passes merge with those of the frame before it, the
+specification, section 4.2, gives the condition under which its camera frame
+can follow that frame's last beat without a gap. An earlier beat with
+``s_cam_tuser`` is dropped. When a reference frame waits for its camera at
+that time, every result of the camera frame that follows is flagged late
+(section 7).
 
 7. Results and latency
 ======================

@@ -88,8 +88,9 @@ edge ``T + 3``. A configuration record of that beat is on the configuration
 bus in the cycle after ``T + 3``. A beat that holds two configuration
 records takes two cycles in the renderer, record 0 first. Two span records
 of one subrow enter their engine in one cycle. Idle records and spans with
-``start > end`` are masked. ``s_ref_tlast`` ends a row slot and
-is not checked against the frame height.
+``start > end`` are masked. Inside a frame ``s_ref_tlast`` ends a row slot
+and is not checked against the frame height, and outside a frame it is
+ignored.
 
 2.3 Result output
 -----------------

@@ -35,7 +35,8 @@ The reference stream carries two 32-bit records a beat, record 0 in
 ``s_ref_tdata[31:0]`` and record 1 in ``s_ref_tdata[63:32]``. Record 0 is
 processed before record 1. A beat is transferred when ``s_ref_tvalid`` and
 ``s_ref_tready`` are both high at a rising edge. The beat with
-``s_ref_tlast`` high ends a row slot (section 4.2).
+``s_ref_tlast`` high ends a row slot (section 4.2). Outside a frame
+``s_ref_tlast`` is ignored.
 
 The record types are given in the following table.
 
@@ -221,9 +222,12 @@ section 3, gives the cycle of each load.
 A frame start record opens a frame of ``H`` rows (8 to 4095). Its row slots
 follow, one for each row, each ending with a beat that has ``s_ref_tlast``
 set. The frame start record is the first record of row slot 0.
-Configuration records may stand in any row slot and count within its beats.
-A frame start record with ``H = 0`` is ignored, and so is a frame start
-record inside a frame. Span records outside a frame are dropped.
+Configuration records may stand before the first frame start, between frames
+and in row slot 4 or later, and count within the beats of their slot. They
+are not allowed in row slots 0 to 3. In slots 0 to 2 a record stops the
+stream until reset, and in slot 3 it makes row 3 late. A frame start record
+with ``H = 0`` is ignored, and so is a frame start record inside a frame.
+Span records outside a frame are dropped.
 
 The reference side pairs each frame with a camera frame. It is primed for the
 camera 10 cycles after the frame's first window leaves the window queue
@@ -260,7 +264,9 @@ the last of them is issued, so pass ``R`` starts in the cycle after edge
 edge. Pass ``R - 2`` ends in the same way, and the renderer samples the
 release of that buffer at edge ``T(R-4) + 240``. These figures hold when
 rows ``R - 4`` and ``R - 3`` each arrive without gaps, and gaps between rows
-only move them apart. With the camera steady the release is at
+only move them apart. When the camera frame's first beat is sampled at the
+first edge at which it can start the frame, every figure of that frame is
+one edge later. With the camera steady the release is at
 ``T(R-3) - 16``, 254 edges before the full flag is needed.
 
 A row slot is accepted ahead of its buffer, as far as ``s_ref_tready``
@@ -306,10 +312,10 @@ slot                                                    latest offer, last beat 
 ======================================================  ==========================  ==================
 512 one-subsample records on one subrow, 16 in each     ``T(R-3) - 25``,            ``T(R-3) + 178``
 of 32 words                                             ``T(R-3) + 230``
-128 records on each subrow                              ``T(R-3) - 26``,            ``T(R-3) + 219``
-                                                        ``T(R-3) + 229``
-256 one-subsample records on each of two subrows        ``T(R-3) - 25``,            ``T(R-3) + 224``
-                                                        ``T(R-3) + 230``
+128 records of 4 columns on each subrow, at a           ``T(R-3) - 26``,            ``T(R-3) + 219``
+64-column pitch                                         ``T(R-3) + 229``
+256 one-subsample records on each of subrows 0 and 2,   ``T(R-3) - 25``,            ``T(R-3) + 224``
+at a 16-column pitch                                    ``T(R-3) + 230``
 one span of 4,096 columns, then 511 records in 32       ``T(R-3) - 25``,            ``T(R-3) + 185``
 words of the same subrow                                ``T(R-3) + 230``
 review case L1: 128 one-subsample records on each of    ``T(R-3) - 208``,           ``T(R-3) + 232``
@@ -341,7 +347,9 @@ end after the release, two a cycle.
 
 A slot of one beat with one record on each subrow it uses, whose buffer is
 released and whose engines hold nothing else, completes 8 edges after the
-transfer of that beat. A last beat with one record on each subrow it uses,
+transfer of that beat when each record lies inside one word and does not end
+on bit 31, and 9 edges after it when a record crosses a word boundary or
+ends on bit 31. A last beat with one record on each subrow it uses,
 each inside one word and not ending on bit 31, completes 8 to 10 edges after
 its transfer when the engines hold no other work, depending on the entries
 of the interval that it closes. Such a beat is in time up to
@@ -354,15 +362,18 @@ accepted only once every row of the previous frame is complete, so rows 0
 and 1 are taken into the engines no earlier than two edges after the
 previous frame's last row is complete. Row 0 must be full at the start of
 pass ``H`` of the previous frame, and row 1 at the start of pass ``H + 1``,
-for the passes to merge (section 6.4). A frame whose passes do not merge
-starts with separate passes, and section 4.1 applies to its camera frame.
+for the passes to merge (section 6.4). When passes 0 and 1 of the next
+frame merge and its row 2 is full at the start of pass ``H + 2``, its camera
+frame can start with the beat that follows the last beat of the frame before
+it. A frame whose passes do not merge starts with separate passes, and
+section 4.1 applies to its camera frame.
 
 4.3 Configuration
 -----------------
 
-Configuration records are taken at any time: inside or outside a frame,
-before the first frame start after reset, and after a late abort. They are
-never dropped.
+Configuration records are taken before the first frame start after reset,
+between frames, in row slot 4 or later of a frame, and after a late abort
+(section 4.1). They are never dropped.
 
 Configuration records for a frame stand after the beat that ends row slot 3
 of the previous frame and before the frame's own frame start record. A
@@ -380,7 +391,8 @@ and 2 of a frame wait for their row, and rows 0 to 2 cannot be late. From
 pass 3 on, the camera frame has started, because pass 2 needs the credits of
 camera beats to finish. A pass then starts when the previous one ends,
 whether or not its row is complete. A row that is not complete
-then is late. The reader sets the reference-late flag on all windows from
+then is late, and the late abort is signalled in the cycle after pass ``R``
+starts. The reader sets the reference-late flag on all windows from
 row ``R - 2`` to the end of the frame, and the results of those windows carry
 ``m_res_tuser[1]``. It reads rows ``R`` and later as zero coverage and signals
 a late abort to the renderer, which drops the rest of the frame's span
@@ -580,6 +592,10 @@ Back-to-back frames share passes. Pass 0 of the next frame merges into pass
 is full at the start of that pass. Its pass 1 merges into pass ``H + 1`` only
 when pass 0 has merged and row 1 is full. A pass that does not merge leaves
 the next frame to start with separate passes after pass ``H + 1``.
+
+A pass that waits for its row starts in the cycle after the edge that sets
+the row's full flag. A beat with ``s_cam_tuser`` sampled at the 17th edge
+after pass 2 starts, or later, starts the camera frame.
 
 Between the coverage read and the window registers, the steps of a pass wait
 in a queue of 6 entries. A credit count lets at most ``REF_AHEAD = 12`` windows be issued ahead of the
