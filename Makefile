@@ -282,7 +282,7 @@ ci-bench:
 
 # Steps in order, with the layout build (THREADS) and the checks on its results
 CI_STEPS := ci-bench ci-flow ci-early check-equiv check-floorplan-tile check-floorplan-top \
-            check-xcheck check-xcheck-netlist check-scan check-floorplan-fault check-xcheck-fault \
+            check-tile-links check-tile-links-fault check-xcheck check-xcheck-netlist check-scan check-floorplan-fault check-xcheck-fault \
             check-xcheck-netlist-fault check-equiv-fault \
             check-scan-fault flow-gate-fault handoff check-handoff check-handoff-fault \
             area-window-cosim area-window-cosim-fault area-render-cosim area-render-cosim-fault \

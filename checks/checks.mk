@@ -120,8 +120,8 @@ check-xcheck-fault:
 # ----------------------------------------------------------------------------
 
 # The tile is timed from its own netlist, so its abstract views stay out
-# $(call check_timing,SCRIPT,SDC)
-check_timing = env BUILD=$(BUILD) ROOT=$(ROOT) TILE_DIR=$(TILE_DIR) TOP_DIR=$(TOP_DIR) \
+# $(call check_timing,SCRIPT,SDC[,TOP_DIR])
+check_timing = env BUILD=$(BUILD) ROOT=$(ROOT) TILE_DIR=$(TILE_DIR) TOP_DIR=$(or $(3),$(TOP_DIR)) \
   REPORT_DIR=$(CHECKS_BUILD) SDC=$(2) MODE=func \
   LIBS_SLOW="$(filter-out $(TILE_VIEWS)/%,$(LIBS_SLOW_rrc_top))" \
   LIBS_FAST="$(filter-out $(TILE_VIEWS)/%,$(LIBS_FAST_rrc_top))" \
@@ -145,6 +145,25 @@ check-flat-timing-fault:
 	    echo "check-flat-timing-fault: failed as expected"; else echo "check-flat-timing-fault: the damaged constraints passed"; exit 1; fi
 
 .PHONY: check-flat-timing-fault
+
+# A copy of the top's routed netlist with buffers renamed as hold buffers, to
+# 3% of its standard-cell area, must fail the top's hold-buffer share alone.
+# Over the area with the SRAMs the same buffers stay under 2%.
+TILE_LINKS_FAULT := $(CHECKS_BUILD)/tile_links_fault
+
+check-tile-links-fault:
+	@rm -rf $(TILE_LINKS_FAULT)
+	@python3 $(FAULTS_DIR)/hold_share_damage.py $(TOP_DIR) $(CELL_LIB_SLOW) $(TILE_LINKS_FAULT)/rrc_top
+	@$(call check_timing,tile_links.tcl,$(ROOT)/constraints/rrc_top.sdc,$(TILE_LINKS_FAULT)/rrc_top) \
+	  > $(TILE_LINKS_FAULT)/tile_links.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|passed,' $(TILE_LINKS_FAULT)/tile_links.log; \
+	  if [ $$status -eq 0 ]; then echo "check-tile-links-fault: the damaged netlist passed"; exit 1; fi; \
+	  if [ $$(grep -c '^FAIL' $(TILE_LINKS_FAULT)/tile_links.log) -ne 1 ] || \
+	    ! grep -q '^FAIL  hold buffers rrc_top ' $(TILE_LINKS_FAULT)/tile_links.log; then \
+	    echo "check-tile-links-fault: the check failed for another reason"; exit 1; fi; \
+	  echo "check-tile-links-fault: failed as expected"
+
+.PHONY: check-tile-links-fault
 
 # ----------------------------------------------------------------------------
 # Outline and pins of release 2.2

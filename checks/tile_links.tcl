@@ -61,24 +61,33 @@ foreach corner {slow fast} {
 # Hold buffers
 # ----------------------------------------------------------------------------
 
-# Hold repair names its buffers hold<N>. Fill cells have no part in the area.
+# Hold repair names its buffers hold<N>. The share is taken over the level's
+# own standard cells, so the SRAMs, fill and decap cells stay out.
 proc cell_area {cells} {
-  set total 0.0
-  set hold  0.0
-  set count 0
+  set total  0.0
+  set hold   0.0
+  set count  0
+  set macros 0
+  set macro_area 0.0
   foreach cell $cells {
-    set master [get_property $cell ref_name]
+    set library_cell [get_property $cell liberty_cell]
+    set master [get_name $library_cell]
     if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} {
       continue
     }
-    set area [get_property [get_property $cell liberty_cell] area]
+    set area [get_property $library_cell area]
+    if {![string match sg13g2_stdcell_* [get_name [get_property $library_cell library]]]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
     set total [expr {$total + $area}]
     if {[regexp {^hold\d+$} [get_property $cell name]]} {
       set hold [expr {$hold + $area}]
       incr count
     }
   }
-  list $total $hold $count
+  list $total $hold $count $macros $macro_area
 }
 
 set top_cells [lmap cell [get_cells *] {
@@ -86,12 +95,13 @@ set top_cells [lmap cell [get_cells *] {
 }]
 set tile_cells [get_cells [lindex $tiles 0]/*]
 
+# Hold buffers are the same cells at both corners, so one share stands for both
 foreach {level cells} [list rrc_tile $tile_cells rrc_top $top_cells] {
-  lassign [cell_area $cells] total hold count
+  lassign [cell_area $cells] total hold count macros macro_area
   set share [expr {$hold / $total}]
   result [expr {$share < $hold_share_limit}] "hold buffers $level" \
-    [format "%.2f%% of %.0f um2 (%d cells, %.0f um2, limit %.0f%%)" \
-      [expr {100 * $share}] $total $count $hold [expr {100 * $hold_share_limit}]]
+    [format "%.2f%% of %.0f um2 of standard cells (%d cells, %.0f um2, limit %.0f%%), %d macros of %.0f um2 left out" \
+      [expr {100 * $share}] $total $count $hold [expr {100 * $hold_share_limit}] $macros $macro_area]
 }
 
 finish
