@@ -175,7 +175,7 @@ tile links setup, slow (ns)     +1.377        +1.531
 tile links hold, fast (ns)      +0.247        +0.222
 flat setup, slow (ns)           +0.778        +1.407
 flat hold, fast (ns)            +0.386        +0.387
-hold buffers, tile and top      0.66%, 0.15%  0.52%, 0.30%
+hold buffers, tile and top      0.66%, 0.36%  0.52%, 0.67%
 IR drop, tile and top           0.31%, 0.28%  0.32%, 0.22%
 ==============================  ============  ============
 
@@ -317,6 +317,40 @@ open, so the tile's 300 gated bits of the reference window load an unknown
 value and stay unknown, since in the kit's models a register whose clock
 edge is unknown goes unknown. The fix of P13 therefore does not serve the
 kit's models; the item is listed in ``tb/pending``.
+
+Hold-buffer share
+=================
+
+The release run's ``check-tile-links`` gave the top's hold buffers as
+0.30% of its leaf cells' area (2,217,700 um2 on the rebuild below). That
+total held the 18 SRAMs (1,231,491 um2),
+because the check took every leaf cell of the flat macro and left out only
+fill and decap cells, while the flow's own share leaves macros out. The
+figure was 2.2 times too low, and the check would have passed a share of up
+to about 4.5%. The check now sums the Liberty area of the standard cells
+alone and names the macros it leaves out, and ``check-tile-links-fault``
+renames 1,278 of the top's buffers as hold buffers, 3.00% of its standard
+cells but 1.34% of the area with the SRAMs. The corrected check fails that
+copy on the top's share alone; the former check passed it.
+
+The corrected check ran on a rebuild of this run's commit (``make all
+THREADS=8`` at ``cc64606``, whose RTL, constraints and flow are those of
+``d7c298a``) and on a rebuild of release 2.2 (commit ``cea7c07``). Both
+rebuilds gave the tile-link slacks of their release runs, and the flow's
+own share at global routing agrees (0.0068 at the top, 0.0053 at the tile
+in 3.0). Hold buffers are the same cells at both corners:
+
+::
+
+    release 3.0
+    pass  hold buffers rrc_tile      0.52% of 391363 um2 of standard cells (281 cells, 2039 um2, limit 2%), 0 macros of 0 um2 left out
+    pass  hold buffers rrc_top       0.67% of 986209 um2 of standard cells (799 cells, 6641 um2, limit 2%), 18 macros of 1231491 um2 left out
+    release 2.2
+    pass  hold buffers rrc_tile      0.66% of 370476 um2 of standard cells (339 cells, 2460 um2, limit 2%), 0 macros of 0 um2 left out
+    pass  hold buffers rrc_top       0.36% of 937233 um2 of standard cells (379 cells, 3348 um2, limit 2%), 18 macros of 1231491 um2 left out
+
+The tile's figures are unchanged, since it has no macros. Both levels stay
+well under the 2% limit.
 
 Density
 =======
