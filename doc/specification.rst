@@ -265,8 +265,8 @@ edge. Pass ``R - 2`` ends in the same way, and the renderer samples the
 release of that buffer at edge ``T(R-4) + 240``. These figures hold when
 rows ``R - 4`` and ``R - 3`` each arrive without gaps, and gaps between rows
 only move them apart. When the camera frame's first beat is sampled at the
-first edge at which it can start the frame, every figure of that frame is
-one edge later. With the camera steady the release is at
+17th edge after its pass 2 starts (section 6.4), every figure of that frame
+is one edge later. With the camera steady the release is at
 ``T(R-3) - 16``, 254 edges before the full flag is needed.
 
 A row slot is accepted ahead of its buffer, as far as ``s_ref_tready``
